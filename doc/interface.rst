@@ -1,0 +1,420 @@
+=======================================
+Tabouret-CABAC interface specification
+=======================================
+
+Tabouret-CABAC decodes the residual-coding syntax of H.266 for four syntax
+engines. This document gives everything that is seen at the ports of
+``cabac_top``: the port list, the packet and word formats, the handshakes,
+the ordering rules where requests meet on one resource, the resets and the
+error outcomes. It is written so that a testbench can be built from it alone.
+
+``E`` is the parameter ``ENGINES`` (4 in this release). Engine ``n`` uses bit
+``n`` of every one-bit link signal and slice ``[W*n +: W]`` of a ``W``-bit
+bus. Bit 63 of a 64-bit word is its most significant bit.
+
+1 Ports
+=======
+
+The port list follows. Every ``se_*`` and ``iq_*`` port is driven by or
+captured in a register at the pin.
+
+.. table:: Ports of ``cabac_top``
+
+   =================  ======  =========  ===========  =========================================
+   Port               Width   Direction  Clock        Function
+   =================  ======  =========  ===========  =========================================
+   ``clk_core``       1       in                      core clock, 850 MHz
+   ``clk_recon``      1       in                      reconstruction clock, 700 MHz
+   ``rst_core_n``     1       in         async        core reset, active low
+   ``rst_recon_n``    1       in         async        reconstruction reset, active low
+   ``se_desc_valid``  E       in         clk_core     packet offered
+   ``se_desc_ready``  E       out        clk_core     packet accepted
+   ``se_desc_data``   64E     in         clk_core     packet (section 3)
+   ``se_bits_valid``  E       in         clk_core     bitstream word offered
+   ``se_bits_ready``  E       out        clk_core     bitstream word accepted
+   ``se_bits_data``   64E     in         clk_core     bitstream word, first bit in bit 63
+   ``se_state_valid`` E       out        clk_core     state word offered
+   ``se_state_ready`` E       in         clk_core     state word taken
+   ``se_state_data``  32E     out        clk_core     state word (section 5)
+   ``iq_coef_valid``  E       out        clk_recon    coefficient word offered
+   ``iq_coef_ready``  E       in         clk_recon    coefficient word taken
+   ``iq_coef_data``   64E     out        clk_recon    four levels (section 6)
+   ``iq_coef_info``   10E     out        clk_recon    framing and position (section 6)
+   ``scan_en``        1       in                      scan shift enable, 0 in functional mode
+   ``scan_in``        16      in                      scan chain inputs
+   ``scan_out``       16      out                     scan chain outputs
+   =================  ======  =========  ===========  =========================================
+
+In the RTL the scan chains are not yet stitched, so ``scan_out`` is tied to 0
+and ``scan_in`` is unused. ``scan_en`` drives the test enable of every clock
+gate.
+
+2 Handshakes
+============
+
+A transfer takes place on a rising clock edge at which both ``valid`` and
+``ready`` are 1. A source that raises ``valid`` keeps it and its data stable
+until the transfer. ``ready`` may rise and fall at any time and does not
+depend on ``valid`` or on the data of the same cycle.
+
+2.1 Packet link
+---------------
+
+An engine accepts a packet (``se_desc_ready`` = 1) only when all of these
+hold:
+
+* the engine is idle, which means that the state word of its previous packet
+  has been presented on ``se_state_*``, and that this state word has been taken;
+* one of its two level buffers is free;
+* at least one bitstream word is buffered;
+* the core domain is out of reset.
+
+Every packet, configuration packets included, gives exactly one state word.
+Packets on one link are handled one at a time and in order, so the state words
+of a link come in the order of its packets. A context initialization, save or
+restore holds the link until it has finished, so the next packet sees its
+result.
+
+The condition on the bitstream holds for configuration packets too. The
+syntax engine therefore offers the word that holds the next unread bit before
+it offers any packet. Configuration packets leave the bitstream buffer as it
+is.
+
+2.2 Bitstream link
+------------------
+
+The engine buffers up to two words beside its 64-bit decoding window. It takes
+words whenever it has room, also while it is idle. Words are consumed from bit
+63 down to bit 0.
+
+The bitstream of a transform block starts with the word that holds its first
+unread bit. The descriptor gives the position of that bit within the word
+(``bit_offset``, 0 for bit 63). When a transform block ends, the state word
+reports in ``unread_bits`` how many of the bits that the engine accepted it did
+not consume, counting the bits of the first word before ``bit_offset`` as
+consumed. At the moment the state word is presented, every buffered bit is
+discarded. While a transform block's state word waits to be taken,
+``se_bits_ready`` is 0. The syntax engine computes its resume position from
+``unread_bits`` and then offers words again from the word that holds the next
+unread bit.
+
+A missing bitstream word stalls decoding; it is not an error.
+
+2.3 Coefficient link
+--------------------
+
+The words of one transform block leave in the order given in section 6. The
+inverse quantizer may hold ``iq_coef_ready`` at 0 for any time. The words of
+one engine leave in the order of its transform blocks.
+
+3 Packets
+=========
+
+The packet's opcode is in bits 63:60. Fields not listed are reserved and must
+be 0; the engine ignores them.
+
+.. table:: Opcodes
+
+   ======  =====================  =========================================
+   Opcode  Packet                 Action
+   ======  =====================  =========================================
+   0       transform block        decode one residual block
+   1       slice settings         store slice QP, init type and tool enables
+   2       initialization         load all 256 contexts from the init table
+   3       save                   copy the contexts to a snapshot store
+   4       restore                load the contexts from a snapshot store
+   5       init-table write       write one word of the shared init table
+   6-15    none                   error code 4
+   ======  =====================  =========================================
+
+3.1 Transform block descriptor (opcode 0)
+-----------------------------------------
+
+The descriptor fields are listed below.
+
+.. table:: Descriptor
+
+   ========  =================  ============================================
+   Bits      Field              Meaning
+   ========  =================  ============================================
+   63:60     opcode             0
+   59:58     ``c_idx``          0 luma, 1 Cb, 2 Cr; 3 is an error
+   57:55     ``log2_width``     log2 of the block width, 2 to 6
+   54:52     ``log2_height``    log2 of the block height, 2 to 6
+   51        ``transform_skip`` the block uses transform skip
+   50        ``bdpcm``          the block uses BDPCM (transform skip only)
+   49        ``zero_out_16``    the coded region of a 32-wide or 32-high block is 16
+   48:40     ``range``          arithmetic decoder range, 256 to 510
+   39:31     ``offset``         arithmetic decoder offset, below ``range``
+   30:25     ``bit_offset``     position of the next unread bit in the first word
+   ========  =================  ============================================
+
+A block of width or height 64 codes only its first 32 columns or rows, as
+H.266 zeroes the rest. ``zero_out_16`` stands for the case of H.266 in which
+the coded width or height of a 32-sample side is 16 (subblock transform with
+multiple transform selection). The coded region is then 16 in each direction
+whose size is 32. ``bdpcm`` without ``transform_skip`` is ignored.
+
+The block is decoded by the residual coding syntax of ITU-T H.266, or by its
+transform skip residual coding syntax when ``transform_skip`` is 1 and
+``ts_residual_coding_disabled`` is 0. The first
+regular bin is decoded at most 5 clock cycles after the descriptor is accepted,
+and the state word is presented at most 4 cycles after the last bin.
+
+3.2 Slice settings (opcode 1)
+-----------------------------
+
+.. table:: Slice settings
+
+   ========  ===============================  ===================================
+   Bits      Field                            Meaning
+   ========  ===============================  ===================================
+   59:54     ``slice_qp``                     SliceQpY clipped to 0 to 63
+   53:52     ``init_type``                    0 to 2; 3 is an error (code 6)
+   51        ``dep_quant``                    dependent quantization is used
+   50        ``sign_hiding``                  sign data hiding is used
+   49        ``ts_residual_coding_disabled``  transform-skip blocks use the
+                                              regular residual coding
+   ========  ===============================  ===================================
+
+The settings are kept per engine and apply to every later packet on that link.
+A packet with ``init_type`` 3 changes nothing. After ``rst_core_n`` all fields
+are 0.
+
+3.3 Initialization (opcode 2)
+-----------------------------
+
+Every context of the engine is set from the init table, using the engine's
+``slice_qp`` and ``init_type``, by the initialization process for context
+variables of H.266:
+
+* ``slope = init_value >> 3``, ``offset = init_value & 7``;
+* ``pre = Clip3(1, 127, (((slope - 4) * (slice_qp - 16)) >> 1) + offset * 18 + 1)``;
+* the short-window estimate is ``pre << 3`` (10 bits), the long-window estimate
+  ``pre << 7`` (14 bits), and the rate index is the table's ``shift_idx``.
+
+Context words that the context map leaves unused are written as an
+initialization of init value 0 and rate index 0. After the first
+initialization on a link, restores on that link are allowed.
+
+3.4 Save and restore (opcodes 3 and 4)
+--------------------------------------
+
+.. table:: Save and restore
+
+   ========  ==========  ============================================
+   Bits      Field       Meaning
+   ========  ==========  ============================================
+   59:52     ``row``     CTU row of the picture, 0 to 255
+   51        ``parity``  picture parity, toggled by the syntax engine
+                         at each picture
+   ========  ==========  ============================================
+
+There are two snapshot stores, shared by all engines. Each holds one full
+context set with a tag (row, parity) and a flag that it holds a snapshot not
+yet restored.
+
+* Save for row ``r``: the target is store ``r mod 2``. If that store holds
+  the snapshot of row ``r - 2`` with the same parity, not yet restored, the
+  save waits until it has been restored. Otherwise the store's content is
+  stale and is overwritten. The save then copies the engine's 256 contexts
+  and tags the store with (``r``, parity).
+* Restore for row ``r``: waits until store ``(r - 1) mod 2`` holds the
+  snapshot of row ``r - 1`` with the same parity, then copies it into the
+  engine's contexts and marks the store empty.
+* A restore for row 0, or one that arrives before the link's first
+  initialization since ``rst_core_n``, ends at once with error code 5 and
+  changes no context.
+
+A waiting save or restore holds its link. The syntax engines must order their
+saves and restores as wavefront decoding does, since a restore whose save never
+comes waits until ``rst_core_n``.
+
+3.5 Init-table write (opcode 5)
+-------------------------------
+
+.. table:: Init-table write
+
+   ========  ================  ==============================================
+   Bits      Field             Meaning
+   ========  ================  ==============================================
+   59:52     ``address``       context index, 0 to 255 (section 4)
+   29:20     init type 2       ``shift_idx`` in 29:26, ``init_value`` in 25:20
+   19:10     init type 1       ``shift_idx`` in 19:16, ``init_value`` in 15:10
+   9:0       init type 0       ``shift_idx`` in 9:6, ``init_value`` in 5:0
+   ========  ================  ==============================================
+
+The init table is one memory for all engines. Its content is undefined after
+power-up and is not changed by either reset. It must be written before the
+first initialization.
+
+3.6 Requests that meet
+----------------------
+
+Several links can ask for the shared front in one cycle. The outcomes are:
+
+.. table:: Outcomes of concurrent requests
+
+   =============================================  ==================================================
+   Requests                                       Outcome
+   =============================================  ==================================================
+   initializations on several links               served one after the other; the order is free
+   init-table writes on several links             served one after the other; the order is free, so
+                                                  two writes to one address leave either value
+   init-table write during another link's         the order is free: the initialization reads the
+   initialization                                 old or the new word of each address
+   save and restore of one store in one cycle     the save waits if the store holds a snapshot of
+                                                  row ``r - 2`` not yet restored; otherwise the
+                                                  order is free
+   two saves to one store                         served one after the other in a free order; the
+                                                  later one follows the rule of section 3.4
+   two restores of one snapshot                   the first served takes it; the other waits
+   =============================================  ==================================================
+
+4 Context map
+=============
+
+Each engine has 256 contexts in two memories of 64 words, two contexts a word.
+Context index ``i`` lies in memory A for ``i < 128`` and memory B otherwise,
+in word ``(i mod 128) >> 1``, in bits 31:0 for even ``i`` and 63:32 for odd
+``i``. The index of a context is the base of its syntax element plus the
+ctxInc that H.266 assigns to the bin, taken without the init-type offset.
+
+.. table:: Context map
+
+   =========================  ======  =====  ===========
+   Syntax element             Count   Base   Memory
+   =========================  ======  =====  ===========
+   ``sig_coeff_flag``         63      0      A
+   ``last_sig_coeff_x_prefix`` 23     63     A
+   ``last_sig_coeff_y_prefix`` 23     86     A
+   ``sb_coded_flag``          7       109    A
+   unused                     12      116    A
+   ``abs_level_gtx_flag``     72      128    B
+   ``par_level_flag``         33      200    B
+   ``coeff_sign_flag``        6       233    B
+   unused                     17      239    B
+   =========================  ======  =====  ===========
+
+A context word holds the short-window estimate ``p0`` in bits 9:0, the
+long-window estimate ``p1`` in bits 23:10 and the rate index ``shift_idx`` in
+bits 27:24. Bits 31:28 are 0. The update after a bin follows the state
+transition process of H.266, with ``shift0 = (shift_idx >> 2) + 2`` and
+``shift1 = (shift_idx & 3) + 3 + shift0``.
+
+5 State word
+============
+
+.. table:: State word
+
+   ========  =================  =================================================
+   Bits      Field              Meaning
+   ========  =================  =================================================
+   8:0       ``range``          decoder range after the block's last bin
+   17:9      ``offset``         decoder offset after the block's last bin
+   25:18     ``unread_bits``    accepted bits that the block did not consume
+   26        ``error``          the packet ended with an error
+   29:27     ``error_code``     table below; 0 without error
+   30        reserved           0
+   31        ``config``         1 for a configuration packet, 0 for a transform block
+   ========  =================  =================================================
+
+For a configuration packet and for a packet that ends with an error, bits
+25:0 other than ``error`` are 0.
+
+.. table:: Error codes
+
+   ====  ==================================  ============================================
+   Code  Cause                               Outcome
+   ====  ==================================  ============================================
+   1     illegal descriptor: ``c_idx`` 3,    no bin decoded, no word drained, bitstream
+         or a log2 size outside 2 to 6       buffer discarded
+   3     a level whose magnitude exceeds     the block ends at that level; no word of the
+         32,767                              block is drained; bitstream buffer discarded
+   4     unknown opcode                      nothing changes
+   5     restore for row 0, or before the    no context changes
+         link's first initialization
+   6     slice settings with init type 3     no setting changes
+   ====  ==================================  ============================================
+
+The last position of a block cannot lie outside its coded region, since the
+binarization of H.266 bounds it, so no error is defined for it.
+
+6 Coefficient words
+===================
+
+A transform block drains as the rows of its coded 4x4 groups. A group is coded
+when its ``sb_coded_flag`` is 1, signalled or inferred. The groups leave in
+raster order of the coded region (group row by group row, from the top left),
+and each group as its rows 0 to 3. Groups that are not sent are zero.
+
+.. table:: ``iq_coef_data``
+
+   ========  ==========================================
+   Bits      Content
+   ========  ==========================================
+   15:0      level at column 0 of the row, two's complement
+   31:16     level at column 1
+   47:32     level at column 2
+   63:48     level at column 3
+   ========  ==========================================
+
+.. table:: ``iq_coef_info``
+
+   ========  ==========================================
+   Bits      Content
+   ========  ==========================================
+   0         first word of the block
+   1         last word of the block
+   4:2       group column, 0 to 7
+   7:5       group row, 0 to 7
+   9:8       row within the group
+   ========  ==========================================
+
+The levels are the values of TransCoeffLevel of H.266. With
+dependent quantization they are quantization indices, as in the standard.
+
+7 Resets
+========
+
+Each reset input is asynchronous, active low, and must be held for at least 8
+cycles of ``clk_recon`` (11.5 ns). A reset of one domain leaves the other
+running.
+
+While a domain is in reset, and until its synchronizer has released, every
+``ready`` and ``valid`` output of that domain is 0, so no transfer takes place.
+The first transfer after a reset can take place in the cycle after the outputs
+come back.
+
+``rst_core_n`` alone ends every transform block and configuration packet in
+progress without a state word, empties the bitstream buffers, frees both level
+buffers, clears the snapshot tags and the per-link initialization flags, and
+sets the slice settings to 0. The init table keeps its content. The
+coefficient FIFOs are emptied by the handshake below; the inverse quantizer
+discards a partial block when it sees the next block's first word.
+
+``rst_recon_n`` alone empties the coefficient FIFOs and drops the block being
+drained on each engine; the drain then moves on to the next finished block.
+
+Each FIFO between the domains has a reset handshake. A reset on either side
+raises a request that the other side synchronizes, answers and holds. Both
+pointers stay at 0 and the FIFO's valid and ready stay 0 until the
+acknowledgement has returned to the side that asked.
+
+8 Latency and throughput
+========================
+
+.. table:: Latency
+
+   =========================================================  ===========
+   Interval                                                   Cycles
+   =========================================================  ===========
+   descriptor accepted to first regular bin decoded           5 at most
+   last bin to state word presented                           4 at most
+   regular bin to the next regular bin                        1
+   two bypass bins                                            1
+   =========================================================  ===========
+
+A regular bin is decoded in every cycle except the listed idle cycles of the
+specification, in which the next context must come from a second word of one
+context memory.
