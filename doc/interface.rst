@@ -215,10 +215,11 @@ context set with a tag (row, parity) and a flag that it holds a snapshot not
 yet restored.
 
 * Save for row ``r``: the target is store ``r mod 2``. If that store holds
-  the snapshot of row ``r - 2`` with the same parity, not yet restored, the
-  save waits until it has been restored. Otherwise the store's content is
-  stale and is overwritten. The save then copies the engine's 256 contexts
-  and tags the store with (``r``, parity).
+  a snapshot of a lower row with the same parity, not yet restored, the save
+  waits until it has been restored. Otherwise the store's content is stale
+  (a snapshot of another picture, or one already restored) and is
+  overwritten. The save then copies the engine's 256 contexts and tags the
+  store with (``r``, parity).
 * Restore for row ``r``: waits until store ``(r - 1) mod 2`` holds the
   snapshot of row ``r - 1`` with the same parity, then copies it into the
   engine's contexts and marks the store empty.
@@ -226,9 +227,17 @@ yet restored.
   initialization since ``rst_core_n``, ends at once with error code 5 and
   changes no context.
 
-A waiting save or restore holds its link. The syntax engines must order their
-saves and restores as wavefront decoding does, since a restore whose save never
-comes waits until ``rst_core_n``.
+A waiting save or restore holds its link. Two rules bind the syntax engines,
+since a wait that nothing ends lasts until ``rst_core_n``:
+
+* a row whose next row starts a new slice or tile, and so restores nothing,
+  does not save;
+* every restore has a save of the row above in the same picture.
+
+The first rule is needed because the snapshot of such a row would block the
+save two rows further down for ever. The wait on any lower row, rather than on
+row ``r - 2`` alone, keeps a row that starts a new slice, and so runs ahead of
+the rows above it, from overwriting a snapshot that is still awaited.
 
 3.5 Init-table write (opcode 5)
 -------------------------------
@@ -371,8 +380,9 @@ and each group as its rows 0 to 3. Groups that are not sent are zero.
    9:8       row within the group
    ========  ==========================================
 
-The levels are the values of TransCoeffLevel of H.266. With
-dependent quantization they are quantization indices, as in the standard.
+The levels are the values of TransCoeffLevel of H.266. With dependent
+quantization each level is ``(2 * AbsLevel - (QState > 1 ? 1 : 0))`` with its
+sign, as the residual coding syntax gives it.
 
 7 Resets
 ========

@@ -227,7 +227,7 @@ class Simulation:
                 return False
         if packet.kind == "save":
             store = self.stores[packet.row % 2]
-            if store.full and store.tag == (packet.row - 2, packet.parity):
+            if store.full and store.tag[1] == packet.parity and store.tag[0] < packet.row:
                 return False
         if packet.kind == "restore" and engine.initialized and packet.row > 0:
             store = self.stores[(packet.row - 1) % 2]

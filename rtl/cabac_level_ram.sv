@@ -1,0 +1,23 @@
+// -----------------------------------------------------------------------------
+// cabac_level_ram.sv : level buffer, 256 words of 64 bits
+// -----------------------------------------------------------------------------
+
+module cabac_level_ram (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

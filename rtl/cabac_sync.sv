@@ -1,0 +1,25 @@
+// -----------------------------------------------------------------------------
+// cabac_sync.sv : two-flop synchronizer
+// -----------------------------------------------------------------------------
+
+module cabac_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // Each bit is synchronized on its own, so only Gray-coded or single-bit
+  // signals may share an instance.
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
