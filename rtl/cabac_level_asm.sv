@@ -1,0 +1,727 @@
+// -----------------------------------------------------------------------------
+// cabac_level_asm.sv : remainders, signs and level assembly
+// -----------------------------------------------------------------------------
+
+module cabac_level_asm
+  import cabac_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+
+  // Bypass stretch of the current group
+  input  block_t           block,
+  input  logic             stretch,
+  input  logic             abort,
+  input  step_t            cur,
+  input  logic             close_group,
+  input  logic [2:0]       close_x,
+  input  logic [2:0]       close_y,
+  output logic             stretch_bypass,
+  output logic             stretch_bypass_two,
+  output logic             stretch_done,
+  output logic             level_error,
+  input  logic             stall,
+  input  logic [1:0]       bypass_bins,
+
+  // First-pass levels
+  input  logic [15:0][3:0] file_level,
+  input  logic [15:0]      file_sign,
+  input  logic [15:0]      file_qs_high,
+
+  // Neighbor groups
+  input  edges_t           edges,
+  input  logic             edges_valid,
+
+  // Levels of the last finished group
+  output logic [15:0][5:0] level_clip,
+  output logic [15:0]      level_negative,
+  output logic [15:0][5:0] held_clip,
+  output logic [15:0]      held_negative,
+  output logic [3:0][11:0] last_column,
+  output logic [3:0][11:0] last_row,
+  output logic             rows_done,
+  output logic [2:0]       rows_x,
+  output logic [2:0]       rows_y,
+  output logic             rows_final,
+  output logic             rows_loading,
+
+  // Row writes
+  output logic             row_write,
+  output logic [7:0]       row_address,
+  output logic [63:0]      row_data,
+  output logic             write_pending,
+  input  logic             row_accept
+);
+
+  localparam logic [2:0] PH_IDLE  = 3'd0;
+  localparam logic [2:0] PH_REM   = 3'd1;
+  localparam logic [2:0] PH_DEC   = 3'd2;
+  localparam logic [2:0] PH_SIGN  = 3'd3;
+
+  logic [15:0][15:0] level;
+  logic [15:0]       negative;
+  logic [15:0]       qs_high;
+  logic [2:0]        phase;
+  logic [3:0]        item;
+  logic              started;
+  logic [1:0]        qs_run;
+  logic [2:0]        writes_left;
+  logic [1:0]        row;
+  logic [3:0][17:0]  mapped;
+  logic [3:0]        row_negative;
+
+  // ---------------------------------------------------------------------------
+  // Level view and work lists
+  // ---------------------------------------------------------------------------
+
+  logic [15:0][17:0] view;
+  logic [15:0][5:0]  view_clip;
+  logic [15:0]       big_mask;
+  logic [15:0]       nonzero;
+
+  // Transform skip: a sign bin follows the remainder of a bypass coefficient
+  logic       ts_sign;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      logic ts_in_pass2;
+      ts_in_pass2 = 1'b0;
+      view[i]     = started ? {2'd0, level[i]} : {14'd0, file_level[i]};
+      view_clip[i] = clip6(view[i]);
+      big_mask[i] = (file_level[i] > 4'd3) && (!cur.dec || 4'(i) > cur.pos);
+      nonzero[i]  = (view[i] != 18'd0);
+      if (block.ts) begin
+        ts_in_pass2 = (cur.pass2_end != 5'h1F) && (5'(i) <= cur.pass2_end);
+        if (ts_in_pass2) begin
+          big_mask[i] = (file_level[i] > 4'd9);
+        end
+        else if (cur.pass1_end != 5'h1F && 5'(i) <= cur.pass1_end) begin
+          big_mask[i] = (file_level[i] > 4'd1);
+        end
+        else begin
+          big_mask[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic logic [4:0] lowest(input logic [15:0] mask);
+    logic [4:0] found;
+    found = 5'd16;
+    for (int i = 15; i >= 0; i--) begin
+      if (mask[i]) begin
+        found = 5'(i);
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [4:0] highest(input logic [15:0] mask);
+    logic [4:0] found;
+    found = 5'd16;
+    for (int i = 0; i < 16; i++) begin
+      if (mask[i]) begin
+        found = 5'(i);
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [15:0] below(input logic [3:0] pos);
+    return (16'd1 << pos) - 16'd1;
+  endfunction
+
+  // First item of the stretch
+  logic [4:0] first_big;
+  logic [2:0] start_phase;
+  logic [3:0] start_item;
+
+  assign first_big = block.ts ? lowest(big_mask) : highest(big_mask);
+
+  always_comb begin
+    if (first_big != 5'd16) begin
+      start_phase = PH_REM;
+      start_item  = first_big[3:0];
+    end
+    else if (cur.dec && !block.ts) begin
+      start_phase = PH_DEC;
+      start_item  = cur.pos;
+    end
+    else begin
+      start_phase = PH_SIGN;
+      start_item  = 4'd15;
+    end
+  end
+
+  logic [2:0] work_phase;
+  logic [3:0] work_item;
+
+  assign work_phase = started ? phase : start_phase;
+  assign work_item  = started ? item : start_item;
+
+  // ---------------------------------------------------------------------------
+  // Rice parameter
+  // ---------------------------------------------------------------------------
+
+  // Saturate to 6 bits and keep the parity, which the templates use
+  function automatic logic [5:0] clip6(input logic [17:0] value);
+    return (value > 18'd63) ? {5'b11111, value[0]} : value[5:0];
+  endfunction
+
+  logic [8:0] neighbor_sum;
+  logic [4:0] rice_sum;
+  logic [1:0] rice;
+
+  always_comb begin
+    logic [1:0] x;
+    logic [1:0] y;
+    logic [2:0] nx;
+    logic [2:0] ny;
+    logic [3:0] offset;
+    logic [5:0] value;
+    x            = scan_x(work_item);
+    y            = scan_y(work_item);
+    neighbor_sum = 9'd0;
+    for (int k = 0; k < 5; k++) begin
+      offset = template_offset(k);
+      nx     = {1'b0, x} + {1'b0, offset[3:2]};
+      ny     = {1'b0, y} + {1'b0, offset[1:0]};
+      if (nx < 3'd4 && ny < 3'd4) begin
+        value = view_clip[scan_pos(nx[1:0], ny[1:0])];
+      end
+      else if (ny < 3'd4) begin
+        value = edges.right[nx[0]][ny[1:0]];
+      end
+      else if (nx < 3'd4) begin
+        value = edges.below[ny[0]][nx[1:0]];
+      end
+      else begin
+        value = edges.corner;
+      end
+      neighbor_sum = neighbor_sum + {3'd0, value};
+    end
+    if (block.ts) begin
+      rice_sum = 5'd7;
+    end
+    else if (work_phase == PH_REM) begin
+      rice_sum = (neighbor_sum < 9'd20) ? 5'd0 : ((neighbor_sum > 9'd51) ? 5'd31 : 5'(neighbor_sum - 9'd20));
+    end
+    else begin
+      rice_sum = (neighbor_sum > 9'd31) ? 5'd31 : neighbor_sum[4:0];
+    end
+    rice = rice_param(rice_sum);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Remainder binarization, one bin at a time
+  // ---------------------------------------------------------------------------
+
+  // Prefix count, suffix bits left (0 while in the prefix) and value
+  typedef struct packed {
+    logic        suffix;
+    logic [4:0]  prefix;
+    logic [3:0]  left;
+    logic [16:0] value;
+  } rem_t;
+
+  rem_t rem_q;
+  rem_t rem_start;
+
+  assign rem_start = '0;
+
+  function automatic logic [27:0] rem_step(input rem_t r, input logic b, input logic [1:0] k);
+    rem_t       n;
+    logic       done;
+    logic [4:0] p;
+    logic [3:0] length;
+    n    = r;
+    done = 1'b0;
+    if (!r.suffix) begin
+      p = r.prefix + {4'd0, b};
+      if (b && p != 5'd17) begin
+        n.prefix = p;
+      end
+      else begin
+        n.prefix = p;
+        n.suffix = 1'b1;
+        if (p < 5'd5) begin
+          n.value = 17'(p) << k;
+          length  = {2'd0, k};
+        end
+        else begin
+          n.value = 17'(((17'd1 << (p - 5'd5)) + 17'd4) << k);
+          length  = (p == 5'd17) ? 4'd15 : 4'(p - 5'd5) + {2'd0, k};
+        end
+        n.left = length;
+        done   = (length == 4'd0);
+      end
+    end
+    else begin
+      n.value = r.value + (17'(b) << (r.left - 4'd1));
+      n.left  = r.left - 4'd1;
+      done    = (r.left == 4'd1);
+    end
+    return {done, n};
+  endfunction
+
+  rem_t       rem_now;
+  logic [27:0] step_first;
+  logic [27:0] step_second;
+  logic        first_done;
+  logic        second_done;
+
+  assign rem_now     = started ? rem_q : rem_start;
+  assign step_first  = rem_step(rem_now, bypass_bins[0], rice);
+  assign first_done  = step_first[27];
+  assign step_second = rem_step(rem_t'(step_first[26:0]), bypass_bins[1], rice);
+  assign second_done = step_second[27];
+
+  // ---------------------------------------------------------------------------
+  // Signs
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] sign_mask;
+  logic [15:0] sign_mask_q;
+  logic [4:0]  sign_count;
+  logic [4:0]  sign_count_q;
+  logic        hidden;
+  logic [4:0]  first_nz;
+  logic [4:0]  last_nz;
+  logic [4:0]  sign_first;
+  logic [4:0]  sign_second;
+  logic        sign_started;
+
+  always_comb begin
+    first_nz = 5'd16;
+    for (int i = 15; i >= 0; i--) begin
+      if (nonzero[i]) begin
+        first_nz = 5'(i);
+      end
+    end
+    last_nz    = highest(nonzero);
+    hidden     = block.sign_hiding & ~block.dep_quant & ~block.ts & (last_nz != 5'd16)
+               & (last_nz - first_nz > 5'd3);
+    sign_count = 5'($countones(nonzero)) - {4'd0, hidden};
+    sign_mask  = nonzero;
+    if (hidden) begin
+      sign_mask[first_nz[3:0]] = 1'b0;
+    end
+  end
+
+  logic [15:0] signs_left;
+  logic [4:0]  signs_todo;
+
+  assign signs_left  = sign_started ? sign_mask_q : sign_mask;
+  assign signs_todo  = sign_started ? sign_count_q : sign_count;
+  assign sign_first  = highest(signs_left);
+  assign sign_second = highest(signs_left & ~(16'd1 << sign_first[3:0]));
+
+  // ---------------------------------------------------------------------------
+  // Item results
+  // ---------------------------------------------------------------------------
+
+  logic [16:0] rem_value;
+  logic [17:0] abs_rem;
+  logic [17:0] abs_dec;
+  logic [17:0] zero_pos;
+  logic [17:0] item_level;
+  logic        item_done;
+  logic        take_two;
+  logic [17:0] out_magnitude;
+  logic        overflow;
+  logic        item_qs_high;
+  logic [1:0]  qs_view;
+  logic [15:0] qs_high_view;
+
+  // A group decoded wholly in bypass continues the quantizer state of the
+  // previous group's bypass levels, which the sequencer never sees.
+  assign qs_view      = (started || (cur.dec && cur.pos == 4'd15)) ? qs_run : cur.qs;
+  assign qs_high_view = started ? qs_high : file_qs_high;
+
+  logic ts_beyond;
+  logic ts_need_sign;
+  logic item_complete;
+
+  assign ts_beyond = block.ts & ((cur.pass1_end == 5'h1F) | ({1'b0, work_item} > cur.pass1_end));
+
+  always_comb begin
+    rem_value     = first_done ? step_first[16:0] : step_second[16:0];
+    ts_need_sign  = ts_beyond & (rem_value != 17'd0) & (first_done | second_done);
+    item_done     = 1'b0;
+    take_two      = 1'b0;
+    item_complete = 1'b0;
+    if (block.ts && ts_sign) begin
+      item_complete = 1'b1;
+    end
+    else if (work_phase == PH_REM || work_phase == PH_DEC) begin
+      item_done     = first_done | second_done;
+      take_two      = ~first_done;
+      item_complete = item_done;
+      if (ts_need_sign) begin
+        take_two      = 1'b1;
+        item_complete = first_done;
+      end
+    end
+    else if (work_phase == PH_SIGN) begin
+      item_done = (signs_todo <= 5'd2);
+      take_two  = (signs_todo >= 5'd2);
+    end
+    zero_pos = 18'(((qs_view > 2'd1) ? 18'd2 : 18'd1) << rice);
+    abs_rem  = view[work_item] + {rem_value, 1'b0};
+    abs_dec = ({1'b0, rem_value} == zero_pos) ? 18'd0 : (({1'b0, rem_value} < zero_pos) ? {1'b0, rem_value} + 18'd1 : {1'b0, rem_value});
+    if (block.ts) begin
+      abs_dec = {1'b0, rem_value};
+    end
+    item_level    = (work_phase == PH_REM) ? abs_rem : abs_dec;
+    if (ts_beyond) begin
+      item_level = {1'b0, rem_value};
+    end
+    item_qs_high  = (work_phase == PH_DEC) ? qs_view[1] : qs_high_view[work_item];
+    out_magnitude = (block.dep_quant && !block.ts && item_level != 18'd0) ? ({item_level[16:0], 1'b0} - {17'd0, item_qs_high}) : item_level;
+    overflow      = item_done & ~(block.ts & ts_sign) & (work_phase == PH_REM || work_phase == PH_DEC)
+                  & (out_magnitude > 18'd32767);
+  end
+
+  // Next item after this one
+  logic [4:0] next_big;
+  logic [2:0] follow_phase;
+  logic [3:0] follow_item;
+
+  assign next_big = block.ts ? lowest(big_mask & ~below(work_item) & ~(16'd1 << work_item))
+                            : highest(big_mask & below(work_item));
+
+  always_comb begin
+    follow_phase = PH_SIGN;
+    follow_item  = 4'd15;
+    if (work_phase == PH_REM) begin
+      if (next_big != 5'd16) begin
+        follow_phase = PH_REM;
+        follow_item  = next_big[3:0];
+      end
+      else if (cur.dec && !block.ts) begin
+        follow_phase = PH_DEC;
+        follow_item  = cur.pos;
+      end
+      else begin
+        follow_phase = PH_SIGN;
+      end
+    end
+    else if (work_phase == PH_DEC) begin
+      if (work_item != 4'd0) begin
+        follow_phase = PH_DEC;
+        follow_item  = work_item - 4'd1;
+      end
+      else begin
+        follow_phase = PH_SIGN;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stretch control
+  // ---------------------------------------------------------------------------
+
+  logic can_start;
+  logic active;
+  logic sign_empty;
+
+  // The last cycle of a stretch loads the output rows, so it waits for the
+  // previous group's rows to be written
+  logic final_wait;
+
+  assign final_wait = write_pending & (block.ts ? (next_big == 5'd16)
+                                                : ((work_phase == PH_SIGN) & (signs_todo <= 5'd2)));
+  assign can_start  = edges_valid;
+  assign active     = stretch & (started | can_start) & ~final_wait;
+  assign sign_empty = (work_phase == PH_SIGN) & (signs_todo == 5'd0);
+
+  assign stretch_bypass     = active & (work_phase == PH_REM || work_phase == PH_DEC || (work_phase == PH_SIGN && !sign_empty));
+  assign stretch_bypass_two = take_two;
+  assign stretch_done       = active & ~stall & (block.ts ? (item_complete & (next_big == 5'd16))
+                                                          : ((work_phase == PH_SIGN) & (item_done | sign_empty)));
+  assign level_error        = active & ~stall & overflow;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      started      <= 1'b0;
+      sign_started <= 1'b0;
+      ts_sign      <= 1'b0;
+      phase        <= PH_IDLE;
+    end
+    else if (active && !stall) begin
+      begin
+        started <= 1'b1;
+        if (!started) begin
+          for (int i = 0; i < 16; i++) begin
+            level[i]    <= {12'd0, file_level[i]};
+            negative[i] <= file_sign[i];
+            qs_high[i]  <= file_qs_high[i];
+          end
+          qs_run  <= qs_view;
+        end
+        if (block.ts && ts_sign) begin
+          negative[work_item] <= bypass_bins[0];
+          ts_sign             <= 1'b0;
+          rem_q               <= rem_start;
+          item                <= next_big[3:0];
+          phase               <= PH_REM;
+        end
+        else if (work_phase == PH_REM || work_phase == PH_DEC) begin
+          if (item_done && ts_need_sign && !first_done) begin
+            level[work_item] <= item_level[15:0];
+            ts_sign          <= 1'b1;
+            phase            <= work_phase;
+            item             <= work_item;
+          end
+          else if (item_done) begin
+            if (ts_need_sign) begin
+              negative[work_item] <= bypass_bins[1];
+            end
+            level[work_item] <= item_level[15:0];
+            rem_q            <= rem_start;
+            phase            <= follow_phase;
+            item             <= follow_item;
+            if (work_phase == PH_DEC) begin
+              qs_high[work_item] <= qs_view[1];
+              qs_run             <= block.dep_quant ? qs_next(qs_view, item_level[0]) : 2'd0;
+            end
+          end
+          else begin
+            rem_q <= rem_t'(step_second[26:0]);
+            phase <= work_phase;
+            item  <= work_item;
+          end
+        end
+        else if (work_phase == PH_SIGN) begin
+          phase        <= PH_SIGN;
+          sign_started <= 1'b1;
+          sign_mask_q  <= signs_left & ~(16'd1 << sign_first[3:0]) & ~(take_two ? (16'd1 << sign_second[3:0]) : 16'd0);
+          sign_count_q <= signs_todo - (take_two ? 5'd2 : 5'd1);
+          negative[sign_first[3:0]] <= bypass_bins[0];
+          if (take_two) begin
+            negative[sign_second[3:0]] <= bypass_bins[1];
+          end
+        end
+      end
+      if (stretch_done) begin
+        started      <= 1'b0;
+        sign_started <= 1'b0;
+        ts_sign      <= 1'b0;
+        phase        <= PH_IDLE;
+      end
+    end
+
+    // Groups closed without a stretch, and mapped rows once written
+    if (close_group) begin
+      for (int i = 0; i < 16; i++) begin
+        level[i]    <= {12'd0, file_level[i]};
+        negative[i] <= file_sign[i];
+        qs_high[i]  <= file_qs_high[i];
+      end
+    end
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Final levels and row writes
+  // ---------------------------------------------------------------------------
+
+  // Levels as they stand after this cycle, for the neighbor edges taken at a
+  // group change in the same cycle and for the output rows
+  logic [15:0][17:0] final_value;
+  logic [15:0]       final_negative;
+  logic [15:0]       qs_high_final;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      logic [17:0] value;
+      logic        neg;
+      value = {2'd0, level[i]};
+      neg   = negative[i];
+      if (close_group || (stretch && !started)) begin
+        value = {14'd0, file_level[i]};
+        neg   = file_sign[i];
+      end
+      if (active && !stall && (work_phase == PH_REM || work_phase == PH_DEC) && (item_done || (block.ts && ts_sign))
+          && work_item == 4'(i)) begin
+        if (item_done) begin
+          value = item_level;
+        end
+        if (block.ts && ts_sign) begin
+          neg = bypass_bins[0];
+        end
+        else if (ts_need_sign && first_done) begin
+          neg = bypass_bins[1];
+        end
+      end
+      if (active && !stall && work_phase == PH_SIGN && !block.ts) begin
+        if (sign_first[3:0] == 4'(i)) begin
+          neg = bypass_bins[0];
+        end
+        if (take_two && sign_second[3:0] == 4'(i)) begin
+          neg = bypass_bins[1];
+        end
+      end
+      final_value[i]    = value;
+      final_negative[i] = neg;
+      level_clip[i]     = clip6(value);
+      level_negative[i] = neg;
+      held_clip[i]      = clip6({2'd0, level[i]});
+      held_negative[i]  = negative[i];
+    end
+    qs_high_final = close_group ? file_qs_high : qs_high_view;
+  end
+
+  // Output rows: the finished group's magnitudes and signs are kept apart
+  // from the working levels, so the next stretch can start while its rows
+  // are written
+  logic [15:0][15:0] out_abs;
+  logic [15:0]       out_qs_high;
+  logic [15:0]       out_negative;
+  logic [15:0]       out_map;
+  logic [3:0][11:0]  map_left;
+  logic [3:0][11:0]  map_above;
+  logic [2:0]        out_x;
+  logic [2:0]        out_y;
+  logic              load_rows;
+  logic              parity;
+
+  assign load_rows = stretch_done | close_group;
+
+  always_comb begin
+    parity = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      parity = parity ^ final_value[i][0];
+    end
+  end
+
+  assign row = 2'(3'd4 - writes_left);
+
+  always_comb begin
+    logic [15:0] previous;
+    previous = 16'd0;
+    for (int x = 0; x < 4; x++) begin
+      logic [3:0]  n;
+      logic [15:0] left;
+      logic [15:0] above;
+      logic [15:0] predictor;
+      logic [15:0] value;
+      n     = scan_pos(2'(x), row);
+      value = out_abs[n];
+      if (x == 0) begin
+        left = {4'd0, map_left[row]};
+      end
+      else begin
+        left = previous;
+      end
+      if (row == 2'd0) begin
+        above = {4'd0, map_above[x]};
+      end
+      else begin
+        above = out_abs[scan_pos(2'(x), row - 2'd1)];
+      end
+      predictor = (left > above) ? left : above;
+      if (out_map[n] && value != 16'd0) begin
+        if (value == 16'd1 && predictor != 16'd0) begin
+          value = predictor;
+        end
+        else if (value <= predictor) begin
+          value = value - 16'd1;
+        end
+      end
+      previous        = value;
+      mapped[x]       = {2'd0, value};
+      row_negative[x] = out_negative[n];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_rows) begin
+      for (int i = 0; i < 16; i++) begin
+        out_abs[i]      <= final_value[i][15:0];
+        out_qs_high[i]  <= qs_high_final[i];
+        out_negative[i] <= final_negative[i];
+        if (!close_group && hidden && first_nz == 5'(i)) begin
+          out_negative[i] <= parity;
+        end
+        out_map[i] <= block.ts && !block.bdpcm && !(close_group ? 1'b0 : (cur.pass1_end == 5'h1F))
+                   && (close_group || 5'(i) <= cur.pass1_end);
+      end
+      for (int i = 0; i < 4; i++) begin
+        map_left[i]  <= {edges.right[1][i], edges.right[0][i]};
+        map_above[i] <= {edges.below[1][i], edges.below[0][i]};
+      end
+      out_x <= close_group ? close_x : cur.xs;
+      out_y <= close_group ? close_y : cur.ys;
+    end
+    else if (write_pending && row_accept) begin
+      for (int x = 0; x < 4; x++) begin
+        out_abs[scan_pos(2'(x), row)] <= mapped[x][15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writes_left <= 3'd0;
+    end
+    else if (load_rows) begin
+      writes_left <= 3'd4;
+    end
+    else if (writes_left != 3'd0 && row_accept) begin
+      writes_left <= writes_left - 3'd1;
+    end
+  end
+
+  logic held;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      held <= 1'b0;
+    end
+    else if (load_rows) begin
+      held <= 1'b1;
+    end
+    else if (active && !started) begin
+      held <= 1'b0;
+    end
+  end
+
+  assign rows_final    = held & ~stretch;
+  assign rows_loading  = load_rows;
+  assign write_pending = (writes_left != 3'd0);
+  assign row_write     = write_pending;
+  assign row_address   = {out_y, out_x, row};
+  assign rows_done     = (writes_left == 3'd1) & row_accept;
+  assign rows_x        = out_x;
+  assign rows_y        = out_y;
+
+  // Dependent quantization gives 2 |level| - 1 in quantizer states 2 and 3
+  for (genvar x = 0; x < 4; x++) begin : row_words
+    logic [15:0] magnitude;
+    assign magnitude = (block.dep_quant && !block.ts)
+                     ? ({mapped[x][14:0], 1'b0} - {15'd0, out_qs_high[scan_pos(2'(x), row)]})
+                     : mapped[x][15:0];
+    assign row_data[16*x +: 16] = (mapped[x][15:0] == 16'd0) ? 16'd0
+                                : (row_negative[x] ? -magnitude : magnitude);
+  end
+
+  // Last column and row of the group just written, for transform skip
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [17:0] column_value;
+      logic [17:0] row_value;
+      column_value   = {2'd0, out_abs[scan_pos(2'd3, 2'(i))]};
+      row_value      = {2'd0, out_abs[scan_pos(2'(i), 2'd3)]};
+      if (row == 2'd3) begin
+        row_value = mapped[i];
+        if (i == 3) begin
+          column_value = mapped[3];
+        end
+      end
+      last_column[i] = (column_value > 18'd4095) ? 12'd4095 : column_value[11:0];
+      last_row[i]    = (row_value > 18'd4095) ? 12'd4095 : row_value[11:0];
+    end
+  end
+
+endmodule
