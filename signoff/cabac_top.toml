@@ -1,0 +1,64 @@
+# Tabouret-CABAC, revision A: sign-off configuration of the flat block
+
+include = "signoff/cabac_top.limits.toml"
+design = "design.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Memory macros: the kit's views, with the project's own simulation models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Crossings: reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_recon_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each entering through a two-flop synchronizer of its own domain"
+
+# Crossings: coefficient FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["*write_gray", "*read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*core_request", "*core_answer", "*recon_request", "*recon_answer"]
+reason = "FIFO reset request and answer levels, held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*entry"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+# Scan added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after placement"
+
+[files]
+synth = "build/flow/synth/cabac_top.v"
+def = "build/flow/5_stitch.def"
