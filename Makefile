@@ -1,0 +1,198 @@
+# ------------------------------------------------------------------------------
+# Makefile : synthesis, layout to placement, checks and CI
+# ------------------------------------------------------------------------------
+
+TOP        := cabac_top
+BUILD      := build/flow
+STAMPS     := $(BUILD)/stamps
+LOGS       := $(BUILD)/logs
+SYNTH_DIR  := $(BUILD)/synth
+TRIALS     := $(BUILD)/trials
+EQ_DIR     := $(BUILD)/eqcheck
+EARLY_DIR  := build/signoff/early
+CI_DIR     := build/ci
+
+include flow/kit.mk
+include tools/tools.mk
+
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_TCL   := flow/setup.tcl flow/settings.tcl flow/kit.mk
+SDC_FUNC   := constraints/func.sdc
+CONFIG     := signoff/$(TOP).toml
+
+export PLATFORM_DIR LIBS_SS LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT TRACKS
+export FLOW_OUT     := $(BUILD)
+export FLOW_SDC     := $(SDC_FUNC)
+export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: all synth units floorplan place eqcheck early check-floorplan cases model-test bench ci ci-signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage's stamp is rewritten only when the content of its inputs (or the
+# settings passed as the third argument) changes, so an edit rebuilds the
+# stage and everything after it, and a touch or a rerun that gives the same
+# database rebuilds nothing.
+define stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Run one layout stage, keep its log, and show the end of it on failure.
+define layout_stage
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
+	@touch $@
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC_FUNC) SYNTH_FILES="$(RTL_FILES)" \
+            SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)"
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/kit.mk,$(LIBS_SS) $(MACRO_LIBS)))
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	$(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR) $(SYNTHESIS) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
+	@touch $@
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Trial builds for sizing only, flat as the main build: make trial-3 builds
+# three engines. The unit build keeps every module, for counts by unit.
+# TRIAL_PERIOD (ps) relaxes the clock of a trial build.
+TRIAL_PERIOD ?=
+TRIAL_NAME    = engines_$*$(if $(TRIAL_PERIOD),_period_$(TRIAL_PERIOD))
+
+trial-%: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	@mkdir -p $(LOGS)
+	$(SYNTH_ENV) SYNTH_ENGINES=$* SYNTH_PERIOD=$(TRIAL_PERIOD) SYNTH_OUT=$(TRIALS)/$(TRIAL_NAME) $(SYNTHESIS) \
+	    > $(LOGS)/trial_$(TRIAL_NAME).log 2>&1 || { tail -30 $(LOGS)/trial_$(TRIAL_NAME).log; exit 1; }
+
+units: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	@mkdir -p $(LOGS)
+	$(SYNTH_ENV) SYNTH_UNITS=1 SYNTH_OUT=$(TRIALS)/units $(SYNTHESIS) \
+	    > $(LOGS)/units.log 2>&1 || { tail -30 $(LOGS)/units.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_TCL) $(SDC_FUNC) $(SYNTH_DIR)/$(TOP).v))
+$(eval $(call stamp,scan,flow/scan_swap.tcl $(FLOW_TCL) $(BUILD)/1_floorplan.odb))
+$(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_TCL) $(BUILD)/2_scan.odb))
+$(eval $(call stamp,place,flow/place.tcl $(FLOW_TCL) $(SDC_FUNC) $(BUILD)/3_pdn.odb))
+$(eval $(call stamp,stitch,flow/scan_stitch.tcl $(FLOW_TCL) $(SDC_FUNC) $(BUILD)/4_place.odb))
+$(eval $(call stamp,report,flow/report.tcl $(FLOW_TCL) $(SDC_FUNC) $(BUILD)/5_stitch.odb))
+$(eval $(call stamp,picture,flow/picture.tcl $(BUILD)/5_stitch.def))
+
+$(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan
+	$(call layout_stage,floorplan,1_floorplan)
+
+$(BUILD)/2_scan.odb: $(STAMPS)/scan
+	$(call layout_stage,scan_swap,2_scan)
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn
+	$(call layout_stage,pdn,3_pdn)
+
+$(BUILD)/4_place.odb: $(STAMPS)/place
+	$(call layout_stage,place,4_place)
+
+$(BUILD)/5_stitch.odb $(BUILD)/5_stitch.def $(BUILD)/5_stitch.v &: $(STAMPS)/stitch
+	$(call layout_stage,scan_stitch,5_stitch)
+
+$(BUILD)/timing.txt: $(STAMPS)/report
+	$(call layout_stage,report,report)
+
+$(BUILD)/placement.png: $(STAMPS)/picture
+	PICTURE_DEF=$(BUILD)/5_stitch.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -30 $(LOGS)/picture.log; exit 1; }
+
+floorplan: $(BUILD)/3_pdn.odb
+
+place: $(BUILD)/5_stitch.def $(BUILD)/timing.txt $(BUILD)/placement.png
+	@cat $(BUILD)/timing.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed, stitched netlist with the RTL
+# ------------------------------------------------------------------------------
+
+export EQ_JOB
+$(eval $(call stamp,eqcheck,$(BUILD)/5_stitch.v $(RTL_FILES) tools/tools.mk tools/eqcheck_netlist.py))
+
+$(EQ_DIR)/passed: $(STAMPS)/eqcheck
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call EQ_REFERENCE,$(EQ_DIR)/in/ref.v) > $(EQ_DIR)/reference.log 2>&1 || { tail -30 $(EQ_DIR)/reference.log; exit 1; }
+	python3 tools/eqcheck_netlist.py $(BUILD)/5_stitch.v $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+	    tail -20 run.log; exit $$status
+	touch $@
+
+eqcheck: $(EQ_DIR)/passed
+
+# ------------------------------------------------------------------------------
+# Sign-off and own checks
+# ------------------------------------------------------------------------------
+
+early: $(BUILD)/5_stitch.def
+	signoff run $(CONFIG) -j 6 --early $(BUILD)/5_stitch.def --out $(EARLY_DIR)
+
+check-floorplan: $(BUILD)/5_stitch.def
+	python3 -m unittest discover -s checks/tests
+	python3 checks/floorplan_check.py --def $(BUILD)/5_stitch.def --floorplan $(BUILD)/1_floorplan.def \
+	    --settings flow/settings.tcl --record $(BUILD)/floorplan.txt --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# ------------------------------------------------------------------------------
+# Model and testbench
+# ------------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m unittest discover -s model/tests
+
+BENCH_MK := $(wildcard tools/sim.mk tb/bench.mk)
+ifneq ($(BENCH_MK),)
+include $(BENCH_MK)
+else
+bench:
+	@echo "bench: the testbench's make include (tools/sim.mk or tb/bench.mk) is missing" >&2
+	@exit 1
+endif
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Every step runs even after an earlier one failed, and the target fails if
+# any did. The early sign-off takes six threads, so the equivalence check runs
+# beside it on eight.
+ci:
+	@failed=""; \
+	for step in model-test ci-signoff place "-k -j 2 EQ_THREADS=8 eqcheck early" check-floorplan; do \
+	    echo "==== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: passed"
+
+ci-signoff:
+	signoff run $(CONFIG) -j 12 --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+
+clean:
+	rm -rf $(BUILD) $(CI_DIR) $(EARLY_DIR)
+
+FORCE:

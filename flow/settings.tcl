@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------------------
+# settings.tcl : layout settings by stage of the flow
+# ------------------------------------------------------------------------------
+
+# Plain "set name value" lines only: the floorplan check reads this file too.
+
+# Run
+set threads                8
+
+# Cells: LVT only, no xp or x1p sizes, no flop, latch or gate without a scan
+# twin; the RVT library is read for the clock gate of the RTL alone
+set dont_use               {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+
+# Floorplan: outline
+set utilization            0.54
+set aspect_ratio           1.30
+set core_margin            1.08
+set site_name              asap7sc7p5t
+
+# Floorplan: keep-out for the process and voltage monitor
+set keepout_size           20.0
+set keepout_x_fraction     0.30
+set keepout_y_fraction     0.19
+set keepout_top_layer      M7
+
+# Floorplan: macros
+set macro_halo             2.5
+set context_channel        12.0
+set level_channel          10.0
+set front_channel          10.0
+set level_gap              12.0
+set east_margin            16.0
+set front_x                10.0
+set engine_pattern         {engine[^0-9]*([0-9]+)}
+
+# Floorplan: pins
+set edge_pin_layers        {M4 M6}
+set south_pin_layers       {M5 M7}
+set clk_core_x_fraction    0.50
+set clk_recon_x_fraction   0.85
+
+# Taps
+set tap_distance           25.0
+set tap_cell               TAPCELL_ASAP7_75t_L
+
+# Power grid
+set rail_width             0.018
+set m5_width               0.12
+set m5_spacing             0.072
+set m5_pitch               5.4
+set m5_offset              0.3
+set m6_width               0.288
+set m6_spacing             0.096
+set m6_pitch               5.4
+set m6_offset              0.513
+set m7_width               0.544
+set m7_spacing             0.128
+set m7_pitch               10.8
+set m7_offset              1.0
+set mesh_width             1.6
+set mesh_spacing           1.6
+set mesh_pitch             21.6
+set mesh_offset            2.0
+set m6_m7_cut_pitch        0.078
+set m8_m9_cut_pitch        0.114
+
+# Routing layers
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+
+# Global placement
+set place_density          0.60
+
+# Scan
+set core_chains            15
+set recon_chains           1
+set chain_column_width     8.0
+set scan_flop              SDFH
+set sync_first_stage       stage1
+set sync_second_stage      stage2
