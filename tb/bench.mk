@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------------
+# bench.mk : Verilator build and runs of the testbench
+# ------------------------------------------------------------------------------
+
+# Sources, from design.json
+BENCH_DESIGN   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_SOURCES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_MODELS   := $(wildcard rtl/models/*.sv)
+
+BENCH_BUILD    ?= build/tb
+BENCH_JOBS     ?= 3
+BENCH_ONLY     ?=
+BENCH_PROGRAM  := $(BENCH_BUILD)/verilator/bench
+
+BENCH_ARGS     ?=
+
+# Unknown registers start as random values, as in the sign-off build.
+VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   --x-initial unique --x-assign unique \
+                   -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
+
+.PHONY: bench bench-build bench-ports
+
+# Build
+$(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
+	@mkdir -p $(BENCH_BUILD)
+	$(VERILATOR_BENCH) $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(BENCH_BUILD)/build.log; exit 1; }
+
+bench-build: $(BENCH_PROGRAM)
+
+# Port widths against the bench's engine count
+bench-ports:
+	@mkdir -p $(BENCH_BUILD)
+	verilator --lint-only --timing -Wall -Wno-fatal --top-module cabac_tb \
+	  $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/ports.log 2>&1 || true
+	@if grep -E '^%Warning-WIDTH.*tb/cabac_tb.sv.*port connection' $(BENCH_BUILD)/ports.log; then \
+	  echo "cabac_top port widths differ from the bench's ENGINES"; exit 1; fi
+	@if grep -q '^%Error' $(BENCH_BUILD)/ports.log; then grep -m 5 '^%Error' $(BENCH_BUILD)/ports.log; exit 1; fi
+	@echo "port widths match ENGINES = 4"
+
+# Runs
+bench: bench-ports $(BENCH_PROGRAM)
+	python3 tb/run_bench.py --command '$(BENCH_PROGRAM) {args} $(BENCH_ARGS)' --logs $(BENCH_BUILD)/runs \
+	  --jobs $(BENCH_JOBS) --budget 40 $(if $(BENCH_ONLY),--only $(BENCH_ONLY))

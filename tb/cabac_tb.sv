@@ -1,0 +1,1294 @@
+// -----------------------------------------------------------------------------
+// cabac_tb.sv : self-checking top-level testbench of cabac_top
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module cabac_tb;
+
+  import cabac_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+
+  localparam int  ENGINES             = 4;
+  localparam int  MAX_PHASES          = 8;
+  localparam int  SLOTS               = MAX_PHASES * ENGINES;
+  localparam real CORE_MHZ            = 850.0;
+  localparam real RECON_PERIOD_NS     = 1.4286;
+  localparam real RECON_START_NS      = 0.3183;
+  localparam real DRIVE_DELAY_NS      = 0.2;
+  localparam int  RESET_RECON_CYCLES  = 8;
+  localparam int  START_RECON_CYCLES  = 20;
+  localparam int  CLOSE_EDGES         = 4;
+  localparam int  REOPEN_EDGES        = 16;
+  localparam int  LATENCY_ALLOWANCE   = 9;
+  localparam int  WATCHDOG_CYCLES     = 20000;
+  localparam int  DRAIN_SLACK_WORDS   = 16;
+  localparam int  MAX_DROPPED_BLOCKS  = 3;
+  localparam int  QUIET_CYCLES        = 64;
+  localparam int  SILENT_RECON_CYCLES = 4000;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+
+  logic                  clk_core       = 1'b0;
+  logic                  clk_recon      = 1'b0;
+  logic                  rst_core_n     = 1'b0;
+  logic                  rst_recon_n    = 1'b0;
+  logic [ENGINES-1:0]    se_desc_valid  = '0;
+  wire  [ENGINES-1:0]    se_desc_ready;
+  logic [64*ENGINES-1:0] se_desc_data   = '0;
+  logic [ENGINES-1:0]    se_bits_valid  = '0;
+  wire  [ENGINES-1:0]    se_bits_ready;
+  logic [64*ENGINES-1:0] se_bits_data   = '0;
+  wire  [ENGINES-1:0]    se_state_valid;
+  logic [ENGINES-1:0]    se_state_ready = '0;
+  wire  [32*ENGINES-1:0] se_state_data;
+  wire  [ENGINES-1:0]    iq_coef_valid;
+  logic [ENGINES-1:0]    iq_coef_ready  = '0;
+  wire  [64*ENGINES-1:0] iq_coef_data;
+  wire  [10*ENGINES-1:0] iq_coef_info;
+  wire  [15:0]           scan_out;
+
+  cabac_top dut (
+    .clk_core       (clk_core),
+    .clk_recon      (clk_recon),
+    .rst_core_n     (rst_core_n),
+    .rst_recon_n    (rst_recon_n),
+    .se_desc_valid  (se_desc_valid),
+    .se_desc_ready  (se_desc_ready),
+    .se_desc_data   (se_desc_data),
+    .se_bits_valid  (se_bits_valid),
+    .se_bits_ready  (se_bits_ready),
+    .se_bits_data   (se_bits_data),
+    .se_state_valid (se_state_valid),
+    .se_state_ready (se_state_ready),
+    .se_state_data  (se_state_data),
+    .iq_coef_valid  (iq_coef_valid),
+    .iq_coef_ready  (iq_coef_ready),
+    .iq_coef_data   (iq_coef_data),
+    .iq_coef_info   (iq_coef_info),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Case data and run settings
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] words   [SLOTS][$];
+  packet_t     packets [SLOTS][$];
+  coef_t       coefs   [SLOTS][$];
+  wait_t       waits   [SLOTS][$];
+  int          words_left [SLOTS][$];
+  int          phases;
+
+  string test_name;
+  string case_dir;
+  string case_file;
+  real   core_period_ns  = 0.0;
+  real   recon_period_ns = 0.0;
+  int    seed;
+  int    rotate;
+  bit    stalls;
+  bit    late_bits;
+  bit    check_latency;
+  bit    check_buffers;
+  bit    report_figures;
+  bit    cut_core;
+  bit    cut_recon;
+  bit    trace;
+
+  int          max_errors;
+  logic [63:0] random_state;
+  logic [63:0] recon_random_state;
+  int          errors;
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  longint  core_edge;
+  longint  recon_edge;
+  int      core_reset_edges;
+  int      recon_reset_edges;
+  int      core_free_edges;
+  int      recon_free_edges;
+  realtime core_rise_time     = -1.0;
+  realtime recon_rise_time    = -1.0;
+  realtime core_reset_time    = -1.0;
+  realtime recon_reset_time   = -1.0;
+  bit      core_settled       = 1'b0;
+  bit      recon_settled      = 1'b0;
+  longint  progress_edge;
+
+  int      drive_phase;
+  int      armed_phase;
+  bit      phase_armed;
+  int      coef_phase;
+
+  int          next_offer          [ENGINES];
+  int          accepted            [ENGINES];
+  int          presented           [ENGINES];
+  int          taken               [ENGINES];
+  longint      accept_edge         [ENGINES];
+  int          word_ptr            [ENGINES];
+  int          stream_start        [ENGINES];
+  int          words_since_discard [ENGINES];
+  bit          restart_stream      [ENGINES];
+  int          desc_gap            [ENGINES];
+  int          bits_gap            [ENGINES];
+  bit          late_wait           [ENGINES];
+  int          late_delay          [ENGINES];
+  bit          state_pending       [ENGINES];
+  logic [31:0] state_held          [ENGINES];
+  bit          desc_xfer           [ENGINES];
+  bit          bits_xfer           [ENGINES];
+  bit          reopen_seen         [ENGINES];
+  int          blocks_taken        [ENGINES];
+  int          late_blocks;
+
+  int          coef_index          [ENGINES];
+  bit          coef_pending        [ENGINES];
+  logic [73:0] coef_held           [ENGINES];
+  bit          resync              [ENGINES];
+  int          ready_holdoff       [ENGINES];
+  longint      last_coef_edge;
+  int          dropped_blocks;
+
+  // Per phase and engine figures
+  longint first_block_edge [SLOTS];
+  longint last_taken_edge  [SLOTS];
+  longint block_bins       [SLOTS];
+  longint block_regular    [SLOTS];
+  longint block_bypass_cyc [SLOTS];
+  longint block_count      [SLOTS];
+  bit     phase_counted    [MAX_PHASES];
+  int     worst_margin;
+  int     latency_checked;
+
+  bit      recon_cut_trigger;
+  bit      recon_cut_done;
+
+  // Every variable is set here at time zero, since a gate-level run may start
+  // the bench's own variables from random values.
+  task automatic initialize_state();
+    errors            = 0;
+    max_errors        = 8;
+    seed              = 1;
+    rotate            = 0;
+    stalls            = 1'b0;
+    late_bits         = 1'b0;
+    check_latency     = 1'b1;
+    check_buffers     = 1'b0;
+    report_figures    = 1'b0;
+    cut_core          = 1'b0;
+    cut_recon         = 1'b0;
+    trace             = 1'b0;
+    phases            = 0;
+    core_edge         = 0;
+    recon_edge        = 0;
+    core_reset_edges  = 0;
+    recon_reset_edges = 0;
+    core_free_edges   = 0;
+    recon_free_edges  = 0;
+    progress_edge     = 0;
+    drive_phase       = 0;
+    armed_phase       = 0;
+    phase_armed       = 1'b0;
+    coef_phase        = 0;
+    late_blocks       = 0;
+    last_coef_edge    = 0;
+    dropped_blocks    = 0;
+    worst_margin      = 1 << 30;
+    latency_checked   = 0;
+    recon_cut_trigger = 1'b0;
+    recon_cut_done    = 1'b0;
+    for (int n = 0; n < ENGINES; n++) begin
+      next_offer[n]          = 0;
+      accepted[n]            = 0;
+      presented[n]           = 0;
+      taken[n]               = 0;
+      accept_edge[n]         = 0;
+      word_ptr[n]            = 0;
+      stream_start[n]        = 0;
+      words_since_discard[n] = 0;
+      restart_stream[n]      = 1'b0;
+      desc_gap[n]            = 0;
+      bits_gap[n]            = 0;
+      late_wait[n]           = 1'b0;
+      late_delay[n]          = 0;
+      state_pending[n]       = 1'b0;
+      state_held[n]          = '0;
+      desc_xfer[n]           = 1'b0;
+      bits_xfer[n]           = 1'b0;
+      reopen_seen[n]         = 1'b0;
+      blocks_taken[n]        = 0;
+      coef_index[n]          = 0;
+      coef_pending[n]        = 1'b0;
+      coef_held[n]           = '0;
+      resync[n]              = 1'b0;
+      ready_holdoff[n]       = 0;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      first_block_edge[s] = -1;
+      last_taken_edge[s]  = -1;
+      block_bins[s]       = 0;
+      block_regular[s]    = 0;
+      block_bypass_cyc[s] = 0;
+      block_count[s]      = 0;
+    end
+    for (int p = 0; p < MAX_PHASES; p++)
+      phase_counted[p] = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Messages
+  // ---------------------------------------------------------------------------
+
+  function automatic string now_text();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  bit finished = 1'b0;
+
+  task automatic finish_fail();
+    if (!finished) begin
+      finished = 1'b1;
+      report_settings();
+      $display("BENCH FAIL: %0d error(s) in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR at %s: %s", now_text(), message);
+    if (errors >= max_errors)
+      finish_fail();
+  endtask
+
+  // Each clock domain draws from its own sequence, so the stall pattern does
+  // not depend on how a simulator orders processes of coincident edges.
+  function automatic int random_below(int limit);
+    random_state = xorshift(random_state);
+    return int'(random_state[47:16] % limit);
+  endfunction
+
+  function automatic int recon_random_below(int limit);
+    recon_random_state = xorshift(recon_random_state);
+    return int'(recon_random_state[47:16] % limit);
+  endfunction
+
+  function automatic int slot_of(int phase, int engine);
+    return phase * ENGINES + engine;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Case file reader
+  // ---------------------------------------------------------------------------
+
+  task automatic load_cases(string path);
+    int          fd;
+    int          line_number;
+    string       line;
+    string       keyword;
+    int          phase;
+    int          engine;
+    int          count;
+    int          value;
+    int          number;
+    int          hash;
+    int          slot;
+    logic [63:0] data;
+    logic [31:0] state;
+    logic [9:0]  info;
+    int          consumed;
+    int          regular;
+    int          bypass;
+    int          cycles;
+    packet_t     packet;
+    coef_t       coef;
+    wait_t       pending_waits [$];
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open the case file %s", path));
+      finish_fail();
+    end
+    phase  = 0;
+    phases = 1;
+    engine = -1;
+    line_number = 0;
+    while ($fgets(line, fd)) begin
+      line_number++;
+      hash = -1;
+      for (int i = 0; i < line.len(); i++)
+        if (hash < 0 && line.getc(i) == "#")
+          hash = i;
+      if (hash == 0)
+        line = "";
+      else if (hash > 0)
+        line = line.substr(0, hash - 1);
+      count = $sscanf(line, "%s", keyword);
+      if (count != 1)
+        continue;
+
+      if (keyword == "phase") begin
+        count = $sscanf(line, "phase %d", value);
+        if (count != 1 || value < 0 || value >= MAX_PHASES || value < phase)
+          fail($sformatf("%s:%0d: bad phase line", path, line_number));
+        phase  = value;
+        phases = (value + 1 > phases) ? value + 1 : phases;
+        engine = -1;
+      end else if (keyword == "engine") begin
+        count = $sscanf(line, "engine %d", value);
+        if (count != 1 || value < 0 || value >= ENGINES)
+          fail($sformatf("%s:%0d: bad engine line", path, line_number));
+        else
+          engine = (value + rotate) % ENGINES;
+        pending_waits.delete();
+      end else if (engine < 0) begin
+        fail($sformatf("%s:%0d: record before any engine line", path, line_number));
+      end else if (keyword == "word") begin
+        count = $sscanf(line, "word %h", data);
+        if (count != 1)
+          fail($sformatf("%s:%0d: bad word line", path, line_number));
+        words[slot_of(phase, engine)].push_back(data);
+      end else if (keyword == "packet") begin
+        count = $sscanf(line, "packet %h first_word=%d", data, value);
+        if (count != 2 || value < 0)
+          fail($sformatf("%s:%0d: bad packet line", path, line_number));
+        slot = slot_of(phase, engine);
+        packet            = '0;
+        packet.data       = data;
+        packet.first_word = value;
+        packets[slot].push_back(packet);
+        words_left[slot].push_back(0);
+        foreach (pending_waits[i]) begin
+          pending_waits[i].packet = packets[slot].size() - 1;
+          waits[slot].push_back(pending_waits[i]);
+        end
+        pending_waits.delete();
+      end else if (keyword == "state") begin
+        count = $sscanf(line, "state %h consumed=%d regular=%d bypass=%d cycles=%d",
+                        state, consumed, regular, bypass, cycles);
+        slot = slot_of(phase, engine);
+        if (count != 5)
+          fail($sformatf("%s:%0d: bad state line", path, line_number));
+        else if (packets[slot].size() == 0 || packets[slot][$].has_state)
+          fail($sformatf("%s:%0d: state line without its packet", path, line_number));
+        else begin
+          packet           = packets[slot][$];
+          packet.state     = state;
+          packet.consumed  = consumed;
+          packet.regular   = regular;
+          packet.bypass    = bypass;
+          packet.cycles    = cycles;
+          packet.has_state = 1'b1;
+          packets[slot][packets[slot].size() - 1] = packet;
+        end
+      end else if (keyword == "coef") begin
+        count = $sscanf(line, "coef %h %h", data, info);
+        slot = slot_of(phase, engine);
+        if (count != 2)
+          fail($sformatf("%s:%0d: bad coef line", path, line_number));
+        else if (packets[slot].size() == 0)
+          fail($sformatf("%s:%0d: coef line without its block", path, line_number));
+        else begin
+          coef        = '0;
+          coef.data   = data;
+          coef.info   = info;
+          coef.packet = packets[slot].size() - 1;
+          coefs[slot].push_back(coef);
+          words_left[slot][coef.packet]++;
+        end
+      end else if (keyword == "wait_for") begin
+        count = $sscanf(line, "wait_for %d %d", value, number);
+        if (count != 2 || value < 0 || value >= ENGINES || number < 0)
+          fail($sformatf("%s:%0d: bad wait_for line", path, line_number));
+        else
+          pending_waits.push_back('{packet: 0, engine: (value + rotate) % ENGINES, number: number});
+      end else begin
+        fail($sformatf("%s:%0d: unknown record '%s'", path, line_number, keyword));
+      end
+    end
+    $fclose(fd);
+
+    // Consistency of the file
+    for (int s = 0; s < phases * ENGINES; s++) begin
+      for (int i = 0; i < packets[s].size(); i++)
+        if (!packets[s][i].has_state)
+          fail($sformatf("%s: phase %0d engine %0d packet %0d has no state line",
+                         path, s / ENGINES, s % ENGINES, i));
+      for (int i = 0; i < waits[s].size(); i++)
+        if (waits[s][i].number >= packets[slot_of(s / ENGINES, waits[s][i].engine)].size())
+          fail($sformatf("%s: phase %0d engine %0d waits for a packet that does not exist",
+                         path, s / ENGINES, s % ENGINES));
+    end
+    if (errors > 0)
+      finish_fail();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  // Edges are placed at absolute multiples of the half period, so the
+  // rounding to the time precision never accumulates into a frequency error.
+  initial begin : core_clock
+    longint half;
+    realtime target;
+    wait (core_period_ns > 0.0);
+    half = 0;
+    forever begin
+      half++;
+      target = half * core_period_ns / 2.0;
+      #(target - $realtime);
+      if (half % 2 == 1) begin
+        core_rise_time = $realtime;
+        clk_core = 1'b1;
+      end else begin
+        clk_core = 1'b0;
+      end
+    end
+  end
+
+  initial begin : recon_clock
+    longint half;
+    realtime target;
+    wait (recon_period_ns > 0.0);
+    half = 0;
+    #(RECON_START_NS);
+    forever begin
+      half++;
+      target = RECON_START_NS + half * recon_period_ns / 2.0;
+      #(target - $realtime);
+      if (half % 2 == 1) begin
+        recon_rise_time = $realtime;
+        clk_recon = 1'b1;
+      end else begin
+        clk_recon = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    core_free_edges  = rst_core_n ? core_free_edges + 1 : 0;
+  end
+
+  always @(posedge clk_recon) begin
+    recon_reset_edges = rst_recon_n ? 0 : recon_reset_edges + 1;
+    recon_free_edges  = rst_recon_n ? recon_free_edges + 1 : 0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Registered outputs
+  // ---------------------------------------------------------------------------
+
+  // Every port is registered at the pin, so an output may only move at a
+  // rising edge of its own clock. A change at any other time means that it
+  // follows an input, for example a ready that depends on valid.
+  always @(se_desc_ready or se_bits_ready or se_state_valid or se_state_data)
+    if (core_settled && $realtime != core_rise_time && $realtime != core_reset_time)
+      fail("a se_* output changed away from a rising edge of clk_core");
+
+  always @(iq_coef_valid or iq_coef_data or iq_coef_info)
+    if (recon_settled && $realtime != recon_rise_time && $realtime != recon_reset_time)
+      fail("an iq_* output changed away from a rising edge of clk_recon");
+
+  // ---------------------------------------------------------------------------
+  // Core side: packets, bitstream and state words
+  // ---------------------------------------------------------------------------
+
+  task automatic arm_drivers(int phase);
+    drive_phase = phase;
+    for (int n = 0; n < ENGINES; n++) begin
+      int s;
+      s = slot_of(phase, n);
+      next_offer[n]          = 0;
+      accepted[n]            = 0;
+      presented[n]           = 0;
+      taken[n]               = 0;
+      accept_edge[n]         = 0;
+      word_ptr[n]            = stream_word(s, 0);
+      stream_start[n]        = word_ptr[n];
+      words_since_discard[n] = 0;
+      restart_stream[n]      = 1'b0;
+      desc_gap[n]            = 0;
+      bits_gap[n]            = 0;
+      late_wait[n]           = 1'b0;
+      late_delay[n]          = 0;
+      state_pending[n]       = 1'b0;
+      reopen_seen[n]         = 1'b0;
+      blocks_taken[n]        = 0;
+      first_block_edge[s]    = -1;
+      last_taken_edge[s]     = -1;
+      se_desc_valid[n]       = 1'b0;
+      se_bits_valid[n]       = 1'b0;
+    end
+  endtask
+
+  // Configuration packets leave the bitstream buffer as it is, so the words
+  // offered with them must already be those of the next transform block. After
+  // a block that ended in an error the next block can start a new stream away
+  // from the configuration packet's own first word.
+  function automatic int stream_word(int s, int index);
+    if (index >= packets[s].size())
+      return words[s].size();
+    for (int j = index; j < packets[s].size(); j++)
+      if (is_block(packets[s][j].data))
+        return packets[s][j].first_word;
+    return packets[s][index].first_word;
+  endfunction
+
+  function automatic bit waits_met(int s, int index);
+    for (int i = 0; i < waits[s].size(); i++)
+      if (waits[s][i].packet == index && taken[waits[s][i].engine] <= waits[s][i].number)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Words past the level buffers (FIFO and output registers) number at most
+  // DRAIN_SLACK_WORDS, so a block whose undelivered words, counted with those
+  // of every older block, exceed that still holds its level buffer.
+  task automatic check_buffers_free(int n, int s, int index);
+    int first;
+    int undelivered;
+    int held;
+    first = index - 8 < 0 ? 0 : index - 8;
+    undelivered = 0;
+    held = 0;
+    for (int j = first; j < index; j++)
+      if (words_left[s][j] > 0) begin
+        undelivered += words_left[s][j];
+        if (undelivered > DRAIN_SLACK_WORDS)
+          held++;
+      end
+    if (held >= 2)
+      fail($sformatf("engine %0d accepted packet %0d while both level buffers held undrained blocks (%0d words undelivered)",
+                     n, index, undelivered));
+  endtask
+
+  task automatic accept_packet(int n, int s);
+    packet_t packet;
+    int      index;
+    index = accepted[n];
+    if (index >= packets[s].size()) begin
+      fail($sformatf("engine %0d accepted a packet that was not offered", n));
+      return;
+    end
+    packet = packets[s][index];
+    if (taken[n] != index)
+      fail($sformatf("engine %0d accepted packet %0d before the state word of packet %0d was taken",
+                     n, index, index - 1));
+    if (words_since_discard[n] == 0)
+      fail($sformatf("engine %0d accepted packet %0d with no bitstream word buffered", n, index));
+    if (check_buffers)
+      check_buffers_free(n, s, index);
+    if (is_block(packet.data) && stream_start[n] != packet.first_word)
+      fail($sformatf("case file: phase %0d engine %0d packet %0d starts at word %0d, but the bitstream restarted at word %0d",
+                     drive_phase, n, index, packet.first_word, stream_start[n]));
+    if (is_block(packet.data) && first_block_edge[s] < 0)
+      first_block_edge[s] = core_edge;
+    accept_edge[n] = core_edge;
+    accepted[n]++;
+    if (trace)
+      $display("TRACE %s engine %0d accepted packet %0d %h", now_text(), n, index, packet.data);
+  endtask
+
+  task automatic present_state(int n, int s, logic [31:0] word);
+    packet_t packet;
+    int      index;
+    int      unread;
+    int      consumed;
+    int      latency;
+    index = presented[n];
+    state_pending[n] = 1'b1;
+    state_held[n]    = word;
+    if (index >= accepted[n]) begin
+      fail($sformatf("engine %0d presented state word %h with no packet outstanding", n, word));
+      return;
+    end
+    packet = packets[s][index];
+    latency = int'(core_edge - 1 - accept_edge[n]);
+    if (trace)
+      $display("TRACE %s engine %0d state %h for packet %0d after %0d cycles",
+               now_text(), n, word, index, latency);
+
+    if (is_block(packet.data) && !packet.state[26] && !packet.state[31]) begin
+      if ((word & ~UNREAD_MASK) !== (packet.state & ~UNREAD_MASK))
+        fail($sformatf("engine %0d phase %0d packet %0d (%h): state word %h, expected %h (unread bits not compared)",
+                       n, drive_phase, index, packet.data, word, packet.state));
+      unread   = word[25:18];
+      consumed = 64 * words_since_discard[n] - int'(packet.data[30:25]) - unread;
+      if (word[26] === 1'b0 && consumed != packet.consumed)
+        fail($sformatf("engine %0d phase %0d packet %0d: %0d bits consumed (%0d words, offset %0d, unread %0d), expected %0d",
+                       n, drive_phase, index, consumed, words_since_discard[n], packet.data[30:25], unread,
+                       packet.consumed));
+    end else if (word !== packet.state) begin
+      fail($sformatf("engine %0d phase %0d packet %0d (%h): state word %h, expected %h",
+                     n, drive_phase, index, packet.data, word, packet.state));
+    end
+
+    if (is_block(packet.data) && !packet.state[26]) begin
+      if (check_latency) begin
+        latency_checked++;
+        if (latency > packet.cycles + LATENCY_ALLOWANCE)
+          fail($sformatf("engine %0d phase %0d packet %0d: state word %0d cycles after acceptance, bound %0d + %0d",
+                         n, drive_phase, index, latency, packet.cycles, LATENCY_ALLOWANCE));
+        if (packet.cycles + LATENCY_ALLOWANCE - latency < worst_margin)
+          worst_margin = packet.cycles + LATENCY_ALLOWANCE - latency;
+      end
+      block_bins[s]       += packet.regular + packet.bypass;
+      block_regular[s]    += packet.regular;
+      block_bypass_cyc[s] += (packet.bypass + 1) / 2;
+      block_count[s]      += 1;
+    end
+
+    presented[n]++;
+    if (word[31] === 1'b0) begin
+      words_since_discard[n] = 0;
+      restart_stream[n]      = 1'b1;
+    end
+  endtask
+
+  task automatic core_sample();
+    bit closed;
+    core_edge++;
+    closed = core_reset_edges >= CLOSE_EDGES;
+    if (closed && phase_armed) begin
+      phase_armed = 1'b0;
+      arm_drivers(armed_phase);
+    end
+    if (closed)
+      core_settled = 1'b1;
+
+    for (int n = 0; n < ENGINES; n++) begin
+      logic        desc_valid;
+      logic        desc_ready;
+      logic        bits_valid;
+      logic        bits_ready;
+      logic        state_valid;
+      logic        state_ready;
+      logic [31:0] state_word;
+      int          s;
+      s           = slot_of(drive_phase, n);
+      desc_valid  = se_desc_valid[n];
+      desc_ready  = se_desc_ready[n];
+      bits_valid  = se_bits_valid[n];
+      bits_ready  = se_bits_ready[n];
+      state_valid = se_state_valid[n];
+      state_ready = se_state_ready[n];
+      state_word  = se_state_data[32*n +: 32];
+      desc_xfer[n] = 1'b0;
+      bits_xfer[n] = 1'b0;
+
+      if (closed) begin
+        if (desc_ready !== 1'b0 || bits_ready !== 1'b0 || state_valid !== 1'b0)
+          fail($sformatf("engine %0d: se_* ready or valid not 0 while rst_core_n holds the core in reset", n));
+        continue;
+      end
+      if (!core_settled)
+        continue;
+
+      if ($isunknown({desc_ready, bits_ready, state_valid}))
+        fail($sformatf("engine %0d: unknown value on se_desc_ready, se_bits_ready or se_state_valid", n));
+      if (state_valid === 1'b1 && $isunknown(state_word))
+        fail($sformatf("engine %0d: unknown bits in a presented state word", n));
+
+      // Ports reopen after reset
+      if (!reopen_seen[n] && rst_core_n && core_free_edges > REOPEN_EDGES) begin
+        reopen_seen[n] = 1'b1;
+        if (bits_ready !== 1'b1 && words_since_discard[n] == 0 && accepted[n] == 0)
+          fail($sformatf("engine %0d: se_bits_ready still 0 %0d cycles after rst_core_n was released", n, REOPEN_EDGES));
+      end
+      if (bits_ready === 1'b1)
+        reopen_seen[n] = 1'b1;
+
+      // Packet link
+      if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
+        desc_xfer[n]  = 1'b1;
+        progress_edge = core_edge;
+        accept_packet(n, s);
+      end
+
+      // State link
+      if (state_valid === 1'b1) begin
+        if (!state_pending[n])
+          present_state(n, s, state_word);
+        else if (state_word !== state_held[n])
+          fail($sformatf("engine %0d: state word changed from %h to %h before it was taken",
+                         n, state_held[n], state_word));
+      end else if (state_pending[n]) begin
+        if (rst_core_n && core_free_edges > REOPEN_EDGES)
+          fail($sformatf("engine %0d: se_state_valid fell before the state word was taken", n));
+        state_pending[n] = 1'b0;
+      end
+      if (state_valid === 1'b1 && state_word[31] === 1'b0 && bits_ready === 1'b1)
+        fail($sformatf("engine %0d: se_bits_ready is 1 while a block's state word waits", n));
+
+      // Bitstream link
+      if (bits_valid === 1'b1 && bits_ready === 1'b1) begin
+        bits_xfer[n] = 1'b1;
+        progress_edge = core_edge;
+        words_since_discard[n]++;
+        if (trace)
+          $display("TRACE %s engine %0d word %0d", now_text(), n, word_ptr[n]);
+        word_ptr[n]++;
+      end
+
+      if (state_valid === 1'b1 && state_ready === 1'b1) begin
+        progress_edge = core_edge;
+        state_pending[n] = 1'b0;
+        if (taken[n] < packets[s].size() && is_block(packets[s][taken[n]].data))
+          blocks_taken[n]++;
+        taken[n]++;
+        last_taken_edge[s] = core_edge;
+      end
+    end
+
+    if (core_edge - progress_edge > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no transfer on any se_* link for %0d cycles", WATCHDOG_CYCLES));
+      for (int n = 0; n < ENGINES; n++)
+        $display("  engine %0d phase %0d: offered %0d accepted %0d presented %0d taken %0d of %0d packets, word %0d of %0d, coef %0d of %0d",
+                 n, drive_phase, next_offer[n], accepted[n], presented[n], taken[n],
+                 packets[slot_of(drive_phase, n)].size(), word_ptr[n], words[slot_of(drive_phase, n)].size(),
+                 coef_index[n], coefs[slot_of(coef_phase, n)].size());
+      finish_fail();
+    end
+  endtask
+
+  task automatic core_drive();
+    for (int n = 0; n < ENGINES; n++) begin
+      int      s;
+      packet_t packet;
+      s = slot_of(drive_phase, n);
+
+      // Packets
+      if (desc_xfer[n]) begin
+        se_desc_valid[n] = 1'b0;
+        next_offer[n]++;
+        desc_gap[n] = (stalls && random_below(2) == 0) ? 1 + random_below(6) : 0;
+      end
+      if (!se_desc_valid[n] && next_offer[n] < packets[s].size() && waits_met(s, next_offer[n])) begin
+        if (desc_gap[n] > 0) begin
+          desc_gap[n]--;
+        end else begin
+          se_desc_valid[n]         = 1'b1;
+          se_desc_data[64*n +: 64] = packets[s][next_offer[n]].data;
+        end
+      end
+
+      // Bitstream restart after a block
+      if (restart_stream[n]) begin
+        restart_stream[n] = 1'b0;
+        se_bits_valid[n]  = 1'b0;
+        if (accepted[n] < packets[s].size()) begin
+          packet          = packets[s][accepted[n]];
+          word_ptr[n]     = stream_word(s, accepted[n]);
+          stream_start[n] = word_ptr[n];
+          if (late_bits && is_block(packet.data)) begin
+            late_blocks++;
+            if (late_blocks % 2 == 1) begin
+              late_wait[n]  = 1'b1;
+              late_delay[n] = 3 + random_below(12);
+            end
+          end
+        end else begin
+          word_ptr[n] = words[s].size();
+        end
+      end
+      if (bits_xfer[n]) begin
+        se_bits_valid[n] = 1'b0;
+        bits_gap[n] = (stalls && random_below(3) == 0) ? 1 + random_below(4) : 0;
+      end
+      if (late_wait[n] && !state_pending[n] && taken[n] == accepted[n]) begin
+        if (late_delay[n] > 0)
+          late_delay[n]--;
+        else
+          late_wait[n] = 1'b0;
+      end
+      if (!se_bits_valid[n] && !late_wait[n] && word_ptr[n] < words[s].size()) begin
+        if (bits_gap[n] > 0) begin
+          bits_gap[n]--;
+        end else begin
+          se_bits_valid[n]         = 1'b1;
+          se_bits_data[64*n +: 64] = words[s][word_ptr[n]];
+        end
+      end
+
+      // State words
+      se_state_ready[n] = stalls ? (random_below(4) != 0) : 1'b1;
+    end
+  endtask
+
+  initial begin : core_side
+    wait (core_period_ns > 0.0);
+    forever begin
+      @(negedge clk_core);
+      core_sample();
+      @(posedge clk_core);
+      #(DRIVE_DELAY_NS);
+      core_drive();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reconstruction side: coefficient words
+  // ---------------------------------------------------------------------------
+
+  task automatic mark_dropped(int s, int from, int to);
+    for (int k = from; k < to; k++)
+      if (words_left[s][coefs[s][k].packet] > 0)
+        words_left[s][coefs[s][k].packet]--;
+  endtask
+
+  task automatic resume_after_reset(int n, int s, logic [63:0] data, logic [9:0] info);
+    int index;
+    int blocks;
+    int found;
+    index = coef_index[n];
+    if (index < coefs[s].size() && coefs[s][index].info[0] &&
+        data === coefs[s][index].data && info === coefs[s][index].info)
+      return;
+    if (info[0] !== 1'b1) begin
+      fail($sformatf("engine %0d: first word after rst_recon_n is not a block's first word (%h %h)", n, data, info));
+      return;
+    end
+    blocks = 1;
+    found  = -1;
+    for (int k = index + 1; k < coefs[s].size() && found < 0 && blocks <= MAX_DROPPED_BLOCKS; k++)
+      if (coefs[s][k].packet != coefs[s][k - 1].packet) begin
+        if (coefs[s][k].data === data && coefs[s][k].info === info)
+          found = k;
+        else
+          blocks++;
+      end
+    if (found < 0) begin
+      fail($sformatf("engine %0d: word %h %h after rst_recon_n starts none of the next %0d blocks",
+                     n, data, info, MAX_DROPPED_BLOCKS));
+      return;
+    end
+    dropped_blocks += blocks;
+    $display("NOTE %s engine %0d: rst_recon_n dropped %0d block(s), %0d word(s); the drain resumed at block %0d",
+             now_text(), n, blocks, found - index, coefs[s][found].packet);
+    mark_dropped(s, index, found);
+    coef_index[n] = found;
+  endtask
+
+  task automatic receive_coef(int n, logic [63:0] data, logic [9:0] info);
+    int    s;
+    int    index;
+    coef_t expected;
+    s = slot_of(coef_phase, n);
+    if (resync[n] && rst_recon_n) begin
+      resync[n] = 1'b0;
+      resume_after_reset(n, s, data, info);
+    end
+    index = coef_index[n];
+    if (index >= coefs[s].size()) begin
+      fail($sformatf("engine %0d: unexpected coefficient word %h %h after the last expected one of phase %0d",
+                     n, data, info, coef_phase));
+      return;
+    end
+    expected = coefs[s][index];
+    if (trace)
+      $display("TRACE %s engine %0d coef %h %h", now_text(), n, data, info);
+    if (data !== expected.data || info !== expected.info)
+      fail($sformatf("engine %0d phase %0d block %0d (packet %h) word %0d: coefficient %h info %h, expected %h info %h",
+                     n, coef_phase, expected.packet, packets[s][expected.packet].data, index,
+                     data, info, expected.data, expected.info));
+    coef_index[n]++;
+    if (words_left[s][expected.packet] > 0)
+      words_left[s][expected.packet]--;
+
+    // Mid-block point for the reconstruction reset. Eight words left are more
+    // than can pass before the port closes, so the block is really cut.
+    if (cut_recon && !recon_cut_done && n == 0 && coef_phase == 0 && !expected.info[1] &&
+        !expected.info[0] && words_left[s][expected.packet] >= 8 && index >= coefs[s].size() / 4 &&
+        coefs[s][$].packet > expected.packet + 2)
+      recon_cut_trigger = 1'b1;
+  endtask
+
+  task automatic recon_sample();
+    bit closed;
+    bit guarded;
+    recon_edge++;
+    closed  = recon_reset_edges >= CLOSE_EDGES;
+    guarded = !rst_recon_n || recon_free_edges <= REOPEN_EDGES || !rst_core_n || core_free_edges <= 4 * REOPEN_EDGES;
+    if (closed)
+      recon_settled = 1'b1;
+    for (int n = 0; n < ENGINES; n++) begin
+      logic        valid;
+      logic        ready;
+      logic [63:0] data;
+      logic [9:0]  info;
+      valid = iq_coef_valid[n];
+      ready = iq_coef_ready[n];
+      data  = iq_coef_data[64*n +: 64];
+      info  = iq_coef_info[10*n +: 10];
+      if (closed) begin
+        if (valid !== 1'b0)
+          fail($sformatf("engine %0d: iq_coef_valid not 0 while rst_recon_n holds the reconstruction side in reset", n));
+        coef_pending[n] = 1'b0;
+        continue;
+      end
+      if (!recon_settled)
+        continue;
+      if ($isunknown(valid))
+        fail($sformatf("engine %0d: unknown value on iq_coef_valid", n));
+      if (valid === 1'b1 && $isunknown({data, info}))
+        fail($sformatf("engine %0d: unknown bits in a presented coefficient word", n));
+      if (valid === 1'b1) begin
+        last_coef_edge = recon_edge;
+        if (!coef_pending[n]) begin
+          coef_pending[n] = 1'b1;
+          coef_held[n]    = {data, info};
+        end else if ({data, info} !== coef_held[n] && !guarded) begin
+          fail($sformatf("engine %0d: coefficient word changed before it was taken", n));
+        end
+      end else if (coef_pending[n]) begin
+        if (!guarded)
+          fail($sformatf("engine %0d: iq_coef_valid fell before the word was taken", n));
+        coef_pending[n] = 1'b0;
+      end
+      if (valid === 1'b1 && ready === 1'b1) begin
+        coef_pending[n] = 1'b0;
+        receive_coef(n, data, info);
+      end
+    end
+  endtask
+
+  task automatic recon_drive();
+    for (int n = 0; n < ENGINES; n++) begin
+      if (!stalls) begin
+        iq_coef_ready[n] = 1'b1;
+      end else if (ready_holdoff[n] > 0) begin
+        ready_holdoff[n]--;
+        iq_coef_ready[n] = 1'b0;
+      end else if (recon_random_below(400) == 0) begin
+        ready_holdoff[n] = 100 + recon_random_below(200);
+        iq_coef_ready[n] = 1'b0;
+      end else begin
+        iq_coef_ready[n] = recon_random_below(10) < 7;
+      end
+    end
+  endtask
+
+  initial begin : recon_side
+    wait (recon_period_ns > 0.0);
+    forever begin
+      @(negedge clk_recon);
+      recon_sample();
+      @(posedge clk_recon);
+      #(DRIVE_DELAY_NS);
+      recon_drive();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic pulse_core_reset(int next_phase);
+    rst_core_n      = 1'b0;
+    core_reset_time = $realtime;
+    armed_phase     = next_phase;
+    phase_armed     = 1'b1;
+    #(RESET_RECON_CYCLES * recon_period_ns);
+    if (phase_armed)
+      fail("the core reset ended before the ports closed");
+    rst_core_n      = 1'b1;
+    core_reset_time = $realtime;
+    coef_phase      = next_phase;
+    for (int n = 0; n < ENGINES; n++) begin
+      coef_index[n]   = 0;
+      coef_pending[n] = 1'b0;
+      resync[n]       = 1'b0;
+    end
+  endtask
+
+  task automatic pulse_recon_reset();
+    rst_recon_n      = 1'b0;
+    recon_reset_time = $realtime;
+    for (int n = 0; n < ENGINES; n++)
+      resync[n] = 1'b1;
+    #(RESET_RECON_CYCLES * recon_period_ns);
+    rst_recon_n      = 1'b1;
+    recon_reset_time = $realtime;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Phase completion
+  // ---------------------------------------------------------------------------
+
+  function automatic bit states_done(int phase);
+    for (int n = 0; n < ENGINES; n++)
+      if (taken[n] < packets[slot_of(phase, n)].size())
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit coefs_done(int phase);
+    for (int n = 0; n < ENGINES; n++)
+      if (coef_index[n] < coefs[slot_of(phase, n)].size())
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic settle_missing(int phase);
+    for (int n = 0; n < ENGINES; n++) begin
+      int s;
+      int index;
+      int blocks;
+      s     = slot_of(phase, n);
+      index = coef_index[n];
+      if (index >= coefs[s].size())
+        continue;
+      blocks = 1;
+      for (int k = index + 1; k < coefs[s].size(); k++)
+        if (coefs[s][k].packet != coefs[s][k - 1].packet)
+          blocks++;
+      if (resync[n] && blocks <= MAX_DROPPED_BLOCKS) begin
+        $display("NOTE %s engine %0d: rst_recon_n dropped the last %0d block(s) of phase %0d", now_text(), n, blocks, phase);
+        dropped_blocks += blocks;
+        mark_dropped(s, index, coefs[s].size());
+        coef_index[n] = coefs[s].size();
+        resync[n]     = 1'b0;
+      end else begin
+        fail($sformatf("engine %0d phase %0d: %0d coefficient word(s) never came; next expected %h %h of block %0d",
+                       n, phase, coefs[s].size() - index, coefs[s][index].data, coefs[s][index].info,
+                       coefs[s][index].packet));
+      end
+    end
+  endtask
+
+  task automatic wait_phase(int phase);
+    while (phase_armed || drive_phase != phase || !states_done(phase))
+      @(posedge clk_core);
+    while (!coefs_done(phase)) begin
+      @(posedge clk_recon);
+      if (recon_edge - last_coef_edge > SILENT_RECON_CYCLES) begin
+        settle_missing(phase);
+        break;
+      end
+    end
+    repeat (QUIET_CYCLES) @(posedge clk_core);
+    phase_counted[phase] = 1'b1;
+    $display("phase %0d done at %s", phase, now_text());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Figures
+  // ---------------------------------------------------------------------------
+
+  task automatic report_settings();
+    $display("run %s: cases %s, rotation %0d, seed %0d, clk_core %0.4f ns, clk_recon %0.4f ns, %0d engines",
+             test_name, case_file, rotate, seed, core_period_ns, recon_period_ns, ENGINES);
+  endtask
+
+  task automatic report_results();
+    real    rate_sum;
+    int     rate_count;
+    longint regular_all;
+    longint usable_all;
+    rate_sum     = 0.0;
+    rate_count   = 0;
+    regular_all  = 0;
+    usable_all   = 0;
+    for (int n = 0; n < ENGINES; n++) begin
+      longint bin_total;
+      longint cycles;
+      longint regular;
+      bin_total = 0;
+      cycles    = 0;
+      regular   = 0;
+      for (int p = 0; p < phases; p++) begin
+        int s;
+        s = slot_of(p, n);
+        if (!phase_counted[p] || first_block_edge[s] < 0)
+          continue;
+        bin_total    += block_bins[s];
+        regular      += block_regular[s];
+        cycles       += last_taken_edge[s] - first_block_edge[s];
+        usable_all   += (last_taken_edge[s] - first_block_edge[s]) - block_bypass_cyc[s]
+                        - LATENCY_ALLOWANCE * block_count[s];
+      end
+      regular_all += regular;
+      if (cycles > 0) begin
+        rate_sum += real'(bin_total) / real'(cycles) * CORE_MHZ;
+        rate_count++;
+        $display("engine %0d: %0d bins (%0d regular) in %0d cycles, %0.1f Mbin/s", n, bin_total, regular, cycles,
+                 real'(bin_total) / real'(cycles) * CORE_MHZ);
+      end
+    end
+    if (check_latency)
+      $display("latency: %0d blocks checked, smallest margin %0d cycles", latency_checked, worst_margin);
+    if (dropped_blocks > 0)
+      $display("rst_recon_n dropped %0d block(s) in all", dropped_blocks);
+    if (report_figures) begin
+      if (rate_count == 0 || usable_all <= 0) begin
+        fail("no transform block was decoded, so the figures cannot be computed");
+      end else begin
+        $display("FIGURE engine_mbin_per_s %0.1f", rate_sum / rate_count);
+        $display("FIGURE regular_bin_efficiency_pct %0.1f", 100.0 * real'(regular_all) / real'(usable_all));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test sequence
+  // ---------------------------------------------------------------------------
+
+  task automatic choose_test();
+    string file_name;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.1765;
+    if (!$value$plusargs("recon_period_ns=%f", recon_period_ns))
+      recon_period_ns = RECON_PERIOD_NS;
+    // A rotation moves the traffic of case engine n to engine n + rotate, so
+    // that every engine instance meets every kind of traffic over the runs.
+    if (!$value$plusargs("rotate=%d", rotate) || rotate < 0)
+      rotate = 0;
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 8;
+
+    case (test_name)
+      "workload":    begin file_name = "workload.txt"; report_figures = 1'b1; end
+      "stalls":      begin file_name = "mixed.txt";    stalls = 1'b1; check_latency = 1'b0; check_buffers = 1'b1; end
+      "late_bits":   begin file_name = "mixed.txt";    late_bits = 1'b1; end
+      "blocks":      file_name = "blocks.txt";
+      "config":      file_name = "config.txt";
+      "errors":      file_name = "errors.txt";
+      "reset_core":  begin file_name = "reset.txt";    cut_core = 1'b1; end
+      "reset_recon": begin file_name = "reset.txt";    cut_recon = 1'b1; end
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+        finish_fail();
+      end
+    endcase
+    if ($value$plusargs("file=%s", case_file))
+      file_name = case_file;
+    case_file = {case_dir, "/", file_name};
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    recon_random_state = xorshift(~random_state);
+    if (random_state == 0)
+      random_state = 64'h1;
+    if (recon_random_state == 0)
+      recon_random_state = 64'h1;
+  endtask
+
+  function automatic longint time_limit_ns();
+    longint budget;
+    budget = 200000;
+    for (int s = 0; s < phases * ENGINES; s++) begin
+      budget += 4 * words[s].size() + 8 * coefs[s].size();
+      for (int i = 0; i < packets[s].size(); i++)
+        budget += 400 + 4 * packets[s][i].cycles;
+    end
+    return longint'(real'(budget) * core_period_ns);
+  endfunction
+
+  // The cut comes once half of the phase's blocks have returned, in a cycle
+  // in which some engine is decoding a block.
+  task automatic cut_core_phase();
+    int  total;
+    int  done;
+    bit  decoding;
+    total = 0;
+    for (int n = 0; n < ENGINES; n++)
+      for (int i = 0; i < packets[slot_of(0, n)].size(); i++)
+        total += is_block(packets[slot_of(0, n)][i].data);
+    do begin
+      @(posedge clk_core);
+      done     = 0;
+      decoding = 1'b0;
+      for (int n = 0; n < ENGINES; n++) begin
+        done += blocks_taken[n];
+        if (accepted[n] > presented[n] && is_block(packets[slot_of(0, n)][presented[n]].data))
+          decoding = 1'b1;
+      end
+    end while (phase_armed || done < total / 2 || !decoding);
+    #(0.37);
+    $display("rst_core_n asserted in phase 0 at %s, in mid-block, after %0d of %0d blocks", now_text(), done, total);
+    pulse_core_reset(1);
+  endtask
+
+  initial begin : sequence_run
+    initialize_state();
+    rst_core_n       = 1'b0;
+    rst_recon_n      = 1'b0;
+    choose_test();
+    load_cases(case_file);
+    if (cut_core && phases < 2) begin
+      fail("reset_core needs a case file with a second phase");
+      finish_fail();
+    end
+    fork
+      begin
+        #(time_limit_ns());
+        fail("time limit of the run reached");
+        finish_fail();
+      end
+    join_none
+
+    // Power-on reset of both domains
+    armed_phase = 0;
+    phase_armed = 1'b1;
+    coef_phase  = 0;
+    #(START_RECON_CYCLES * recon_period_ns);
+    rst_recon_n      = 1'b1;
+    recon_reset_time = $realtime;
+    #(0.61);
+    rst_core_n      = 1'b1;
+    core_reset_time = $realtime;
+
+    if (cut_recon)
+      fork
+        begin
+          wait (recon_cut_trigger);
+          #(0.29);
+          $display("rst_recon_n asserted in mid-block at %s", now_text());
+          recon_cut_done = 1'b1;
+          pulse_recon_reset();
+        end
+      join_none
+
+    for (int phase = 0; phase < phases; phase++) begin
+      if (phase > 0)
+        pulse_core_reset(phase);
+      if (phase == 0 && cut_core) begin
+        cut_core_phase();
+        phase++;
+      end
+      wait_phase(phase);
+    end
+    if (cut_recon && !recon_cut_done)
+      fail("no mid-block point was found for the reconstruction reset");
+
+    report_settings();
+    report_results();
+    // The simulator may finish the time step after $finish, so the verdict
+    // lines exclude each other.
+    if (errors > 0) begin
+      finish_fail();
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
