@@ -68,7 +68,7 @@
       "+test=errors",
       "+test=reset_core",
       "+test=reset_recon",
-      "+test=stalls +seed=2 +file=blocks.txt +rotate=3",
+      "+test=stalls +seed=2 +file=blocks.txt +rotate=3 +bits_gap_max=150",
       "+test=stalls +seed=3 +file=config.txt +rotate=2",
       "+test=blocks +rotate=1",
       "+test=blocks +rotate=2"

@@ -96,7 +96,9 @@ consumed. At the moment the state word is presented, every buffered bit is
 discarded. While a transform block's state word waits to be taken,
 ``se_bits_ready`` is 0. The syntax engine computes its resume position from
 ``unread_bits`` and then offers words again from the word that holds the next
-unread bit.
+unread bit. A word that it offered before the state word and that was not
+taken is withdrawn at that point. This is the one case in which a source may
+lower ``valid`` without a transfer.
 
 A missing bitstream word stalls decoding; it is not an error.
 
@@ -393,8 +395,10 @@ running.
 
 While a domain is in reset, and until its synchronizer has released, every
 ``ready`` and ``valid`` output of that domain is 0, so no transfer takes place.
-The first transfer after a reset can take place in the cycle after the outputs
-come back.
+The outputs are 0 from the third rising edge of the domain's clock after the
+reset input falls, and can rise again from the fourth rising edge after it
+rises. The first transfer after a reset can take place in the cycle after the
+outputs come back.
 
 ``rst_core_n`` alone ends every transform block and configuration packet in
 progress without a state word, empties the bitstream buffers, frees both level

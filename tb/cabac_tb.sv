@@ -104,6 +104,7 @@ module cabac_tb;
   bit    trace;
 
   int          max_errors;
+  int          bits_gap_max;
   logic [63:0] random_state;
   logic [63:0] recon_random_state;
   int          errors;
@@ -806,7 +807,7 @@ module cabac_tb;
       end
       if (bits_xfer[n]) begin
         se_bits_valid[n] = 1'b0;
-        bits_gap[n] = (stalls && random_below(3) == 0) ? 1 + random_below(4) : 0;
+        bits_gap[n] = (stalls && random_below(3) == 0) ? 1 + random_below(bits_gap_max) : 0;
       end
       if (late_wait[n] && !state_pending[n] && taken[n] == accepted[n]) begin
         if (late_delay[n] > 0)
@@ -1165,6 +1166,11 @@ module cabac_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 8;
+
+    // Long bitstream gaps empty the decoding window in mid-block, so a
+    // regular bin must wait for its bits
+    if (!$value$plusargs("bits_gap_max=%d", bits_gap_max) || bits_gap_max < 1)
+      bits_gap_max = 4;
 
     case (test_name)
       "workload":    begin file_name = "workload.txt"; report_figures = 1'b1; end
