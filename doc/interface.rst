@@ -20,30 +20,30 @@ captured in a register at the pin.
 
 .. table:: Ports of ``cabac_top``
 
-   =================  ======  =========  ===========  =========================================
-   Port               Width   Direction  Clock        Function
-   =================  ======  =========  ===========  =========================================
-   ``clk_core``       1       in                      core clock, 850 MHz
-   ``clk_recon``      1       in                      reconstruction clock, 700 MHz
-   ``rst_core_n``     1       in         async        core reset, active low
-   ``rst_recon_n``    1       in         async        reconstruction reset, active low
-   ``se_desc_valid``  E       in         clk_core     packet offered
-   ``se_desc_ready``  E       out        clk_core     packet accepted
-   ``se_desc_data``   64E     in         clk_core     packet (section 3)
-   ``se_bits_valid``  E       in         clk_core     bitstream word offered
-   ``se_bits_ready``  E       out        clk_core     bitstream word accepted
-   ``se_bits_data``   64E     in         clk_core     bitstream word, first bit in bit 63
-   ``se_state_valid`` E       out        clk_core     state word offered
-   ``se_state_ready`` E       in         clk_core     state word taken
-   ``se_state_data``  32E     out        clk_core     state word (section 5)
-   ``iq_coef_valid``  E       out        clk_recon    coefficient word offered
-   ``iq_coef_ready``  E       in         clk_recon    coefficient word taken
-   ``iq_coef_data``   64E     out        clk_recon    four levels (section 6)
-   ``iq_coef_info``   10E     out        clk_recon    framing and position (section 6)
-   ``scan_en``        1       in                      scan shift enable, 0 in functional mode
-   ``scan_in``        16      in                      scan chain inputs
-   ``scan_out``       16      out                     scan chain outputs
-   =================  ======  =========  ===========  =========================================
+   =======================  ======  =========  ===========  =========================================
+   Port                     Width   Direction  Clock        Function
+   =======================  ======  =========  ===========  =========================================
+   ``clk_core``             1       in                      core clock, 850 MHz
+   ``clk_recon``            1       in                      reconstruction clock, 700 MHz
+   ``rst_core_n``           1       in         async        core reset, active low
+   ``rst_recon_n``          1       in         async        reconstruction reset, active low
+   ``se_desc_valid``        E       in         clk_core     packet offered
+   ``se_desc_ready``        E       out        clk_core     packet accepted
+   ``se_desc_data``         64E     in         clk_core     packet (section 3)
+   ``se_bits_valid``        E       in         clk_core     bitstream word offered
+   ``se_bits_ready``        E       out        clk_core     bitstream word accepted
+   ``se_bits_data``         64E     in         clk_core     bitstream word, first bit in bit 63
+   ``se_state_valid``       E       out        clk_core     state word offered
+   ``se_state_ready``       E       in         clk_core     state word taken
+   ``se_state_data``        32E     out        clk_core     state word (section 5)
+   ``iq_coef_valid``        E       out        clk_recon    coefficient word offered
+   ``iq_coef_ready``        E       in         clk_recon    coefficient word taken
+   ``iq_coef_data``         64E     out        clk_recon    four levels (section 6)
+   ``iq_coef_info``         10E     out        clk_recon    framing and position (section 6)
+   ``scan_en``              1       in                      scan shift enable, 0 in functional mode
+   ``scan_in``              16      in                      scan chain inputs
+   ``scan_out``             16      out                     scan chain outputs
+   =======================  ======  =========  ===========  =========================================
 
 In the RTL the scan chains are not yet stitched, so ``scan_out`` is tied to 0
 and ``scan_in`` is unused. ``scan_en`` drives the test enable of every clock
@@ -136,20 +136,20 @@ The descriptor fields are listed below.
 
 .. table:: Descriptor
 
-   ========  =================  ============================================
-   Bits      Field              Meaning
-   ========  =================  ============================================
-   63:60     opcode             0
-   59:58     ``c_idx``          0 luma, 1 Cb, 2 Cr; 3 is an error
-   57:55     ``log2_width``     log2 of the block width, 2 to 6
-   54:52     ``log2_height``    log2 of the block height, 2 to 6
-   51        ``transform_skip`` the block uses transform skip
-   50        ``bdpcm``          the block uses BDPCM (transform skip only)
-   49        ``zero_out_16``    the coded region of a 32-wide or 32-high block is 16
-   48:40     ``range``          arithmetic decoder range, 256 to 510
-   39:31     ``offset``         arithmetic decoder offset, below ``range``
-   30:25     ``bit_offset``     position of the next unread bit in the first word
-   ========  =================  ============================================
+   ========  ====================  ============================================
+   Bits      Field                 Meaning
+   ========  ====================  ============================================
+   63:60     opcode                0
+   59:58     ``c_idx``             0 luma, 1 Cb, 2 Cr; 3 is an error
+   57:55     ``log2_width``        log2 of the block width, 2 to 6
+   54:52     ``log2_height``       log2 of the block height, 2 to 6
+   51        ``transform_skip``    the block uses transform skip
+   50        ``bdpcm``             the block uses BDPCM (transform skip only)
+   49        ``zero_out_16``       the coded region of a 32-wide or 32-high block is 16
+   48:40     ``range``             arithmetic decoder range, 256 to 510
+   39:31     ``offset``            arithmetic decoder offset, below ``range``
+   30:25     ``bit_offset``        position of the next unread bit in the first word
+   ========  ====================  ============================================
 
 A block of width or height 64 codes only its first 32 columns or rows, as
 H.266 zeroes the rest. ``zero_out_16`` stands for the case of H.266 in which
@@ -293,19 +293,19 @@ ctxInc that H.266 assigns to the bin, taken without the init-type offset.
 
 .. table:: Context map
 
-   =========================  ======  =====  ===========
-   Syntax element             Count   Base   Memory
-   =========================  ======  =====  ===========
-   ``sig_coeff_flag``         63      0      A
-   ``last_sig_coeff_x_prefix`` 23     63     A
-   ``last_sig_coeff_y_prefix`` 23     86     A
-   ``sb_coded_flag``          7       109    A
-   unused                     12      116    A
-   ``abs_level_gtx_flag``     72      128    B
-   ``par_level_flag``         33      200    B
-   ``coeff_sign_flag``        6       233    B
-   unused                     17      239    B
-   =========================  ======  =====  ===========
+   ============================  ======  =====  ===========
+   Syntax element                Count   Base   Memory
+   ============================  ======  =====  ===========
+   ``sig_coeff_flag``            63      0      A
+   ``last_sig_coeff_x_prefix``   23      63     A
+   ``last_sig_coeff_y_prefix``   23      86     A
+   ``sb_coded_flag``             7       109    A
+   unused                        12      116    A
+   ``abs_level_gtx_flag``        72      128    B
+   ``par_level_flag``            33      200    B
+   ``coeff_sign_flag``           6       233    B
+   unused                        17      239    B
+   ============================  ======  =====  ===========
 
 A context word holds the short-window estimate ``p0`` in bits 9:0, the
 long-window estimate ``p1`` in bits 23:10 and the rate index ``shift_idx`` in

@@ -1,0 +1,669 @@
+============================
+Tabouret-CABAC specification
+============================
+
+1 Design
+========
+
+Tabouret-CABAC is the residual-coding CABAC decoder of the 8K video decoder.
+The chip decodes wavefront rows in parallel with four CTU-row syntax engines,
+and each of them owns one decoding engine in this block. A syntax engine hands
+over a transform block as a descriptor that carries the arithmetic decoder
+state, and streams the bitstream beside it. The engine decodes the block's
+residual bins, returns the updated decoder state, and drains the levels to the
+inverse quantizer, which runs on the reconstruction clock. A front shared by
+all engines parses the configuration packets, initializes the contexts from a
+table and keeps the wavefront snapshots.
+
+Each engine decodes one context-coded bin or two bypass bins per cycle, so
+four engines at 850 MHz decode 3.4 Gbin/s of regular bins. The probability
+model is that of H.266, with two estimates per context that adapt at the
+context's own two rates. Context selection covers the last position, the
+coded-subblock flags, the four-state dependent-quantization machine, the
+template sums over five decoded neighbors, and the transform-skip path. Level
+assembly forms the Rice and Exp-Golomb remainders and the signs, with sign
+hiding, into ping-pong level buffers.
+
+The block is built flat as one level, ``cabac_top``, in the ASAP7 PDK. At
+about 48,000 cells (plan estimate) and 19 macros, a flat block places and
+routes in minutes, times the engine boundaries without budgets, and gives the
+revision B ECO a single database. The RTL keeps the hierarchy of section 2.
+``ENGINES`` is set once, after the first synthesis, to the count whose cell
+total is nearest to the planned 48,000 (3 to 5 engines are accepted, with 15
+to 23 macros).
+
+Everything seen at the ports (port list, packet and word formats, handshakes,
+ordering where requests meet, resets and error outcomes) is given in the
+Tabouret-CABAC interface specification. The residual syntax follows ITU-T
+H.266, clauses 7.3.11.11 and 7.3.11.12. The order of the residual syntax
+elements in the regular and transform-skip modes, and the effect of the bin
+budget on them, are also described in the thesis on the residual syntax
+elements of VVC and their hardware generation, sections 3.2 and 3.3.
+
+2 Units and pipeline
+====================
+
+Each engine (``cabac_engine``) contains the units in the table below. The
+cell counts are plan estimates that the first synthesis replaces.
+
+.. table:: Units of one engine
+
+   ===================  ====================  ===============================================  =====
+   Unit                 Module                Function                                         Cells
+   ===================  ====================  ===============================================  =====
+   Link interface       ``cabac_link``        packet demux, bitstream buffer, state register   1,200
+   Arithmetic decoder   ``cabac_arith``       64-bit window, bins, renormalization, update     1,500
+   Context store        ``cabac_ctx_store``   context RAMs, read-ahead, forwarding             1,800
+   Context selection    ``cabac_ctx_select``  context indices, quantizer state, templates      1,800
+   Residual sequencer   ``cabac_resid_seq``   scan order, passes, bin budget                   900
+   Level assembly       ``cabac_level_asm``   Rice parameter, remainders, signs, sign hiding   1,300
+   Level buffer         ``cabac_level_buf``   level RAMs, coded-group map, prefetch, drain     1,000
+   Coefficient output   ``cabac_coef_out``    8-word asynchronous FIFO, reset handshake        1,100
+   ===================  ====================  ===============================================  =====
+
+The front (``cabac_front``) contains the units below, again with planned cell
+counts.
+
+.. table:: Units of the front
+
+   ======================  ====================  ==========================================  =====
+   Unit                    Module                Function                                    Cells
+   ======================  ====================  ==========================================  =====
+   Configuration           ``cabac_cfg``         packet parsing, per-engine slice settings   1,500
+   Context initialization  ``cabac_ctx_init``    init table, initialization sequence         1,200
+   Snapshot                ``cabac_snapshot``    snapshot stores, save and restore           800
+   Pipeline registers      ``cabac_front``       one register stage each way to the engines  1,000
+   ======================  ====================  ==========================================  =====
+
+Four engines and the front add up to about 47,000 cells, of which about
+11,000 are flip-flops (plan estimates). Every cell that is not inferred sits
+behind a wrapper. ``cabac_ctx_ram``, ``cabac_level_ram``, ``cabac_init_ram``
+and ``cabac_snap_ram`` wrap the macros of section 5, ``cabac_clock_gate`` wraps
+the integrated clock gate, and ``cabac_sync`` is the two-flop synchronizer.
+
+A descriptor from ``cabac_link`` starts the residual sequencer. Context
+selection and the context store supply one context per cycle to the
+arithmetic decoder, whose bins go back to the sequencer and on to level
+assembly. Finished groups go into the level buffer, which drains each
+finished block through the coefficient FIFO. Configuration packets go to the
+front, which reaches the context RAMs through the context store's front port
+while the engine is idle.
+
+The 5 cycles allowed from acceptance to the first regular bin are taken by
+acceptance, descriptor decode, the read of the first candidates, the context
+register and the bin itself.
+
+3 The regular-bin loop
+======================
+
+3.1 Read-ahead of one undecided bin
+-----------------------------------
+
+A regular bin is decoded in every cycle. Its probability pair comes from the
+context register, and the next range and offset are registered at the end of
+the same cycle, so no context RAM access lies between one bin and the next.
+The RAM access alone takes about a fifth of the period (section 12.3), and
+the RAM must be read before the bin that needs its word is known.
+
+The read-ahead spans one undecided bin. While bin t-1 is decoded, the
+sequencer prepares two read addresses for each context RAM, one for each
+outcome of bin t-1, and the decoded value of bin t-1 picks one of them at the
+address pins before the clock edge that ends its cycle. The two words read at
+that edge hold every context that bin t+1 can need for either outcome of bin
+t. In the next cycle bin t is decoded, and its value selects the context of
+bin t+1 from the two words, or from the forwarding registers, into the
+context register. A read-ahead over two undecided bins would need up to four
+candidates per step, which two stored words cannot hold for every template.
+
+Bypass bins are decoded two a cycle. The sequencer counts the context-coded
+bins of a block against its budget of 1.75 bins per coefficient of the coded
+region. When the budget is spent, the coefficients that follow are coded as
+``dec_abs_level`` in bypass.
+
+3.2 RAM A and RAM B
+-------------------
+
+The contexts are split between the two context RAMs by syntax element, so
+that the two outcomes of a step lead to contexts in different RAMs. RAM A
+holds the sig, last-position and coded-group contexts, and RAM B the gtx, par
+and transform-skip sign contexts. The exact map is given in the interface
+specification, section 4. The steps of pass 1 are listed below with their
+candidates. None of them needs more than one word per RAM.
+
+.. table:: Pass-1 steps
+
+   ===========  ============================  ============================
+   Bin decoded  Candidate in RAM A            Candidate in RAM B
+   ===========  ============================  ============================
+   sig          sig of the next coefficient   gt1 of the same coefficient
+   gt1          sig of the next coefficient   par of the same coefficient
+   par          none                          gt3 of the same coefficient
+   gt3          sig of the next coefficient   none
+   ===========  ============================  ============================
+
+A few steps still have two candidates in one RAM. The change from the
+last-position x prefix to the y prefix would be one of them, because bin 0 of
+the y prefix is always a candidate. The six contexts that bin 0 of the y prefix
+can use are therefore also held in registers, updated with every write to
+them, so that step reads only the x-prefix candidate from RAM A. The other is
+gt3 of a coefficient that is a template neighbor of the next one, which happens
+at two positions of each group in the diagonal scan, (0, 1) before (0, 0) and
+(3, 3) before (3, 2). Each remaining two-word step costs one idle cycle, and
+section 4 lists them all.
+
+3.3 Write-back and forwarding
+-----------------------------
+
+Each RAM word holds two contexts. The updated context is written back with
+the macro's write mask driven per 32-bit half, so only its own half of the
+word changes and the partner context keeps its latest value. The RAM models
+return the old word for a read and a write of one address at the same edge.
+The contexts written in the last two cycles are held in forwarding registers,
+and a candidate whose index matches one of them is taken from there instead
+of the RAM. A context used twice in a row thus costs no cycle.
+
+3.4 Template sums and edge prefetch
+-----------------------------------
+
+The template sums are formed one coefficient ahead. In the diagonal scan the
+coefficient just decoded is a neighbor of the next one only at the two
+positions of section 3.2. In the forward scan of transform skip it always is,
+and the candidate pairs of that path cover it.
+
+The neighbors in the groups to the right, below and below-right are read from
+the level buffer during pass 1 of the current group, while that RAM is
+otherwise idle, into a second set of edge registers. The below-right group
+matters because position (3, 3) has its neighbor (x+1, y+1) there. The levels
+of the group just finished are forwarded from level assembly without a round
+trip through the RAM. A transition between coded groups therefore costs no
+idle cycle, and the level RAM is not in the loop.
+
+4 Read-ahead steps and idle cycles
+==================================
+
+The decoding time of a transform block follows the rules below. The
+reference model reports this count for every test case (``cycles=`` in the
+case files), and the RTL must not take longer.
+
+.. table:: Cycle rules
+
+   ====  ======================================================================
+   Rule  Statement
+   ====  ======================================================================
+   1     A regular bin takes one cycle.
+   2     A bypass run takes one cycle per two bins, rounded up. A run is the
+         two last-position suffixes together, one ``abs_remainder`` or
+         ``dec_abs_level`` with its prefix and suffix, or all bypass-coded
+         signs of one 4x4 group.
+   3     The context of regular bin t+1 is read at the edge that ends the
+         cycle of bin t-1. Its candidates are the contexts of bin t+1 for
+         bin t = 0 and for bin t = 1, leaving out an outcome that leads to a
+         bypass bin or to the end of the block. When the candidates in one RAM
+         lie in two different words, one idle cycle comes before bin t+1.
+   4     A context written back in the last two cycles is forwarded and costs
+         nothing.
+   ====  ======================================================================
+
+No other step adds an idle cycle. The first regular bin after a bypass run,
+a group transition or the descriptor has its context read in the cycles
+before it. In a run without bitstream or output stalls, the state word of a
+transform block is presented no later than the acceptance edge plus the
+model's cycle count plus 9 cycles (5 to the first bin and 4 after the last).
+
+The table below is generated by the reference model, which enumerates every
+reachable step of the regular and transform-skip paths with its candidates.
+An assertion in ``cabac_resid_seq`` flags any idle cycle in pass 1 or at a
+group transition that the table does not list.
+
+.. include:: readahead_steps.rst
+
+5 Memories
+==========
+
+The block uses the ASAP7 platform macros listed below. The sizes are those of
+the macro LEF views, and the power figures are those of the requirements at
+850 MHz.
+
+.. table:: Macros
+
+   ==============  ======================  ============  =====  ==========================  ====
+   Use             Macro                   Size (um)     Count  Ports                       mW
+   ==============  ======================  ============  =====  ==========================  ====
+   Context store   ``fakeregfile_64x64``   8.36 x 28.0   2E     read and write, own clocks  1.0
+   Level buffer    ``fakeram_256x64``      16.72 x 42.0  2E     read or write               1.5
+   Init table      ``fakeram7_256x32``     8.36 x 42.0   1      read or write               0.5
+   Snapshot store  ``fakeregfile_128x64``  8.36 x 33.6   2      read and write, own clocks  1.0
+   ==============  ======================  ============  =====  ==========================  ====
+
+Each macro has a typical Liberty view only. Every timing and power figure that
+rests on these views is an estimate, and sign-off derates the macros by 10%.
+The platform's models of the register files have the wrong ports, so the
+project has its own models of all four macros. In these models read data
+appears after the edge that samples the read address and holds until the next
+read, a read and a write of one address at the same edge return the old
+word, and the write mask acts per bit.
+
+The context RAMs hold the 256 contexts of an engine, two per 64-bit word, as
+the context map of the interface specification (section 4) gives. A level RAM
+holds one 32x32 region of 16-bit levels, with one row of a 4x4 group in each
+word. A block wider or taller than 32 uses the top-left 32x32 region, since
+H.266 zeroes the rest. A coded-group map of 64 bits beside each level RAM marks
+the groups that were written, so a new block needs no clearing pass, the
+template prefetch reads zero for an unmarked group, and the drain sends only
+the marked groups.
+
+The init table holds one word per context with the init values and rates of
+the three init types. Each snapshot store holds one full context set with its
+tag (saving row and picture parity), and the two serve rows of alternate
+parity. The save and restore rules are those of the interface specification,
+section 3.4.
+
+6 Clocks and resets
+===================
+
+The two clocks are listed below.
+
+.. table:: Clocks
+
+   ==============  ===================================  ==============  ==================================
+   Clock           Mode ``func``                        Mode ``shift``  Domain
+   ==============  ===================================  ==============  ==================================
+   ``clk_core``    850 MHz (1,176.5 ps)                 100 MHz         engines, front, FIFO write side
+   ``clk_recon``   700 MHz (1,428.6 ps), asynchronous   100 MHz         FIFO read side, coefficient output
+   ==============  ===================================  ==============  ==================================
+
+No ASAP7 scan flop has an asynchronous reset, and every flip-flop of the block
+is a scan flop. Each reset input therefore passes through a two-flop
+synchronizer (``cabac_sync``) of its own domain, whose output
+(``rst_core_port``, ``rst_recon_port``) clears the port registers. A third flop
+delays it by one cycle into the reset of the control logic (``rst_core``,
+``rst_recon``), which is synchronous. Datapath registers have no reset. The
+port registers are held cleared while either signal is asserted, so the ports
+and the logic behind them leave reset on the same edge, and no port accepts a
+transfer while its logic is in reset.
+
+Each reset must be held low for at least 8 cycles of ``clk_recon``, which is
+11.5 ns or 9.7 cycles of ``clk_core``. A shorter pulse can fall between the
+sampling edges of the slower domain and be missed.
+
+A reset of one domain leaves the other domain running, with the outcome at
+the ports that the interface specification gives in section 7.
+
+Each coefficient FIFO has a request and acknowledge reset handshake between
+the domains. A reset on either side raises a request, which the other side
+synchronizes, answers and holds. Both pointers stay at zero, and every valid
+and ready of the FIFO stays 0, until the acknowledgement has returned to the
+side that asked. The handshake makes a short reset on one side visible to the
+other and keeps the Gray pointers from jumping. The inverse quantizer drops a
+partial block when it sees the first word of the next block.
+
+Apart from the reset inputs, only the FIFOs cross between the clocks. Their
+storage is written on ``clk_core`` and read on ``clk_recon``, their pointers
+cross in Gray code with each bit through its own ``cabac_sync``, and the reset
+handshake crosses through synchronizers in both directions.
+
+7 Modes
+=======
+
+The block has two timing modes, ``func`` and ``shift``, and the constraints
+name each clock after its port in both. In ``func`` mode ``scan_en`` is 0 and
+the clocks run at 850 and 700 MHz. In ``shift`` mode ``scan_en`` is 1, both
+clocks run at 100 MHz from the tester, and the resets are held inactive.
+
+8 Floorplan
+===========
+
+8.1 Outline and bands
+---------------------
+
+The outline follows the data flow from the syntax engines on the west edge
+to the inverse quantizer on the east edge. The core is a rectangle of about
+149 x 194 um, taller than wide at 1.30:1 (section 12.1). It is cut into four
+horizontal bands, one per engine, with engine 0 in the south band and engine 3
+in the north band. Bands 1 and 2 are taller than bands 0 and 3 because the
+front takes part of their area (section 12.2).
+
+Within a band the units lie from west to east in the order of the data: the
+link registers against the west edge, the arithmetic decoder with the context
+RAMs and context selection, level assembly, the two level RAMs, and the FIFO
+with the output registers against the east edge. The sketch below shows the
+arrangement.
+
+::
+
+   north +------------------------------------------------------+
+         | se3 | arith ctx RAMs ctx select | asm | LVL LVL | iq3 |
+         | se2 | arith ctx RAMs ctx select | asm | LVL LVL | iq2 |
+         |     |  front (init, 2 snapshot) |                     |
+         | se1 | arith ctx RAMs ctx select | asm | LVL LVL | iq1 |
+         |     |        [keep-out]         |                     |
+         | se0 | arith ctx RAMs ctx select | asm | LVL LVL | iq0 |
+   south +----------- clk_core ----- scan ----- clk_recon ------+
+
+8.2 Macros and the front
+------------------------
+
+Every macro is placed in N or FN orientation, with its pin edge (the left edge
+in N, on M4) toward the logic that drives it. Two macros whose pin edges face
+each other keep a channel of at least 10 um, and every level RAM keeps at least
+2.5 um of halo within its band.
+
+The front lies at mid-height, west of center, across the boundary between
+bands 1 and 2. Two of its macros stand back to back with their pins facing
+out, and the third faces the pins of one of them across a 10 um channel, so
+the front's macros take about 35 x 47 um (section 12.2).
+
+8.3 Keep-out and pins
+---------------------
+
+The keep-out for the chip's process and voltage monitor is 20 x 20 um. Its
+lower-left corner lies at (0.30 W, 0.19 H) of the core, about (45, 37) um,
+snapped to the placement grid. That puts it in the southwest quadrant, off the
+center of the die and of the quadrant, across the boundary between bands 0
+and 1, where it splits the macro channel between engines 0 and 1. It holds no
+cell and no signal wire on M1 to M7. The M8 and M9 power mesh passes over it.
+
+The pins of engine n lie within band n on M4 and M6, with the ``se_*`` pins on
+the west edge and the ``iq_*`` pins on the east edge. Clocks, resets and scan
+pins lie on the south edge, with ``clk_core`` at its middle and ``clk_recon``
+toward the east, below the FIFOs. Each engine has 166 pins on the west edge
+and 76 on the east edge, and the south edge has 37. The west pins of a band,
+alternated between M4 and M6, stand about 0.54 um apart on each layer.
+
+8.4 Room for revision B and other engine counts
+-----------------------------------------------
+
+The macro channels and the rows in front of macro pin edges keep room for the
+hold buffers of revision B, and placement density in those regions must stay
+below 75% after revision A.
+
+With 3 engines the bands are taller and nothing else changes. With 5 engines
+the bands are about 41 um high, lower than a level RAM with its halos, so the
+level RAMs of adjacent bands are staggered in x and each overhangs its band.
+
+9 Power grid
+============
+
+The grid has M1 and M2 rails, M5 and M6 straps that also cross the macros and
+reach their M4 supply pins, M7 straps, and a mesh on M8 and M9. Signals use M1
+to M7 only. Each rail is fed from the chip's bumps over the block on a pitch
+of 50 um per rail, which sign-off models as the points of the M9 straps under
+each 16 um bump pad. The static drop of each rail is held to 3% of the SS
+supply, shared out between the levels of the grid as section 12.5 derives.
+The block draws about 2.5 W/mm2 at SS, so the mesh pitch is set from the
+first power figure and not taken from the stock grid.
+
+10 Clock tree
+=============
+
+The ``clk_core`` tree starts at its south pin and runs a trunk up the middle
+of the die on M6 and M7, with double width and double spacing, tapping into
+each band. The clock pins of the level RAMs, the init table and the snapshot
+stores, and the write clocks of the context RAMs, are balanced about 40 ps
+ahead of the registers around them. That lead meets the macros' 50 ps input
+hold by clock arrival instead of hold buffers, and gives their read paths the
+same 40 ps (section 12.4). The read clocks of the context RAMs are balanced
+with the registers, because their read address is steered by the bin decoded
+at the end of the cycle. Their seven read-address and enable pins get hold
+buffers instead.
+
+The ``clk_recon`` tree serves about 350 registers along the east edge. Clock
+nets meet 70 ps transition at SS, and the registers on port paths are
+balanced to within 30 ps of the mean arrival of their domain. The expected
+insertion delay is 250 to 300 ps for ``clk_core`` and about 150 ps for
+``clk_recon`` (plan estimates).
+
+Clock gates sit per engine unit (arithmetic and context, level assembly,
+level buffer, drain) and in the front (initialization, snapshot). Each is a
+``cabac_clock_gate`` with its test enable on ``scan_en``.
+
+11 Test
+=======
+
+Full scan replaces every flip-flop. The 16 chains are stitched by location
+after the first placement. Each chain stays within one clock domain, so no
+lockup latch is needed, and no chain ends on the first stage of a
+synchronizer. Fifteen chains run on ``clk_core`` with about 710 flops each,
+and one on ``clk_recon`` with about 350 (plan estimates). At 100 MHz a load
+of the longest chain takes about 7.1 us. A scan shift simulation on the
+netlist pushes a pattern through every chain.
+
+12 Sizes and margins
+====================
+
+12.1 Area and outline
+---------------------
+
+Starting utilization is the area of the standard cells and macros over the
+core area less the keep-out, measured at the floorplan, with every flip-flop
+counted as its scan flop:
+
+.. math::
+
+   U = \frac{A_{cells} + A_{macros}}{W H - A_{keepout}}
+
+The macro area follows from the macro table of section 5. The cell area is
+the plan's estimate of about 6,200 um2 with plain flip-flops, plus the larger
+scan flop for each of about 11,000 flip-flops (SDFHx1 at 0.3645 um2 in place
+of DFFHQNx1 at 0.2916 um2):
+
+.. math::
+
+   A_{macros} = 8 (8.36 \times 28.0) + 8 (16.72 \times 42.0)
+              + 8.36 \times 42.0 + 2 (8.36 \times 33.6) = 8{,}403\ \mathrm{um^2}
+
+   A_{cells} \approx 6{,}200 + 11{,}000 \times 0.0729 \approx 7{,}000\ \mathrm{um^2}
+
+At U = 54% and an aspect ratio H / W = 1.30 the core is:
+
+.. math::
+
+   W H = \frac{7{,}000 + 8{,}403}{0.54} + 400 = 28{,}925\ \mathrm{um^2},
+   \qquad W = \sqrt{28{,}925 / 1.30} = 149\ \mathrm{um},
+   \qquad H = 194\ \mathrm{um}
+
+Sized with plain flip-flops, the same outline would have started at 57%. The
+table below holds the plan's figures and a row for the first synthesis, from
+which the outline is set. The outline is frozen at RTL freeze.
+
+.. table:: Area and outline
+
+   ===============  ===========  ===========  ===========  ===========  ===========  ===========
+   Source           Cells        Flip-flops   Cell area    Macro area   Core W x H   U
+                                              with scan    (um2)        (um)
+                                              flops (um2)
+   ===============  ===========  ===========  ===========  ===========  ===========  ===========
+   Plan estimate    47,000       11,000       7,000        8,403        149 x 194    54.0%
+   First synthesis  not yet run  not yet run  not yet run  not yet run  not yet run  not yet run
+   ===============  ===========  ===========  ===========  ===========  ===========  ===========
+
+12.2 Band heights
+-----------------
+
+The cell area is shared out in proportion to the planned cell counts, 10,600
+per engine and 4,500 for the front. An engine then needs about 1,582 um2 of
+cells and 1,873 um2 of macros, 3,455 um2 in all, and the front about 672 um2
+of cells and 913 um2 of macros, 1,585 um2 in all. At 54% across the 149 um
+width these take:
+
+.. math::
+
+   h_{engine} = \frac{3{,}455}{0.54 \times 149} = 42.9\ \mathrm{um}, \qquad
+   h_{front} = \frac{1{,}585}{0.54 \times 149} = 19.7\ \mathrm{um}, \qquad
+   h_{keepout} = \frac{400}{149} = 2.7\ \mathrm{um}
+
+The sum is 4 x 42.9 + 19.7 + 2.7 = 194 um. Equal density alone would make
+bands 0 and 3 about 43 um high, which leaves a 42 um level RAM no room for its
+halo. The outer bands are therefore set by the level RAM, 42 um plus a 2.5 um
+halo toward the inner band, since the core edge bounds the other side. Bands
+1 and 2 share the rest and carry the front. The heights and densities that
+result are given below (plan estimates).
+
+.. table:: Bands
+
+   ====  ==============  ======  ========  ========  =======
+   Band  y (um)          Height  Keep-out  Content   Density
+                         (um)    (um2)     (um2)
+   ====  ==============  ======  ========  ========  =======
+   0     0 to 44.5       44.5    153       3,455     53.3%
+   1     44.5 to 97.0    52.5    247       4,247     56.1%
+   2     97.0 to 149.5   52.5    0         4,247     54.3%
+   3     149.5 to 194.0  44.5    0         3,455     52.1%
+   ====  ==============  ======  ========  ========  =======
+
+The front's macro block is 35 um wide, being two 8.36 um macros back to back,
+a 10 um channel and the third 8.36 um macro. It is 47 um high, the 42 um init
+table with 2.5 um of halo on each side, and spans 23.5 um of each of bands 1
+and 2 around their boundary at y = 97 um.
+
+12.3 Timing budgets
+-------------------
+
+The budgets below hold at SS, 0.63 V, 100 C, with a 5% late derate on data
+paths, 35 ps setup uncertainty, and 5 ps hold uncertainty (10 ps in revision
+B). Hold is checked at FF as well. The arithmetic takes a register's
+clock-to-Q as 65 ps and its setup as 20 ps, a macro's setup as 50 ps derated
+by 10% to 55 ps, and a macro's read access as 218 ps derated to 240 ps. The
+macro figures rest on typical-only views and are estimates.
+
+.. table:: Timing budgets
+
+   ===========================  ===============  ==========================================
+   Path                         Budget           Arithmetic
+   ===========================  ===============  ==========================================
+   Bin to context register      about 1,000 ps   1,176.5 - 65 - 20 - 35 = 1,056.5 ps, and
+                                                 1,056.5 / 1.05 = 1,006 ps, about 40 LVT
+                                                 inverter delays of 24 ps
+   Bin to context RAM address   about 900 ps     1,176.5 - 65 - 55 - 35 = 1,021.5 ps, and
+                                                 1,021.5 / 1.05 = 973 ps, less one address
+                                                 mux stage and the wire to the macro pin
+   Context RAM to register      840 ps after     1,176.5 - 240 - 20 - 35 = 881.5 ps, and
+                                the access       881.5 / 1.05 = 840 ps for the select by
+                                                 the decoded bin
+   Register to other RAM input  935 ps           1,176.5 - 65 - 55 - 35 - 40 = 981.5 ps,
+                                                 and 981.5 / 1.05 = 935 ps
+   Other RAM to register        878 ps after     1,176.5 + 40 - 240 - 20 - 35 = 921.5 ps,
+                                the access       and 921.5 / 1.05 = 878 ps
+   ``se_*`` input or output     591.5 or 546.5   1,176.5 - 530 - 35 - 20, or - 65 for
+                                ps               an output
+   ``iq_*`` input or output     673.6 or 628.6   1,428.6 - 700 - 35 - 20, or - 65 for
+                                ps               an output
+   ===========================  ===============  ==========================================
+
+The external budgets of 530 ps on the ``se_*`` links and 700 ps on the
+``iq_*`` links leave no room for logic at the block edge, so every ``se_*``
+and ``iq_*`` port is registered at the pin. The external delays are referred
+to the mean clock arrival of their domain, so the insertion delay cancels at
+the ports. Only the skew of a port register against that mean, at most 30 ps
+(section 10), comes off the budget, which leaves an ``se_*`` output at least
+516 ps for the wire from its register to the pin.
+
+Two kinds of path are bounded by ``set_max_delay`` instead of being timed
+between clocks. The Gray pointers and the data of the FIFOs get 1,176 ps with
+``-ignore_clock_latency`` and no hold check, so that a pointer bit and the
+data it guards arrive within one period of the faster clock. The reset inputs
+get 1,176 ps to their synchronizers.
+
+Long paths are fixed in the RTL until placed timing at SS, with scan flops,
+clock gates, derates and uncertainty, is within 5% of the period (59 ps).
+LVT is the default threshold voltage. SLVT cells are kept to at most 32% of
+the cells, and RVT or delay cells serve as hold buffers.
+
+12.4 Hold and transition margins
+--------------------------------
+
+The 40 ps clock lead of the macros lets the clock-to-Q of the launching
+register cover their 50 ps input hold. Without it, about 1,400 macro input
+pins would each need about 4 hold buffers. At the area of a BUFx2 (0.073 um2)
+these would take about 410 um2, or 5.8% of the cell area, against a hold
+buffer limit of 8% (560 um2) in revision A and 10% (700 um2) in revision B.
+
+Every macro input (5 fF) is driven by a register or buffer of at least x2
+drive, placed within a few um of the pin. An x1 scan flop driving such a pin
+reaches about 79 ps at SS, over the 70 ps limit of revision B, so the x2 rule
+keeps the macro inputs out of the revision B ECO.
+
+12.5 IR drop budget
+-------------------
+
+The static drop limit is 3% of the SS supply of 0.63 V, or 18.9 mV per rail.
+The block is flat, so the whole limit belongs to its own grid. It is shared
+out between the levels of the grid as listed below.
+
+.. table:: IR drop budget
+
+   ==================  =====  =======
+   Grid level          Share  Drop
+   ==================  =====  =======
+   M8 and M9 mesh      0.8%   5.0 mV
+   M5 to M7 straps     0.7%   4.4 mV
+   Rails and vias      1.5%   9.5 mV
+   Total               3.0%   18.9 mV
+   ==================  =====  =======
+
+The macros draw 8 x 1.5 + 8 x 1.0 + 2 x 1.0 + 0.5 = 22.5 mW with 4 engines.
+With 40 to 60 mW of logic and clock (plan estimate) the block draws 62.5 to
+82.5 mW, which is 2.2 to 2.9 W/mm2 over the 0.0289 mm2 core and up to about
+130 mA per rail at 0.63 V.
+
+13 Revision B
+=============
+
+Revision B raises the hold uncertainty to 10 ps and tightens the maximum
+transition of nets other than clocks to 70 ps. It is an ECO script on the
+routed database of revision A that adds, resizes or moves cells (at most 3% of
+the instances moved), adds no flip-flop, and leaves the clock tree and the
+macros as they are.
+
+14 Reference model and verification
+===================================
+
+A Python reference model (``model/``) comes before the RTL. It contains a
+bit-exact encoder and decoder of the H.266 residual coding, regular and
+transform skip, with context initialization, dependent quantization and sign
+hiding, and the step enumeration of section 4. Its own tests cover the step
+enumeration and a round trip through encoder and decoder. The encoder writes
+the test bitstreams and expected results into ``tests/cases/``, and its
+generator is committed with them.
+
+The self-checking top-level testbench is written from the specifications by
+an author other than the RTL's. It runs in Verilator, in at most 12 runs that
+together take under 40 seconds. The runs are listed below.
+
+.. table:: Testbench runs
+
+   ======================  ====================================================
+   Run                     Coverage
+   ======================  ====================================================
+   ``test=workload``       sustained traffic on every engine, throughput and
+                           regular-bin efficiency, activity for power
+   ``test=stalls,seed=1``  random stalls on every link
+   ``test=late_bits``      a bitstream word that arrives after its descriptor
+   ``test=blocks``         sparse and dense large blocks, back-to-back small
+                           blocks, budget exhaustion, transform skip, sign
+                           hiding
+   ``test=config``         init, save and restore in both arrival orders, a
+                           picture's last row, a slice start
+   ``test=errors``         each error case of the interface specification
+   ``test=reset_core``     ``rst_core_n`` alone in mid-traffic at its minimum
+                           width, a restore after it, an access in the first
+                           cycle after it
+   ``test=reset_recon``    ``rst_recon_n`` alone in the same way
+   ======================  ====================================================
+
+The workload keeps every engine busy with back-to-back transform blocks (QP 22
+to 32, 8x8 to 32x32, transform and transform skip), each row starting with its
+initialization and holding a save. The syntax-engine side offers its next word
+at once and the coefficient side is always ready. At least 75% of the bins are
+context coded. The run prints ``FIGURE engine_mbin_per_s N``, where N is the
+bins of both kinds decoded per engine, divided by the core cycles from the
+first descriptor accepted to the last state word returned, times the clock
+frequency in MHz. Sign-off reads it as ``bench_engine_mbin_per_s`` and
+requires at least 850. The run also prints
+``FIGURE regular_bin_efficiency_pct``, the share of cycles with a regular
+bin, counted without the bypass cycles and the 9 cycles of latency allowed
+per block.
+
+The project's own scripts check the targets that the sign-off command does
+not measure, among them the utilization of section 12.1, the hold-buffer and
+SLVT shares, the scan shift and a four-state reset simulation.
