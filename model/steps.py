@@ -136,10 +136,10 @@ def last_prefix_steps(steps, c_idx):
         max_y = (params.region_log2(log2_height) << 1) - 1
         offset_x, shift_x = rs.last_context_layout(c_idx, log2_width)
         offset_y, shift_y = rs.last_context_layout(c_idx, log2_height)
-        first_y = cx.LAST_Y + offset_y
+        # bin 0 of the y prefix is held in a register, never read ahead
         for prefix in range(max_x):
-            one = cx.LAST_X + offset_x + ((prefix + 1) >> shift_x) if prefix + 1 < max_x else first_y
-            steps.add("last x prefix", ("last x prefix", "last y prefix"), (first_y, one))
+            one = cx.LAST_X + offset_x + ((prefix + 1) >> shift_x) if prefix + 1 < max_x else None
+            steps.add("last x prefix", ("last x prefix", "last y prefix"), (None, one))
         for prefix in range(max_y):
             one = cx.LAST_Y + offset_y + ((prefix + 1) >> shift_y) if prefix + 1 < max_y else None
             steps.add("last y prefix", ("last y prefix",), (None, one))
@@ -300,8 +300,6 @@ def rst_table(header, rows):
 
 
 IDLE_NOTES = {
-    "last x prefix": "a last_sig_coeff_x_prefix bin followed by another prefix bin, because bin 0 of the "
-                     "y prefix is always one candidate",
     "gt3": "gt3 at scan position 1 or 15 of a group, where the coefficient lies in the template of the "
            "next one, with par_level_flag 0 and the other template positions of the next one at zero",
     "ts sig": "sig at scan position 15 of a group in which an earlier gt1 is 1 and the budget allows "
@@ -347,9 +345,10 @@ def write_document(steps, path):
         "A step is a pair of consecutive context-coded bins t and t+1 of one coefficient group (or of the",
         "last position). The context of bin t+1 is read while bin t is still undecided, so the candidates",
         "are the contexts that bin t+1 uses for either outcome of bin t. An outcome that leads to a bypass",
-        "bin, to another group or to the end of the block gives no candidate. A step takes one idle cycle",
-        "when two of its candidates lie in different words of one context memory. Context indices and",
-        "words follow the context map of the interface specification (section 4). The sets below are",
+        "bin, to another group or to the end of the block gives no candidate, and neither does bin 0 of",
+        "last_sig_coeff_y_prefix, whose context is held in a register. A step takes one idle cycle when",
+        "two of its candidates lie in different words of one context memory. Context indices and words",
+        "follow the context map of the interface specification (section 4). The sets below are",
         "enumerated over every block size, component, quantizer state and template value, so a few of",
         "them may not occur in a real block.",
         "",

@@ -21,6 +21,7 @@ module cabac_arith (
   // Requests of this cycle
   input  logic        regular,
   input  logic [27:0] context_word,
+  input  logic [5:0]  context_high,
   input  logic        bypass,
   input  logic        bypass_two,
 
@@ -29,6 +30,7 @@ module cabac_arith (
   output logic        bin,
   output logic [1:0]  bypass_bins,
   output logic [27:0] context_next,
+  output logic [5:0]  context_next_high,
 
   // State for the state word
   output logic [8:0]  range,
@@ -61,74 +63,117 @@ module cabac_arith (
   logic [9:0]  short_estimate;
   logic [13:0] long_estimate;
   logic [3:0]  shift_index;
-  logic [14:0] probability;
   logic        mps;
-  logic [5:0]  lps_scaled;
-  logic [9:0]  lps_product;
+  logic [4:0]  lps_scaled;
+  logic [8:0]  lps_product;
   logic [8:0]  lps_range;
   logic [8:0]  mps_range;
   logic        take_lps;
-  logic [8:0]  range_bin;
-  logic [8:0]  offset_bin;
-  logic [2:0]  renorm;
+  logic [2:0]  renorm_lps;
+  logic        renorm_mps;
+  logic [8:0]  range_lps;
+  logic [8:0]  range_mps;
+  logic [8:0]  offset_lps;
+  logic [8:0]  offset_mps;
+  logic [8:0]  offset_lps_base;
+  logic [15:0] offset_lps_wide;
   logic [8:0]  range_regular;
   logic [8:0]  offset_regular;
-  logic [15:0] offset_wide;
 
   assign short_estimate = context_word[9:0];
   assign long_estimate  = context_word[23:10];
   assign shift_index    = context_word[27:24];
-  assign probability    = 15'({1'b0, long_estimate} + {1'b0, short_estimate, 4'd0});
-  assign mps            = probability[14];
-  assign lps_scaled     = mps ? ~probability[14:9] : probability[14:9];
-  assign lps_product    = range[8:5] * lps_scaled;
-  assign lps_range      = 9'({1'b0, lps_product[9:1]} + 10'd4);
-  assign mps_range      = range - lps_range;
-  assign take_lps       = offset >= mps_range;
-  assign bin            = take_lps ? ~mps : mps;
-  assign range_bin      = take_lps ? lps_range : mps_range;
-  assign offset_bin     = take_lps ? offset - mps_range : offset;
 
+  // The upper bits of the probability come registered with the context
+  assign mps = context_high[5];
+
+  // The scaled LPS estimate never exceeds 31, so the product takes five bits
+  assign lps_scaled  = mps ? ~context_high[4:0] : context_high[4:0];
+  assign lps_product = range[8:5] * lps_scaled;
+  assign lps_range   = 9'({1'b0, lps_product[8:1]} + 9'd4);
+  assign mps_range   = range - lps_range;
+
+  // The LPS is taken where offset >= range - lps_range, which is compared
+  // as lps_product / 2 >= range - offset - 4 so that the gap is formed
+  // beside the product and no adder follows it
+  logic [10:0] gap;
+  logic [10:0] gap_less_4;
+
+  assign gap        = {2'b00, range} - {2'b00, offset};
+  assign gap_less_4 = gap - 11'd4;
+  assign take_lps   = gap_less_4[10] | ({3'b000, lps_product[8:1]} >= gap_less_4);
+  assign bin        = take_lps ? ~mps : mps;
+
+  // Both outcomes are renormalized apart, the LPS by the leading zeros of
+  // its range. The MPS shifts by one bit at most, which holds only for a
+  // range of 256 or more, start range included.
   always_comb begin
-    if (range_bin[8]) begin
-      renorm = 3'd0;
+    if (lps_range[8]) begin
+      renorm_lps = 3'd0;
     end
-    else if (range_bin[7]) begin
-      renorm = 3'd1;
+    else if (lps_range[7]) begin
+      renorm_lps = 3'd1;
     end
-    else if (range_bin[6]) begin
-      renorm = 3'd2;
+    else if (lps_range[6]) begin
+      renorm_lps = 3'd2;
     end
-    else if (range_bin[5]) begin
-      renorm = 3'd3;
+    else if (lps_range[5]) begin
+      renorm_lps = 3'd3;
     end
-    else if (range_bin[4]) begin
-      renorm = 3'd4;
+    else if (lps_range[4]) begin
+      renorm_lps = 3'd4;
     end
-    else if (range_bin[3]) begin
-      renorm = 3'd5;
+    else if (lps_range[3]) begin
+      renorm_lps = 3'd5;
     end
     else begin
-      renorm = 3'd6;
+      renorm_lps = 3'd6;
     end
   end
 
-  assign range_regular  = range_bin << renorm;
-  assign offset_wide    = ({offset_bin, peek[7:1]} << renorm);
-  assign offset_regular = offset_wide[15:7];
+  assign renorm_mps      = ~mps_range[8];
+  assign range_mps       = renorm_mps ? {mps_range[7:0], 1'b0} : mps_range;
+  assign offset_mps      = renorm_mps ? {offset[7:0], peek[7]} : offset;
+  assign range_lps       = lps_range << renorm_lps;
+  assign offset_lps_base = offset - mps_range;
+  assign offset_lps_wide = {offset_lps_base, peek[7:1]} << renorm_lps;
+  assign offset_lps      = offset_lps_wide[15:7];
 
-  // Probability update at the context's two rates
+  assign range_regular  = take_lps ? range_lps : range_mps;
+  assign offset_regular = take_lps ? offset_lps : offset_mps;
+
+  // Probability update at the context's two rates, for both outcomes
   logic [2:0]  shift_short;
   logic [3:0]  shift_long;
+  logic [9:0]  short_kept;
+  logic [13:0] long_kept;
+  logic [9:0]  short_up;
+  logic [13:0] long_up;
   logic [9:0]  short_next;
   logic [13:0] long_next;
 
   assign shift_short = {1'b0, shift_index[3:2]} + 3'd2;
   assign shift_long  = {2'b00, shift_index[1:0]} + 4'd3 + {1'b0, shift_short};
-  assign short_next  = short_estimate - (short_estimate >> shift_short) + (bin ? (10'd1023 >> shift_short) : 10'd0);
-  assign long_next   = long_estimate - (long_estimate >> shift_long) + (bin ? (14'd16383 >> shift_long) : 14'd0);
+  assign short_kept  = short_estimate - (short_estimate >> shift_short);
+  assign long_kept   = long_estimate - (long_estimate >> shift_long);
+  assign short_up    = short_estimate - (short_estimate >> shift_short) + (10'd1023 >> shift_short);
+  assign long_up     = long_estimate - (long_estimate >> shift_long) + (14'd16383 >> shift_long);
+  assign short_next  = bin ? short_up : short_kept;
+  assign long_next   = bin ? long_up : long_kept;
 
-  assign context_next = {shift_index, long_next, short_next};
+  // Probability of the updated context, each summed in one tree from the
+  // estimates rather than after the updates
+  logic [14:0] probability_kept;
+  logic [14:0] probability_up;
+
+  assign probability_kept = {1'b0, long_estimate} - {1'b0, long_estimate >> shift_long}
+                          + {1'b0, short_estimate, 4'd0} - {1'b0, short_estimate >> shift_short, 4'd0};
+  assign probability_up   = {1'b0, long_estimate} - {1'b0, long_estimate >> shift_long} + {1'b0, 14'd16383 >> shift_long}
+                          + {1'b0, short_estimate, 4'd0} - {1'b0, short_estimate >> shift_short, 4'd0}
+                          + {1'b0, 10'd1023 >> shift_short, 4'd0};
+
+  assign context_next      = {shift_index, long_next, short_next};
+  assign context_next_high = bin ? probability_up[14:9] : probability_kept[14:9];
 
   // ---------------------------------------------------------------------------
   // Bypass bins
@@ -150,23 +195,36 @@ module cabac_arith (
   // Consumption and stall
   // ---------------------------------------------------------------------------
 
-  logic [2:0] consumed;
+  logic [6:0] position_one;
+  logic [6:0] position_two;
+  logic [6:0] position_lps;
+  logic [6:0] position_mps;
   logic [6:0] position_next;
   logic       decode;
+  logic       short_regular;
+  logic       short_bypass;
+
+  // Every next position is summed ahead, so the late bin and bypass count
+  // only select
+  assign position_one = position + 7'd1;
+  assign position_two = position + 7'd2;
+  assign position_lps = position + {4'd0, renorm_lps};
+  assign position_mps = position + {6'd0, renorm_mps};
 
   always_comb begin
-    consumed = 3'd0;
+    position_next = position;
     if (regular) begin
-      consumed = renorm;
+      position_next = take_lps ? position_lps : position_mps;
     end
     else if (bypass) begin
-      consumed = bypass_two ? 3'd2 : 3'd1;
+      position_next = bypass_two ? position_two : position_one;
     end
   end
 
-  assign stall         = active & ~bits_valid & ({4'd0, consumed} > available);
+  assign short_regular = take_lps ? ({4'd0, renorm_lps} > available) : ({6'd0, renorm_mps} > available);
+  assign short_bypass  = (bypass_two ? 7'd2 : 7'd1) > available;
+  assign stall         = active & ~bits_valid & (regular ? short_regular : (bypass & short_bypass));
   assign decode        = active & ~stall;
-  assign position_next = position + {4'd0, consumed};
 
   assign bits_pop = start | (active & bits_valid & (decode ? position_next[6] : position[6]));
 

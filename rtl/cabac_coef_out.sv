@@ -20,7 +20,10 @@ module cabac_coef_out (
   output logic        iq_coef_valid,
   input  logic        iq_coef_ready,
   output logic [63:0] iq_coef_data,
-  output logic [9:0]  iq_coef_info
+  output logic [9:0]  iq_coef_info,
+
+  // Test; left open, the gates work as in functional mode
+  input  logic        scan_en = 1'b0
 );
 
   // Reset handshake
@@ -133,9 +136,21 @@ module cabac_coef_out (
     fifo_in_reset <= core_hold;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (push) begin
-      entry[write_count[2:0]] <= {wr_info, wr_data};
+  // Entries
+  // Each entry has its own clock gate, opened by the write to it, in place
+  // of a load enable on all of its 74 flops.
+  for (genvar k = 0; k < 8; k++) begin : entries
+    logic entry_clock;
+
+    cabac_clock_gate write_gate (
+      .clk     (clk_core),
+      .en      (push & (write_count[2:0] == 3'(k))),
+      .test_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry[k] <= {wr_info, wr_data};
     end
   end
 
@@ -187,10 +202,17 @@ module cabac_coef_out (
     end
   end
 
-  always_ff @(posedge clk_recon) begin
-    if (pop) begin
-      {iq_coef_info, iq_coef_data} <= entry[read_count[2:0]];
-    end
+  logic output_clock;
+
+  cabac_clock_gate output_gate (
+    .clk     (clk_recon),
+    .en      (pop),
+    .test_en (scan_en),
+    .gclk    (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    {iq_coef_info, iq_coef_data} <= entry[read_count[2:0]];
   end
 
 endmodule

@@ -270,36 +270,25 @@ module cabac_ctx_select
     end
   end
 
-  // Template positions of this cycle
-  logic [4:0] position_ref;
-  logic [4:0] m1_wide;
-  logic [4:0] m2_wide;
+  // Template positions of this cycle, the two after the anchor in the
+  // reverse scan, or the anchor itself and the one after it where the
+  // anchor's own context is due (restart, coded-group flag). Transform skip
+  // takes no template sums.
+  logic       shifted;
   logic [3:0] m1;
   logic [3:0] m2;
+  logic [3:0] anchor_minus_1;
+  logic [3:0] anchor_minus_2;
   logic [7:0] t1;
   logic [7:0] t2;
   logic [7:0] t15;
   logic [7:0] t14;
 
-  always_comb begin
-    position_ref = {1'b0, anchor.pos};
-    if (block.ts) begin
-      if (restart || anchor.kind == K_SBF) begin
-        position_ref = {1'b0, anchor.pos} - 5'd1;
-      end
-      m1_wide = position_ref + 5'd1;
-      m2_wide = position_ref + 5'd2;
-    end
-    else begin
-      if (restart || anchor.kind == K_SBF) begin
-        position_ref = {1'b0, anchor.pos} + 5'd1;
-      end
-      m1_wide = position_ref - 5'd1;
-      m2_wide = position_ref - 5'd2;
-    end
-    m1 = m1_wide[3:0];
-    m2 = m2_wide[3:0];
-  end
+  assign shifted        = restart | (anchor.kind == K_SBF);
+  assign anchor_minus_1 = anchor.pos - 4'd1;
+  assign anchor_minus_2 = anchor.pos - 4'd2;
+  assign m1             = shifted ? anchor.pos : anchor_minus_1;
+  assign m2             = shifted ? anchor_minus_1 : anchor_minus_2;
 
   assign t1  = template_regular(m1, group_clip, edges_cur);
   assign t2  = template_regular(m2, group_clip, edges_cur);
@@ -333,10 +322,12 @@ module cabac_ctx_select
   // Transform skip neighbors: left and above
   // ---------------------------------------------------------------------------
 
-  // Returns {left nonzero, left negative, above nonzero, above negative}
-  function automatic logic [3:0] neighbors_ts(input step_t s, input logic [15:0][3:0] level,
-                                              input logic [15:0] sign, input edges_t edges,
-                                              input logic [7:0] edge_sign, input logic in_group_file);
+  // Returns {left nonzero, left negative, above nonzero, above negative}.
+  // An edge view holds the nonzero flags of the left column (0 to 3) and of
+  // the upper row (4 to 7), then their signs.
+  function automatic logic [3:0] neighbors_ts(input step_t s, input logic [15:0] level_nz,
+                                              input logic [15:0] sign, input logic [15:0] view,
+                                              input logic in_group_file);
     logic [1:0] x;
     logic [1:0] y;
     logic [3:0] q;
@@ -348,7 +339,7 @@ module cabac_ctx_select
     y = scan_y(s.pos);
     if (x != 2'd0) begin
       q        = scan_pos(x - 2'd1, y);
-      left_nz  = in_group_file & (level[q] != 4'd0);
+      left_nz  = in_group_file & level_nz[q];
       left_neg = in_group_file & sign[q];
       // In the diagonal scan the left neighbor is never the position just
       // before, but may be the one before that
@@ -358,12 +349,12 @@ module cabac_ctx_select
       end
     end
     else begin
-      left_nz  = (edges.right[0][y] != 6'd0) | (edges.right[1][y] != 6'd0);
-      left_neg = edge_sign[{1'b0, y}];
+      left_nz  = view[{2'd0, y}];
+      left_neg = view[{2'b10, y}];
     end
     if (y != 2'd0) begin
       q         = scan_pos(x, y - 2'd1);
-      above_nz  = in_group_file & (level[q] != 4'd0);
+      above_nz  = in_group_file & level_nz[q];
       above_neg = in_group_file & sign[q];
       if (q == s.pos - 4'd1) begin
         above_nz  = (s.plvl != 3'd0);
@@ -375,10 +366,21 @@ module cabac_ctx_select
       end
     end
     else begin
-      above_nz  = (edges.below[0][x] != 6'd0) | (edges.below[1][x] != 6'd0);
-      above_neg = edge_sign[4 + x];
+      above_nz  = view[{2'b01, x}];
+      above_neg = view[{2'b11, x}];
     end
     return {left_nz, left_neg & left_nz, above_nz, above_neg & above_nz};
+  endfunction
+
+  // Edge views of the current and the next group
+  function automatic logic [15:0] edge_view(input edges_t edges, input logic [7:0] edge_sign);
+    logic [15:0] view;
+    for (int i = 0; i < 4; i++) begin
+      view[i]     = (edges.right[0][i] != 6'd0) | (edges.right[1][i] != 6'd0);
+      view[4 + i] = (edges.below[0][i] != 6'd0) | (edges.below[1][i] != 6'd0);
+    end
+    view[15:8] = edge_sign;
+    return view;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -394,7 +396,7 @@ module cabac_ctx_select
                                              input logic cur_ok, input logic next_ok,
                                              input logic [1:0] inc_cur, input logic [1:0] inc_next,
                                              input logic [1:0] inc_next2, input logic [2:0] nx, input logic [2:0] ny,
-                                             input logic [3:0] ts_cur, input logic [3:0] ts_next,
+                                             input logic [3:0] ts_nb,
                                              input step_t b);
     logic       in_cur;
     logic       valid;
@@ -403,7 +405,12 @@ module cabac_ctx_select
     logic [4:0] sum;
     logic [2:0] count;
     logic [4:0] sum_minus;
-    logic [5:0] diag;
+    logic [3:0] group_sum;
+    logic       diag_zero;
+    logic       diag_below_2;
+    logic       diag_below_3;
+    logic       diag_below_5;
+    logic       diag_below_10;
     logic [1:0] qs_class;
     logic [1:0] sig_ofs;
     logic [2:0] gt_ofs;
@@ -473,7 +480,14 @@ module cabac_ctx_select
       count = count + {2'd0, (s.plvl2 != 3'd0)};
     end
 
-    diag      = {1'b0, s.xs, 2'b00} + {1'b0, s.ys, 2'b00} + {4'd0, scan_x(s.pos)} + {4'd0, scan_y(s.pos)};
+    // Diagonal classes from the group sum and the scan position
+    group_sum     = {1'b0, s.xs} + {1'b0, s.ys};
+    diag_zero     = (group_sum == 4'd0) && (s.pos == 4'd0);
+    diag_below_2  = (group_sum == 4'd0) && (s.pos < 4'd3);
+    diag_below_3  = (group_sum == 4'd0) && (s.pos < 4'd6);
+    diag_below_5  = ((group_sum == 4'd0) && (s.pos < 4'd13)) || ((group_sum == 4'd1) && (s.pos == 4'd0));
+    diag_below_10 = (group_sum == 4'd0) || ((group_sum == 4'd1) && (s.pos != 4'd15))
+                 || ((group_sum == 4'd2) && (s.pos < 4'd3));
     qs_class  = (s.qs == 2'd3) ? 2'd2 : ((s.qs == 2'd2) ? 2'd1 : 2'd0);
     sig_ofs   = (sum > 5'd5) ? 2'd3 : 2'((sum + 5'd1) >> 1);
     sum_minus = sum - {2'd0, count};
@@ -484,15 +498,15 @@ module cabac_ctx_select
     end
     else if (use_tmpl && !blk.ts) begin
       if (blk.luma) begin
-        gofs = 5'd1 + {2'd0, gt_ofs} + ((diag == 6'd0) ? 5'd15 : (diag < 6'd3) ? 5'd10 : (diag < 6'd10) ? 5'd5 : 5'd0);
+        gofs = 5'd1 + {2'd0, gt_ofs} + (diag_zero ? 5'd15 : diag_below_3 ? 5'd10 : diag_below_10 ? 5'd5 : 5'd0);
       end
       else begin
-        gofs = 5'd22 + {2'd0, gt_ofs} + ((diag == 6'd0) ? 5'd5 : 5'd0);
+        gofs = 5'd22 + {2'd0, gt_ofs} + (diag_zero ? 5'd5 : 5'd0);
       end
     end
 
     // Transform skip neighbors
-    nb = in_cur ? ts_cur : ts_next;
+    nb = ts_nb;
     if (nb[3] && nb[1]) begin
       sign_ctx = (nb[2] != nb[0]) ? 2'd0 : (nb[2] ? 2'd2 : 2'd1);
     end
@@ -559,11 +573,11 @@ module cabac_ctx_select
         end
         else if (blk.luma) begin
           index = 8'(CTX_SIG) + {4'd0, qs_class, 2'b00} + {3'd0, qs_class, 3'b000}
-                + ((diag < 6'd2) ? 8'd8 : (diag < 6'd5) ? 8'd4 : 8'd0) + {6'd0, sig_ofs};
+                + (diag_below_2 ? 8'd8 : diag_below_5 ? 8'd4 : 8'd0) + {6'd0, sig_ofs};
         end
         else begin
           index = 8'(CTX_SIG + 36) + {3'd0, qs_class, 3'b000}
-                + ((diag < 6'd2) ? 8'd4 : 8'd0) + {6'd0, sig_ofs};
+                + (diag_below_2 ? 8'd4 : 8'd0) + {6'd0, sig_ofs};
         end
       end
       K_SGN: index = 8'(CTX_SIGN) + {6'd0, sign_ctx} + (blk.bdpcm ? 8'd3 : 8'd0);
@@ -605,18 +619,27 @@ module cabac_ctx_select
   // Candidates and the current step
   // ---------------------------------------------------------------------------
 
-  logic [1:0][1:0][3:0] ts_cur;
-  logic [1:0][1:0][3:0] ts_next;
+  // One neighbor lookup per candidate, on the view of its own group
+  logic [15:0]          file_nz;
+  logic [15:0]          view_cur;
+  logic [15:0]          view_next;
+  logic [1:0][1:0][3:0] ts_candidate;
   logic [3:0]           ts_anchor;
 
   always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      file_nz[i] = (file_level[i] != 4'd0);
+    end
+    view_cur  = edge_view(edges_cur_ts, cur_sign_ts);
+    view_next = edge_view(edges_next_view, next_sign_view);
     for (int a = 0; a < 2; a++) begin
       for (int x = 0; x < 2; x++) begin
-        ts_cur[a][x]  = neighbors_ts(candidate[a][x], file_level, file_sign, edges_cur_ts, cur_sign_ts, 1'b1);
-        ts_next[a][x] = neighbors_ts(candidate[a][x], file_level, file_sign, edges_next_view, next_sign_view, 1'b0);
+        logic in_cur;
+        in_cur = (candidate[a][x].xs == anchor.xs) && (candidate[a][x].ys == anchor.ys);
+        ts_candidate[a][x] = neighbors_ts(candidate[a][x], file_nz, file_sign, in_cur ? view_cur : view_next, in_cur);
       end
     end
-    ts_anchor = neighbors_ts(anchor, file_level, file_sign, edges_cur_ts, cur_sign_ts, 1'b1);
+    ts_anchor = neighbors_ts(anchor, file_nz, file_sign, view_cur, 1'b1);
   end
 
   always_comb begin
@@ -626,7 +649,7 @@ module cabac_ctx_select
         result = context_of(candidate[a][x], restart, block, anchor, m1, m2, t1, t2, t15, t14, t_first, first_ok,
                             edges_cur_valid | ts_cover_cur, edges_next_valid | ts_cover_next,
                             sbf_inc_cur, sbf_inc_next, sbf_inc_next2,
-                            next_x, next_y, ts_cur[a][x], ts_next[a][x], base[a]);
+                            next_x, next_y, ts_candidate[a][x], base[a]);
         candidate_index[a][x] = result[7:0];
         candidate_gofs[a][x]  = result[12:8];
         candidate_valid[a][x] = result[13];
@@ -639,7 +662,7 @@ module cabac_ctx_select
     result    = context_of(anchor, 1'b1, block, anchor, m1, m2, t1, t2, t15, t14, t_first, first_ok,
                            edges_cur_valid | ts_cover_cur, edges_next_valid | ts_cover_next,
                            sbf_inc_cur, sbf_inc_next, sbf_inc_next2,
-                           next_x, next_y, ts_anchor, ts_anchor, anchor);
+                           next_x, next_y, ts_anchor, anchor);
     cur_index = result[7:0];
     cur_gofs  = result[12:8];
     cur_valid = result[13];

@@ -20,12 +20,15 @@ module cabac_ctx_store
   input  logic [1:0][7:0] load_index,
 
   // Write-back of the context used in this cycle
+  input  logic            stall,
   input  logic            write,
   input  logic [7:0]      write_index,
   input  logic [27:0]     write_word,
+  input  logic [5:0]      write_high,
 
   // Context register
   output logic [27:0]     context_word,
+  output logic [5:0]      context_high,
   output logic [7:0]      context_index,
 
   // Front access while the engine is idle
@@ -132,7 +135,9 @@ module cabac_ctx_store
   // ---------------------------------------------------------------------------
 
   // A context written at the edge that read its word comes back old from the
-  // memory, and one written in this cycle is not in memory yet.
+  // memory, and one written in this cycle is not in memory yet. The last
+  // write stays forwarded while a bin waits for bitstream, since the words
+  // read with it are held.
   logic        last_valid;
   logic [7:0]  last_index;
   logic [27:0] last_word;
@@ -142,7 +147,7 @@ module cabac_ctx_store
       last_valid <= 1'b0;
     end
     else begin
-      last_valid <= write;
+      last_valid <= write | (last_valid & stall);
     end
   end
 
@@ -154,28 +159,42 @@ module cabac_ctx_store
   end
 
   // ---------------------------------------------------------------------------
-  // Coded-group contexts
+  // Contexts held in registers
   // ---------------------------------------------------------------------------
 
-  // The seven sb_coded_flag contexts are mirrored in registers, written
-  // through with every write to their memory words, so a coded-group flag
-  // never competes with a sig_coeff_flag word for the read port of memory A.
-  logic [6:0][27:0] coded_ctx;
+  // The seven sb_coded_flag contexts and the six of bin 0 of
+  // last_sig_coeff_y_prefix are mirrored in registers and written through,
+  // so neither competes for memory A with the read-ahead of the bin before.
+  localparam int HELD = 13;
 
+  function automatic logic [7:0] held_index(input int i);
+    logic [7:0] index;
+    case (i)
+      7:       index = 8'(CTX_LAST_Y);
+      8:       index = 8'(CTX_LAST_Y + 3);
+      9:       index = 8'(CTX_LAST_Y + 6);
+      10:      index = 8'(CTX_LAST_Y + 10);
+      11:      index = 8'(CTX_LAST_Y + 15);
+      12:      index = 8'(CTX_LAST_Y + 20);
+      default: index = 8'(CODED_BASE + i);
+    endcase
+    return index;
+  endfunction
+
+  logic [HELD-1:0][27:0] held_ctx;
+
+  // The front masks whole 32-bit halves, so one mask bit stands for its half
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 7; i++) begin
-      logic [7:0]  index;
-      logic [5:0]  word;
-      logic [63:0] merged;
-      index = 8'(CODED_BASE + i);
+    for (int i = 0; i < HELD; i++) begin
+      logic [7:0] index;
+      logic [5:0] word;
+      index = held_index(i);
       word  = index[6:1];
-      if (front_ctx_wen && !front_ctx_wsel && front_ctx_waddr == word) begin
-        merged = (index[0] ? {4'd0, coded_ctx[i], 32'd0} : {36'd0, coded_ctx[i]}) & ~front_ctx_wmask;
-        merged = merged | (front_ctx_wdata & front_ctx_wmask);
-        coded_ctx[i] <= index[0] ? merged[59:32] : merged[27:0];
+      if (front_ctx_wen && !front_ctx_wsel && front_ctx_waddr == word && front_ctx_wmask[{index[0], 5'd0}]) begin
+        held_ctx[i] <= index[0] ? front_ctx_wdata[59:32] : front_ctx_wdata[27:0];
       end
       else if (write && write_index == index) begin
-        coded_ctx[i] <= write_word;
+        held_ctx[i] <= write_word;
       end
     end
   end
@@ -184,39 +203,47 @@ module cabac_ctx_store
   // Context register
   // ---------------------------------------------------------------------------
 
-  logic [7:0]  candidate;
-  logic [63:0] candidate_data;
-  logic [27:0] stored;
-  logic [27:0] loaded;
-
-  assign candidate      = load_index[select];
-  assign candidate_data = candidate[7] ? data_b : data_a;
-  logic        coded_hit;
-  logic [2:0]  coded_slot;
-
-  assign coded_slot     = 3'(candidate - 8'(CODED_BASE));
-  assign coded_hit      = (candidate >= 8'(CODED_BASE)) && (candidate < 8'(CODED_BASE + 7));
+  // Every compare is made for both candidates ahead of the bin, which then
+  // only selects.
+  logic [1:0][27:0] stored;
+  logic [1:0][27:0] held;
+  logic [1:0]       write_hit;
+  logic [1:0][27:0] fresh;
+  logic [1:0][5:0]  fresh_high;
+  logic [7:0]       candidate;
+  logic [27:0]      loaded;
+  logic [5:0]       loaded_high;
 
   always_comb begin
-    stored = candidate[0] ? candidate_data[59:32] : candidate_data[27:0];
-    if (coded_hit) begin
-      stored = coded_ctx[coded_slot];
+    for (int c = 0; c < 2; c++) begin
+      logic [63:0]     data;
+      logic [HELD-1:0] hit;
+      logic [27:0]     mirror;
+      data   = load_index[c][7] ? data_b : data_a;
+      mirror = 28'd0;
+      for (int i = 0; i < HELD; i++) begin
+        hit[i] = (load_index[c] == held_index(i));
+        mirror = mirror | ({28{hit[i]}} & held_ctx[i]);
+      end
+      stored[c] = (|hit) ? mirror : (load_index[c][0] ? data[59:32] : data[27:0]);
+      held[c]   = stored[c];
+      if (last_valid && last_index == load_index[c]) begin
+        held[c] = last_word;
+      end
+      write_hit[c] = (write_index == load_index[c]);
+      fresh[c]      = (write && write_hit[c]) ? write_word : held[c];
+      fresh_high[c] = (write && write_hit[c]) ? write_high : probability_high(held[c]);
     end
   end
 
-  always_comb begin
-    loaded = stored;
-    if (last_valid && last_index == candidate) begin
-      loaded = last_word;
-    end
-    if (write && write_index == candidate) begin
-      loaded = write_word;
-    end
-  end
+  assign candidate   = load_index[select];
+  assign loaded      = fresh[select];
+  assign loaded_high = fresh_high[select];
 
   always_ff @(posedge clk) begin
     if (load) begin
       context_word  <= loaded;
+      context_high  <= loaded_high;
       context_index <= candidate;
     end
   end

@@ -164,34 +164,38 @@ module cabac_engine
   logic        bin;
   logic [1:0]  bypass_bins;
   logic [27:0] context_word;
+  logic [5:0]  context_high;
   logic [7:0]  context_index;
   logic [27:0] context_next;
+  logic [5:0]  context_next_high;
   logic [8:0]  arith_range;
   logic [8:0]  arith_offset;
   logic [6:0]  arith_unread;
 
   cabac_arith arith (
-    .clk          (clk_decode),
-    .rst          (rst_core),
-    .start        (arith_start),
-    .start_range  (pkt_data[48:40]),
-    .start_offset (pkt_data[39:31]),
-    .start_bit    (pkt_data[30:25]),
-    .finish       (arith_finish),
-    .bits_valid   (bits_valid),
-    .bits_word    (bits_word),
-    .bits_pop     (bits_pop),
-    .regular      (arith_regular),
-    .context_word (context_word),
-    .bypass       (arith_bypass),
-    .bypass_two   (arith_bypass_two),
-    .stall        (stall),
-    .bin          (bin),
-    .bypass_bins  (bypass_bins),
-    .context_next (context_next),
-    .range        (arith_range),
-    .offset       (arith_offset),
-    .unread       (arith_unread)
+    .clk               (clk_decode),
+    .rst               (rst_core),
+    .start             (arith_start),
+    .start_range       (pkt_data[48:40]),
+    .start_offset      (pkt_data[39:31]),
+    .start_bit         (pkt_data[30:25]),
+    .finish            (arith_finish),
+    .bits_valid        (bits_valid),
+    .bits_word         (bits_word),
+    .bits_pop          (bits_pop),
+    .regular           (arith_regular),
+    .context_word      (context_word),
+    .context_high      (context_high),
+    .bypass            (arith_bypass),
+    .bypass_two        (arith_bypass_two),
+    .stall             (stall),
+    .bin               (bin),
+    .bypass_bins       (bypass_bins),
+    .context_next      (context_next),
+    .context_next_high (context_next_high),
+    .range             (arith_range),
+    .offset            (arith_offset),
+    .unread            (arith_unread)
   );
 
   // ---------------------------------------------------------------------------
@@ -312,10 +316,13 @@ module cabac_engine
     .read_b_address  (read_b_address),
     .load            (load),
     .load_index      (load_index),
+    .stall           (stall),
     .write           (write),
     .write_index     (context_index),
     .write_word      (context_next),
+    .write_high      (context_next_high),
     .context_word    (context_word),
+    .context_high    (context_high),
     .context_index   (context_index),
     .front_ctx_wen   (front_ctx_wen),
     .front_ctx_wsel  (front_ctx_wsel),

@@ -65,7 +65,6 @@ module cabac_level_asm
   logic [3:0]        item;
   logic              started;
   logic [1:0]        qs_run;
-  logic [2:0]        writes_left;
   logic [1:0]        row;
   logic [3:0][17:0]  mapped;
   logic [3:0]        row_negative;
@@ -216,20 +215,27 @@ module cabac_level_asm
   // Remainder binarization, one bin at a time
   // ---------------------------------------------------------------------------
 
-  // Prefix count, suffix bits left (0 while in the prefix) and value
+  // Prefix count, suffix bits left (0 while in the prefix) and value. The
+  // suffix bits shift into the value, and the part of the escape code that
+  // the prefix fixes is added once the last bit is in, so no step has a
+  // shifter or an adder.
   typedef struct packed {
     logic        suffix;
+    logic        escape;
+    logic        limit;
     logic [4:0]  prefix;
     logic [3:0]  left;
     logic [16:0] value;
   } rem_t;
+
+  localparam int REM_BITS = $bits(rem_t);
 
   rem_t rem_q;
   rem_t rem_start;
 
   assign rem_start = '0;
 
-  function automatic logic [27:0] rem_step(input rem_t r, input logic b, input logic [1:0] k);
+  function automatic logic [REM_BITS:0] rem_step(input rem_t r, input logic b, input logic [1:0] k);
     rem_t       n;
     logic       done;
     logic [4:0] p;
@@ -245,36 +251,54 @@ module cabac_level_asm
         n.prefix = p;
         n.suffix = 1'b1;
         if (p < 5'd5) begin
-          n.value = 17'(p) << k;
+          n.value = 17'(p);
           length  = {2'd0, k};
         end
+        else if (p == 5'd17) begin
+          n.escape = 1'b1;
+          n.limit  = 1'b1;
+          n.value  = 17'd0;
+          length   = 4'd15;
+        end
         else begin
-          n.value = 17'(((17'd1 << (p - 5'd5)) + 17'd4) << k);
-          length  = (p == 5'd17) ? 4'd15 : 4'(p - 5'd5) + {2'd0, k};
+          n.escape = 1'b1;
+          n.value  = 17'd1;
+          length   = 4'(p - 5'd5) + {2'd0, k};
         end
         n.left = length;
         done   = (length == 4'd0);
       end
     end
     else begin
-      n.value = r.value + (17'(b) << (r.left - 4'd1));
+      n.value = {r.value[15:0], b};
       n.left  = r.left - 4'd1;
       done    = (r.left == 4'd1);
     end
     return {done, n};
   endfunction
 
-  rem_t       rem_now;
-  logic [27:0] step_first;
-  logic [27:0] step_second;
-  logic        first_done;
-  logic        second_done;
+  // Value of a finished remainder: an escape code adds 4 << k, and the
+  // longest one also its leading one at 12 + k
+  function automatic logic [16:0] rem_final(input rem_t r, input logic [1:0] k);
+    logic [16:0] base;
+    base = 17'd4 << k;
+    if (r.limit) begin
+      base = base | (17'd1 << (4'd12 + {2'd0, k}));
+    end
+    return r.escape ? r.value + base : r.value;
+  endfunction
+
+  rem_t              rem_now;
+  logic [REM_BITS:0] step_first;
+  logic [REM_BITS:0] step_second;
+  logic              first_done;
+  logic              second_done;
 
   assign rem_now     = started ? rem_q : rem_start;
   assign step_first  = rem_step(rem_now, bypass_bins[0], rice);
-  assign first_done  = step_first[27];
-  assign step_second = rem_step(rem_t'(step_first[26:0]), bypass_bins[1], rice);
-  assign second_done = step_second[27];
+  assign first_done  = step_first[REM_BITS];
+  assign step_second = rem_step(rem_t'(step_first[REM_BITS-1:0]), bypass_bins[1], rice);
+  assign second_done = step_second[REM_BITS];
 
   // ---------------------------------------------------------------------------
   // Signs
@@ -345,7 +369,7 @@ module cabac_level_asm
   assign ts_beyond = block.ts & ((cur.pass1_end == 5'h1F) | ({1'b0, work_item} > cur.pass1_end));
 
   always_comb begin
-    rem_value     = first_done ? step_first[16:0] : step_second[16:0];
+    rem_value     = rem_final(first_done ? rem_t'(step_first[REM_BITS-1:0]) : rem_t'(step_second[REM_BITS-1:0]), rice);
     ts_need_sign  = ts_beyond & (rem_value != 17'd0) & (first_done | second_done);
     item_done     = 1'b0;
     take_two      = 1'b0;
@@ -367,7 +391,8 @@ module cabac_level_asm
       take_two  = (signs_todo >= 5'd2);
     end
     zero_pos = 18'(((qs_view > 2'd1) ? 18'd2 : 18'd1) << rice);
-    abs_rem  = view[work_item] + {rem_value, 1'b0};
+    // The item's own level is still its first-pass value, which has four bits
+    abs_rem  = {14'd0, started ? level[work_item][3:0] : file_level[work_item]} + {rem_value, 1'b0};
     abs_dec = ({1'b0, rem_value} == zero_pos) ? 18'd0 : (({1'b0, rem_value} < zero_pos) ? {1'b0, rem_value} + 18'd1 : {1'b0, rem_value});
     if (block.ts) begin
       abs_dec = {1'b0, rem_value};
@@ -487,7 +512,7 @@ module cabac_level_asm
             end
           end
           else begin
-            rem_q <= rem_t'(step_second[26:0]);
+            rem_q <= rem_t'(step_second[REM_BITS-1:0]);
             phase <= work_phase;
             item  <= work_item;
           end
@@ -574,19 +599,24 @@ module cabac_level_asm
 
   // Output rows: the finished group's magnitudes and signs are kept apart
   // from the working levels, so the next stretch can start while its rows
-  // are written
-  logic [15:0][15:0] out_abs;
-  logic [15:0]       out_qs_high;
-  logic [15:0]       out_negative;
-  logic [15:0]       out_map;
-  logic [3:0][11:0]  map_left;
-  logic [3:0][11:0]  map_above;
-  logic [2:0]        out_x;
-  logic [2:0]        out_y;
-  logic              load_rows;
-  logic              parity;
+  // are written. They are held row by row and rotate by one row per write,
+  // so the row being written is always the first and the row above it, once
+  // mapped, the last.
+  logic [3:0][3:0][15:0] out_abs;
+  logic [3:0][3:0]       out_qs_high;
+  logic [3:0][3:0]       out_negative;
+  logic [3:0][3:0]       out_map;
+  logic [3:0][11:0]      map_left;
+  logic [3:0][11:0]      map_above;
+  logic [2:0]            out_x;
+  logic [2:0]            out_y;
+  logic                  load_rows;
+  logic                  parity;
+  logic                  rows_pending;
+  logic                  row_advance;
 
-  assign load_rows = stretch_done | close_group;
+  assign load_rows   = stretch_done | close_group;
+  assign row_advance = rows_pending & row_accept;
 
   always_comb begin
     parity = 1'b0;
@@ -595,19 +625,16 @@ module cabac_level_asm
     end
   end
 
-  assign row = 2'(3'd4 - writes_left);
-
+  // Transform-skip level mapping of the first row
   always_comb begin
     logic [15:0] previous;
     previous = 16'd0;
     for (int x = 0; x < 4; x++) begin
-      logic [3:0]  n;
       logic [15:0] left;
       logic [15:0] above;
       logic [15:0] predictor;
       logic [15:0] value;
-      n     = scan_pos(2'(x), row);
-      value = out_abs[n];
+      value = out_abs[0][x];
       if (x == 0) begin
         left = {4'd0, map_left[row]};
       end
@@ -618,10 +645,10 @@ module cabac_level_asm
         above = {4'd0, map_above[x]};
       end
       else begin
-        above = out_abs[scan_pos(2'(x), row - 2'd1)];
+        above = out_abs[3][x];
       end
       predictor = (left > above) ? left : above;
-      if (out_map[n] && value != 16'd0) begin
+      if (out_map[0][x] && value != 16'd0) begin
         if (value == 16'd1 && predictor != 16'd0) begin
           value = predictor;
         end
@@ -631,21 +658,23 @@ module cabac_level_asm
       end
       previous        = value;
       mapped[x]       = {2'd0, value};
-      row_negative[x] = out_negative[n];
+      row_negative[x] = out_negative[0][x];
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_rows) begin
-      for (int i = 0; i < 16; i++) begin
-        out_abs[i]      <= final_value[i][15:0];
-        out_qs_high[i]  <= qs_high_final[i];
-        out_negative[i] <= final_negative[i];
-        if (!close_group && hidden && first_nz == 5'(i)) begin
-          out_negative[i] <= parity;
+      for (int r = 0; r < 4; r++) begin
+        for (int x = 0; x < 4; x++) begin
+          out_abs[r][x]      <= final_value[scan_pos(2'(x), 2'(r))][15:0];
+          out_qs_high[r][x]  <= qs_high_final[scan_pos(2'(x), 2'(r))];
+          out_negative[r][x] <= final_negative[scan_pos(2'(x), 2'(r))];
+          if (!close_group && hidden && first_nz == 5'(scan_pos(2'(x), 2'(r)))) begin
+            out_negative[r][x] <= parity;
+          end
+          out_map[r][x] <= block.ts && !block.bdpcm && !(close_group ? 1'b0 : (cur.pass1_end == 5'h1F))
+                        && (close_group || 5'(scan_pos(2'(x), 2'(r))) <= cur.pass1_end);
         end
-        out_map[i] <= block.ts && !block.bdpcm && !(close_group ? 1'b0 : (cur.pass1_end == 5'h1F))
-                   && (close_group || 5'(i) <= cur.pass1_end);
       end
       for (int i = 0; i < 4; i++) begin
         map_left[i]  <= {edges.right[1][i], edges.right[0][i]};
@@ -654,22 +683,34 @@ module cabac_level_asm
       out_x <= close_group ? close_x : cur.xs;
       out_y <= close_group ? close_y : cur.ys;
     end
-    else if (write_pending && row_accept) begin
-      for (int x = 0; x < 4; x++) begin
-        out_abs[scan_pos(2'(x), row)] <= mapped[x][15:0];
+    else if (row_advance) begin
+      for (int r = 0; r < 3; r++) begin
+        out_abs[r]      <= out_abs[r + 1];
+        out_qs_high[r]  <= out_qs_high[r + 1];
+        out_negative[r] <= out_negative[r + 1];
+        out_map[r]      <= out_map[r + 1];
       end
+      for (int x = 0; x < 4; x++) begin
+        out_abs[3][x] <= mapped[x][15:0];
+      end
+      out_qs_high[3]  <= out_qs_high[0];
+      out_negative[3] <= out_negative[0];
+      out_map[3]      <= out_map[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      writes_left <= 3'd0;
+      rows_pending <= 1'b0;
+      row          <= 2'd0;
     end
     else if (load_rows) begin
-      writes_left <= 3'd4;
+      rows_pending <= 1'b1;
+      row          <= 2'd0;
     end
-    else if (writes_left != 3'd0 && row_accept) begin
-      writes_left <= writes_left - 3'd1;
+    else if (row_advance) begin
+      rows_pending <= (row != 2'd3);
+      row          <= row + 2'd1;
     end
   end
 
@@ -689,10 +730,10 @@ module cabac_level_asm
 
   assign rows_final    = held & ~stretch;
   assign rows_loading  = load_rows;
-  assign write_pending = (writes_left != 3'd0);
-  assign row_write     = write_pending;
+  assign write_pending = rows_pending;
+  assign row_write     = rows_pending;
   assign row_address   = {out_y, out_x, row};
-  assign rows_done     = (writes_left == 3'd1) & row_accept;
+  assign rows_done     = rows_pending & (row == 2'd3) & row_accept;
   assign rows_x        = out_x;
   assign rows_y        = out_y;
 
@@ -700,27 +741,25 @@ module cabac_level_asm
   for (genvar x = 0; x < 4; x++) begin : row_words
     logic [15:0] magnitude;
     assign magnitude = (block.dep_quant && !block.ts)
-                     ? ({mapped[x][14:0], 1'b0} - {15'd0, out_qs_high[scan_pos(2'(x), row)]})
+                     ? ({mapped[x][14:0], 1'b0} - {15'd0, out_qs_high[0][x]})
                      : mapped[x][15:0];
     assign row_data[16*x +: 16] = (mapped[x][15:0] == 16'd0) ? 16'd0
                                 : (row_negative[x] ? -magnitude : magnitude);
   end
 
-  // Last column and row of the group just written, for transform skip
+  // Last column and row of the group just written, for transform skip, from
+  // registers only. Once written the rows are back in order. While the last
+  // row is written the first three rows have moved up by one, so the column
+  // holds their mapped values, and the last row and the last column's last
+  // value are taken from the row data instead.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [17:0] column_value;
-      logic [17:0] row_value;
-      column_value   = {2'd0, out_abs[scan_pos(2'd3, 2'(i))]};
-      row_value      = {2'd0, out_abs[scan_pos(2'(i), 2'd3)]};
-      if (row == 2'd3) begin
-        row_value = mapped[i];
-        if (i == 3) begin
-          column_value = mapped[3];
-        end
-      end
-      last_column[i] = (column_value > 18'd4095) ? 12'd4095 : column_value[11:0];
-      last_row[i]    = (row_value > 18'd4095) ? 12'd4095 : row_value[11:0];
+      logic [15:0] column_value;
+      logic [15:0] row_value;
+      column_value   = rows_pending ? out_abs[(i + 1) % 4][3] : out_abs[i][3];
+      row_value      = out_abs[3][i];
+      last_column[i] = (column_value > 16'd4095) ? 12'd4095 : column_value[11:0];
+      last_row[i]    = (row_value > 16'd4095) ? 12'd4095 : row_value[11:0];
     end
   end
 

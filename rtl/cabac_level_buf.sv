@@ -128,7 +128,6 @@ module cabac_level_buf
     return {first_side, second_side};
   endfunction
 
-  assign sbf_inc_cur   = coded_neighbors(map[dec_buf], cur_x, cur_y, block);
   assign sbf_inc_next  = coded_neighbors(map[dec_buf], after_cur[5:3], after_cur[2:0], block);
   assign sbf_inc_next2 = coded_neighbors(map[dec_buf], after_next[5:3], after_next[2:0], block);
 
@@ -148,9 +147,9 @@ module cabac_level_buf
   // ---------------------------------------------------------------------------
 
   // Slots: regular 0-3 right group rows, 4-5 lower group rows, 6 corner;
-  // transform skip 0-3 left group rows, 4 upper group row 3. Two sets are
-  // fetched ahead: one for the next group and one for the group after it,
-  // so that a group left after its coded flag alone costs no wait.
+  // transform skip 0-3 left group rows, 4 upper group row 3. Four targets
+  // are fetched ahead, so that groups left after their coded flag alone
+  // cost no wait.
   function automatic logic [9:0] slot_source(input logic [2:0] s, input logic [2:0] tx, input logic [2:0] ty,
                                              input block_t blk);
     logic [3:0] gx;
@@ -188,18 +187,42 @@ module cabac_level_buf
     return {gx[3], gy[3], gy[2:0], gx[2:0], row[1:0]};
   endfunction
 
-  // Slots of a target that take a value: coded neighbor groups other than
-  // an excluded one, whose values come from elsewhere
-  function automatic logic [6:0] needed_slots(input logic [63:0] m, input logic [2:0] tx, input logic [2:0] ty,
-                                              input logic [2:0] ex, input logic [2:0] ey, input block_t blk);
-    logic [2:0] groups;
-    for (int g = 0; g < 3; g++) begin
-      logic [9:0] where;
-      where     = slot_source(g == 0 ? 3'd0 : (g == 1 ? 3'd4 : 3'd6), tx, ty, blk);
-      groups[g] = ~where[9] & ~where[8]
-                & group_coded(m, {1'b0, where[4:2]}, {1'b0, where[7:5]}, blk)
-                & ~((where[4:2] == ex) && (where[7:5] == ey));
+  // Neighbor groups of a target as {x, y}, four bits each: right (left in
+  // transform skip), below (above) and corner. Transform skip has no corner,
+  // so it gets a group outside every grid.
+  function automatic logic [2:0][7:0] neighbor_groups(input logic [2:0] tx, input logic [2:0] ty, input block_t blk);
+    logic [2:0][7:0] n;
+    if (blk.ts) begin
+      n[0] = {{1'b0, tx} - 4'd1, {1'b0, ty}};
+      n[1] = {{1'b0, tx}, {1'b0, ty} - 4'd1};
+      n[2] = 8'hFF;
     end
+    else begin
+      n[0] = {{1'b0, tx} + 4'd1, {1'b0, ty}};
+      n[1] = {{1'b0, tx}, {1'b0, ty} + 4'd1};
+      n[2] = {{1'b0, tx} + 4'd1, {1'b0, ty} + 4'd1};
+    end
+    return n;
+  endfunction
+
+  function automatic logic [2:0] neighbors_at(input logic [2:0][7:0] n, input logic [2:0] x, input logic [2:0] y);
+    logic [2:0] hit;
+    for (int g = 0; g < 3; g++) begin
+      hit[g] = (n[g] == {1'b0, x, 1'b0, y});
+    end
+    return hit;
+  endfunction
+
+  function automatic logic [2:0] neighbors_coded(input logic [63:0] m, input logic [2:0][7:0] n, input block_t blk);
+    logic [2:0] coded;
+    for (int g = 0; g < 3; g++) begin
+      coded[g] = group_coded(m, n[g][7:4], n[g][3:0], blk);
+    end
+    return coded;
+  endfunction
+
+  // Slots that the neighbor groups fill
+  function automatic logic [6:0] group_slots(input logic [2:0] groups, input block_t blk);
     if (blk.ts) begin
       return {2'b00, groups[1], {4{groups[0]}}};
     end
@@ -224,47 +247,56 @@ module cabac_level_buf
                                                         input block_t blk);
     edges_t     e;
     logic [7:0] sign;
-    e    = base;
-    sign = base_sign;
+    logic       right_of;
+    logic       below_of;
+    logic       left_of;
+    logic       above_of;
+    logic       corner_of;
+    e         = base;
+    sign      = base_sign;
+    right_of  = source_coded & ~blk.ts & (sx == tx + 3'd1) & (sy == ty);
+    below_of  = source_coded & ~blk.ts & (sx == tx) & (sy == ty + 3'd1);
+    corner_of = source_coded & ~blk.ts & (sx == tx + 3'd1) & (sy == ty + 3'd1);
+    left_of   = source_coded & blk.ts & (sx + 3'd1 == tx) & (sy == ty);
+    above_of  = source_coded & blk.ts & (sx == tx) & (sy + 3'd1 == ty);
     for (int i = 0; i < 4; i++) begin
-      if (!source_coded) begin
-        // Slots of an uncoded or unknown source keep the base
+      if (left_of) begin
+        e.right[0][i] = wide ? column[i][5:0] : clip[scan_pos(2'd3, 2'(i))];
+        e.right[1][i] = wide ? column[i][11:6] : 6'd0;
+        sign[i]       = negative[scan_pos(2'd3, 2'(i))];
       end
-      else if (blk.ts) begin
-        if (sx + 3'd1 == tx && sy == ty) begin
-          e.right[0][i] = source_coded ? (wide ? column[i][5:0] : clip[scan_pos(2'd3, 2'(i))]) : 6'd0;
-          e.right[1][i] = (source_coded && wide) ? column[i][11:6] : 6'd0;
-          sign[i]       = source_coded & negative[scan_pos(2'd3, 2'(i))];
-        end
-        if (sx == tx && sy + 3'd1 == ty) begin
-          e.below[0][i] = source_coded ? (wide ? bottom[i][5:0] : clip[scan_pos(2'(i), 2'd3)]) : 6'd0;
-          e.below[1][i] = (source_coded && wide) ? bottom[i][11:6] : 6'd0;
-          sign[4 + i]   = source_coded & negative[scan_pos(2'(i), 2'd3)];
-        end
+      if (above_of) begin
+        e.below[0][i] = wide ? bottom[i][5:0] : clip[scan_pos(2'(i), 2'd3)];
+        e.below[1][i] = wide ? bottom[i][11:6] : 6'd0;
+        sign[4 + i]   = negative[scan_pos(2'(i), 2'd3)];
       end
-      else begin
-        for (int c = 0; c < 2; c++) begin
-          if (sx == tx + 3'd1 && sy == ty) begin
-            e.right[c][i] = source_coded ? clip[scan_pos(2'(c), 2'(i))] : 6'd0;
-          end
-          if (sx == tx && sy == ty + 3'd1) begin
-            e.below[c][i] = source_coded ? clip[scan_pos(2'(i), 2'(c))] : 6'd0;
-          end
+      for (int c = 0; c < 2; c++) begin
+        if (right_of) begin
+          e.right[c][i] = clip[scan_pos(2'(c), 2'(i))];
         end
-        if (sx == tx + 3'd1 && sy == ty + 3'd1) begin
-          e.corner = source_coded ? clip[0] : 6'd0;
+        if (below_of) begin
+          e.below[c][i] = clip[scan_pos(2'(i), 2'(c))];
         end
       end
+    end
+    if (corner_of) begin
+      e.corner = clip[0];
     end
     return {sign, e};
   endfunction
 
-  // Prefetch sets
+  // Targets: the groups after the current one, kept in scan order. A target
+  // is built from the one before it, one per cycle, so that no group change
+  // waits on a chain of group steps. Its coded neighbor groups are looked up
+  // once and then follow the map writes.
   localparam int DEPTH = 4;
 
   logic [DEPTH-1:0][2:0] target_x;
   logic [DEPTH-1:0][2:0] target_y;
   logic [DEPTH-1:0]      target_valid;
+  logic [DEPTH-1:0]      target_built;
+  logic [DEPTH-1:0][2:0] target_coded;
+  logic                  chain_from_cur;
   edges_t [DEPTH-1:0]    prefetch;
   logic [DEPTH-1:0][7:0] prefetch_sign;
   logic [DEPTH-1:0][6:0] filled;
@@ -272,6 +304,80 @@ module cabac_level_buf
   logic             capture;
   logic [1:0]       capture_set;
   logic [2:0]       capture_slot;
+
+  // Target builder
+  logic [2:0] build_index;
+  logic [2:0] build_x;
+  logic [2:0] build_y;
+  logic       build_valid;
+  logic [2:0] build_coded_now;
+  logic [2:0] build_coded;
+
+  always_comb begin
+    logic [2:0] base_x;
+    logic [2:0] base_y;
+    logic       base_valid;
+    logic [6:0] step;
+    logic [2:0][7:0] around;
+    build_index = 3'(DEPTH);
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      if (!target_built[k]) begin
+        build_index = 3'(k);
+      end
+    end
+    base_x     = cur_x;
+    base_y     = cur_y;
+    base_valid = 1'b1;
+    for (int k = 1; k <= DEPTH; k++) begin
+      if (build_index == 3'(k)) begin
+        base_x     = target_x[k - 1];
+        base_y     = target_y[k - 1];
+        base_valid = target_valid[k - 1];
+      end
+    end
+    step            = block.ts ? group_after(base_x, base_y, block) : group_before(base_x, base_y, block);
+    build_x         = step[5:3];
+    build_y         = step[2:0];
+    build_valid     = base_valid & ~step[6];
+    // The first target comes straight from the current group, the group
+    // itself while it waits for its edges
+    if (build_index == 3'd0) begin
+      build_x     = chain_from_cur ? cur_x : after_cur[5:3];
+      build_y     = chain_from_cur ? cur_y : after_cur[2:0];
+      build_valid = chain_from_cur | ~after_cur[6];
+    end
+    around          = neighbor_groups(build_x, build_y, block);
+    build_coded_now = neighbors_coded(map[dec_buf], around, block);
+    build_coded     = build_coded_now | (map_set ? neighbors_at(around, map_x, map_y) : 3'd0);
+  end
+
+  // Targets as seen this cycle: an unbuilt first target is the builder's
+  logic [DEPTH-1:0][2:0] view_x;
+  logic [DEPTH-1:0][2:0] view_y;
+  logic [DEPTH-1:0]      view_valid;
+  logic [DEPTH-1:0][2:0] view_coded;
+  logic [DEPTH-1:0][2:0] view_cur;
+  logic [DEPTH-1:0][2:0] coded_next;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      logic [2:0][7:0] around;
+      view_x[k]     = target_x[k];
+      view_y[k]     = target_y[k];
+      view_valid[k] = target_valid[k] & target_built[k];
+      view_coded[k] = target_coded[k];
+      if (k == 0 && !target_built[0]) begin
+        view_x[k]     = build_x;
+        view_y[k]     = build_y;
+        view_valid[k] = build_valid;
+        view_coded[k] = build_coded_now;
+      end
+      around        = neighbor_groups(view_x[k], view_y[k], block);
+      view_cur[k]   = neighbors_at(around, cur_x, cur_y);
+      around        = neighbor_groups(target_x[k], target_y[k], block);
+      coded_next[k] = target_coded[k] | (map_set ? neighbors_at(around, map_x, map_y) : 3'd0);
+    end
+  end
 
   // Group whose levels level assembly holds: the one ending now, else the
   // last one it finished
@@ -293,269 +399,337 @@ module cabac_level_buf
     source_wide = ~rows_loading & ~(block.ts & write_pending);
   end
 
-  // Work of this cycle: the first set with a slot left, and its first slot
+  // Work of this cycle, on two resources at once: the first slot left that
+  // the group held by level assembly fills is copied from there, and the
+  // first other slot left is read from the buffer. A slot of a group whose
+  // rows are being written waits for them; prefetch reads have the port
+  // before row writes. A waiting group takes all work for its own set.
   logic [DEPTH-1:0][6:0] needed;
   logic [DEPTH-1:0][6:0] missing;
   logic [DEPTH-1:0]      set_done;
-  logic [1:0]            work_set;
-  logic            work_any;
-  logic [2:0]      slot;
-  logic [9:0]      source;
-  logic            copy_prefetch;
-  logic            read_prefetch;
+  logic [1:0]            copy_set;
+  logic [2:0]            copy_slot;
+  logic [1:0]            read_set;
+  logic [2:0]            read_slot;
+  logic                  work_any;
+  logic [9:0]            source;
+  logic                  copy_prefetch;
+  logic                  read_prefetch;
 
   always_comb begin
+    logic [DEPTH-1:0][6:0] copyable;
+    logic [DEPTH-1:0][6:0] readable;
+    logic                  held_usable;
+    held_usable = rows_final & ~(block.ts & write_pending);
+    work_any    = 1'b0;
     for (int k = 0; k < DEPTH; k++) begin
-      needed[k]   = target_valid[k] ? needed_slots(map[dec_buf], target_x[k], target_y[k], cur_x, cur_y, block) : 7'd0;
+      logic [2:0][7:0] around;
+      logic [6:0]      held_slots;
+      needed[k]   = view_valid[k] ? group_slots(view_coded[k] & ~view_cur[k], block) : 7'd0;
       missing[k]  = needed[k] & ~filled[k]
                   & ~((capture && capture_set == 2'(k)) ? (7'd1 << capture_slot) : 7'd0);
       set_done[k] = (missing[k] == 7'd0) & ~(capture & (capture_set == 2'(k)));
-    end
-    work_set = 2'd0;
-    if (!transfer_pending) begin
-      for (int k = DEPTH - 1; k >= 0; k--) begin
-        if (missing[k] != 7'd0) begin
-          work_set = 2'(k);
-        end
+      around      = neighbor_groups(view_x[k], view_y[k], block);
+      held_slots  = group_slots(neighbors_at(around, rows_x, rows_y), block);
+      copyable[k] = missing[k] & (held_usable ? held_slots : 7'd0);
+      readable[k] = missing[k] & ~copyable[k] & ~(write_pending ? held_slots : 7'd0);
+      if (transfer_pending && k != 0) begin
+        copyable[k] = 7'd0;
+        readable[k] = 7'd0;
+      end
+      else begin
+        work_any = work_any | (missing[k] != 7'd0);
       end
     end
-    work_any = (missing[work_set] != 7'd0);
-    slot     = 3'd0;
+    copy_set = 2'd0;
+    read_set = 2'd0;
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      if (copyable[k] != 7'd0) begin
+        copy_set = 2'(k);
+      end
+      if (readable[k] != 7'd0) begin
+        read_set = 2'(k);
+      end
+    end
+    copy_slot = 3'd0;
+    read_slot = 3'd0;
     for (int i = 6; i >= 0; i--) begin
-      if (missing[work_set][i]) begin
-        slot = 3'(i);
+      if (copyable[copy_set][i]) begin
+        copy_slot = 3'(i);
+      end
+      if (readable[read_set][i]) begin
+        read_slot = 3'(i);
       end
     end
-    source = slot_source(slot, target_x[work_set], target_y[work_set], block);
+    copy_prefetch = (copyable[copy_set] != 7'd0);
+    read_prefetch = (readable[read_set] != 7'd0);
+    source        = slot_source(read_slot, view_x[read_set], view_y[read_set], block);
   end
 
-  // A neighbor held by level assembly is copied from there, else read once
-  // its rows are written; prefetch reads have the port before row writes
-  assign copy_prefetch = work_any & rows_final & (source[4:2] == rows_x) & (source[7:5] == rows_y)
-                       & ~(block.ts & write_pending);
-  assign read_prefetch = work_any & ~copy_prefetch
-                       & ~(write_pending & (source[4:2] == rows_x) & (source[7:5] == rows_y));
   assign row_accept    = ~(read_prefetch & (write_buf == dec_buf));
 
-  // Group targets after a group change
-  // Groups after the one being entered, and after the current one
-  logic [DEPTH-1:0][6:0] chain_new;
-  logic [DEPTH-1:0][6:0] chain_cur;
-
-  function automatic logic [6:0] following_group(input logic [6:0] g, input block_t blk);
-    logic [6:0] f;
-    f = blk.ts ? group_after(g[5:3], g[2:0], blk) : group_before(g[5:3], g[2:0], blk);
-    return {f[6] | g[6], f[5:0]};
-  endfunction
-
-  always_comb begin
-    logic [6:0] step_new;
-    logic [6:0] step_cur;
-    step_new = {1'b0, group_x, group_y};
-    step_cur = {1'b0, cur_x, cur_y};
-    for (int k = 0; k < DEPTH; k++) begin
-      step_new     = following_group(step_new, block);
-      step_cur     = following_group(step_cur, block);
-      chain_new[k] = step_new;
-      chain_cur[k] = step_cur;
-    end
-  end
-
-  // Edges of a group being entered: from its set and from level assembly
+  // Group being entered: its edges from the first set and from level assembly
   logic       enter_hit;
   logic       enter_ok;
-  edges_t     enter_edges;
-  logic [7:0] enter_sign;
   logic [6:0] enter_missing;
   logic       enter_capture;
 
+  logic [2:0] enter_coded;
+  logic [2:0] enter_coded_next;
+
+  // A group entered as the first target has its coded neighbor groups at
+  // hand, so that only the compare with the target waits on the group change
   always_comb begin
-    logic [$bits(edges_t)+7:0] joined;
-    logic                      from_set;
-    logic [6:0]                held_slots;
-    from_set      = target_valid[0] & (target_x[0] == group_x) & (target_y[0] == group_y);
-    enter_hit     = from_set;
-    held_slots    = needed_slots(map[dec_buf], group_x, group_y, group_x, group_y, block)
-                  & ~needed_slots(map[dec_buf], group_x, group_y, source_x, source_y, block);
-    enter_missing = needed_slots(map[dec_buf], group_x, group_y, group_x, group_y, block)
-                  & ~(from_set ? filled[0] : 7'd0) & ~(source_ok ? held_slots : 7'd0);
-    enter_capture = capture & from_set & (capture_set == 2'd0);
-    enter_ok      = (enter_missing == 7'd0) & ~enter_capture;
-    joined        = join_edges(from_set ? prefetch[0] : '0, from_set ? prefetch_sign[0] : 8'd0, group_x, group_y,
-                               source_x, source_y, source_ok & map[dec_buf][{source_y, source_x}], source_wide,
-                               level_clip, level_negative, last_column, last_row, block);
-    enter_edges   = joined[$bits(edges_t)-1:0];
-    enter_sign    = joined[$bits(edges_t)+7:$bits(edges_t)];
+    logic [2:0][7:0] around;
+    logic [2:0][7:0] around_first;
+    logic [6:0]      hit_missing;
+    logic [6:0]      miss_missing;
+    around           = neighbor_groups(group_x, group_y, block);
+    around_first     = neighbor_groups(view_x[0], view_y[0], block);
+    enter_coded      = neighbors_coded(map[dec_buf], around, block);
+    enter_coded_next = enter_coded | (map_set ? neighbors_at(around, map_x, map_y) : 3'd0);
+    enter_hit        = view_valid[0] & (view_x[0] == group_x) & (view_y[0] == group_y);
+    hit_missing      = group_slots(view_coded[0], block) & ~filled[0]
+                     & ~(source_ok ? group_slots(view_coded[0] & neighbors_at(around_first, source_x, source_y), block)
+                                   : 7'd0);
+    miss_missing     = group_slots(enter_coded, block)
+                     & ~(source_ok ? group_slots(enter_coded & neighbors_at(around, source_x, source_y), block) : 7'd0);
+    enter_missing    = enter_hit ? hit_missing : miss_missing;
+    enter_capture    = capture & enter_hit & (capture_set == 2'd0);
+    enter_ok         = (enter_missing == 7'd0) & ~enter_capture;
   end
 
-  // Edges of the current group once its set completes after the change
+  // Current group's edges at a group change, or once its set completes
   logic       pending_ok;
-  edges_t     pending_edges;
-  logic [7:0] pending_sign;
+  edges_t     joined_edges;
+  logic [7:0] joined_sign;
 
   always_comb begin
     logic [$bits(edges_t)+7:0] joined;
-    pending_ok    = transfer_pending & set_done[0];
-    joined        = join_edges(prefetch[0], prefetch_sign[0], cur_x, cur_y, source_x, source_y,
-                               source_ok & map[dec_buf][{source_y, source_x}], source_wide,
-                               level_clip, level_negative, last_column, last_row, block);
-    pending_edges = joined[$bits(edges_t)-1:0];
-    pending_sign  = joined[$bits(edges_t)+7:$bits(edges_t)];
+    logic                      base_kept;
+    logic [2:0]                join_x;
+    logic [2:0]                join_y;
+    pending_ok   = transfer_pending & set_done[0];
+    join_x       = cur_x;
+    join_y       = cur_y;
+    if (group_enter) begin
+      join_x = enter_hit ? view_x[0] : group_x;
+      join_y = enter_hit ? view_y[0] : group_y;
+    end
+    base_kept    = ~group_enter | enter_hit;
+    joined       = join_edges(base_kept ? prefetch[0] : '0, base_kept ? prefetch_sign[0] : 8'd0,
+                              join_x, join_y,
+                              source_x, source_y, source_ok & map[dec_buf][{source_y, source_x}], source_wide,
+                              level_clip, level_negative, last_column, last_row, block);
+    joined_edges = joined[$bits(edges_t)-1:0];
+    joined_sign  = joined[$bits(edges_t)+7:$bits(edges_t)];
+  end
+
+  // Write images of a copied group and of a captured row, with the fields
+  // that each one fills; one datapath serves every set
+  localparam int SET_BITS = $bits(edges_t) + 8;
+
+  logic [SET_BITS-1:0] copy_image;
+  logic [SET_BITS-1:0] copy_mask;
+  logic [SET_BITS-1:0] capture_image;
+  logic [SET_BITS-1:0] capture_mask;
+
+  always_comb begin
+    edges_t     image;
+    edges_t     mask;
+    logic [7:0] image_sign;
+    logic [7:0] mask_sign;
+    image      = '0;
+    mask       = '0;
+    image_sign = 8'd0;
+    mask_sign  = 8'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (block.ts) begin
+        image.right[0][i] = last_column[i][5:0];
+        image.right[1][i] = last_column[i][11:6];
+        image_sign[i]     = held_negative[scan_pos(2'd3, 2'(i))];
+        image.below[0][i] = last_row[i][5:0];
+        image.below[1][i] = last_row[i][11:6];
+        image_sign[4 + i] = held_negative[scan_pos(2'(i), 2'd3)];
+        mask.right[0][i]  = {6{copy_slot < 3'd4}};
+        mask.right[1][i]  = {6{copy_slot < 3'd4}};
+        mask_sign[i]      = copy_slot < 3'd4;
+        mask.below[0][i]  = {6{copy_slot >= 3'd4}};
+        mask.below[1][i]  = {6{copy_slot >= 3'd4}};
+        mask_sign[4 + i]  = copy_slot >= 3'd4;
+      end
+      else begin
+        for (int c = 0; c < 2; c++) begin
+          image.right[c][i] = held_clip[scan_pos(2'(c), 2'(i))];
+          image.below[c][i] = held_clip[scan_pos(2'(i), 2'(c))];
+          mask.right[c][i]  = {6{copy_slot < 3'd4}};
+          mask.below[c][i]  = {6{(copy_slot == 3'd4) || (copy_slot == 3'd5)}};
+        end
+      end
+    end
+    image.corner  = held_clip[0];
+    mask.corner   = {6{~block.ts & (copy_slot == 3'd6)}};
+    copy_image    = {image_sign, image};
+    copy_mask     = {mask_sign, mask};
+  end
+
+  always_comb begin
+    edges_t           image;
+    edges_t           mask;
+    logic [7:0]       image_sign;
+    logic [7:0]       mask_sign;
+    logic [3:0][11:0] wide;
+    logic [3:0][5:0]  clipped;
+    logic [3:0]       negative;
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] value;
+      logic [15:0] magnitude;
+      value       = rdata[dec_buf][16*i +: 16];
+      magnitude   = value[15] ? -value : value;
+      negative[i] = value[15];
+      if (block.dep_quant && !block.ts) begin
+        magnitude = (magnitude + 16'd1) >> 1;
+      end
+      wide[i]    = (magnitude > 16'd4095) ? 12'd4095 : magnitude[11:0];
+      clipped[i] = (magnitude > 16'd63) ? {5'b11111, magnitude[0]} : magnitude[5:0];
+    end
+    image      = '0;
+    mask       = '0;
+    image_sign = 8'd0;
+    mask_sign  = 8'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (block.ts) begin
+        image.right[0][i] = wide[3][5:0];
+        image.right[1][i] = wide[3][11:6];
+        image_sign[i]     = negative[3];
+        image.below[0][i] = wide[i][5:0];
+        image.below[1][i] = wide[i][11:6];
+        image_sign[4 + i] = negative[i];
+        mask.right[0][i]  = {6{(capture_slot < 3'd4) && (capture_slot[1:0] == 2'(i))}};
+        mask.right[1][i]  = {6{(capture_slot < 3'd4) && (capture_slot[1:0] == 2'(i))}};
+        mask_sign[i]      = (capture_slot < 3'd4) && (capture_slot[1:0] == 2'(i));
+        mask.below[0][i]  = {6{capture_slot == 3'd4}};
+        mask.below[1][i]  = {6{capture_slot == 3'd4}};
+        mask_sign[4 + i]  = capture_slot == 3'd4;
+      end
+      else begin
+        for (int c = 0; c < 2; c++) begin
+          image.right[c][i] = clipped[c];
+          image.below[c][i] = clipped[i];
+          mask.right[c][i]  = {6{(capture_slot < 3'd4) && (capture_slot[1:0] == 2'(i))}};
+          mask.below[c][i]  = {6{capture_slot == 3'd4 + 3'(c)}};
+        end
+      end
+    end
+    image.corner  = clipped[0];
+    mask.corner   = {6{~block.ts & (capture_slot == 3'd6)}};
+    capture_image = {image_sign, image};
+    capture_mask  = {mask_sign, mask};
   end
 
   // Set updates
+  logic shift;
+  logic restart;
+
+  assign shift   = group_enter ? (enter_hit & (group_first | enter_ok)) : pending_ok;
+  assign restart = group_enter & ~shift & (group_first | enter_ok | ~enter_hit);
+
   always_ff @(posedge clk) begin
     if (rst || block_start) begin
       target_valid     <= '0;
+      target_built     <= '1;
+      chain_from_cur   <= 1'b0;
       transfer_pending <= 1'b0;
       capture          <= 1'b0;
       filled           <= '0;
     end
     else begin
-      capture      <= read_prefetch & ~group_enter & ~pending_ok;
-      capture_set  <= work_set;
-      capture_slot <= slot;
+      // A read in flight follows its set when the sets move up
+      capture      <= read_prefetch & ~restart & ~(shift & (read_set == 2'd0));
+      capture_set  <= shift ? read_set - 2'd1 : read_set;
+      capture_slot <= read_slot;
 
-      if (group_enter) begin
-        if (enter_hit && (group_first || enter_ok)) begin
-          // The next sets move up
-          transfer_pending <= 1'b0;
-          for (int k = 0; k < DEPTH; k++) begin
-            target_valid[k]  <= ~chain_new[k][6];
-            target_x[k]      <= chain_new[k][5:3];
-            target_y[k]      <= chain_new[k][2:0];
-            prefetch[k]      <= '0;
-            prefetch_sign[k] <= 8'd0;
-            filled[k]        <= 7'd0;
-            if (k + 1 < DEPTH) begin
-              if (target_valid[k + 1] && {target_x[k + 1], target_y[k + 1]} == chain_new[k][5:0]) begin
-                prefetch[k]      <= prefetch[k + 1];
-                prefetch_sign[k] <= prefetch_sign[k + 1];
-                filled[k]        <= filled[k + 1];
-              end
+      // Set contents: moved up, then written by a copy or a captured read
+      for (int k = 0; k < DEPTH; k++) begin
+        logic [$bits(edges_t)+7:0] merged;
+        logic [6:0]                fill;
+        logic [2:0]                from;
+        from   = shift ? 3'(k + 1) : 3'(k);
+        merged = '0;
+        fill   = 7'd0;
+        for (int j = 0; j < DEPTH; j++) begin
+          if (from == 3'(j)) begin
+            merged = {prefetch_sign[j], prefetch[j]};
+            fill   = filled[j];
+          end
+        end
+        if (copy_prefetch && copy_set == from[1:0] && from != 3'(DEPTH)) begin
+          merged = (merged & ~copy_mask) | (copy_image & copy_mask);
+          for (int i = 0; i < 7; i++) begin
+            if (3'(i) >= copy_slot && 3'(i) <= group_last(copy_slot)) begin
+              fill[i] = 1'b1;
             end
           end
         end
-        else if (group_first || (!enter_hit && enter_ok)) begin
-          transfer_pending <= 1'b0;
-          for (int k = 0; k < DEPTH; k++) begin
-            target_valid[k]  <= ~chain_new[k][6];
-            target_x[k]      <= chain_new[k][5:3];
-            target_y[k]      <= chain_new[k][2:0];
-            prefetch[k]      <= '0;
-            prefetch_sign[k] <= 8'd0;
-            filled[k]        <= 7'd0;
-          end
+        if (capture && capture_set == from[1:0] && from != 3'(DEPTH)) begin
+          merged = (merged & ~capture_mask) | (capture_image & capture_mask);
+          fill[capture_slot] = 1'b1;
         end
-        else begin
-          // The group waits for its set; the sets after it keep their work
-          // where their targets stay
-          transfer_pending <= 1'b1;
-          for (int k = 0; k < DEPTH; k++) begin
-            logic [6:0] want;
-            want = (k == 0) ? {1'b0, group_x, group_y} : chain_new[k - 1];
-            target_valid[k] <= ~want[6];
-            target_x[k]     <= want[5:3];
-            target_y[k]     <= want[2:0];
-            if (!(target_valid[k] && {target_x[k], target_y[k]} == want[5:0])) begin
-              prefetch[k]      <= '0;
-              prefetch_sign[k] <= 8'd0;
-              filled[k]        <= 7'd0;
-            end
+        if (restart) begin
+          merged = '0;
+          fill   = 7'd0;
+        end
+        prefetch[k]      <= merged[$bits(edges_t)-1:0];
+        prefetch_sign[k] <= merged[$bits(edges_t)+7:$bits(edges_t)];
+        filled[k]        <= fill;
+      end
+
+      if (shift) begin
+        // The next sets move up, and the builder's target lands one place up
+        transfer_pending <= 1'b0;
+        chain_from_cur   <= 1'b0;
+        for (int k = 0; k < DEPTH; k++) begin
+          if (k + 1 < DEPTH) begin
+            target_x[k]      <= target_x[k + 1];
+            target_y[k]      <= target_y[k + 1];
+            target_valid[k]  <= target_valid[k + 1];
+            target_built[k]  <= target_built[k + 1];
+            target_coded[k]  <= coded_next[k + 1];
+          end
+          else begin
+            target_built[k]  <= 1'b0;
+          end
+          if (build_index == 3'(k + 1)) begin
+            target_x[k]     <= build_x;
+            target_y[k]     <= build_y;
+            target_valid[k] <= build_valid;
+            target_built[k] <= 1'b1;
+            target_coded[k] <= build_coded;
           end
         end
       end
-      else if (pending_ok) begin
-        transfer_pending <= 1'b0;
-        for (int k = 0; k < DEPTH; k++) begin
-          target_valid[k]  <= ~chain_cur[k][6];
-          target_x[k]      <= chain_cur[k][5:3];
-          target_y[k]      <= chain_cur[k][2:0];
-          prefetch[k]      <= '0;
-          prefetch_sign[k] <= 8'd0;
-          filled[k]        <= 7'd0;
-          if (k + 1 < DEPTH) begin
-            if (target_valid[k + 1] && {target_x[k + 1], target_y[k + 1]} == chain_cur[k][5:0]) begin
-              prefetch[k]      <= prefetch[k + 1];
-              prefetch_sign[k] <= prefetch_sign[k + 1];
-              filled[k]        <= filled[k + 1];
-            end
-          end
-        end
+      else if (restart) begin
+        // A group outside the chain: the targets are built anew, from the
+        // group itself while it waits for its edges
+        transfer_pending <= ~(group_first | enter_ok);
+        chain_from_cur   <= ~(group_first | enter_ok);
+        target_built     <= '0;
       end
       else begin
-        if (copy_prefetch) begin
-          // The whole neighbor group is copied at once
-          for (int i = 0; i < 4; i++) begin
-            if (block.ts) begin
-              if (slot < 3'd4) begin
-                prefetch[work_set].right[0][i] <= last_column[i][5:0];
-                prefetch[work_set].right[1][i] <= last_column[i][11:6];
-                prefetch_sign[work_set][i]     <= held_negative[scan_pos(2'd3, 2'(i))];
-              end
-              else begin
-                prefetch[work_set].below[0][i] <= last_row[i][5:0];
-                prefetch[work_set].below[1][i] <= last_row[i][11:6];
-                prefetch_sign[work_set][4 + i] <= held_negative[scan_pos(2'(i), 2'd3)];
-              end
-            end
-            else begin
-              for (int c = 0; c < 2; c++) begin
-                if (slot < 3'd4) begin
-                  prefetch[work_set].right[c][i] <= held_clip[scan_pos(2'(c), 2'(i))];
-                end
-                else if (slot < 3'd6) begin
-                  prefetch[work_set].below[c][i] <= held_clip[scan_pos(2'(i), 2'(c))];
-                end
-              end
-              if (slot == 3'd6 && i == 0) begin
-                prefetch[work_set].corner <= held_clip[0];
-              end
-            end
-          end
-          for (int i = 0; i < 7; i++) begin
-            if (3'(i) >= slot && 3'(i) <= group_last(slot)) begin
-              filled[work_set][i] <= 1'b1;
-            end
-          end
+        if (group_enter) begin
+          // The group waits for its own set, which stays first
+          transfer_pending <= 1'b1;
+          chain_from_cur   <= 1'b1;
         end
-        if (capture) begin
-          for (int i = 0; i < 4; i++) begin
-            logic [15:0] value;
-            logic [15:0] magnitude;
-            value     = rdata[dec_buf][16*i +: 16];
-            magnitude = value[15] ? -value : value;
-            if (block.dep_quant && !block.ts) begin
-              magnitude = (magnitude + 16'd1) >> 1;
-            end
-            if (block.ts) begin
-              if (magnitude > 16'd4095) begin
-                magnitude = 16'd4095;
-              end
-              if (capture_slot < 3'd4 && i == 3) begin
-                prefetch[capture_set].right[0][capture_slot[1:0]] <= magnitude[5:0];
-                prefetch[capture_set].right[1][capture_slot[1:0]] <= magnitude[11:6];
-                prefetch_sign[capture_set][{1'b0, capture_slot[1:0]}] <= value[15];
-              end
-              if (capture_slot == 3'd4) begin
-                prefetch[capture_set].below[0][i] <= magnitude[5:0];
-                prefetch[capture_set].below[1][i] <= magnitude[11:6];
-                prefetch_sign[capture_set][4 + i] <= value[15];
-              end
-            end
-            else begin
-              if (capture_slot < 3'd4 && i < 2) begin
-                prefetch[capture_set].right[i][capture_slot[1:0]] <= (magnitude > 16'd63) ? {5'b11111, magnitude[0]} : magnitude[5:0];
-              end
-              if (capture_slot == 3'd4 || capture_slot == 3'd5) begin
-                prefetch[capture_set].below[capture_slot[0]][i] <= (magnitude > 16'd63) ? {5'b11111, magnitude[0]} : magnitude[5:0];
-              end
-              if (capture_slot == 3'd6 && i == 0) begin
-                prefetch[capture_set].corner <= (magnitude > 16'd63) ? {5'b11111, magnitude[0]} : magnitude[5:0];
-              end
-            end
+        for (int k = 0; k < DEPTH; k++) begin
+          target_coded[k] <= coded_next[k];
+          if (build_index == 3'(k)) begin
+            target_x[k]     <= build_x;
+            target_y[k]     <= build_y;
+            target_valid[k] <= build_valid;
+            target_built[k] <= 1'b1;
+            target_coded[k] <= build_coded;
           end
-          filled[capture_set][capture_slot] <= 1'b1;
         end
       end
     end
@@ -578,55 +752,93 @@ module cabac_level_buf
     else if (group_enter) begin
       edges_cur_valid   <= enter_ok;
       edges_cur_side_ok <= {(enter_missing[3:0] == 4'd0), ~enter_missing[4]} & {2{~enter_capture}};
-      edges_cur         <= enter_edges;
-      edges_cur_sign    <= enter_sign;
+      edges_cur         <= joined_edges;
+      edges_cur_sign    <= joined_sign;
     end
     else if (pending_ok) begin
       edges_cur_valid   <= 1'b1;
       edges_cur_side_ok <= 2'b11;
-      edges_cur       <= pending_edges;
-      edges_cur_sign  <= pending_sign;
+      edges_cur       <= joined_edges;
+      edges_cur_sign  <= joined_sign;
     end
     else if (rows_done && block.ts) begin
-      // Mapped magnitudes of the group just written replace its early ones
+      // Mapped magnitudes of the group just written replace its early ones.
+      // The last row comes from the row being written, since level assembly
+      // gives its last column and row from registers only.
       for (int i = 0; i < 4; i++) begin
+        logic [15:0] value;
+        logic [15:0] magnitude;
+        logic [11:0] bottom;
+        logic [11:0] column;
+        value     = row_data[16*i +: 16];
+        magnitude = value[15] ? -value : value;
+        bottom    = (magnitude > 16'd4095) ? 12'd4095 : magnitude[11:0];
+        column    = (i == 3) ? bottom : last_column[i];
         if (rows_x + 3'd1 == cur_x && rows_y == cur_y) begin
-          edges_cur.right[0][i] <= last_column[i][5:0];
-          edges_cur.right[1][i] <= last_column[i][11:6];
+          edges_cur.right[0][i] <= column[5:0];
+          edges_cur.right[1][i] <= column[11:6];
         end
         if (rows_x == cur_x && rows_y + 3'd1 == cur_y) begin
-          edges_cur.below[0][i] <= last_row[i][5:0];
-          edges_cur.below[1][i] <= last_row[i][11:6];
+          edges_cur.below[0][i] <= bottom[5:0];
+          edges_cur.below[1][i] <= bottom[11:6];
         end
       end
     end
   end
 
+  // Coded neighbor groups of the current group, for its coded-group flag:
+  // looked up at the group change, then following the map writes
+  logic [2:0] cur_coded;
+  logic [2:0] cur_coded_writes;
+
+  always_comb begin
+    logic [2:0][7:0] around;
+    around           = neighbor_groups(cur_x, cur_y, block);
+    cur_coded_writes = map_set ? neighbors_at(around, map_x, map_y) : 3'd0;
+  end
+
+  logic [2:0] first_coded_next;
+
+  assign first_coded_next = target_built[0] ? coded_next[0] : build_coded;
+  assign sbf_inc_cur      = {cur_coded[0], cur_coded[1]};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cur_x <= 3'd0;
-      cur_y <= 3'd0;
+      cur_x     <= 3'd0;
+      cur_y     <= 3'd0;
+      cur_coded <= 3'd0;
+    end
+    else if (block_start) begin
+      cur_coded <= 3'd0;
     end
     else if (group_enter) begin
-      cur_x <= group_x;
-      cur_y <= group_y;
+      cur_x     <= group_x;
+      cur_y     <= group_y;
+      cur_coded <= enter_hit ? first_coded_next : enter_coded_next;
+    end
+    else begin
+      cur_coded <= cur_coded | cur_coded_writes;
     end
   end
 
   // Next group's edges; slots of the current group come from its file in
-  // context selection
-  // Slots still missing may come from the group level assembly holds
+  // context selection, and slots still missing may come from the group that
+  // level assembly holds
   edges_t     next_joined;
   logic [7:0] next_joined_sign;
   logic [6:0] next_missing;
 
   always_comb begin
     logic [$bits(edges_t)+7:0] joined;
+    logic [2:0][7:0]           around;
     logic [6:0]                source_slots;
-    source_slots     = needed[0] & ~needed_slots(map[dec_buf], target_x[0], target_y[0], rows_x, rows_y, block);
-    next_missing     = missing[0] & ~((rows_final & ~(block.ts & write_pending)) ? source_slots : 7'd0);
-    joined           = join_edges(prefetch[0], prefetch_sign[0], target_x[0], target_y[0], rows_x, rows_y,
-                                  rows_final & ~(block.ts & write_pending) & map[dec_buf][{rows_y, rows_x}]
+    logic                      rows_usable;
+    around           = neighbor_groups(view_x[0], view_y[0], block);
+    source_slots     = group_slots(view_coded[0] & ~view_cur[0] & neighbors_at(around, rows_x, rows_y), block);
+    rows_usable      = rows_final & ~(block.ts & write_pending);
+    next_missing     = missing[0] & ~((view_valid[0] & rows_usable) ? source_slots : 7'd0);
+    joined           = join_edges(prefetch[0], prefetch_sign[0], view_x[0], view_y[0], rows_x, rows_y,
+                                  rows_usable & map[dec_buf][{rows_y, rows_x}]
                                   & ~((rows_x == cur_x) & (rows_y == cur_y)), 1'b1,
                                   held_clip, held_negative, last_column, last_row, block);
     next_joined      = joined[$bits(edges_t)-1:0];
@@ -637,8 +849,8 @@ module cabac_level_buf
 
   assign edges_next       = next_joined;
   assign edges_next_sign  = next_joined_sign;
-  assign next_base_ok     = ~transfer_pending & target_valid[0] & ~(capture & (capture_set == 2'd0))
-                          & (target_x[0] == after_cur[5:3]) & (target_y[0] == after_cur[2:0]);
+  assign next_base_ok     = ~transfer_pending & view_valid[0] & ~(capture & (capture_set == 2'd0))
+                          & (view_x[0] == after_cur[5:3]) & (view_y[0] == after_cur[2:0]);
   assign edges_next_valid = next_base_ok & (next_missing == 7'd0);
 
   // Transform skip: the left and the above group on their own
@@ -685,9 +897,16 @@ module cabac_level_buf
   logic       full_buf;
   logic       drain_last;
 
+  // One encoder serves both: the first coded group of a buffer before its
+  // drain starts, and the next one after the walk during it
   always_comb begin
     logic [63:0] rest;
-    rest            = map[drain_buf] & ~((64'd2 << walk_group) - 64'd1);
+    if (drain_active) begin
+      rest = map[drain_buf] & ~((64'd2 << walk_group) - 64'd1);
+    end
+    else begin
+      rest = map[full_buf];
+    end
     following       = 6'd0;
     following_found = 1'b0;
     for (int i = 63; i >= 0; i--) begin
@@ -698,14 +917,7 @@ module cabac_level_buf
     end
   end
 
-  always_comb begin
-    first_coded = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (map[full_buf][i]) begin
-        first_coded = 6'(i);
-      end
-    end
-  end
+  assign first_coded = following;
 
   assign any_full   = ((state[older_buf] == ST_FULL) | (state[~older_buf] == ST_FULL)) & ~write_pending;
   assign full_buf   = (state[older_buf] == ST_FULL) ? older_buf : ~older_buf;

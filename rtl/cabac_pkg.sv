@@ -134,6 +134,13 @@ package cabac_pkg;
     return table_offset[4*k +: 4];
   endfunction
 
+  // Upper six bits of a context's probability, the sum of its two estimates
+  function automatic logic [5:0] probability_high(input logic [27:0] word);
+    logic [14:0] probability;
+    probability = 15'({1'b0, word[23:10]} + {1'b0, word[9:0], 4'd0});
+    return probability[14:9];
+  endfunction
+
   // Level as counted by the context templates
   function automatic logic [2:0] tmpl_clip(input logic [5:0] level);
     return (level > 6'd4) ? {2'b10, level[0]} : level[2:0];

@@ -268,12 +268,26 @@ module cabac_resid_seq
     return r;
   endfunction
 
-  // First coefficient at or after a position that takes gtx bins
-  function automatic logic [4:0] next_gt1(input logic [15:0] mask, input logic [4:0] from);
-    logic [4:0] found;
-    found = 5'd16;
+  // First coefficient after a position that takes gtx bins (16 if none).
+  // The position 31 stands for the start of the group. A mask of the
+  // positions after it replaces an increment and sixteen compares.
+  function automatic logic [4:0] next_gt1(input logic [15:0] mask, input logic [4:0] after);
+    logic [15:0] later;
+    logic [15:0] found_mask;
+    logic [4:0]  found;
+    if (after == 5'h1F) begin
+      later = 16'hFFFF;
+    end
+    else if (after[4]) begin
+      later = 16'd0;
+    end
+    else begin
+      later = 16'hFFFE << after[3:0];
+    end
+    found_mask = mask & later;
+    found      = 5'd16;
     for (int i = 15; i >= 0; i--) begin
-      if (mask[i] && 5'(i) >= from) begin
+      if (found_mask[i]) begin
         found = 5'(i);
       end
     end
@@ -285,7 +299,7 @@ module cabac_resid_seq
     step_t      r;
     logic [4:0] beyond;
     r      = s;
-    beyond = next_gt1(s.gt1_mask, s.pass2_end + 5'd1);
+    beyond = next_gt1(s.gt1_mask, s.pass2_end);
     if (s.big || s.pass1_end != 5'd15 || beyond != 5'd16) begin
       r.kind = K_BYP;
       r.big  = 1'b1;
@@ -296,14 +310,14 @@ module cabac_resid_seq
     return r;
   endfunction
 
-  // Transform skip: second pass from a position on
-  function automatic step_t ts_pass2(input step_t s, input logic [4:0] from, input block_t blk);
+  // Transform skip: second pass after a position (31 for the whole group)
+  function automatic step_t ts_pass2(input step_t s, input logic [4:0] after, input block_t blk);
     step_t      r;
     logic [4:0] found;
     r     = s;
-    found = next_gt1(s.gt1_mask, from);
+    found = next_gt1(s.gt1_mask, after);
     if (s.budget < 11'd4) begin
-      r.pass2_end = from - 5'd1;
+      r.pass2_end = after;
       r = ts_pass3(r, blk);
     end
     else if (found == 5'd16) begin
@@ -374,7 +388,7 @@ module cabac_resid_seq
       r.gt1_mask[s.pos] = 1'b1;
     end
     if (s.pos == 4'd15 || s.budget < 11'd4) begin
-      r = ts_pass2(r, 5'd0, blk);
+      r = ts_pass2(r, 5'h1F, blk);
     end
     else begin
       r.pos  = s.pos + 4'd1;
@@ -517,7 +531,7 @@ module cabac_resid_seq
           r.cnt = s.cnt + 4'd1;
         end
         else begin
-          r = ts_pass2(r, {1'b0, s.pos} + 5'd1, blk);
+          r = ts_pass2(r, {1'b0, s.pos}, blk);
         end
       end
       K_BYP: begin
@@ -556,6 +570,12 @@ module cabac_resid_seq
   assign cur   = cur_q;
   assign busy  = running | error_flag | ts_first_enter;
 
+  // Coded-group flags and bin 0 of the y prefix take their contexts from
+  // registers in the context store, never from a read-ahead word
+  function automatic logic held_context(input step_t s);
+    return (s.kind == K_SBF) | ((s.kind == K_LASTY) & (s.cnt == 4'd0));
+  endfunction
+
   function automatic logic needs_context(input step_t s);
     return (s.kind == K_LASTX) | (s.kind == K_LASTY) | (s.kind == K_SBF) | (s.kind == K_SIG)
          | (s.kind == K_GT1) | (s.kind == K_PAR) | (s.kind == K_GT3) | (s.kind == K_SGN) | (s.kind == K_GTX);
@@ -565,39 +585,47 @@ module cabac_resid_seq
   // Last position
   // ---------------------------------------------------------------------------
 
-  logic [2:0] suffix_x_len;
-  logic [2:0] suffix_y_len;
-  logic [4:0] last_x;
-  logic [4:0] last_y;
-  step_t      last_first;
-
-  assign suffix_x_len = (cur_q.pfx > 4'd3) ? 3'((cur_q.pfx >> 1) - 4'd1) : 3'd0;
-  assign suffix_y_len = (cur_q.cnt > 4'd3) ? 3'((cur_q.cnt >> 1) - 4'd1) : 3'd0;
-
-  always_comb begin
+  // Group and scan position of the last coefficient from the prefixes and
+  // the suffix bits taken so far. It is registered with every suffix bit, so
+  // the cycle after the suffix starts from a register.
+  function automatic logic [9:0] last_place(input step_t s, input logic [5:0] bits);
+    logic [2:0] x_length;
+    logic [2:0] y_length;
     logic [5:0] bits_x;
     logic [5:0] bits_y;
-    bits_x = suffix_bits >> suffix_y_len;
-    bits_y = suffix_bits & ((6'd1 << suffix_y_len) - 6'd1);
-    if (cur_q.pfx > 4'd3) begin
-      last_x = 5'(({4'd0, 1'b1, cur_q.pfx[0]} << suffix_x_len) + bits_x);
-    end
-    else begin
-      last_x = {1'b0, cur_q.pfx};
-    end
-    if (cur_q.cnt > 4'd3) begin
-      last_y = 5'(({4'd0, 1'b1, cur_q.cnt[0]} << suffix_y_len) + bits_y);
-    end
-    else begin
-      last_y = {1'b0, cur_q.cnt};
-    end
-  end
+    logic [4:0] x;
+    logic [4:0] y;
+    x_length = (s.pfx > 4'd3) ? 3'((s.pfx >> 1) - 4'd1) : 3'd0;
+    y_length = (s.cnt > 4'd3) ? 3'((s.cnt >> 1) - 4'd1) : 3'd0;
+    bits_x   = bits >> y_length;
+    bits_y   = bits & ((6'd1 << y_length) - 6'd1);
+    x        = (s.pfx > 4'd3) ? 5'(({4'd0, 1'b1, s.pfx[0]} << x_length) + bits_x) : {1'b0, s.pfx};
+    y        = (s.cnt > 4'd3) ? 5'(({4'd0, 1'b1, s.cnt[0]} << y_length) + bits_y) : {1'b0, s.cnt};
+    return {x[4:2], y[4:2], scan_pos(x[1:0], y[1:0])};
+  endfunction
 
+  logic [5:0] suffix_bits_next;
+  logic [9:0] last_place_q;
+  step_t      last_first;
+
+  assign suffix_bits_next = arith_bypass_two ? {suffix_bits[3:0], bypass_bins[0], bypass_bins[1]}
+                                             : {suffix_bits[4:0], bypass_bins[0]};
+
+  // The gt1 step of the last coefficient, built as step_next builds it from
+  // the position step. It is used only while the position step is current.
   always_comb begin
-    last_first         = step_next(cur_q, 1'b0, block_q);
-    last_first.xs      = last_x[4:2];
-    last_first.ys      = last_y[4:2];
-    last_first.pos     = scan_pos(last_x[1:0], last_y[1:0]);
+    last_first         = cur_q;
+    last_first.kind    = K_GT1;
+    last_first.lvl     = 4'd1;
+    last_first.is_last = 1'b1;
+    last_first.infer   = 1'b0;
+    last_first.nz      = 1'b0;
+    last_first.big     = 1'b0;
+    last_first.plvl    = 3'd0;
+    last_first.plvl2   = 3'd0;
+    last_first.xs      = last_place_q[9:7];
+    last_first.ys      = last_place_q[6:4];
+    last_first.pos     = last_place_q[3:0];
     last_first.gofs    = block_q.luma ? 5'd0 : 5'd21;
   end
 
@@ -665,7 +693,7 @@ module cabac_resid_seq
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int x = 0; x < 2; x++) begin
-        candidate_need[a][x] = needs_context(candidate[a][x]) & (candidate[a][x].kind != K_SBF);
+        candidate_need[a][x] = needs_context(candidate[a][x]) & ~held_context(candidate[a][x]);
       end
     end
   end
@@ -741,7 +769,7 @@ module cabac_resid_seq
   logic [7:0]      cur_read_index;
   logic [1:0]      byp_count;
 
-  assign next_ok     = ~needs_context(next_q[bin]) | (next_q[bin].kind == K_SBF) | next_avail[bin];
+  assign next_ok     = ~needs_context(next_q[bin]) | held_context(next_q[bin]) | next_avail[bin];
   assign restart_hit = cur_valid_fresh & ((cur_q.kind == K_SBF)
                                           | (cur_avail & (cur_read_index[7:1] == cur_index_fresh[7:1])));
 
@@ -766,9 +794,9 @@ module cabac_resid_seq
     else if (mode_decode) begin
       select        = bin;
       arith_regular = 1'b1;
-      load          = 1'b1;
+      load          = ~stall;
       for (int a = 0; a < 2; a++) begin
-        if (~needs_context(next_q[a]) | (next_q[a].kind == K_SBF) | next_avail[a]) begin
+        if (~needs_context(next_q[a]) | held_context(next_q[a]) | next_avail[a]) begin
           read_a_enable[a] = path_a_enable[a];
           read_b_enable[a] = path_b_enable[a];
         end
@@ -778,6 +806,12 @@ module cabac_resid_seq
           read_a_address[a] = next_index[a][6:1];
           read_b_address[a] = next_index[a][6:1];
         end
+      end
+      // A bin that waits for bitstream keeps the words read for it, so the
+      // memories are not read again until it is decoded
+      if (stall) begin
+        read_a_enable = 2'b00;
+        read_b_enable = 2'b00;
       end
     end
     else if (mode_restart) begin
@@ -972,6 +1006,7 @@ module cabac_resid_seq
       next_avail     <= 2'b00;
       stretch_phase  <= 2'd0;
       suffix_bits    <= 6'd0;
+      last_place_q   <= 10'd0;
       error_flag     <= desc_illegal;
     end
     else if (tb_done) begin
@@ -1045,7 +1080,8 @@ module cabac_resid_seq
       else if (mode_last) begin
         if (suffix_left != 3'd0) begin
           suffix_left <= suffix_left - 3'(byp_count);
-          suffix_bits <= arith_bypass_two ? {suffix_bits[3:0], bypass_bins[0], bypass_bins[1]} : {suffix_bits[4:0], bypass_bins[0]};
+          suffix_bits  <= suffix_bits_next;
+          last_place_q <= last_place(cur_q, suffix_bits_next);
         end
         else begin
           cur_ready     <= 1'b1;
@@ -1082,17 +1118,15 @@ module cabac_resid_seq
   // ---------------------------------------------------------------------------
 
   // An idle cycle is allowed only where the two candidates of the step after
-  // next lie in two words of one memory (T3): within one group, among the
-  // last-position prefixes, or after the coded-group flag of the group before
-  // the first, whose outcome 0 leads to position 15 of the first group (the
-  // model counts no idle there). Any other idle cycle inside a group's pass or
-  // at a group change is flagged.
+  // next lie in two words of one memory (T3): within one group, or after the
+  // coded-group flag of the group before the first, whose outcome 0 leads to
+  // position 15 of the first group (the model counts no idle there). Any
+  // other idle cycle, the last position included, is flagged.
   logic idle_listed;
   logic idle_now;
 
   assign idle_listed = next_conflict[bin]
                      & (((next_q[bin].xs == cur_q.xs) & (next_q[bin].ys == cur_q.ys) & (cur_q.kind != K_SBF))
-                        | (cur_q.kind == K_LASTX) | (cur_q.kind == K_LASTY)
                         | ((cur_q.kind == K_SBF) & (next_q[bin].xs == 3'd0) & (next_q[bin].ys == 3'd0)));
   assign idle_now    = (mode_decode & ~stall & ~next_ok & ~idle_listed)
                      | (mode_stretch & ~stall & stretch_done & (stretch_phase == 2'd0) & candidate_need[0][0]);

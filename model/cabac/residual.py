@@ -369,11 +369,9 @@ class RegularWalk:
         prefix_x = 0
         while prefix_x < max_x:
             ctx = cx.LAST_X + offset_x + (prefix_x >> shift_x)
-            if prefix_x + 1 < max_x:
-                one = cx.LAST_X + offset_x + ((prefix_x + 1) >> shift_x)
-            else:
-                one = cx.LAST_Y + offset_y
-            candidates = (cx.LAST_Y + offset_y, one)
+            # Bin 0 of the y prefix is held in a register, never read ahead.
+            one = cx.LAST_X + offset_x + ((prefix_x + 1) >> shift_x) if prefix_x + 1 < max_x else None
+            candidates = (None, one)
             bit = coder.regular(ctx, "last_sig_coeff_x_prefix", -1, int(prefix_x < want_x), candidates)
             if not bit:
                 break

@@ -121,6 +121,9 @@ class CandidateTest(unittest.TestCase):
                 expected = None
                 if following is not None and following.kind == "R" and following.group == item.group:
                     expected = following.ctx
+                    # bin 0 of the y prefix is held in a register
+                    if following.element == "last_sig_coeff_y_prefix" and item.element == "last_sig_coeff_x_prefix":
+                        expected = None
                 self.assertEqual(item.candidates[item.value], expected)
 
 

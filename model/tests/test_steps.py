@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import steps as st                           # noqa: E402
 
 STEPS = st.enumerate_steps()
-IDLE_KINDS = {"last x prefix", "gt3", "ts sig", "ts gt1", "ts gt5", "ts gt7"}
+IDLE_KINDS = {"gt3", "ts sig", "ts gt1", "ts gt5", "ts gt7"}
 
 
 def idle_sets(kind):
