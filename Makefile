@@ -25,7 +25,7 @@ export FLOW_OUT     := $(BUILD)
 export FLOW_SDC     := $(SDC_FUNC)
 export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth units floorplan place eqcheck early check-floorplan cases model-test bench ci ci-signoff clean FORCE
+.PHONY: all synth units floorplan place record-picture eqcheck early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -117,6 +117,11 @@ $(BUILD)/timing.txt: $(STAMPS)/report
 $(BUILD)/placement.png: $(STAMPS)/picture
 	PICTURE_DEF=$(BUILD)/5_stitch.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -30 $(LOGS)/picture.log; exit 1; }
+
+# Coarser copy of the picture for a run record: make record-picture RUN=name
+record-picture: $(BUILD)/5_stitch.def
+	PICTURE_DEF=$(BUILD)/5_stitch.def PICTURE_PNG=runs/$(RUN).png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/record_picture.log 2>&1 || { tail -30 $(LOGS)/record_picture.log; exit 1; }
 
 floorplan: $(BUILD)/3_pdn.odb
 

@@ -1,0 +1,171 @@
+============================
+Tabouret-CABAC design review
+============================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets, and reported only the faults that
+they could show with a failing case. The plan was then fixed, and the
+specification describes the fixed design. Later work that changes the
+architecture is reviewed in the same way and adds its rows here.
+
+The findings are listed below with their failing case, severity, fix and
+the tests or runs that cover them. A cover marked open belongs to a later
+stage of the flow, which is named.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 16 30 7 27 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1 A read-ahead over two undecided bins does not fit two RAM words
+     - A luma sig step in quantizer state 2 has four candidates for the bin
+       after next, and no fixed pairing of contexts into words holds them in
+       two words for every template. About one idle cycle per coefficient
+       results, or 1.7 to 2.4 Gbin/s against 3.4, which a figure counting
+       bypass bins as well would not have shown.
+     - high
+     - Read ahead over one undecided bin only, with the bin of the cycle
+       before steering the RAM address at the pins, and split the contexts
+       by syntax element between RAM A and RAM B. The model enumerates every
+       step and the remaining idle steps are listed. The workload is at least
+       75% context coded and reports regular-bin efficiency.
+     - ``model/tests/test_steps.py``, the idle-cycle assertion in
+       ``cabac_resid_seq``, ``test=workload`` (both figures), the run records
+       ``placement-2`` and ``placement-3`` in runs/ (loop at SS, which still
+       misses the period: open)
+   * - R2 Template edges read at group start stall every transition and miss
+       the corner neighbor
+     - In an 8x8 block, sig at local (3, 3) of group (0, 0) waits 8 cycles for
+       edge writes and reads, about 380 idle cycles in a dense 32x32 block.
+       Its neighbor (x+1, y+1) lies in the below-right group, which was not
+       read, so its context is wrong whenever that level is nonzero.
+     - high
+     - Prefetch the right, below and below-right edges of the next group
+       during pass 1 into a second set of edge registers, and forward the
+       edges of the group just finished from level assembly.
+     - ``test=blocks`` (dense 8x8 and 32x32 against the model), the
+       idle-cycle assertion in ``cabac_resid_seq``, ``test=workload``,
+       ``model/tests/test_residual.py``
+   * - R3 A snapshot full flag deadlocks or hands over the wrong snapshot
+     - An 8K picture of 128x128 CTUs has 34 rows, and the snapshot of row 33
+       is never restored. In the next picture row 2 takes it as row 1's, or
+       two links deadlock if the save waits. A slice or tile start, and a
+       restore whose save a core reset cut off, fail the same way.
+     - high
+     - Tag each snapshot with its row and a picture parity. A restore waits
+       for the row above, and a save overwrites stale content and waits only
+       for an unrestored snapshot of two rows above. After a core reset a
+       restore before the first initialization ends with an error.
+     - ``test=config`` (34 rows, slice start, both arrival orders),
+       ``test=reset_core`` (restore after the reset), ``test=errors``
+   * - R4 First-bin latency depends on the bitstream link
+     - A descriptor accepted in cycle 0 whose first bitstream word arrives in
+       cycle 7 decodes its first bin after cycle 7, against the 5 cycles
+       required.
+     - high
+     - Accept a descriptor only when the word that holds its first bit is
+       buffered and a level buffer is free.
+     - ``test=late_bits`` (5 cycles from acceptance to the first bin)
+   * - R5 Write masks tied high lose the update of the partner context
+     - Contexts A and B share a word. A is written as {A', B} at cycle t, then
+       B as {A, B'} from the word read before, so A' is lost and every later
+       bin differs from the model.
+     - medium
+     - Drive the write mask per 32-bit half. The RAM model returns the old
+       word for a read and a write of one address at one edge, and
+       forwarding covers that case.
+     - ``test=blocks`` and ``test=workload`` (both contexts of a word on
+       consecutive bins, against the model)
+   * - R6 Draining the whole region throttles sparse large blocks
+     - The 256 words of a 32x32 region take 311 core cycles to drain at
+       700 MHz, so a stream of sparse 32x32 blocks of about 19 bins runs at
+       0.06 bins a cycle.
+     - medium
+     - Drain only the coded groups, four words each, with their position on
+       a sideband, and keep the descriptor ready low while no level buffer
+       is free.
+     - ``test=workload`` (sparse large blocks), ``test=stalls,seed=1``
+       (ready rule)
+   * - R7 The coefficient link has no bits for block framing
+     - Four 16-bit levels fill the 64 data bits, so two back-to-back 4x4
+       blocks reach the inverse quantizer as 8 words with no boundary.
+     - medium
+     - Add ``iq_coef_info`` per engine (first, last, group x and y, row),
+       carried through the FIFO.
+     - ``test=blocks`` (framing of back-to-back small blocks)
+   * - R8 The FIFO reset misses a short core reset
+     - A 1.3 ns ``rst_core_n`` can span a core edge and fall between two
+       reconstruction edges. The write pointer returns to 0 while the read
+       side still counts words, and two Gray bits change at once.
+     - medium
+     - Reset the FIFO by a request and acknowledge handshake, with pointers
+       at zero and valid and ready at 0 until acknowledged. Hold each reset
+       for at least 8 ``clk_recon`` cycles, and let the first word of a block
+       tell the inverse quantizer to drop a partial block.
+     - ``test=reset_core``, ``test=reset_recon`` (each reset alone, at its
+       minimum width, in mid-block, with an access in the first cycle after)
+   * - R9 The outline was sized with plain flip-flops
+     - 6,200 um2 for 11,000 flip-flops and 36,500 other cells holds only with
+       DFFHQNx1. With SDFHx1 the same outline starts at 57% instead of 54%.
+     - medium
+     - Size the outline from the area with scan flops (about 7,000 um2, core
+       about 149 x 194 um) and define starting utilization that way.
+     - ``checks/floorplan_check.py``, the first synthesis record ``placement-2``
+       in runs/
+   * - R10 The keep-out fell wholly in band 1, beside the front
+     - At (0.25 W, 0.25 H) the keep-out spans y from about 47 to 67 um, all
+       in band 1, which also holds half the front. Band 1 then starts at 60%
+       density against 35% in band 0.
+     - medium
+     - Move the lower-left corner to (0.30 W, 0.19 H), about (45, 37) um,
+       across the boundary of bands 0 and 1, and make bands 1 and 2 taller
+       by the front's area.
+     - ``checks/floorplan_check.py``, run record ``placement-3`` in runs/
+       (density map)
+   * - R11 The 70 ps limit of revision B fails on every 5 fF macro input
+     - An SDFHx1 driving a 5 fF macro pin gives about 79 ps at SS, so all
+       1,418 macro input nets would violate 70 ps. Upsizing their drivers
+       would move up to 2.95% of the instances, the whole ECO allowance.
+     - medium
+     - In revision A, drive every macro input from a register or buffer of
+       at least x2 drive within a few um of the pin.
+     - open: routed run (revision A's transition at macro pins), open:
+       revision B (before and after figures)
+   * - R12 The three macros of the front touch
+     - Side by side they take 3 x 8.36 = 25.08 um, and the pin edge of the
+       middle macro faces the M1 to M4 blockage of its neighbor at 0 um.
+     - medium
+     - Place two back to back with their pins facing out and the third
+       facing a 10 um channel, about 35 x 47 um in all.
+     - ``checks/floorplan_check.py`` (orientation and channels), open:
+       routed run (global route overflow)
+   * - R13 Five engines do not fit the band floorplan
+     - If an engine synthesizes below about 9,300 cells, the sizing rule
+       picks 5 engines. Bands of about 41 um are then lower than a 42 um
+       level RAM with its halos, and the macros must stay in N or FN
+       orientation.
+     - medium
+     - Keep the sizing rule. With 5 engines the level RAMs of adjacent bands
+       are staggered in x and overhang their bands, and with 3 engines the
+       bands are taller.
+     - run records ``placement-2`` and ``placement-3`` in runs/ (engine count,
+       still open because every count lies far above 48,000 cells),
+       ``checks/floorplan_check.py`` at that count
+   * - R14 A save that waits only on row r - 2 can deadlock (found by the
+       reference model while it generated the configuration cases, after the
+       review)
+     - A row that starts a new slice runs ahead of the rows above it. Its save
+       found the store holding the snapshot of row r - 4, not yet restored,
+       took it as stale and overwrote it, and the restore of row r - 3 then
+       waited for ever.
+     - high
+     - A save waits while its store holds an unrestored snapshot of any lower
+       row of the same picture. A row whose next row starts a new slice or
+       tile does not save. This change has not had an independent review.
+     - ``test=config`` (slice start, 34 rows, both arrival orders),
+       ``test=stalls,seed=3,file=config.txt,rotate=2``
