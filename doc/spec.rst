@@ -30,7 +30,11 @@ routes in minutes, times the engine boundaries without budgets, and gives the
 revision B ECO a single database. The RTL keeps the hierarchy of section 2.
 ``ENGINES`` is set once, after the first synthesis, to the count whose cell
 total is nearest to the planned 48,000 (3 to 5 engines are accepted, with 15
-to 23 macros).
+to 23 macros). The first synthesis of the complete RTL (run record
+``placement-2``) gave 128,234 cells for 3 engines, 167,750 for 4 and 200,072
+for 5. Three engines lie nearest, but at 2.7 times the planned size, and they
+would miss the 3.4 Gbin/s throughput, so ``ENGINES`` stays at 4 until the
+engines come down toward their planned size and the rule can choose.
 
 Everything seen at the ports (port list, packet and word formats, handshakes,
 ordering where requests meet, resets and error outcomes) is given in the
@@ -463,19 +467,23 @@ At U = 54% and an aspect ratio H / W = 1.30 the core is:
    \qquad H = 194\ \mathrm{um}
 
 Sized with plain flip-flops, the same outline would have started at 57%. The
-table below holds the plan's figures and a row for the first synthesis, from
-which the outline is set. The outline is frozen at RTL freeze.
+table below holds the plan's figures and those of the synthesized RTL, from
+which the flow sets the outline by the same formula. ``placement-2`` is the
+first synthesis of the complete RTL and ``placement-3`` the latest (run records
+in runs/). The synthesized engines are about three times the planned size, so
+the outline is not final. It is frozen at RTL freeze.
 
 .. table:: Area and outline
 
-   ===============  ===========  ===========  ===========  ===========  ===========  ===========
-   Source           Cells        Flip-flops   Cell area    Macro area   Core W x H   U
-                                              with scan    (um2)        (um)
-                                              flops (um2)
-   ===============  ===========  ===========  ===========  ===========  ===========  ===========
-   Plan estimate    47,000       11,000       7,000        8,403        149 x 194    54.0%
-   First synthesis  not yet run  not yet run  not yet run  not yet run  not yet run  not yet run
-   ===============  ===========  ===========  ===========  ===========  ===========  ===========
+   =================  ===========  ===========  ===========  ===========  ===============  ===========
+   Source             Cells        Flip-flops   Cell area    Macro area   Core W x H       U
+                                                with scan    (um2)        (um)
+                                                flops (um2)
+   =================  ===========  ===========  ===========  ===========  ===============  ===========
+   Plan estimate      47,000       11,000       7,000        8,403        149 x 194        54.0%
+   ``placement-2``    167,750      14,246       20,576       8,403        203.96 x 265.14  54.0%
+   ``placement-3``    150,593      15,062       19,041       8,403        198.50 x 258.12  54.0%
+   =================  ===========  ===========  ===========  ===========  ===============  ===========
 
 12.2 Band heights
 -----------------
