@@ -22,8 +22,8 @@ module cabac_coef_out (
   output logic [63:0] iq_coef_data,
   output logic [9:0]  iq_coef_info,
 
-  // Test; left open, the gates work as in functional mode
-  input  logic        scan_en = 1'b0
+  // Test
+  input  logic        scan_en
 );
 
   // Reset handshake

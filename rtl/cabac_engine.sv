@@ -359,6 +359,7 @@ module cabac_engine
     .rst               (rst_core),
     .block_start       (block_start),
     .block             (block),
+    .cur               (cur),
     .anchor            (anchor),
     .restart           (restart),
     .candidate         (candidate),
@@ -535,7 +536,8 @@ module cabac_engine
     .iq_coef_valid  (iq_coef_valid),
     .iq_coef_ready  (iq_coef_ready),
     .iq_coef_data   (iq_coef_data),
-    .iq_coef_info   (iq_coef_info)
+    .iq_coef_info   (iq_coef_info),
+    .scan_en        (scan_en)
   );
 
 endmodule

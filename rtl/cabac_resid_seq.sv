@@ -1134,8 +1134,8 @@ module cabac_resid_seq
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!idle_now)
-        else $warning("cabac_resid_seq: idle cycle before step kind %0d at group %0d,%0d position %0d",
-                    next_q[bin].kind, next_q[bin].xs, next_q[bin].ys, next_q[bin].pos);
+        else $error("cabac_resid_seq: idle cycle before step kind %0d at group %0d,%0d position %0d",
+                  next_q[bin].kind, next_q[bin].xs, next_q[bin].ys, next_q[bin].pos);
     end
   end
 
