@@ -11,7 +11,6 @@ module cabac_ctx_select
 
   // Steps
   input  block_t               block,
-  input  step_t                cur,
   input  step_t                anchor,
   input  logic                 restart,
   input  step_t [1:0][1:0]     candidate,
@@ -106,8 +105,8 @@ module cabac_ctx_select
 
   always_ff @(posedge clk) begin
     if (file_clear && block.ts && file_coded) begin
-      keep_x <= cur.xs;
-      keep_y <= cur.ys;
+      keep_x <= anchor.xs;
+      keep_y <= anchor.ys;
       for (int i = 0; i < 4; i++) begin
         keep_col_nz[i]  <= (file_level[scan_pos(2'd3, 2'(i))] != 4'd0);
         keep_col_neg[i] <= file_sign[scan_pos(2'd3, 2'(i))];
@@ -128,8 +127,8 @@ module cabac_ctx_select
 
   assign keep_left_next  = keep_valid & (keep_x + 3'd1 == next_x) & (keep_y == next_y);
   assign keep_above_next = keep_valid & (keep_x == next_x) & (keep_y + 3'd1 == next_y);
-  assign keep_left_cur   = keep_valid & (keep_x + 3'd1 == cur.xs) & (keep_y == cur.ys);
-  assign keep_above_cur  = keep_valid & (keep_x == cur.xs) & (keep_y + 3'd1 == cur.ys);
+  assign keep_left_cur   = keep_valid & (keep_x + 3'd1 == anchor.xs) & (keep_y == anchor.ys);
+  assign keep_above_cur  = keep_valid & (keep_x == anchor.xs) & (keep_y + 3'd1 == anchor.ys);
   assign ts_cover_next   = block.ts & (~sbf_inc_next[1] | next_right_is_cur | keep_left_next | edges_next_side_ok[1])
                          & (~sbf_inc_next[0] | next_below_is_cur | keep_above_next | edges_next_side_ok[0]);
   assign ts_cover_cur    = block.ts & (~sbf_inc_cur[1] | keep_left_cur | edges_cur_side_ok[1])
@@ -291,25 +290,8 @@ module cabac_ctx_select
   assign m1             = shifted ? anchor.pos : anchor_minus_1;
   assign m2             = shifted ? anchor_minus_1 : anchor_minus_2;
 
-  // Sums are formed for every position, where the neighbors are fixed
-  // wires, and the anchor position only selects among them. This keeps the
-  // position arithmetic out of the adders on the way to the read address.
-  logic [15:0][7:0] tmpl_at;
-  logic [15:0][7:0] t1_at;
-  logic [15:0][7:0] t2_at;
-
-  always_comb begin
-    for (int p = 0; p < 16; p++) begin
-      tmpl_at[p] = template_regular(4'(p), group_clip, edges_cur);
-    end
-    for (int p = 0; p < 16; p++) begin
-      t1_at[p] = shifted ? tmpl_at[p] : tmpl_at[4'(p - 1)];
-      t2_at[p] = shifted ? tmpl_at[4'(p - 1)] : tmpl_at[4'(p - 2)];
-    end
-  end
-
-  assign t1  = t1_at[anchor.pos];
-  assign t2  = t2_at[anchor.pos];
+  assign t1  = template_regular(m1, group_clip, edges_cur);
+  assign t2  = template_regular(m2, group_clip, edges_cur);
   assign t15 = template_regular(4'd15, zero_group, edges_next_view);
   assign t14 = template_regular(4'd14, zero_group, edges_next_view);
 
@@ -657,7 +639,7 @@ module cabac_ctx_select
         ts_candidate[a][x] = neighbors_ts(candidate[a][x], file_nz, file_sign, in_cur ? view_cur : view_next, in_cur);
       end
     end
-    ts_anchor = neighbors_ts(cur, file_nz, file_sign, view_cur, 1'b1);
+    ts_anchor = neighbors_ts(anchor, file_nz, file_sign, view_cur, 1'b1);
   end
 
   always_comb begin
@@ -675,19 +657,12 @@ module cabac_ctx_select
     end
   end
 
-  // The current step's own context is used only on a restart, where the
-  // anchor is the current step and its template is that of its own
-  // position. It is taken from the current step directly, which keeps the
-  // last-position anchor select off the path to the context register.
   always_comb begin
     logic [13:0] result;
-    logic [3:0]  cur_minus_1;
-    cur_minus_1 = cur.pos - 4'd1;
-    result    = context_of(cur, 1'b1, block, cur, cur.pos, cur_minus_1, tmpl_at[cur.pos], tmpl_at[cur_minus_1],
-                           t15, t14, t_first, first_ok,
+    result    = context_of(anchor, 1'b1, block, anchor, m1, m2, t1, t2, t15, t14, t_first, first_ok,
                            edges_cur_valid | ts_cover_cur, edges_next_valid | ts_cover_next,
                            sbf_inc_cur, sbf_inc_next, sbf_inc_next2,
-                           next_x, next_y, ts_anchor, cur);
+                           next_x, next_y, ts_anchor, anchor);
     cur_index = result[7:0];
     cur_gofs  = result[12:8];
     cur_valid = result[13];

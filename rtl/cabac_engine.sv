@@ -359,7 +359,6 @@ module cabac_engine
     .rst               (rst_core),
     .block_start       (block_start),
     .block             (block),
-    .cur               (cur),
     .anchor            (anchor),
     .restart           (restart),
     .candidate         (candidate),
