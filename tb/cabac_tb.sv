@@ -13,7 +13,7 @@ module cabac_tb;
   // ---------------------------------------------------------------------------
 
   localparam int  ENGINES             = 4;
-  localparam int  MAX_PHASES          = 8;
+  localparam int  MAX_PHASES          = 16;
   localparam int  SLOTS               = MAX_PHASES * ENGINES;
   localparam real CORE_MHZ            = 850.0;
   localparam real RECON_PERIOD_NS     = 1.4286;
@@ -28,6 +28,7 @@ module cabac_tb;
   localparam int  DRAIN_SLACK_WORDS   = 16;
   localparam int  MAX_DROPPED_BLOCKS  = 3;
   localparam int  QUIET_CYCLES        = 64;
+  localparam int  ACCEPT_LIMIT        = 16;
   localparam int  SILENT_RECON_CYCLES = 4000;
 
   // ---------------------------------------------------------------------------
@@ -94,6 +95,7 @@ module cabac_tb;
   real   recon_period_ns = 0.0;
   int    seed;
   int    rotate;
+  int    rotations;
   bit    stalls;
   bit    late_bits;
   bit    check_latency;
@@ -147,6 +149,9 @@ module cabac_tb;
   int          late_delay          [ENGINES];
   bit          state_pending       [ENGINES];
   logic [31:0] state_held          [ENGINES];
+  bit          state_seen          [ENGINES];
+  logic [31:0] state_last          [ENGINES];
+  int          offer_wait          [ENGINES];
   bit          desc_xfer           [ENGINES];
   bit          bits_xfer           [ENGINES];
   bit          reopen_seen         [ENGINES];
@@ -156,6 +161,8 @@ module cabac_tb;
   int          coef_index          [ENGINES];
   bit          coef_pending        [ENGINES];
   logic [73:0] coef_held           [ENGINES];
+  bit          coef_seen           [ENGINES];
+  logic [73:0] coef_last           [ENGINES];
   bit          resync              [ENGINES];
   int          ready_holdoff       [ENGINES];
   longint      last_coef_edge;
@@ -172,6 +179,12 @@ module cabac_tb;
   int     worst_margin;
   int     latency_checked;
 
+  // Origin of each phase, and block latencies by origin
+  int     file_phase       [MAX_PHASES];
+  int     file_rotation    [MAX_PHASES];
+  int     block_latency    [string];
+  int     latency_compared;
+
   bit      recon_cut_trigger;
   bit      recon_cut_done;
 
@@ -182,6 +195,7 @@ module cabac_tb;
     max_errors        = 8;
     seed              = 1;
     rotate            = 0;
+    rotations         = 1;
     stalls            = 1'b0;
     late_bits         = 1'b0;
     check_latency     = 1'b1;
@@ -207,6 +221,7 @@ module cabac_tb;
     dropped_blocks    = 0;
     worst_margin      = 1 << 30;
     latency_checked   = 0;
+    latency_compared  = 0;
     recon_cut_trigger = 1'b0;
     recon_cut_done    = 1'b0;
     for (int n = 0; n < ENGINES; n++) begin
@@ -225,6 +240,9 @@ module cabac_tb;
       late_delay[n]          = 0;
       state_pending[n]       = 1'b0;
       state_held[n]          = '0;
+      state_seen[n]          = 1'b0;
+      state_last[n]          = '0;
+      offer_wait[n]          = 0;
       desc_xfer[n]           = 1'b0;
       bits_xfer[n]           = 1'b0;
       reopen_seen[n]         = 1'b0;
@@ -232,6 +250,8 @@ module cabac_tb;
       coef_index[n]          = 0;
       coef_pending[n]        = 1'b0;
       coef_held[n]           = '0;
+      coef_seen[n]           = 1'b0;
+      coef_last[n]           = '0;
       resync[n]              = 1'b0;
       ready_holdoff[n]       = 0;
     end
@@ -243,8 +263,11 @@ module cabac_tb;
       block_bypass_cyc[s] = 0;
       block_count[s]      = 0;
     end
-    for (int p = 0; p < MAX_PHASES; p++)
+    for (int p = 0; p < MAX_PHASES; p++) begin
       phase_counted[p] = 1'b0;
+      file_phase[p]    = p;
+      file_rotation[p] = 0;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -293,7 +316,7 @@ module cabac_tb;
   // Case file reader
   // ---------------------------------------------------------------------------
 
-  task automatic load_cases(string path);
+  task automatic load_cases(string path, int phase_base, int rotation);
     int          fd;
     int          line_number;
     string       line;
@@ -321,9 +344,11 @@ module cabac_tb;
       fail($sformatf("cannot open the case file %s", path));
       finish_fail();
     end
-    phase  = 0;
-    phases = 1;
+    phase  = phase_base;
+    phases = phase_base + 1;
     engine = -1;
+    file_phase[phase]    = 0;
+    file_rotation[phase] = rotation;
     line_number = 0;
     while ($fgets(line, fd)) begin
       line_number++;
@@ -341,17 +366,22 @@ module cabac_tb;
 
       if (keyword == "phase") begin
         count = $sscanf(line, "phase %d", value);
-        if (count != 1 || value < 0 || value >= MAX_PHASES || value < phase)
+        value = value + phase_base;
+        if (count != 1 || value < phase_base || value >= MAX_PHASES || value < phase)
           fail($sformatf("%s:%0d: bad phase line", path, line_number));
         phase  = value;
         phases = (value + 1 > phases) ? value + 1 : phases;
+        if (value < MAX_PHASES) begin
+          file_phase[value]    = value - phase_base;
+          file_rotation[value] = rotation;
+        end
         engine = -1;
       end else if (keyword == "engine") begin
         count = $sscanf(line, "engine %d", value);
         if (count != 1 || value < 0 || value >= ENGINES)
           fail($sformatf("%s:%0d: bad engine line", path, line_number));
         else
-          engine = (value + rotate) % ENGINES;
+          engine = (value + rotation) % ENGINES;
         pending_waits.delete();
       end else if (engine < 0) begin
         fail($sformatf("%s:%0d: record before any engine line", path, line_number));
@@ -413,7 +443,7 @@ module cabac_tb;
         if (count != 2 || value < 0 || value >= ENGINES || number < 0)
           fail($sformatf("%s:%0d: bad wait_for line", path, line_number));
         else
-          pending_waits.push_back('{packet: 0, engine: (value + rotate) % ENGINES, number: number});
+          pending_waits.push_back('{packet: 0, engine: (value + rotation) % ENGINES, number: number});
       end else begin
         fail($sformatf("%s:%0d: unknown record '%s'", path, line_number, keyword));
       end
@@ -421,7 +451,7 @@ module cabac_tb;
     $fclose(fd);
 
     // Consistency of the file
-    for (int s = 0; s < phases * ENGINES; s++) begin
+    for (int s = phase_base * ENGINES; s < phases * ENGINES; s++) begin
       for (int i = 0; i < packets[s].size(); i++)
         if (!packets[s][i].has_state)
           fail($sformatf("%s: phase %0d engine %0d packet %0d has no state line",
@@ -528,6 +558,7 @@ module cabac_tb;
       state_pending[n]       = 1'b0;
       reopen_seen[n]         = 1'b0;
       blocks_taken[n]        = 0;
+      offer_wait[n]          = 0;
       first_block_edge[s]    = -1;
       last_taken_edge[s]     = -1;
       se_desc_valid[n]       = 1'b0;
@@ -576,6 +607,17 @@ module cabac_tb;
                      n, index, undelivered));
   endtask
 
+  // A block whose words have all been taken has left its level buffer, so
+  // with at most one older block still draining a buffer is free.
+  function automatic bit buffer_expected_free(int n, int s);
+    int draining;
+    draining = 0;
+    for (int j = 0; j < accepted[n] && j < words_left[s].size(); j++)
+      if (words_left[s][j] > 0)
+        draining++;
+    return draining <= 1;
+  endfunction
+
   task automatic accept_packet(int n, int s);
     packet_t packet;
     int      index;
@@ -619,8 +661,8 @@ module cabac_tb;
     packet = packets[s][index];
     latency = int'(core_edge - 1 - accept_edge[n]);
     if (trace)
-      $display("TRACE %s engine %0d state %h for packet %0d after %0d cycles",
-               now_text(), n, word, index, latency);
+      $display("TRACE %s engine %0d state %h for packet %0d after %0d cycles (model %0d)",
+               now_text(), n, word, index, latency, packet.cycles);
 
     if (is_block(packet.data) && !packet.state[26] && !packet.state[31]) begin
       if ((word & ~UNREAD_MASK) !== (packet.state & ~UNREAD_MASK))
@@ -646,6 +688,25 @@ module cabac_tb;
         if (packet.cycles + LATENCY_ALLOWANCE - latency < worst_margin)
           worst_margin = packet.cycles + LATENCY_ALLOWANCE - latency;
       end
+    end
+
+    // The engines are identical, so a block repeated on another engine by a
+    // rotation must take exactly as many cycles there
+    if (is_block(packet.data) && check_latency) begin
+      string key;
+      key = $sformatf("%0d/%0d/%0d", file_phase[drive_phase],
+                      (n - file_rotation[drive_phase] + ENGINES) % ENGINES, index);
+      if (!block_latency.exists(key)) begin
+        block_latency[key] = latency;
+      end else begin
+        latency_compared++;
+        if (block_latency[key] != latency)
+          fail($sformatf("engine %0d phase %0d packet %0d (%h): state word %0d cycles after acceptance, %0d on the engine that ran it first",
+                         n, drive_phase, index, packet.data, latency, block_latency[key]));
+      end
+    end
+
+    if (is_block(packet.data) && !packet.state[26]) begin
       block_bins[s]       += packet.regular + packet.bypass;
       block_regular[s]    += packet.regular;
       block_bypass_cyc[s] += (packet.bypass + 1) / 2;
@@ -693,6 +754,8 @@ module cabac_tb;
       if (closed) begin
         if (desc_ready !== 1'b0 || bits_ready !== 1'b0 || state_valid !== 1'b0)
           fail($sformatf("engine %0d: se_* ready or valid not 0 while rst_core_n holds the core in reset", n));
+        state_seen[n] = 1'b0;
+        offer_wait[n] = 0;
         continue;
       end
       if (!core_settled)
@@ -719,6 +782,16 @@ module cabac_tb;
         accept_packet(n, s);
       end
 
+      // State data holds from one state word to the next
+      if (state_valid === 1'b1 || !rst_core_n) begin
+        state_seen[n] = state_valid === 1'b1 || state_seen[n];
+        state_last[n] = state_word;
+      end else if (state_seen[n] && state_word !== state_last[n]) begin
+        fail($sformatf("engine %0d: se_state_data changed from %h to %h while se_state_valid was 0",
+                       n, state_last[n], state_word));
+        state_last[n] = state_word;
+      end
+
       // State link
       if (state_valid === 1'b1) begin
         if (!state_pending[n])
@@ -743,6 +816,16 @@ module cabac_tb;
           $display("TRACE %s engine %0d word %0d", now_text(), n, word_ptr[n]);
         word_ptr[n]++;
       end
+
+      // An idle engine with a free level buffer takes the next packet
+      if (desc_valid === 1'b1 && desc_ready !== 1'b1 && buffer_expected_free(n, s) && taken[n] == accepted[n] &&
+          state_valid !== 1'b1 && words_since_discard[n] > 0 && rst_core_n && core_free_edges > REOPEN_EDGES)
+        offer_wait[n]++;
+      else
+        offer_wait[n] = 0;
+      if (offer_wait[n] == ACCEPT_LIMIT)
+        fail($sformatf("engine %0d: packet %0d waited %0d cycles at an idle engine with a level buffer free",
+                       n, accepted[n], ACCEPT_LIMIT));
 
       if (state_valid === 1'b1 && state_ready === 1'b1) begin
         progress_edge = core_edge;
@@ -938,6 +1021,7 @@ module cabac_tb;
         if (valid !== 1'b0)
           fail($sformatf("engine %0d: iq_coef_valid not 0 while rst_recon_n holds the reconstruction side in reset", n));
         coef_pending[n] = 1'b0;
+        coef_seen[n]    = 1'b0;
         continue;
       end
       if (!recon_settled)
@@ -946,6 +1030,15 @@ module cabac_tb;
         fail($sformatf("engine %0d: unknown value on iq_coef_valid", n));
       if (valid === 1'b1 && $isunknown({data, info}))
         fail($sformatf("engine %0d: unknown bits in a presented coefficient word", n));
+      // Coefficient data holds from one word to the next
+      if (valid === 1'b1 || guarded) begin
+        coef_seen[n] = valid === 1'b1 || coef_seen[n];
+        coef_last[n] = {data, info};
+      end else if (coef_seen[n] && {data, info} !== coef_last[n]) begin
+        fail($sformatf("engine %0d: iq_coef_data or iq_coef_info changed while iq_coef_valid was 0", n));
+        coef_last[n] = {data, info};
+      end
+
       if (valid === 1'b1) begin
         last_coef_edge = recon_edge;
         if (!coef_pending[n]) begin
@@ -1090,8 +1183,8 @@ module cabac_tb;
   // ---------------------------------------------------------------------------
 
   task automatic report_settings();
-    $display("run %s: cases %s, rotation %0d, seed %0d, clk_core %0.4f ns, clk_recon %0.4f ns, %0d engines",
-             test_name, case_file, rotate, seed, core_period_ns, recon_period_ns, ENGINES);
+    $display("run %s: cases %s, rotation %0d of %0d, seed %0d, clk_core %0.4f ns, clk_recon %0.4f ns, %0d engines",
+             test_name, case_file, rotate, rotations, seed, core_period_ns, recon_period_ns, ENGINES);
   endtask
 
   task automatic report_results();
@@ -1130,7 +1223,8 @@ module cabac_tb;
       end
     end
     if (check_latency)
-      $display("latency: %0d blocks checked, smallest margin %0d cycles", latency_checked, worst_margin);
+      $display("latency: %0d blocks checked, smallest margin %0d cycles, %0d compared across engines",
+               latency_checked, worst_margin, latency_compared);
     if (dropped_blocks > 0)
       $display("rst_recon_n dropped %0d block(s) in all", dropped_blocks);
     if (report_figures) begin
@@ -1161,6 +1255,12 @@ module cabac_tb;
     // that every engine instance meets every kind of traffic over the runs.
     if (!$value$plusargs("rotate=%d", rotate) || rotate < 0)
       rotate = 0;
+
+    // Further rotations repeat the file as later phases, each behind a core
+    // reset, so that one run puts every case engine's traffic on every engine
+    if (!$value$plusargs("rotations=%d", rotations) || rotations < 1)
+      rotations = 1;
+
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     trace = $test$plusargs("trace");
@@ -1238,7 +1338,11 @@ module cabac_tb;
     rst_core_n       = 1'b0;
     rst_recon_n      = 1'b0;
     choose_test();
-    load_cases(case_file);
+    for (int r = 0; r < rotations; r++) begin
+      int first_phase;
+      first_phase = r == 0 ? 0 : phases;
+      load_cases(case_file, first_phase, (rotate + r) % ENGINES);
+    end
     if (cut_core && phases < 2) begin
       fail("reset_core needs a case file with a second phase");
       finish_fail();
