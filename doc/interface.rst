@@ -55,7 +55,9 @@ gate.
 A transfer takes place on a rising clock edge at which both ``valid`` and
 ``ready`` are 1. A source that raises ``valid`` keeps it and its data stable
 until the transfer. ``ready`` may rise and fall at any time and does not
-depend on ``valid`` or on the data of the same cycle.
+depend on ``valid`` or on the data of the same cycle. The block's own data
+outputs (``se_state_data``, ``iq_coef_data`` and ``iq_coef_info``) also hold
+their value while their ``valid`` is 0, outside a reset of their domain.
 
 2.1 Packet link
 ---------------
@@ -68,6 +70,8 @@ hold:
 * one of its two level buffers is free;
 * at least one bitstream word is buffered;
 * the core domain is out of reset.
+
+When all of these hold, ``se_desc_ready`` rises within 16 cycles.
 
 Every packet, configuration packets included, gives exactly one state word.
 Packets on one link are handled one at a time and in order, so the state words
