@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# eqcheck_netlist.py : netlist copy without scan outputs for eqcheck
+# equivalence_netlist.py : netlist copy without scan outputs for eqcheck
 # ------------------------------------------------------------------------------
 
 import re
@@ -14,14 +14,14 @@ def strip(text):
     header = text[:header_end]
     names = [name.strip() for name in header[header.index("(") + 1:].split(",")]
     if PORT not in names:
-        raise SystemExit(f"eqcheck_netlist: port {PORT} not in the module header")
+        raise SystemExit(f"equivalence_netlist: port {PORT} not in the module header")
     kept = [name for name in names if name != PORT]
     header = header[:header.index("(") + 1] + ",\n    ".join(kept)
     body = text[header_end:]
     body, count = re.subn(r"^(\s*)output(\s+\[\d+:\d+\])?\s+" + PORT + r"\s*;",
                           r"\1wire\2 " + PORT + ";", body, count=1, flags=re.M)
     if count != 1:
-        raise SystemExit(f"eqcheck_netlist: no output declaration of {PORT}")
+        raise SystemExit(f"equivalence_netlist: no output declaration of {PORT}")
     return header + body
 
 
