@@ -8,7 +8,7 @@ STAMPS     := $(BUILD)/stamps
 LOGS       := $(BUILD)/logs
 SYNTH_DIR  := $(BUILD)/synth
 TRIALS     := $(BUILD)/trials
-EQ_DIR     := $(BUILD)/eqcheck
+EQ_DIR     := $(BUILD)/equivalence
 EARLY_DIR  := build/signoff/early
 CI_DIR     := build/ci
 
@@ -25,7 +25,7 @@ export FLOW_OUT     := $(BUILD)
 export FLOW_SDC     := $(SDC_FUNC)
 export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth units floorplan place record-picture eqcheck early check-floorplan cases model-test bench ci ci-signoff clean FORCE
+.PHONY: all synth units floorplan place record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -133,19 +133,19 @@ place: $(BUILD)/5_stitch.def $(BUILD)/timing.txt $(BUILD)/placement.png
 # ------------------------------------------------------------------------------
 
 export EQ_JOB
-$(eval $(call stamp,eqcheck,$(BUILD)/5_stitch.v $(RTL_FILES) tools/tools.mk tools/eqcheck_netlist.py))
+$(eval $(call stamp,equivalence,$(BUILD)/5_stitch.v $(RTL_FILES) tools/tools.mk tools/equivalence_netlist.py))
 
-$(EQ_DIR)/passed: $(STAMPS)/eqcheck
+$(EQ_DIR)/passed: $(STAMPS)/equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call EQ_REFERENCE,$(EQ_DIR)/in/ref.v) > $(EQ_DIR)/reference.log 2>&1 || { tail -30 $(EQ_DIR)/reference.log; exit 1; }
-	python3 tools/eqcheck_netlist.py $(BUILD)/5_stitch.v $(EQ_DIR)/in/net.v
+	python3 tools/equivalence_netlist.py $(BUILD)/5_stitch.v $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
 	    tail -20 run.log; exit $$status
 	touch $@
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 # ------------------------------------------------------------------------------
 # Sign-off and own checks
@@ -187,7 +187,7 @@ endif
 # beside it on eight.
 ci:
 	@failed=""; \
-	for step in model-test ci-signoff place "-k -j 2 EQ_THREADS=8 eqcheck early" check-floorplan; do \
+	for step in model-test ci-signoff place "-k -j 2 EQ_THREADS=8 equivalence early" check-floorplan; do \
 	    echo "==== $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
