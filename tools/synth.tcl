@@ -5,13 +5,19 @@
 # Inputs come from make through the environment: SYNTH_TOP, SYNTH_FILES,
 # SYNTH_LIBS (slow corner cells), SYNTH_MACRO_LIBS, SYNTH_SDC, SYNTH_OUT and,
 # for trial builds only, SYNTH_ENGINES, SYNTH_UNITS and SYNTH_PERIOD.
+# SYNTH_THREADS sets the thread count (8 by default).
 
 set top    $::env(SYNTH_TOP)
 set out    $::env(SYNTH_OUT)
 set sdc    $::env(SYNTH_SDC)
 
 file mkdir $out
-set_thread_count 8
+
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)] && $::env(SYNTH_THREADS) ne ""} {
+    set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # ------------------------------------------------------------------------------
 # Libraries
