@@ -7,6 +7,11 @@ source $flow_dir/settings.tcl
 
 set out $::env(FLOW_OUT)
 file mkdir $out
+
+# Runs side by side pass their share of the cores
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+    set threads $::env(FLOW_THREADS)
+}
 set_thread_count $threads
 
 # ------------------------------------------------------------------------------
