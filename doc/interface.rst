@@ -96,13 +96,16 @@ unread bit. The descriptor gives the position of that bit within the word
 (``bit_offset``, 0 for bit 63). When a transform block ends, the state word
 reports in ``unread_bits`` how many of the bits that the engine accepted it did
 not consume, counting the bits of the first word before ``bit_offset`` as
-consumed. At the moment the state word is presented, every buffered bit is
-discarded. While a transform block's state word waits to be taken,
-``se_bits_ready`` is 0. The syntax engine computes its resume position from
-``unread_bits`` and then offers words again from the word that holds the next
-unread bit. A word that it offered before the state word and that was not
-taken is withdrawn at that point. This is the one case in which a source may
-lower ``valid`` without a transfer.
+consumed. A word taken at the clock edge that loads the state word is
+counted in ``unread_bits``. From the next cycle, while the state word waits to
+be taken, ``se_bits_ready`` is 0, and every buffered bit is discarded.
+
+``se_bits_ready`` can be 1 again in the cycle after the edge at which the state
+word is taken. A word that the syntax engine offered before then and that was
+not taken must therefore be withdrawn or replaced at that same edge, by the
+word that holds the next unread bit, which the syntax engine finds from
+``unread_bits``. This is the one case in which a source may lower ``valid``, or
+change its data, without a transfer.
 
 A missing bitstream word stalls decoding; it is not an error.
 
@@ -149,17 +152,19 @@ The descriptor fields are listed below.
    54:52     ``log2_height``       log2 of the block height, 2 to 6
    51        ``transform_skip``    the block uses transform skip
    50        ``bdpcm``             the block uses BDPCM (transform skip only)
-   49        ``zero_out_16``       the coded region of a 32-wide or 32-high block is 16
+   49        ``sbt_mts``           ``sps_mts_enabled_flag`` and ``cu_sbt_flag`` are 1
    48:40     ``range``             arithmetic decoder range, 256 to 510
    39:31     ``offset``            arithmetic decoder offset, below ``range``
    30:25     ``bit_offset``        position of the next unread bit in the first word
    ========  ====================  ============================================
 
-A block of width or height 64 codes only its first 32 columns or rows, as
-H.266 zeroes the rest. ``zero_out_16`` stands for the case of H.266 in which
-the coded width or height of a 32-sample side is 16 (subblock transform with
-multiple transform selection). The coded region is then 16 in each direction
-whose size is 32. ``bdpcm`` without ``transform_skip`` is ignored.
+A block codes only the coded region of H.266 (``log2ZoTbWidth`` by
+``log2ZoTbHeight``), and the levels outside it are zero. A side of 64 is coded
+as 32. With ``sbt_mts`` set, a luma block (``c_idx`` 0) whose width is 32 and
+whose height is below 64 has a coded width of 16, and a luma block whose
+height is 32 and whose width is below 64 has a coded height of 16. The
+last-position binarization and the context-coded-bin budget follow the coded
+region. ``bdpcm`` without ``transform_skip`` is ignored.
 
 The block is decoded by the residual coding syntax of ITU-T H.266, or by its
 transform skip residual coding syntax when ``transform_skip`` is 1 and
@@ -190,6 +195,17 @@ are 0.
 3.3 Initialization (opcode 2)
 -----------------------------
 
+The initialization packet carries the number of the CTU row that it starts,
+which the snapshot rules of section 3.4 use.
+
+.. table:: Initialization
+
+   ========  ==========  ============================================
+   Bits      Field       Meaning
+   ========  ==========  ============================================
+   59:52     ``row``     row number, 0 to 255 (section 3.4)
+   ========  ==========  ============================================
+
 Every context of the engine is set from the init table, using the engine's
 ``slice_qp`` and ``init_type``, by the initialization process for context
 variables of H.266:
@@ -211,39 +227,47 @@ initialization on a link, restores on that link are allowed.
    ========  ==========  ============================================
    Bits      Field       Meaning
    ========  ==========  ============================================
-   59:52     ``row``     CTU row of the picture, 0 to 255
-   51        ``parity``  picture parity, toggled by the syntax engine
-                         at each picture
+   59:52     ``row``     row number, 0 to 255
    ========  ==========  ============================================
 
+Rows are numbered in decoding order, continuously across slices, tiles and
+pictures, modulo 256. The syntax engines give every CTU row the next number,
+so the first row of a picture follows the last row of the one before. A row
+starts with exactly one initialization or one restore, which carries its
+number. A row has started once that packet has finished.
+
 There are two snapshot stores, shared by all engines. Each holds one full
-context set with a tag (row, parity) and a flag that it holds a snapshot not
-yet restored.
+context set with the number of the row that saved it and a flag that it holds
+a snapshot not yet restored. Row ``s`` uses store ``s mod 2``.
 
-* Save for row ``r``: the target is store ``r mod 2``. If that store holds
-  a snapshot of a lower row with the same parity, not yet restored, the save
-  waits until it has been restored. Otherwise the store's content is stale
-  (a snapshot of another picture, or one already restored) and is
-  overwritten. The save then copies the engine's 256 contexts and tags the
-  store with (``r``, parity).
+* Save for row ``s``: waits until row ``s - 1`` has started. If row ``s + 1``
+  has started by then, the save ends without a write, since no row needs the
+  snapshot. Otherwise the engine's 256 contexts are copied into store
+  ``s mod 2``, which is tagged ``s`` and marked full, whatever it held.
 * Restore for row ``r``: waits until store ``(r - 1) mod 2`` holds the
-  snapshot of row ``r - 1`` with the same parity, then copies it into the
-  engine's contexts and marks the store empty.
-* A restore for row 0, or one that arrives before the link's first
-  initialization since ``rst_core_n``, ends at once with error code 5 and
-  changes no context.
+  snapshot of row ``r - 1``, then copies it into the engine's contexts and
+  marks the store empty. Row ``r`` has then started.
+* Initialization for row ``r``: row ``r`` has started when it has finished.
+* A restore that arrives before the link's first initialization since
+  ``rst_core_n`` ends at once with error code 5, changes no context and starts
+  no row.
 
-A waiting save or restore holds its link. Two rules bind the syntax engines,
-since a wait that nothing ends lasts until ``rst_core_n``:
+The wait of a save keeps a slow row from losing its snapshot to a row two
+numbers further on, also across a picture boundary, and it is always ended by
+the start of row ``s - 1``. A row that begins a slice or tile starts with an
+initialization, so the row before it may save as usual.
 
-* a row whose next row starts a new slice or tile, and so restores nothing,
-  does not save;
-* every restore has a save of the row above in the same picture.
+The front records the starts of the 16 rows from the lowest row that has not
+started. After ``rst_core_n`` no row has started, and the first row to start
+after it counts every row below it as started. The syntax engines must not
+start a row 16 or more numbers above the lowest row that has not started,
+because such a start is not recorded and the save of the row after it would
+wait until ``rst_core_n``. With four engines and rows started in order this
+cannot occur. Every restore must also have a save of the row before it, or it
+waits until ``rst_core_n``.
 
-The first rule is needed because the snapshot of such a row would block the
-save two rows further down for ever. The wait on any lower row, rather than on
-row ``r - 2`` alone, keeps a row that starts a new slice, and so runs ahead of
-the rows above it, from overwriting a snapshot that is still awaited.
+A waiting save or restore holds its link. Bit 51 of these packets is
+reserved and ignored.
 
 3.5 Init-table write (opcode 5)
 -------------------------------
@@ -278,11 +302,12 @@ Several links can ask for the shared front in one cycle. The outcomes are:
                                                   two writes to one address leave either value
    init-table write during another link's         the order is free: the initialization reads the
    initialization                                 old or the new word of each address
-   save and restore of one store in one cycle     the save waits if the store holds a snapshot of
-                                                  row ``r - 2`` not yet restored; otherwise the
-                                                  order is free
-   two saves to one store                         served one after the other in a free order; the
-                                                  later one follows the rule of section 3.4
+   save for row ``s`` and restore for row         the save waits for the restore, which starts row
+   ``s - 1`` in one cycle                         ``s - 1``
+   other saves and restores of one store in one   the order is free, since neither waits for the
+   cycle                                          other
+   two saves to one store                         served one after the other in a free order; each
+                                                  follows the rule of section 3.4
    two restores of one snapshot                   the first served takes it; the other waits
    =============================================  ==================================================
 
@@ -329,13 +354,33 @@ transition process of H.266, with ``shift0 = (shift_idx >> 2) + 2`` and
    17:9      ``offset``         decoder offset after the block's last bin
    25:18     ``unread_bits``    accepted bits that the block did not consume
    26        ``error``          the packet ended with an error
-   29:27     ``error_code``     table below; 0 without error
-   30        reserved           0
+   29:27     ``error_code``     with ``error`` 1: table below
+   30:27     ``flags``          with ``error`` 0: LFNST and MTS flags, table below
    31        ``config``         1 for a configuration packet, 0 for a transform block
    ========  =================  =================================================
 
 For a configuration packet and for a packet that ends with an error, bits
-25:0 other than ``error`` are 0.
+25:0 other than ``error`` are 0, and bit 30 is 0.
+
+The flags tell the syntax engine whether it parses ``lfnst_idx`` and
+``mts_idx`` after the residual. The residual coding syntax of H.266 (clause
+7.3.11.11) sets the variables below to 0 from the block's last position and
+coded subblocks. A flag is 1 when this block sets its variable to 0. The
+syntax engine sets each variable to 1 at the start of a coding unit and
+clears it for every block whose flag is 1. A transform-skip block decoded by
+the transform skip residual coding syntax, and a configuration packet, give 0
+in every flag.
+
+.. table:: Flags of a transform block
+
+   ====  ==============================================
+   Bit   The block sets to 0
+   ====  ==============================================
+   27    ``LfnstDcOnly``
+   28    ``LfnstZeroOutSigCoeffFlag``
+   29    ``MtsDcOnly``
+   30    ``MtsZeroOutSigCoeffFlag``
+   ====  ==============================================
 
 .. table:: Error codes
 
@@ -347,8 +392,8 @@ For a configuration packet and for a packet that ends with an error, bits
    3     a level whose magnitude exceeds     the block ends at that level; no word of the
          32,767                              block is drained; bitstream buffer discarded
    4     unknown opcode                      nothing changes
-   5     restore for row 0, or before the    no context changes
-         link's first initialization
+   5     restore before the link's first     no context changes, no row starts
+         initialization
    6     slice settings with init type 3     no setting changes
    ====  ==================================  ============================================
 
@@ -414,10 +459,24 @@ discards a partial block when it sees the next block's first word.
 ``rst_recon_n`` alone empties the coefficient FIFOs and drops the block being
 drained on each engine; the drain then moves on to the next finished block.
 
-Each FIFO between the domains has a reset handshake. A reset on either side
-raises a request that the other side synchronizes, answers and holds. Both
-pointers stay at 0 and the FIFO's valid and ready stay 0 until the
-acknowledgement has returned to the side that asked.
+Each FIFO between the domains has a reset handshake, and a pointer never
+jumps while the other side can read it:
+
+1. A reset on one side raises its request. That side stops its FIFO access
+   (its ``valid`` or ``ready`` is 0) and keeps its pointer as it is.
+2. The other side synchronizes the request, stops its own FIFO access, clears
+   its pointer to 0 and raises its answer.
+3. When the answer has come back, the requesting side clears its pointer to 0,
+   and lowers its request once its reset has ended.
+4. The answering side lowers its answer and resumes when the request is low
+   and the requester's pointer, as synchronized, reads 0.
+5. The requesting side resumes when the answer is low and the answering side's
+   pointer, as synchronized, reads 0.
+
+Every word in the FIFO at the reset is dropped. Since no side reads a pointer
+that the other side has changed until both are 0 and both sides agree, a
+synchronizer that passes the request before or after a pointer makes no
+difference, and no old word reaches ``iq_coef_data``.
 
 8 Latency and throughput
 ========================

@@ -258,9 +258,12 @@ the marked groups.
 
 The init table holds one word per context with the init values and rates of
 the three init types. Each snapshot store holds one full context set with its
-tag (saving row and picture parity), and the two serve rows of alternate
-parity. The save and restore rules are those of the interface specification,
-section 3.4.
+tag (the number of the row that saved it), and the two serve rows of
+alternate parity. Rows are numbered continuously across slices and pictures.
+The save and restore rules are those of the interface specification, section
+3.4. The front keeps a record of the starts of 16 rows from the lowest row not
+yet started (an 8-bit row number and 16 flags), so that a save for row s can
+wait for the start of row s - 1.
 
 6 Clocks and resets
 ===================
