@@ -14,6 +14,7 @@ CI_DIR     := build/ci
 
 include flow/kit.mk
 include tools/tools.mk
+include tools/checks.mk
 
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_TCL   := flow/setup.tcl flow/settings.tcl flow/kit.mk
@@ -26,6 +27,8 @@ export FLOW_SDC     := $(SDC_FUNC)
 export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: all synth units floorplan place record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
+.PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
+.PHONY: own-checks ci-checks
 .DELETE_ON_ERROR:
 
 all: place
@@ -160,6 +163,86 @@ check-floorplan: $(BUILD)/5_stitch.def
 	    --settings flow/settings.tcl --record $(BUILD)/floorplan.txt --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # ------------------------------------------------------------------------------
+# Own checks on netlists and databases
+# ------------------------------------------------------------------------------
+
+# The checks read the files below and fail when one is missing; they build
+# nothing. Until the routed stages exist they judge the stitched placement:
+# point them at the final stage with make own-checks CHECK_STAGE=name, or
+# set each file on its own.
+CHECK_DIR       := build/checks
+CHECK_STAGE     ?= 5_stitch
+CHECK_NETLIST   ?= $(BUILD)/$(CHECK_STAGE).v
+CHECK_DEF       ?= $(BUILD)/$(CHECK_STAGE).def
+CHECK_DB        ?= $(BUILD)/$(CHECK_STAGE).odb
+CHECK_SPEF      ?=
+CHECK_CHAINS    ?= $(BUILD)/scan_chains.txt
+CHECK_FLOORPLAN ?= $(BUILD)/2_scan.def
+CELL_MODELS     := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS    := $(wildcard rtl/models/*.sv)
+
+# Largest insertion delay per clock (ps), the upper ends of the expected
+# delays in the specification, section Clock tree
+CLOCK_LIMITS    := clk_core=300 clk_recon=150
+
+check-tests:
+	python3 -m unittest discover -s checks/tests
+
+scan-shift:
+	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	    --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+	    --simulator "$$CHECK_SIMULATOR" --work $(CHECK_DIR)/scan_shift
+
+reset-rtl:
+	python3 checks/reset_sim.py --design design.json --rtl-models $(MACRO_MODELS) \
+	    --simulator "$$CHECK_SIMULATOR" --work $(CHECK_DIR)/reset_rtl
+
+reset-netlist:
+	python3 checks/reset_sim.py --netlist $(CHECK_NETLIST) --cell-models $(CELL_MODELS) \
+	    --rtl-models $(MACRO_MODELS) --simulator "$$CHECK_SIMULATOR" --work $(CHECK_DIR)/reset_netlist
+
+utilization:
+	python3 checks/utilization_check.py --floorplan $(CHECK_FLOORPLAN) --final $(CHECK_DEF) \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+hold-share:
+	python3 checks/hold_share_check.py --def $(CHECK_DEF) --lef $(CELL_LEFS)
+
+slvt-share:
+	python3 checks/slvt_share_check.py --def $(CHECK_DEF)
+
+clock-tree:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(CHECK_SPEF) CHECK_LIMITS="$(CLOCK_LIMITS)" \
+	    FLOW_OUT=$(CHECK_DIR) $(CHECK_LAYOUT) checks/clock_tree_check.tcl > $(CHECK_DIR)/clock_tree.log 2>&1; \
+	    status=$$?; grep -E '^(parasitics|clock|clk_|FAIL)' $(CHECK_DIR)/clock_tree.log; \
+	    grep -q '^clock tree check: PASS' $(CHECK_DIR)/clock_tree.log || status=1; exit $$status
+
+OWN_CHECKS := scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
+CI_CHECKS  := scan-shift reset-rtl reset-netlist
+
+# Every check runs even after one has failed. A failed check fails the target
+# unless its name stands as a key in signoff/pending with the miss and its
+# cause.
+define run_checks
+	@failed=""; \
+	for check in $(1); do \
+	    echo "==== $$check"; \
+	    $(MAKE) --no-print-directory $$check $(2) && continue; \
+	    if grep -q "^$$check[[:space:]]" signoff/pending; then echo "$$check: failed, listed as pending"; \
+	    else failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+endef
+
+own-checks: check-tests
+	$(call run_checks,$(OWN_CHECKS))
+
+# The simulations of the stitched netlist are quick enough for every landing.
+ci-checks:
+	$(call run_checks,$(CI_CHECKS),CHECK_STAGE=5_stitch)
+
+# ------------------------------------------------------------------------------
 # Model and testbench
 # ------------------------------------------------------------------------------
 
@@ -187,7 +270,7 @@ endif
 # beside it on eight.
 ci:
 	@failed=""; \
-	for step in model-test ci-signoff place "-k -j 2 EQ_THREADS=8 equivalence early" check-floorplan; do \
+	for step in model-test ci-signoff place "-k -j 2 EQ_THREADS=8 equivalence early" check-floorplan ci-checks; do \
 	    echo "==== $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
@@ -195,7 +278,7 @@ ci:
 	echo "ci: passed"
 
 ci-signoff:
-	signoff run $(CONFIG) -j 12 --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+	signoff run $(CONFIG) -j 12 --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 
 clean:
 	rm -rf $(BUILD) $(CI_DIR) $(EARLY_DIR)
