@@ -164,7 +164,9 @@ as 32. With ``sbt_mts`` set, a luma block (``c_idx`` 0) whose width is 32 and
 whose height is below 64 has a coded width of 16, and a luma block whose
 height is 32 and whose width is below 64 has a coded height of 16. The
 last-position binarization and the context-coded-bin budget follow the coded
-region. ``bdpcm`` without ``transform_skip`` is ignored.
+region. The transform skip residual coding syntax has no zero-out, so
+``sbt_mts`` is ignored for a block decoded by it, as ``bdpcm`` is ignored
+without ``transform_skip``.
 
 The block is decoded by the residual coding syntax of ITU-T H.266, or by its
 transform skip residual coding syntax when ``transform_skip`` is 1 and
@@ -259,7 +261,7 @@ initialization, so the row before it may save as usual.
 
 The front records the starts of the 16 rows from the lowest row that has not
 started. After ``rst_core_n`` no row has started, and the first row to start
-after it counts every row below it as started. The syntax engines must not
+after it counts as started every row up to 128 numbers below it (modulo 256). The syntax engines must not
 start a row 16 or more numbers above the lowest row that has not started,
 because such a start is not recorded and the save of the row after it would
 wait until ``rst_core_n``. With four engines and rows started in order this
@@ -452,7 +454,9 @@ outputs come back.
 ``rst_core_n`` alone ends every transform block and configuration packet in
 progress without a state word, empties the bitstream buffers, frees both level
 buffers, clears the snapshot tags and the per-link initialization flags, and
-sets the slice settings to 0. The init table keeps its content. The
+sets the slice settings to 0. The init table and the engines' context
+memories keep their content, so a transform block may follow the reset
+without an initialization and decodes with the contexts it left. The
 coefficient FIFOs are emptied by the handshake below; the inverse quantizer
 discards a partial block when it sees the next block's first word.
 
