@@ -18,6 +18,7 @@ SHIFT_PERIOD_NS = 10.0
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_")
 INVERTER = re.compile(r"^INV\w*_ASAP7_")
+ENABLE_GATE = re.compile(r"AND2x\d+_ASAP7_75t_")
 
 
 class CheckError(Exception):
@@ -37,6 +38,19 @@ def connectivity(design, outputs):
             if pin not in outputs[master] and net:
                 loads.setdefault(net, []).append((name, pin))
     return loads
+
+
+def from_scan_enable(design, net):
+    """True when the net is scan_en or is driven from it through buffers."""
+    drivers = design.__dict__.setdefault("buffer_drivers", {
+        pins.get("Y"): pins.get("A") for master, pins in design.instances.values() if BUFFER.match(master)})
+    seen = set()
+    while net and net not in seen:
+        if net == "scan_en":
+            return True
+        seen.add(net)
+        net = drivers.get(net)
+    return False
 
 
 def follow(design, loads, start, chain):
@@ -59,6 +73,8 @@ def follow(design, loads, start, chain):
                 pending.append((pins.get("Y"), inversions))
             elif INVERTER.match(master) and pin == "A":
                 pending.append((pins.get("Y"), inversions + 1))
+            elif ENABLE_GATE.match(master) and pin == "A" and from_scan_enable(design, pins.get("B")):
+                pending.append((pins.get("Y"), inversions))
     if len(targets) != 1:
         found = ", ".join(target[1] for target in targets) or "nothing"
         raise CheckError(f"chain {chain}: {start} leads to {found}, not to one scan input")

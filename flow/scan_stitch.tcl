@@ -155,8 +155,10 @@ proc chains_of {units count} {
 # Stitching
 # ------------------------------------------------------------------------------
 
-# Each chain starts at its scan_in port and ends in a buffer that drives its
-# scan_out port in place of the tie cell of the RTL.
+# Each chain starts at its scan_in port and ends in an AND gate with scan_en
+# that drives its scan_out port in place of the tie cell of the RTL. The last
+# flop of a chain may hold data without reset, and the gate keeps scan_out at
+# 0 in functional mode, as the RTL ties it.
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -169,9 +171,10 @@ proc output_net {inst} {
     return [[$inst findITerm QN] getNet]
 }
 
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set enable_net  [port_net scan_en]
 proc stitch {chain flops} {
-    global block buffer_master
+    global block gate_master enable_net
     set previous [port_net "scan_in\[$chain\]"]
     foreach flop $flops {
         set input [$flop findITerm SI]
@@ -183,16 +186,17 @@ proc stitch {chain flops} {
     set out_net [port_net "scan_out\[$chain\]"]
     foreach iterm [$out_net getITerms] {
         set driver [$iterm getInst]
-        if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+        if {![regexp {^(TIE|BUF|AND2)} [[$driver getMaster] getName]]} {
             error "scan_stitch: scan_out\[$chain\] is driven by [$driver getName], not by a tie"
         }
         odb::dbInst_destroy $driver
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[[lindex $flops end] getLocation]
-    $buffer setPlacementStatus PLACED
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation {*}[[lindex $flops end] getLocation]
+    $gate setPlacementStatus PLACED
 }
 
 set core_flops  [expr {[dict exists $domains clk_core]  ? [dict get $domains clk_core]  : {}}]
