@@ -160,9 +160,22 @@ module cabac_ctx_select
   // Template of the regular scan
   // ---------------------------------------------------------------------------
 
-  // Sum and count over the five neighbors to the right and below, leaving out
-  // the two scan positions after m, which the step itself carries.
-  function automatic logic [7:0] template_regular(input logic [3:0] m, input logic [15:0][2:0] group,
+  function automatic logic [2:0] level_excess(input logic [2:0] value);
+    return (value == 3'd0) ? 3'd0 : value - 3'd1;
+  endfunction
+
+  // Contexts use the sum only below 6 and the excess only below 5, so both
+  // are kept in three bits and saturate at 7. Operands are summed at full
+  // width and saturated once, to keep the adder a tree.
+  function automatic logic [2:0] saturate(input logic [4:0] total);
+    return (total > 5'd7) ? 3'd7 : total[2:0];
+  endfunction
+
+  // Sum over the five neighbors to the right and below, leaving out the two
+  // scan positions after m, which the step itself carries. The excess (each
+  // nonzero level less one) is summed beside it, so that the gtx offset needs
+  // no subtraction after the sum.
+  function automatic logic [5:0] template_regular(input logic [3:0] m, input logic [15:0][2:0] group,
                                                   input edges_t edges);
     logic [1:0] x;
     logic [1:0] y;
@@ -171,12 +184,12 @@ module cabac_ctx_select
     logic [3:0] offset;
     logic [2:0] value;
     logic [4:0] sum;
-    logic [2:0] count;
+    logic [4:0] excess;
     logic [3:0] q;
-    x     = scan_x(m);
-    y     = scan_y(m);
-    sum   = 5'd0;
-    count = 3'd0;
+    x      = scan_x(m);
+    y      = scan_y(m);
+    sum    = 5'd0;
+    excess = 5'd0;
     for (int k = 0; k < 5; k++) begin
       offset = template_offset(k);
       nx     = {1'b0, x} + {1'b0, offset[3:2]};
@@ -197,10 +210,10 @@ module cabac_ctx_select
       else begin
         value = tmpl_clip(edges.corner);
       end
-      sum   = sum + {2'd0, value};
-      count = count + {2'd0, (value != 3'd0)};
+      sum    = sum + {2'd0, value};
+      excess = excess + {2'd0, level_excess(value)};
     end
-    return {count, sum};
+    return {saturate(excess), saturate(sum)};
   endfunction
 
   logic [15:0][2:0] group_clip;
@@ -211,6 +224,64 @@ module cabac_ctx_select
       group_clip[i] = (file_level[i] > 4'd5) ? {2'b10, file_level[i][0]} : file_level[i][2:0];
     end
     zero_group = '0;
+  end
+
+  // Template sums of the current group. The neighbors inside the group are
+  // added as their levels are written, so the position of this cycle only
+  // selects a register. The neighbors in the edge registers are summed for
+  // every position in parallel.
+  function automatic logic template_member(input int m, input logic [3:0] q);
+    logic [1:0] x;
+    logic [1:0] y;
+    logic [2:0] nx;
+    logic [2:0] ny;
+    logic [3:0] offset;
+    logic [3:0] neighbor;
+    logic       hit;
+    x   = scan_x(4'(m));
+    y   = scan_y(4'(m));
+    hit = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      offset   = template_offset(k);
+      nx       = {1'b0, x} + {1'b0, offset[3:2]};
+      ny       = {1'b0, y} + {1'b0, offset[1:0]};
+      neighbor = scan_pos(nx[1:0], ny[1:0]);
+      if (nx < 3'd4 && ny < 3'd4 && neighbor != 4'(m + 1) && neighbor != 4'(m + 2) && q == neighbor) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
+  endfunction
+
+  function automatic logic [5:0] template_add(input logic [5:0] a, input logic [5:0] b);
+    return {saturate({2'd0, a[5:3]} + {2'd0, b[5:3]}), saturate({2'd0, a[2:0]} + {2'd0, b[2:0]})};
+  endfunction
+
+  // Positions 13 to 15 have no neighbor inside the group that the step does
+  // not carry itself
+  logic [12:0][5:0] inner_kept;
+  logic [15:0][5:0] inner_sum;
+  logic [15:0][5:0] edge_sum;
+  logic [2:0]       commit_clip;
+
+  assign commit_clip = (commit_level > 4'd5) ? {2'b10, commit_level[0]} : commit_level[2:0];
+  assign inner_sum   = {18'd0, inner_kept};
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 13; m++) begin
+      if (file_clear) begin
+        inner_kept[m] <= 6'd0;
+      end
+      else if (commit && !commit_add && template_member(m, commit_pos)) begin
+        inner_kept[m] <= template_add(inner_kept[m], {level_excess(commit_clip), commit_clip});
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      edge_sum[m] = template_regular(4'(m), zero_group, edges_cur);
+    end
   end
 
   // Next group's edges with the current group's levels where it is a neighbor
@@ -279,10 +350,10 @@ module cabac_ctx_select
   logic [3:0] m2;
   logic [3:0] anchor_minus_1;
   logic [3:0] anchor_minus_2;
-  logic [7:0] t1;
-  logic [7:0] t2;
-  logic [7:0] t15;
-  logic [7:0] t14;
+  logic [5:0] t1;
+  logic [5:0] t2;
+  logic [5:0] t15;
+  logic [5:0] t14;
 
   assign shifted        = restart | (anchor.kind == K_SBF);
   assign anchor_minus_1 = anchor.pos - 4'd1;
@@ -290,15 +361,15 @@ module cabac_ctx_select
   assign m1             = shifted ? anchor.pos : anchor_minus_1;
   assign m2             = shifted ? anchor_minus_1 : anchor_minus_2;
 
-  assign t1  = template_regular(m1, group_clip, edges_cur);
-  assign t2  = template_regular(m2, group_clip, edges_cur);
+  assign t1  = template_add(inner_sum[m1], edge_sum[m1]);
+  assign t2  = template_add(inner_sum[m2], edge_sum[m2]);
   assign t15 = template_regular(4'd15, zero_group, edges_next_view);
   assign t14 = template_regular(4'd14, zero_group, edges_next_view);
 
   // Position 15 of the first group after an uncoded flag of the group before
   // it: the neighbors lie in the group being left (right), the uncoded group
   // (below, zero) and the next group's right edge (corner).
-  logic [7:0] t_first;
+  logic [5:0] t_first;
   logic       first_ok;
 
   always_comb begin
@@ -312,8 +383,8 @@ module cabac_ctx_select
     v1       = coded ? group_clip[scan_pos(2'd0, 2'd3)] : 3'd0;
     v2       = coded ? group_clip[scan_pos(2'd1, 2'd3)] : 3'd0;
     v3       = two_d ? tmpl_clip(edges_next_view.right[0][0]) : 3'd0;
-    t_first  = {3'({2'd0, v1 != 3'd0} + {2'd0, v2 != 3'd0} + {2'd0, v3 != 3'd0}),
-                5'({2'd0, v1} + {2'd0, v2} + {2'd0, v3})};
+    t_first  = {saturate({2'd0, level_excess(v1)} + {2'd0, level_excess(v2)} + {2'd0, level_excess(v3)}),
+                saturate({2'd0, v1} + {2'd0, v2} + {2'd0, v3})};
     first_ok = ~two_d | (edges_next_valid & (next_x == 3'd0) & (next_y == 3'd1)
                          & (anchor.xs == 3'd1) & (anchor.ys == 3'd0));
   end
@@ -390,9 +461,9 @@ module cabac_ctx_select
   // Returns {valid, gofs, index}
   function automatic logic [13:0] context_of(input step_t s, input logic fresh, input block_t blk,
                                              input step_t anc, input logic [3:0] pos1, input logic [3:0] pos2,
-                                             input logic [7:0] tmpl1, input logic [7:0] tmpl2,
-                                             input logic [7:0] tmpl15, input logic [7:0] tmpl14,
-                                             input logic [7:0] tmpl_first, input logic tmpl_first_ok,
+                                             input logic [5:0] tmpl1, input logic [5:0] tmpl2,
+                                             input logic [5:0] tmpl15, input logic [5:0] tmpl14,
+                                             input logic [5:0] tmpl_first, input logic tmpl_first_ok,
                                              input logic cur_ok, input logic next_ok,
                                              input logic [1:0] inc_cur, input logic [1:0] inc_next,
                                              input logic [1:0] inc_next2, input logic [2:0] nx, input logic [2:0] ny,
@@ -401,10 +472,9 @@ module cabac_ctx_select
     logic       in_cur;
     logic       valid;
     logic       use_tmpl;
-    logic [7:0] tmpl;
+    logic [5:0] tmpl;
     logic [4:0] sum;
-    logic [2:0] count;
-    logic [4:0] sum_minus;
+    logic [4:0] excess;
     logic [3:0] group_sum;
     logic       diag_zero;
     logic       diag_below_2;
@@ -424,14 +494,14 @@ module cabac_ctx_select
     valid    = 1'b1;
     gofs     = s.gofs;
     index    = 8'd0;
-    tmpl     = 8'd0;
+    tmpl     = 6'd0;
     use_tmpl = (s.kind == K_SIG) || (((s.kind == K_GT1) || (s.kind == K_PAR) || (s.kind == K_GT3)) && !s.is_last
                                      && (fresh || !in_cur || s.pos != anc.pos));
 
     // Template of the step's position; before the first group nothing is
     // decoded, so only the levels the step carries count
     if (anc.kind == K_LASTY) begin
-      tmpl = 8'd0;
+      tmpl = 6'd0;
     end
     else if (in_cur) begin
       if (s.pos == pos1) begin
@@ -468,16 +538,16 @@ module cabac_ctx_select
     end
 
     // Levels of the two positions just before in the scan come with the step
-    sum   = tmpl[4:0];
-    count = tmpl[7:5];
-    nb    = {scan_nb2(s.pos), scan_nb1(s.pos), 2'b00};
+    sum    = {2'd0, tmpl[2:0]};
+    excess = {2'd0, tmpl[5:3]};
+    nb     = {scan_nb2(s.pos), scan_nb1(s.pos), 2'b00};
     if (nb[2]) begin
-      sum   = sum + {2'd0, s.plvl};
-      count = count + {2'd0, (s.plvl != 3'd0)};
+      sum    = sum + {2'd0, s.plvl};
+      excess = excess + {2'd0, level_excess(s.plvl)};
     end
     if (nb[3]) begin
-      sum   = sum + {2'd0, s.plvl2};
-      count = count + {2'd0, (s.plvl2 != 3'd0)};
+      sum    = sum + {2'd0, s.plvl2};
+      excess = excess + {2'd0, level_excess(s.plvl2)};
     end
 
     // Diagonal classes from the group sum and the scan position
@@ -490,8 +560,7 @@ module cabac_ctx_select
                  || ((group_sum == 4'd2) && (s.pos < 4'd3));
     qs_class  = (s.qs == 2'd3) ? 2'd2 : ((s.qs == 2'd2) ? 2'd1 : 2'd0);
     sig_ofs   = (sum > 5'd5) ? 2'd3 : 2'((sum + 5'd1) >> 1);
-    sum_minus = sum - {2'd0, count};
-    gt_ofs    = (sum_minus > 5'd4) ? 3'd4 : sum_minus[2:0];
+    gt_ofs    = (excess > 5'd4) ? 3'd4 : excess[2:0];
 
     if (s.is_last) begin
       gofs = blk.luma ? 5'd0 : 5'd21;

@@ -61,6 +61,12 @@ module cabac_engine
   logic        lvl_free;
   logic        tb_done;
   logic [31:0] tb_state;
+  logic [31:0] tb_state_flagged;
+  logic [3:0]  block_flags;
+
+  // The flags take bits 30:27, which are 0 in a block without error
+  assign tb_state_flagged = tb_state | {1'b0, block_flags, 27'd0};
+
   logic        block_start;
 
   assign block_start   = pkt_valid & (pkt_data[63:60] == OP_BLOCK);
@@ -88,7 +94,7 @@ module cabac_engine
     .bits_flush     (1'b0),
     .lvl_free       (lvl_free),
     .tb_done        (tb_done),
-    .tb_state       (tb_state),
+    .tb_state       (tb_state_flagged),
     .cfg_done       (cfg_done),
     .cfg_err        (cfg_err)
   );
@@ -296,6 +302,7 @@ module cabac_engine
     .level_error        (level_error),
     .tb_done            (tb_done),
     .tb_state           (tb_state),
+    .block_flags        (block_flags),
     .arith_range        (arith_range),
     .arith_offset       (arith_offset),
     .arith_unread       (arith_unread),

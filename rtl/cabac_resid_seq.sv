@@ -77,6 +77,7 @@ module cabac_resid_seq
   // End of block
   output logic                 tb_done,
   output logic [31:0]          tb_state,
+  output logic [3:0]           block_flags,
   input  logic [8:0]           arith_range,
   input  logic [8:0]           arith_offset,
   input  logic [6:0]           arith_unread,
@@ -97,7 +98,7 @@ module cabac_resid_seq
   logic [2:0] desc_log2_height;
   logic       desc_ts;
   logic       desc_bdpcm;
-  logic       desc_zero_out;
+  logic       desc_sbt_mts;
   logic       desc_illegal;
   logic [2:0] zo_width;
   logic [2:0] zo_height;
@@ -109,19 +110,25 @@ module cabac_resid_seq
   assign desc_log2_height = descriptor[54:52];
   assign desc_ts          = descriptor[51];
   assign desc_bdpcm       = descriptor[50];
-  assign desc_zero_out    = descriptor[49];
+  assign desc_sbt_mts     = descriptor[49];
 
   assign desc_illegal = (desc_c_idx == 2'd3)
                       | (desc_log2_width < 3'd2) | (desc_log2_width > 3'd6)
                       | (desc_log2_height < 3'd2) | (desc_log2_height > 3'd6);
 
+  // Coded region, with the subblock transform zero-out of luma. The transform
+  // skip residual syntax has no zero-out.
+  logic sbt_zero_out;
+
+  assign sbt_zero_out = desc_sbt_mts & (desc_c_idx == 2'd0) & ~(desc_ts & ~ts_rc_disabled);
+
   always_comb begin
     zo_width  = (desc_log2_width > 3'd5) ? 3'd5 : desc_log2_width;
     zo_height = (desc_log2_height > 3'd5) ? 3'd5 : desc_log2_height;
-    if (desc_zero_out && desc_log2_width == 3'd5) begin
+    if (sbt_zero_out && desc_log2_width == 3'd5 && desc_log2_height != 3'd6) begin
       zo_width = 3'd4;
     end
-    if (desc_zero_out && desc_log2_height == 3'd5) begin
+    if (sbt_zero_out && desc_log2_height == 3'd5 && desc_log2_width != 3'd6) begin
       zo_height = 3'd4;
     end
   end
@@ -171,6 +178,40 @@ module cabac_resid_seq
   // Step transition
   // ---------------------------------------------------------------------------
 
+  // Group order from the last group column and row ({x, y}), which are
+  // registered with the block. Each returns {none, x, y}.
+  function automatic logic [6:0] group_earlier(input logic [2:0] xs, input logic [2:0] ys, input logic [5:0] last_group);
+    logic [3:0] diag;
+    logic [2:0] x;
+    logic [2:0] y;
+    if (xs != 3'd0 && ys < last_group[2:0]) begin
+      x = xs - 3'd1;
+      y = ys + 3'd1;
+    end
+    else begin
+      diag = 4'(xs) + 4'(ys) - 4'd1;
+      x    = (diag > 4'(last_group[5:3])) ? last_group[5:3] : diag[2:0];
+      y    = 3'(diag - 4'(x));
+    end
+    return {(xs == 3'd0) && (ys == 3'd0), x, y};
+  endfunction
+
+  function automatic logic [6:0] group_later(input logic [2:0] xs, input logic [2:0] ys, input logic [5:0] last_group);
+    logic [3:0] diag;
+    logic [2:0] x;
+    logic [2:0] y;
+    diag = 4'(xs) + 4'(ys) + 4'd1;
+    if (ys != 3'd0 && xs < last_group[5:3]) begin
+      x = xs + 3'd1;
+      y = ys - 3'd1;
+    end
+    else begin
+      y = (diag > 4'(last_group[2:0])) ? last_group[2:0] : diag[2:0];
+      x = 3'(diag - 4'(y));
+    end
+    return {{xs, ys} == last_group, x, y};
+  endfunction
+
   // Enter the pass of a coded group (regular scan, from position 15)
   function automatic step_t enter_group(input step_t s, input logic infer);
     step_t r;
@@ -195,11 +236,11 @@ module cabac_resid_seq
   endfunction
 
   // Move to the group after the current one (regular scan)
-  function automatic step_t leave_group(input step_t s, input block_t blk);
+  function automatic step_t leave_group(input step_t s, input logic [5:0] last_group);
     step_t      r;
     logic [6:0] earlier;
     r      = s;
-    earlier = group_before(s.xs, s.ys, blk);
+    earlier = group_earlier(s.xs, s.ys, last_group);
     if (earlier[6]) begin
       r.kind = K_END;
     end
@@ -248,11 +289,11 @@ module cabac_resid_seq
   endfunction
 
   // Move to the group after the current one (transform skip)
-  function automatic step_t leave_group_ts(input step_t s, input block_t blk);
+  function automatic step_t leave_group_ts(input step_t s, input logic [5:0] last_group);
     step_t      r;
     logic [6:0] after;
     r     = s;
-    after = group_after(s.xs, s.ys, blk);
+    after = group_later(s.xs, s.ys, last_group);
     if (after[6]) begin
       r.kind = K_END;
     end
@@ -261,7 +302,7 @@ module cabac_resid_seq
       r.ys   = after[2:0];
       r.kind = K_SBF;
       r.pos  = 4'd0;
-      if (is_last_group_ts(after[5:3], after[2:0], blk) && s.none_coded) begin
+      if (after[5:0] == last_group && s.none_coded) begin
         r = enter_group_ts(r);
       end
     end
@@ -295,7 +336,7 @@ module cabac_resid_seq
   endfunction
 
   // Transform skip: bypass pass of the group, or the next group when empty
-  function automatic step_t ts_pass3(input step_t s, input block_t blk);
+  function automatic step_t ts_pass3(input step_t s, input logic [5:0] last_group);
     step_t      r;
     logic [4:0] beyond;
     r      = s;
@@ -305,24 +346,24 @@ module cabac_resid_seq
       r.big  = 1'b1;
     end
     else begin
-      r = leave_group_ts(s, blk);
+      r = leave_group_ts(s, last_group);
     end
     return r;
   endfunction
 
   // Transform skip: second pass after a position (31 for the whole group)
-  function automatic step_t ts_pass2(input step_t s, input logic [4:0] after, input block_t blk);
+  function automatic step_t ts_pass2(input step_t s, input logic [4:0] after, input logic [5:0] last_group);
     step_t      r;
     logic [4:0] found;
     r     = s;
     found = next_gt1(s.gt1_mask, after);
     if (s.budget < 11'd4) begin
       r.pass2_end = after;
-      r = ts_pass3(r, blk);
+      r = ts_pass3(r, last_group);
     end
     else if (found == 5'd16) begin
       r.pass2_end = 5'd15;
-      r = ts_pass3(r, blk);
+      r = ts_pass3(r, last_group);
     end
     else begin
       r.kind = K_GTX;
@@ -333,7 +374,7 @@ module cabac_resid_seq
   endfunction
 
   // A coefficient of the regular scan ends with its first-pass level
-  function automatic step_t finish_regular(input step_t s, input logic [2:0] level, input block_t blk);
+  function automatic step_t finish_regular(input step_t s, input logic [2:0] level, input block_t blk, input logic [5:0] last_group);
     step_t r;
     logic  nz_next;
     r         = s;
@@ -351,7 +392,7 @@ module cabac_resid_seq
         r.dec  = 1'b0;
       end
       else begin
-        r = leave_group(r, blk);
+        r = leave_group(r, last_group);
       end
     end
     else if (s.budget < 11'd4) begin
@@ -373,7 +414,7 @@ module cabac_resid_seq
   endfunction
 
   // Transform skip: the first pass of a coefficient ends
-  function automatic step_t finish_ts_pass1(input step_t s, input logic [3:0] level, input logic sign, input block_t blk);
+  function automatic step_t finish_ts_pass1(input step_t s, input logic [3:0] level, input logic sign, input logic [5:0] last_group);
     step_t r;
     r           = s;
     r.nz        = s.nz | (level != 4'd0);
@@ -388,7 +429,7 @@ module cabac_resid_seq
       r.gt1_mask[s.pos] = 1'b1;
     end
     if (s.pos == 4'd15 || s.budget < 11'd4) begin
-      r = ts_pass2(r, 5'h1F, blk);
+      r = ts_pass2(r, 5'h1F, last_group);
     end
     else begin
       r.pos  = s.pos + 4'd1;
@@ -401,7 +442,7 @@ module cabac_resid_seq
     return r;
   endfunction
 
-  function automatic step_t step_next(input step_t s, input logic b, input block_t blk);
+  function automatic step_t step_next(input step_t s, input logic b, input block_t blk, input logic [5:0] last_group);
     step_t      r;
     logic [3:0] prefix;
     r = s;
@@ -459,14 +500,14 @@ module cabac_resid_seq
             r.none_coded = 1'b0;
           end
           else begin
-            r = leave_group_ts(s, blk);
+            r = leave_group_ts(s, last_group);
           end
         end
         else if (b) begin
           r = enter_group(s, 1'b1);
         end
         else begin
-          r = leave_group(s, blk);
+          r = leave_group(s, last_group);
         end
       end
       K_SIG: begin
@@ -478,7 +519,7 @@ module cabac_resid_seq
             r.infer = 1'b0;
           end
           else begin
-            r = finish_ts_pass1(r, 4'd0, 1'b0, blk);
+            r = finish_ts_pass1(r, 4'd0, 1'b0, last_group);
           end
         end
         else if (b) begin
@@ -487,7 +528,7 @@ module cabac_resid_seq
           r.infer = 1'b0;
         end
         else begin
-          r = finish_regular(r, 3'd0, blk);
+          r = finish_regular(r, 3'd0, blk, last_group);
         end
       end
       K_SGN: begin
@@ -502,16 +543,16 @@ module cabac_resid_seq
           r.lvl  = 4'd2;
         end
         else if (blk.ts) begin
-          r = finish_ts_pass1(r, 4'd1, s.sgn, blk);
+          r = finish_ts_pass1(r, 4'd1, s.sgn, last_group);
         end
         else begin
-          r = finish_regular(r, 3'd1, blk);
+          r = finish_regular(r, 3'd1, blk, last_group);
         end
       end
       K_PAR: begin
         r.budget = s.budget - 11'd1;
         if (blk.ts) begin
-          r = finish_ts_pass1(r, 4'd2 + 4'(b), s.sgn, blk);
+          r = finish_ts_pass1(r, 4'd2 + 4'(b), s.sgn, last_group);
         end
         else begin
           r.kind = K_GT3;
@@ -520,7 +561,7 @@ module cabac_resid_seq
       end
       K_GT3: begin
         r.budget = s.budget - 11'd1;
-        r = finish_regular(r, 3'(s.lvl) + {1'b0, b, 1'b0}, blk);
+        r = finish_regular(r, 3'(s.lvl) + {1'b0, b, 1'b0}, blk, last_group);
       end
       K_GTX: begin
         r.budget = s.budget - 11'd1;
@@ -531,15 +572,15 @@ module cabac_resid_seq
           r.cnt = s.cnt + 4'd1;
         end
         else begin
-          r = ts_pass2(r, {1'b0, s.pos}, blk);
+          r = ts_pass2(r, {1'b0, s.pos}, last_group);
         end
       end
       K_BYP: begin
         if (blk.ts) begin
-          r = leave_group_ts(s, blk);
+          r = leave_group_ts(s, last_group);
         end
         else begin
-          r = leave_group(s, blk);
+          r = leave_group(s, last_group);
         end
       end
       default: begin
@@ -554,6 +595,7 @@ module cabac_resid_seq
   // ---------------------------------------------------------------------------
 
   block_t          block_q;
+  logic [5:0]      group_last_q;
   step_t           cur_q;
   logic            cur_ready;
   logic            cur_avail;
@@ -671,7 +713,7 @@ module cabac_resid_seq
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int x = 0; x < 2; x++) begin
-        candidate[a][x]           = step_next(base[a], x[0], block_q);
+        candidate[a][x]           = step_next(base[a], x[0], block_q, group_last_q);
         candidate_full[a][x]      = candidate[a][x];
         candidate_full[a][x].gofs = candidate_gofs[a][x];
       end
@@ -950,7 +992,8 @@ module cabac_resid_seq
 
   always_ff @(posedge clk) begin
     if (block_start) begin
-      block_q <= block_decoded;
+      block_q      <= block_decoded;
+      group_last_q <= {3'((4'd1 << block_decoded.groups_x_log2) - 4'd1), 3'((4'd1 << block_decoded.groups_y_log2) - 4'd1)};
     end
   end
 
@@ -1136,6 +1179,54 @@ module cabac_resid_seq
       assert (!idle_now)
         else $error("cabac_resid_seq: idle cycle before step kind %0d at group %0d,%0d position %0d",
                   next_q[bin].kind, next_q[bin].xs, next_q[bin].ys, next_q[bin].pos);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // LFNST and MTS parsing flags
+  // ---------------------------------------------------------------------------
+
+  // Each bit tells that the block clears one of LfnstDcOnly,
+  // LfnstZeroOutSigCoeffFlag, MtsDcOnly and MtsZeroOutSigCoeffFlag (bits 0 to
+  // 3). The last position is taken while its coefficient is decoded.
+  logic transform_skip_q;
+  logic last_group_later;
+  logic last_pos_later;
+  logic last_pos_high;
+  logic far_group_coded;
+  logic coded_kind;
+  logic small_square;
+
+  assign coded_kind = (cur_q.kind == K_SIG) | (cur_q.kind == K_GT1) | (cur_q.kind == K_PAR) | (cur_q.kind == K_GT3)
+                    | (cur_q.kind == K_SGN) | (cur_q.kind == K_GTX) | (cur_q.kind == K_BYP);
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      transform_skip_q <= desc_ts;
+      far_group_coded  <= 1'b0;
+    end
+    else begin
+      if (cur_q.is_last) begin
+        last_group_later <= (cur_q.xs != 3'd0) | (cur_q.ys != 3'd0);
+        last_pos_later   <= (cur_q.pos != 4'd0);
+        last_pos_high    <= cur_q.pos[3];
+      end
+      if (running && coded_kind && (cur_q.xs[2] || cur_q.ys[2])) begin
+        far_group_coded <= 1'b1;
+      end
+    end
+  end
+
+  assign small_square = (block_q.log2_width == block_q.log2_height) & (block_q.log2_width[2:1] == 2'b01);
+
+  always_comb begin
+    block_flags    = 4'd0;
+    block_flags[0] = ~last_group_later & last_pos_later & ~transform_skip_q;
+    block_flags[1] = last_group_later | (last_pos_high & small_square);
+    block_flags[2] = (last_group_later | last_pos_later) & block_q.luma;
+    block_flags[3] = far_group_coded & block_q.luma;
+    if (error_flag || block_q.ts) begin
+      block_flags = 4'd0;
     end
   end
 
