@@ -55,6 +55,32 @@ def regular_levels(generator, width, height, qp, style):
     return levels
 
 
+def patchy_levels(generator, width, height, skip):
+    # Coded groups are scattered among uncoded ones, so that group changes
+    # follow each other closely and neighbour edges are still being written.
+    levels = [[0] * width for _ in range(height)]
+    for group_y in range(height >> 2):
+        for group_x in range(width >> 2):
+            if generator.random() >= 0.4:
+                continue
+            count = 1 + generator.randrange(3) if not skip else 2 + generator.randrange(10)
+            for _ in range(count):
+                x = (group_x << 2) + generator.randrange(4)
+                y = (group_y << 2) + generator.randrange(4)
+                magnitude = geometric(generator, 1.6)
+                if generator.random() < 0.1:
+                    magnitude += generator.randrange(4, 40)
+                levels[y][x] = magnitude if generator.random() < 0.5 else -magnitude
+    return levels
+
+
+def placed_levels(width, height, points):
+    levels = [[0] * width for _ in range(height)]
+    for x, y, value in points:
+        levels[y][x] = value
+    return levels
+
+
 def skip_levels(generator, width, height, qp, style):
     strength = (37 - qp) / 15.0
     density = 0.9 if style == "dense" else (0.15 if style == "sparse" else 0.3 + 0.4 * strength)
@@ -90,7 +116,9 @@ def hide_signs(params, levels):
 def block_levels(generator, params, qp, style):
     width = params.region_width
     height = params.region_height
-    if params.ts_path:
+    if style == "patchy":
+        levels = patchy_levels(generator, width, height, params.ts_path)
+    elif params.ts_path:
         levels = skip_levels(generator, width, height, qp, style)
     else:
         levels = regular_levels(generator, width, height, qp, style)
@@ -138,11 +166,13 @@ class Link:
         return self.add(en.slice_packet(qp, init_type, dep_quant, sign_hiding, ts_disabled), wait_for)
 
     def block(self, c_idx, log2_width, log2_height, style="natural", transform_skip=False, bdpcm=False,
-              zero_out_16=False, qp=None, new_stream=False, levels=None, wait_for=()):
-        params = rs.BlockParams(c_idx, log2_width, log2_height, transform_skip, bdpcm, zero_out_16,
+              sbt_mts=False, qp=None, new_stream=False, levels=None, wait_for=()):
+        params = rs.BlockParams(c_idx, log2_width, log2_height, transform_skip, bdpcm, sbt_mts,
                                 self.dep_quant, self.sign_hiding, self.ts_disabled)
         if levels is None and params.legal():
             levels = block_levels(self.generator, params, self.qp if qp is None else qp, style)
+        elif params.legal() and params.sign_hiding and not params.dep_quant and not params.ts_path:
+            hide_signs(params, levels)
         if params.legal():
             regular, bypass = bin_counts(params, levels)
             self.regular += regular
@@ -161,9 +191,9 @@ def table_writes(links, table):
     return last
 
 
-def init_after_table(links, last_writes):
+def init_after_table(links, last_writes, rows):
     for index, link in enumerate(links):
-        link.add(en.init_packet(), [entry for entry in last_writes if entry[0] != index])
+        link.add(en.init_packet(rows[index]), [entry for entry in last_writes if entry[0] != index])
 
 
 # -----------------------------------------------------------------------------
@@ -179,11 +209,12 @@ def records_key(records):
     return key
 
 
-def simulate_phase(phase_packets, table):
-    encode = en.Simulation(phase_packets, copy.deepcopy(table), True)
+def simulate_phase(phase_packets, table, contexts):
+    encode = en.Simulation(phase_packets, copy.deepcopy(table), True, contexts=copy.deepcopy(contexts))
     encoded = encode.run()
     words = [encode.stream_words(index) for index in range(len(phase_packets))]
-    decode = en.Simulation(phase_packets, copy.deepcopy(table), False, en.Streams(encode))
+    decode = en.Simulation(phase_packets, copy.deepcopy(table), False, en.Streams(encode),
+                           contexts=copy.deepcopy(contexts))
     records = decode.run()
 
     # round trip against the encoder
@@ -199,17 +230,20 @@ def simulate_phase(phase_packets, table):
 
     # outcome must not depend on the order in which links are served
     for seed in (1, 2, 3):
-        again = en.Simulation(phase_packets, copy.deepcopy(table), False, en.Streams(encode), schedule_seed=seed)
+        again = en.Simulation(phase_packets, copy.deepcopy(table), False, en.Streams(encode), schedule_seed=seed,
+                              contexts=copy.deepcopy(contexts))
         if records_key(again.run()) != records_key(records):
             raise AssertionError("outcome depends on link order")
-    return records, words, decode.table
+    return records, words, decode.table, [engine.contexts for engine in decode.engines]
 
 
 def write_case(path, title, phases, table):
     lines = [HEADER, "# " + title]
     totals = {"regular": 0, "bypass": 0, "cycles": 0, "blocks": 0, "idle": 0, "words": 0}
+    # Contexts are memory contents, which a core reset leaves as they are
+    contexts = [None] * ENGINES
     for phase_index, phase_packets in enumerate(phases):
-        records, words, table = simulate_phase(phase_packets, table)
+        records, words, table, contexts = simulate_phase(phase_packets, table, contexts)
         lines.append("phase %d" % phase_index)
         for engine_index, engine_records in enumerate(records):
             if not engine_records:
@@ -250,11 +284,9 @@ def workload(table):
     for index, link in enumerate(links):
         qp = 22 + (index * 3 + 1) % 11
         link.slice(qp, index % 3, dep_quant=index % 2 == 1, sign_hiding=index % 2 == 0)
-    init_after_table(links, last_writes)
+    init_after_table(links, last_writes, range(ENGINES))
     sizes = [(3, 3), (3, 3), (4, 4), (4, 4), (5, 5), (3, 4), (4, 3), (4, 5), (5, 4), (3, 5)]
     for index, link in enumerate(links):
-        if index > 0:
-            link.add(en.restore_packet(index, 0))
         count = 0
         while link.regular < 4500:
             log2_width, log2_height = generator.choice(sizes)
@@ -266,7 +298,7 @@ def workload(table):
                        qp=generator.randrange(22, 33))
             count += 1
             if count == 2:
-                link.add(en.save_packet(index, 0))
+                link.add(en.save_packet(index))
     return [[link.packets for link in links]]
 
 
@@ -277,24 +309,51 @@ def mixed(table):
     for index, link in enumerate(links):
         link.slice(22 + 4 * index, (index + 1) % 3, dep_quant=index in (1, 2), sign_hiding=index in (0, 3),
                    ts_disabled=index == 3)
-    init_after_table(links, last_writes)
+    init_after_table(links, last_writes, range(ENGINES))
     for index, link in enumerate(links):
-        if index > 0:
-            link.add(en.restore_packet(index, 0))
         for count in range(14):
             log2_width = generator.randrange(2, 7)
             log2_height = generator.randrange(2, 7)
             skip = generator.random() < 0.3
             link.block(generator.randrange(3), log2_width, log2_height,
-                       generator.choice(["natural", "sparse", "dense", "single"]),
+                       generator.choice(["natural", "sparse", "dense", "single", "patchy"]),
                        transform_skip=skip, bdpcm=skip and generator.random() < 0.5,
-                       zero_out_16=generator.random() < 0.15, qp=generator.randrange(22, 33))
+                       sbt_mts=generator.random() < 0.15, qp=generator.randrange(22, 33))
             if count == 3:
-                link.add(en.save_packet(index, 0))
+                link.add(en.save_packet(index))
             if count == 8:
                 link.slice(generator.randrange(20, 40), generator.randrange(3), dep_quant=generator.random() < 0.5,
                            sign_hiding=generator.random() < 0.5)
     return [[link.packets for link in links]]
+
+
+def flag_blocks(link):
+    # LFNST and MTS flags of the state word, from the last position and coded groups
+    link.block(0, 3, 3, levels=placed_levels(8, 8, [(0, 0, 3)]))
+    link.block(0, 2, 2, levels=placed_levels(4, 4, [(0, 2, -1), (0, 0, 2)]))
+    link.block(1, 2, 2, levels=placed_levels(4, 4, [(3, 0, 1), (1, 1, 1)]))
+    link.block(0, 3, 3, levels=placed_levels(8, 8, [(2, 2, 1), (0, 0, 1)]))
+    link.block(0, 2, 2, levels=placed_levels(4, 4, [(1, 2, 2)]))
+    link.block(2, 3, 3, levels=placed_levels(8, 8, [(4, 0, -1), (1, 0, 1)]))
+    link.block(0, 3, 2, levels=placed_levels(8, 4, [(3, 2, 1)]))
+    link.block(0, 5, 5, levels=placed_levels(32, 32, [(16, 0, 2), (0, 1, 1)]))
+    link.block(0, 5, 5, levels=placed_levels(32, 32, [(13, 13, 1), (17, 2, -1), (1, 0, 4)]))
+    link.block(0, 5, 5, levels=placed_levels(32, 32, [(13, 13, 1), (2, 17, -1)]))
+    link.block(0, 5, 5, levels=placed_levels(32, 32, [(12, 12, 1), (3, 3, 2)]))
+    link.block(1, 5, 5, levels=placed_levels(32, 32, [(17, 3, 1), (0, 0, 1)]))
+    link.block(0, 6, 6, levels=placed_levels(32, 32, [(30, 2, 1)]))
+    link.block(0, 2, 3, transform_skip=True, levels=placed_levels(4, 8, [(3, 7, 1), (0, 0, 2)]))
+
+
+def sbt_blocks(link):
+    # coded region with sps_mts_enabled_flag and cu_sbt_flag
+    link.block(0, 5, 4, sbt_mts=True, levels=placed_levels(16, 16, [(15, 3, 1), (2, 14, -2), (0, 0, 1)]))
+    link.block(0, 5, 5, sbt_mts=True, levels=placed_levels(16, 16, [(15, 15, 1), (3, 0, 2)]))
+    link.block(0, 4, 5, sbt_mts=True, levels=placed_levels(16, 16, [(9, 15, -1), (0, 1, 1)]))
+    link.block(1, 4, 5, sbt_mts=True, levels=placed_levels(16, 32, [(2, 27, 1), (0, 0, -1)]))
+    link.block(0, 6, 5, sbt_mts=True, levels=placed_levels(32, 32, [(24, 5, 1), (0, 20, 1), (0, 0, 2)]))
+    link.block(0, 5, 6, sbt_mts=True, levels=placed_levels(32, 32, [(21, 26, -1), (0, 0, 1)]))
+    link.block(0, 5, 3, sbt_mts=True, levels=placed_levels(16, 8, [(15, 7, 1)]))
 
 
 def blocks(table):
@@ -305,7 +364,7 @@ def blocks(table):
     for index, link in enumerate(links):
         qp, init_type, dep_quant, sign_hiding = settings[index]
         link.slice(qp, init_type, dep_quant=dep_quant, sign_hiding=sign_hiding)
-    init_after_table(links, last_writes)
+    init_after_table(links, last_writes, range(ENGINES))
 
     # every size on every link, each component in turn
     for index, link in enumerate(links):
@@ -315,15 +374,14 @@ def blocks(table):
                 continue
             link.block((number + index) % 3, log2_width, log2_height, "natural")
 
-    # engine 0: sparse and dense large blocks, zero-out
+    # engine 0: sparse and dense large blocks, state word flags, coded region
     link = links[0]
     for log2_size in (5, 6):
         link.block(0, log2_size, log2_size, "sparse")
         link.block(0, log2_size, log2_size, "dense")
         link.block(1, log2_size, log2_size, "single")
-    link.block(0, 5, 5, "dense", zero_out_16=True)
-    link.block(0, 5, 3, "natural", zero_out_16=True)
-    link.block(2, 6, 5, "natural", zero_out_16=True)
+    flag_blocks(link)
+    sbt_blocks(link)
 
     # engine 1: back-to-back 4x4 and budget running out, dependent quantization
     link = links[1]
@@ -333,6 +391,8 @@ def blocks(table):
     link.block(0, 4, 4, "budget")
     link.block(2, 5, 5, "budget")
     link.block(0, 5, 5, "budget", transform_skip=True)
+    for log2_width, log2_height in ((5, 5), (4, 4), (5, 3), (3, 5), (6, 6)):
+        link.block(0, log2_width, log2_height, "patchy")
 
     # engine 2: transform skip with and without BDPCM, both chroma components
     link = links[2]
@@ -341,10 +401,13 @@ def blocks(table):
         log2_height = generator.randrange(2, 6)
         link.block(count % 3, log2_width, log2_height, generator.choice(["natural", "dense", "sparse"]),
                    transform_skip=True, bdpcm=count % 2 == 1)
+    for count, (log2_width, log2_height) in enumerate(((4, 4), (5, 4), (4, 5), (3, 4), (4, 3), (5, 5))):
+        link.block(count % 3, log2_width, log2_height, "patchy", transform_skip=True, bdpcm=count % 3 == 2)
     link.block(1, 4, 4, "budget", transform_skip=True, bdpcm=True)
     link.slice(27, 2, ts_disabled=True, sign_hiding=True)
     link.block(0, 3, 3, "natural", transform_skip=True)
     link.block(2, 4, 4, "dense", transform_skip=True, bdpcm=True)
+    link.block(0, 3, 3, transform_skip=True, levels=placed_levels(8, 8, [(1, 2, 1), (0, 0, 1)]))
 
     # engine 3: sign hiding on dense blocks, and a BDPCM bit that must be ignored
     link = links[3]
@@ -354,55 +417,101 @@ def blocks(table):
     return [[link.packets for link in links]]
 
 
+# -----------------------------------------------------------------------------
+# Wavefront rows
+# -----------------------------------------------------------------------------
+
+class Wavefront:
+    def __init__(self, links, generator):
+        self.links = links
+        self.generator = generator
+        self.save = {}
+        self.first_block = {}
+
+    def small_block(self, link):
+        generator = self.generator
+        return link.block(generator.randrange(3), generator.randrange(2, 4), generator.randrange(2, 4), "natural")
+
+    def row(self, number, begin, slow=False, wait_for=()):
+        link = self.links[number % ENGINES]
+        generator = self.generator
+        if begin == "restore":
+            link.add(en.restore_packet(number), wait_for)
+        else:
+            link.slice(generator.randrange(22, 36), generator.randrange(3), dep_quant=generator.random() < 0.4,
+                       sign_hiding=generator.random() < 0.5, wait_for=wait_for)
+            link.add(en.init_packet(number))
+        if slow:
+            self.first_block[number] = link.block(0, 5, 5, "dense")
+        else:
+            self.first_block[number] = self.small_block(link)
+        self.save[number] = link.add(en.save_packet(number))
+        self.small_block(link)
+
+    def after(self, number, packets):
+        return [(number % ENGINES, packets[number])]
+
+
 def config(table):
     generator = random.Random(404)
     links = [Link(generator) for _ in range(ENGINES)]
     last_writes = table_writes(links, table)
-    for index, link in enumerate(links):
-        link.slice(26 + index, index % 3, sign_hiding=True)
-    init_after_table(links, last_writes)
+    wave = Wavefront(links, generator)
 
-    # wavefront over a picture of 34 rows and the first rows of the next picture
-    rows = [(row, 0) for row in range(34)] + [(row, 1) for row in range(6)]
-    slice_start = 20
-    last_packet = {}
-    saves = {}
-    for row, parity in rows:
-        link = links[row % ENGINES]
-        if row == slice_start and parity == 0:
-            # The interface lets this save overwrite row 16's snapshot before row 17 restores it, so the
-            # new slice waits until the row above has restored.
-            link.slice(31, 1, dep_quant=True, wait_for=[((row - 1) % ENGINES, last_packet[(row - 1, parity)])])
-            link.add(en.init_packet())
-        elif row == 0:
-            # Row 0 of the next picture would overwrite row 32's snapshot before row 33 restores it.
-            wait = [(33 % ENGINES, last_packet[(33, 0)])] if parity else []
-            link.slice(28 - 6 * parity, 2 * parity, sign_hiding=True, wait_for=wait)
-            link.add(en.init_packet())
+    # Row numbers start at 237 and wrap past 255. Rows 237 to 239 end the
+    # picture before, so that every link has an initialization before its
+    # first restore.
+    first = 237
+    base = 240
+    for number in range(first, base + 1):
+        engine = number % ENGINES
+        wave.row(number, "init", wait_for=[entry for entry in last_writes if entry[0] != engine])
+
+    # Picture A has 34 rows and picture B starts at row 274 (18).
+    picture_b = base + 34
+    for number in range(base + 1, picture_b + 12):
+        offset = (number - base) % 34
+        if offset in (0, 20):
+            wave.row(number, "init")
+        elif offset == 5:
+            # Row 245 starts a slice after row 244 has saved, so the store
+            # holds a snapshot that no row restores when row 246 saves.
+            wave.row(number, "init", wait_for=wave.after(number - 1, wave.save))
+        elif offset == 2:
+            # save-first order: row 242 asks for its restore after row 241 saved
+            wave.row(number, "restore", wait_for=wave.after(number - 1, wave.save))
         else:
-            wait = []
-            if row == 2 and parity == 0:
-                # Save-first order, while row 1 meets its save in restore-first order.
-                wait = [((row - 1) % ENGINES, saves[(row - 1, parity)])]
-            last_packet[(row, parity)] = link.add(en.restore_packet(row, parity), wait)
-        link.block(generator.randrange(3), generator.randrange(2, 4), generator.randrange(2, 4), "natural")
-        # The row above a new slice does not save, since no row would restore its snapshot.
-        if not (row == slice_start - 1 and parity == 0):
-            saves[(row, parity)] = link.add(en.save_packet(row, parity))
-        link.block(generator.randrange(3), generator.randrange(2, 4), generator.randrange(2, 4), "natural")
+            wave.row(number, "restore", slow=number == picture_b - 2)
+
+    # Row 274 initializes on the engine that finished row 270 and asks to
+    # save before the slow row 272 saves.
+    slow = picture_b - 2
+    links[slow % ENGINES].packets[wave.save[slow]].wait_for = wave.after(picture_b, wave.first_block)
     phase0 = [link.packets for link in links]
 
-    # restores after a core reset
+    # After a core reset: restores before a link's first initialization, and a
+    # restore that must wait for a new save although a store held that row
     links = [Link(generator) for _ in range(ENGINES)]
-    links[0].add(en.restore_packet(1, 0))
-    links[0].slice(29, 1)
-    links[0].add(en.init_packet())
-    links[0].add(en.restore_packet(0, 0))
+    last_row = (picture_b + 11) % en.ROW_COUNT
+    links[2].slice(27, 1)
+    links[2].add(en.init_packet(last_row - 1))
+    links[2].block(0, 3, 3, "natural")
+    restore = links[2].add(en.restore_packet(last_row + 1))
+    links[2].block(1, 3, 2, "natural")
+    links[3].add(en.restore_packet(last_row))
+    links[3].slice(23, 0)
+    links[3].add(en.init_packet(last_row))
+    links[3].block(0, 5, 5, "dense")
+    links[3].add(en.save_packet(last_row))
+    links[3].block(2, 3, 3, "natural")
+    links[0].add(en.restore_packet(last_row + 2))
+    links[0].slice(29, 2)
+    links[0].add(en.init_packet(last_row + 2), [(2, restore)])
     links[0].block(0, 3, 3, "natural")
-    links[1].add(en.restore_packet(5, 1))
-    links[1].slice(23, 0)
-    links[1].add(en.init_packet())
-    links[1].block(1, 3, 2, "natural")
+    links[1].add(en.restore_packet(5))
+    links[1].slice(31, 0)
+    links[1].add(en.init_packet(last_row + 3), [(2, restore)])
+    links[1].block(1, 2, 3, "natural")
     phase1 = [link.packets for link in links]
     return [phase0, phase1]
 
@@ -410,10 +519,12 @@ def config(table):
 def errors(table):
     generator = random.Random(505)
     links = [Link(generator) for _ in range(ENGINES)]
+    links[2].add(en.restore_packet(7))
     last_writes = table_writes(links, table)
     for index, link in enumerate(links):
         link.slice(28, index % 3)
-    init_after_table(links, last_writes)
+    init_after_table(links, last_writes, range(ENGINES))
+    rows = iter(range(ENGINES, 16))
 
     link = links[0]
     link.block(0, 3, 3, "natural")
@@ -426,40 +537,47 @@ def errors(table):
     link.block(0, 0, 2, levels=None)
     link.block(0, 2, 2, "natural")
 
+    # level overflow in every pass, each followed by a new stream
     link = links[1]
     link.block(0, 3, 3, "natural")
-    huge = [[0] * 8 for _ in range(8)]
-    huge[0][0] = 3
-    huge[1][2] = 40000
-    huge[2][1] = -7
-    link.block(0, 3, 3, levels=huge)
-    link.add(en.init_packet())
-    link.block(0, 3, 3, "natural", new_stream=True)
-    huge = [[0] * 4 for _ in range(4)]
-    huge[0][1] = -33000
-    link.block(1, 2, 2, levels=huge, transform_skip=True, new_stream=True)
-    link.add(en.init_packet())
-    link.block(1, 3, 3, "natural", new_stream=True)
+    overflows = [
+        (0, 3, 3, False, [(0, 0, 3), (2, 1, 40000), (1, 2, -7)]),
+        (1, 2, 2, True, [(1, 0, -33000)]),
+        (0, 2, 2, False, [(x, y, 9 + x + y) for x in range(4) for y in range(4) if (x, y) != (0, 0)]
+         + [(0, 0, -36000)]),
+        (0, 4, 4, False, [(12, 13, 35000), (3, 3, 2), (0, 1, 1)]),
+        (2, 4, 4, False, [(6, 1, 2), (1, 2, 5), (0, 0, -34000)]),
+        (0, 2, 2, True, [(x, y, 6 + x) for x in range(4) for y in range(4) if (x, y) != (3, 3)]
+         + [(3, 3, 40000)]),
+    ]
+    for c_idx, log2_width, log2_height, skip, points in overflows:
+        link.block(c_idx, log2_width, log2_height, transform_skip=skip, new_stream=True,
+                   levels=placed_levels(1 << log2_width, 1 << log2_height, points))
+        link.add(en.init_packet(next(rows)))
+        link.block(c_idx, 3, 3, "natural", new_stream=True)
 
     link = links[2]
     for opcode in (6, 9, 15):
         link.add(en.opcode_packet(opcode))
         link.block(2, 3, 3, "natural")
-    link.add(en.restore_packet(0, 0))
     link.block(0, 3, 2, "natural")
 
     link = links[3]
     link.slice(35, 3, dep_quant=True)
     link.block(0, 3, 3, "natural")
     link.slice(20, 1, dep_quant=True)
-    link.add(en.init_packet())
+    link.add(en.init_packet(next(rows)))
     link.block(0, 3, 3, "natural")
+    # With dependent quantization a level of 16,400 gives 32,799 or 32,800
+    link.block(0, 3, 3, levels=placed_levels(8, 8, [(2, 0, 3), (1, 1, 16400), (0, 0, 1)]))
+    link.add(en.init_packet(next(rows)))
+    link.block(0, 3, 3, "natural", new_stream=True)
     phase0 = [link.packets for link in links]
 
     links = [Link(generator) for _ in range(ENGINES)]
-    links[0].add(en.restore_packet(3, 0))
+    links[0].add(en.restore_packet(3))
     links[0].slice(25, 0)
-    links[0].add(en.init_packet())
+    links[0].add(en.init_packet(2))
     links[0].block(0, 3, 3, "natural")
     phase1 = [link.packets for link in links]
     return [phase0, phase1]
@@ -470,11 +588,26 @@ def reset(table):
     phases = []
     for phase in range(3):
         links = [Link(generator) for _ in range(ENGINES)]
+        if phase == 2:
+            # A block is the first packet after the core reset. It decodes with
+            # the contexts left by phase 1 and with the slice settings at 0.
+            for link in links:
+                link.block(generator.randrange(3), generator.randrange(2, 4), generator.randrange(2, 4), "natural")
         last_writes = table_writes(links, table)
         for index, link in enumerate(links):
             link.slice(22 + 3 * index + phase, (index + phase) % 3, dep_quant=index == 1, sign_hiding=index == 2)
-        init_after_table(links, last_writes)
+        init_after_table(links, last_writes, range(ENGINES))
         for index, link in enumerate(links):
+            if phase == 1 and index == 0:
+                # Both level buffers full, then a short block, for the
+                # reconstruction reset that drops the block being drained
+                link.block(0, 3, 3, "natural")
+                link.block(0, 5, 5, "dense")
+                link.block(1, 4, 4, "natural")
+                link.block(0, 2, 2, "single")
+                link.block(2, 2, 2, "single")
+                link.block(0, 4, 3, "natural")
+                continue
             for _ in range(6 if phase == 0 else 3):
                 link.block(generator.randrange(3), generator.randrange(2, 6), generator.randrange(2, 6),
                            generator.choice(["natural", "sparse", "dense"]),

@@ -85,8 +85,8 @@ def sum_range(neighbours):
 def regions():
     for log2_width in SIZES:
         for log2_height in SIZES:
-            for zero_out in (False, True):
-                params = rs.BlockParams(0, log2_width, log2_height, zero_out_16=zero_out)
+            for sbt_mts in (False, True):
+                params = rs.BlockParams(0, log2_width, log2_height, sbt_mts=sbt_mts)
                 yield log2_width, log2_height, params
 
 
@@ -132,8 +132,8 @@ def regular_steps(steps):
 
 def last_prefix_steps(steps, c_idx):
     for log2_width, log2_height, params in regions():
-        max_x = (params.region_log2(log2_width) << 1) - 1
-        max_y = (params.region_log2(log2_height) << 1) - 1
+        max_x = (params.region_log2_width << 1) - 1
+        max_y = (params.region_log2_height << 1) - 1
         offset_x, shift_x = rs.last_context_layout(c_idx, log2_width)
         offset_y, shift_y = rs.last_context_layout(c_idx, log2_height)
         # bin 0 of the y prefix is held in a register, never read ahead

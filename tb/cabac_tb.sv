@@ -12,24 +12,26 @@ module cabac_tb;
   // Constants
   // ---------------------------------------------------------------------------
 
-  localparam int  ENGINES             = 4;
-  localparam int  MAX_PHASES          = 16;
-  localparam int  SLOTS               = MAX_PHASES * ENGINES;
-  localparam real CORE_MHZ            = 850.0;
-  localparam real RECON_PERIOD_NS     = 1.4286;
-  localparam real RECON_START_NS      = 0.3183;
-  localparam real DRIVE_DELAY_NS      = 0.2;
-  localparam int  RESET_RECON_CYCLES  = 8;
-  localparam int  START_RECON_CYCLES  = 20;
-  localparam int  CLOSE_EDGES         = 4;
-  localparam int  REOPEN_EDGES        = 16;
-  localparam int  LATENCY_ALLOWANCE   = 9;
-  localparam int  WATCHDOG_CYCLES     = 20000;
-  localparam int  DRAIN_SLACK_WORDS   = 16;
-  localparam int  MAX_DROPPED_BLOCKS  = 3;
-  localparam int  QUIET_CYCLES        = 64;
-  localparam int  ACCEPT_LIMIT        = 16;
-  localparam int  SILENT_RECON_CYCLES = 4000;
+  localparam int  ENGINES               = 4;
+  localparam int  MAX_PHASES            = 16;
+  localparam int  SLOTS                 = MAX_PHASES * ENGINES;
+  localparam real CORE_MHZ              = 850.0;
+  localparam real RECON_PERIOD_NS       = 1.4286;
+  localparam real RECON_START_NS        = 0.3183;
+  localparam real DRIVE_DELAY_NS        = 0.2;
+  localparam int  RESET_RECON_CYCLES    = 8;
+  localparam int  START_RECON_CYCLES    = 20;
+  localparam int  CLOSE_EDGES           = 4;
+  localparam int  REOPEN_EDGES          = 16;
+  localparam int  LATENCY_ALLOWANCE     = 9;
+  localparam int  WATCHDOG_CYCLES       = 20000;
+  localparam int  DRAIN_SLACK_WORDS     = 16;
+  localparam int  MAX_DROPPED_BLOCKS    = 3;
+  localparam int  QUIET_CYCLES          = 64;
+  localparam int  ACCEPT_LIMIT          = 16;
+  localparam int  SILENT_RECON_CYCLES   = 4000;
+  localparam int  FULL_CUT_WAIT_CYCLES  = 150;
+  localparam int  FULL_CUT_RECON_CYCLES = 40;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -143,6 +145,8 @@ module cabac_tb;
   int          stream_start        [ENGINES];
   int          words_since_discard [ENGINES];
   bit          restart_stream      [ENGINES];
+  bit          bits_frozen         [ENGINES];
+  int          state_holdoff       [ENGINES];
   int          desc_gap            [ENGINES];
   int          bits_gap            [ENGINES];
   bit          late_wait           [ENGINES];
@@ -188,6 +192,15 @@ module cabac_tb;
   bit      recon_cut_trigger;
   bit      recon_cut_done;
 
+  // Reconstruction reset with both level buffers of one engine full
+  int      full_cut_engine;
+  int      full_cut_block;
+  int      full_cut_next;
+  int      full_cut_count;
+  bit      full_cut_hold;
+  int      expect_resume       [ENGINES];
+  bit      core_cut_check      [ENGINES];
+
   // Every variable is set here at time zero, since a gate-level run may start
   // the bench's own variables from random values.
   task automatic initialize_state();
@@ -224,6 +237,11 @@ module cabac_tb;
     latency_compared  = 0;
     recon_cut_trigger = 1'b0;
     recon_cut_done    = 1'b0;
+    full_cut_engine   = -1;
+    full_cut_block    = -1;
+    full_cut_next     = -1;
+    full_cut_count    = 0;
+    full_cut_hold     = 1'b0;
     for (int n = 0; n < ENGINES; n++) begin
       next_offer[n]          = 0;
       accepted[n]            = 0;
@@ -234,6 +252,8 @@ module cabac_tb;
       stream_start[n]        = 0;
       words_since_discard[n] = 0;
       restart_stream[n]      = 1'b0;
+      bits_frozen[n]         = 1'b0;
+      state_holdoff[n]       = 0;
       desc_gap[n]            = 0;
       bits_gap[n]            = 0;
       late_wait[n]           = 1'b0;
@@ -254,6 +274,8 @@ module cabac_tb;
       coef_last[n]           = '0;
       resync[n]              = 1'b0;
       ready_holdoff[n]       = 0;
+      expect_resume[n]       = -1;
+      core_cut_check[n]      = 1'b0;
     end
     for (int s = 0; s < SLOTS; s++) begin
       first_block_edge[s] = -1;
@@ -551,6 +573,8 @@ module cabac_tb;
       stream_start[n]        = word_ptr[n];
       words_since_discard[n] = 0;
       restart_stream[n]      = 1'b0;
+      bits_frozen[n]         = 1'b0;
+      state_holdoff[n]       = 0;
       desc_gap[n]            = 0;
       bits_gap[n]            = 0;
       late_wait[n]           = 1'b0;
@@ -666,8 +690,9 @@ module cabac_tb;
 
     if (is_block(packet.data) && !packet.state[26] && !packet.state[31]) begin
       if ((word & ~UNREAD_MASK) !== (packet.state & ~UNREAD_MASK))
-        fail($sformatf("engine %0d phase %0d packet %0d (%h): state word %h, expected %h (unread bits not compared)",
-                       n, drive_phase, index, packet.data, word, packet.state));
+        fail($sformatf("engine %0d phase %0d packet %0d (%h): state word %h, expected %h (%s differ)",
+                       n, drive_phase, index, packet.data, word, packet.state,
+                       state_fields(word ^ packet.state)));
       unread   = word[25:18];
       consumed = 64 * words_since_discard[n] - int'(packet.data[30:25]) - unread;
       if (word[26] === 1'b0 && consumed != packet.consumed)
@@ -716,7 +741,7 @@ module cabac_tb;
     presented[n]++;
     if (word[31] === 1'b0) begin
       words_since_discard[n] = 0;
-      restart_stream[n]      = 1'b1;
+      bits_frozen[n]         = 1'b1;
     end
   endtask
 
@@ -806,6 +831,9 @@ module cabac_tb;
       end
       if (state_valid === 1'b1 && state_word[31] === 1'b0 && bits_ready === 1'b1)
         fail($sformatf("engine %0d: se_bits_ready is 1 while a block's state word waits", n));
+      if (bits_frozen[n] && bits_valid === 1'b1 && bits_ready === 1'b1)
+        fail($sformatf("engine %0d: bitstream word %0d taken after the edge that loaded a block's state word",
+                       n, word_ptr[n]));
 
       // Bitstream link
       if (bits_valid === 1'b1 && bits_ready === 1'b1) begin
@@ -827,9 +855,14 @@ module cabac_tb;
         fail($sformatf("engine %0d: packet %0d waited %0d cycles at an idle engine with a level buffer free",
                        n, accepted[n], ACCEPT_LIMIT));
 
+      // The pending bitstream word is replaced at the edge that takes the state word
       if (state_valid === 1'b1 && state_ready === 1'b1) begin
         progress_edge = core_edge;
         state_pending[n] = 1'b0;
+        if (bits_frozen[n]) begin
+          bits_frozen[n]    = 1'b0;
+          restart_stream[n] = 1'b1;
+        end
         if (taken[n] < packets[s].size() && is_block(packets[s][taken[n]].data))
           blocks_taken[n]++;
         taken[n]++;
@@ -892,6 +925,8 @@ module cabac_tb;
         se_bits_valid[n] = 1'b0;
         bits_gap[n] = (stalls && random_below(3) == 0) ? 1 + random_below(bits_gap_max) : 0;
       end
+      if (bits_frozen[n])
+        bits_gap[n] = 0;
       if (late_wait[n] && !state_pending[n] && taken[n] == accepted[n]) begin
         if (late_delay[n] > 0)
           late_delay[n]--;
@@ -907,8 +942,18 @@ module cabac_tb;
         end
       end
 
-      // State words
-      se_state_ready[n] = stalls ? (random_below(4) != 0) : 1'b1;
+      // State words, with a few long holds while the bitstream word stays offered
+      if (!stalls) begin
+        se_state_ready[n] = 1'b1;
+      end else if (state_holdoff[n] > 0) begin
+        state_holdoff[n]--;
+        se_state_ready[n] = 1'b0;
+      end else if (random_below(12) == 0) begin
+        state_holdoff[n]  = 2 + random_below(10);
+        se_state_ready[n] = 1'b0;
+      end else begin
+        se_state_ready[n] = random_below(4) != 0;
+      end
     end
   endtask
 
@@ -933,14 +978,25 @@ module cabac_tb;
         words_left[s][coefs[s][k].packet]--;
   endtask
 
+  // After the reset that dropped the block being drained, the drain must go
+  // on with the next finished block
+  task automatic check_resume(int n, int packet);
+    if (expect_resume[n] >= 0 && packet != expect_resume[n])
+      fail($sformatf("engine %0d: the drain resumed at packet %0d after rst_recon_n, not at packet %0d, the next finished block",
+                     n, packet, expect_resume[n]));
+    expect_resume[n] = -1;
+  endtask
+
   task automatic resume_after_reset(int n, int s, logic [63:0] data, logic [9:0] info);
     int index;
     int blocks;
     int found;
     index = coef_index[n];
     if (index < coefs[s].size() && coefs[s][index].info[0] &&
-        data === coefs[s][index].data && info === coefs[s][index].info)
+        data === coefs[s][index].data && info === coefs[s][index].info) begin
+      check_resume(n, coefs[s][index].packet);
       return;
+    end
     if (info[0] !== 1'b1) begin
       fail($sformatf("engine %0d: first word after rst_recon_n is not a block's first word (%h %h)", n, data, info));
       return;
@@ -959,6 +1015,7 @@ module cabac_tb;
                      n, data, info, MAX_DROPPED_BLOCKS));
       return;
     end
+    check_resume(n, coefs[s][found].packet);
     dropped_blocks += blocks;
     $display("NOTE %s engine %0d: rst_recon_n dropped %0d block(s), %0d word(s); the drain resumed at block %0d",
              now_text(), n, blocks, found - index, coefs[s][found].packet);
@@ -974,6 +1031,15 @@ module cabac_tb;
     if (resync[n] && rst_recon_n) begin
       resync[n] = 1'b0;
       resume_after_reset(n, s, data, info);
+    end else if (expect_resume[n] >= 0 && rst_recon_n) begin
+      fail($sformatf("engine %0d: no drop was seen after rst_recon_n", n));
+      expect_resume[n] = -1;
+    end
+    if (core_cut_check[n]) begin
+      core_cut_check[n] = 1'b0;
+      if (info[0] !== 1'b1)
+        fail($sformatf("engine %0d: the first coefficient word after rst_core_n (%h %h) is not a block's first word",
+                       n, data, info));
     end
     index = coef_index[n];
     if (index >= coefs[s].size()) begin
@@ -998,6 +1064,19 @@ module cabac_tb;
         !expected.info[0] && words_left[s][expected.packet] >= 8 && index >= coefs[s].size() / 4 &&
         coefs[s][$].packet > expected.packet + 2)
       recon_cut_trigger = 1'b1;
+
+    // Full-buffer point: the first word of a long block in phase 1 on the
+    // engine that carries case engine 0, with at least two blocks after it
+    if (cut_recon && full_cut_engine < 0 && file_phase[coef_phase] == 1 && n == file_rotation[coef_phase] &&
+        expected.info[0] && words_left[s][expected.packet] >= 40 && coefs[s][$].packet > expected.packet + 1) begin
+      full_cut_engine = n;
+      full_cut_block  = expected.packet;
+      full_cut_next   = -1;
+      for (int k = index; k < coefs[s].size() && full_cut_next < 0; k++)
+        if (coefs[s][k].packet != expected.packet)
+          full_cut_next = coefs[s][k].packet;
+      full_cut_hold = 1'b1;
+    end
   endtask
 
   task automatic recon_sample();
@@ -1061,7 +1140,9 @@ module cabac_tb;
 
   task automatic recon_drive();
     for (int n = 0; n < ENGINES; n++) begin
-      if (!stalls) begin
+      if (full_cut_hold && n == full_cut_engine) begin
+        iq_coef_ready[n] = 1'b0;
+      end else if (!stalls) begin
         iq_coef_ready[n] = 1'b1;
       end else if (ready_holdoff[n] > 0) begin
         ready_holdoff[n]--;
@@ -1102,18 +1183,19 @@ module cabac_tb;
     core_reset_time = $realtime;
     coef_phase      = next_phase;
     for (int n = 0; n < ENGINES; n++) begin
-      coef_index[n]   = 0;
-      coef_pending[n] = 1'b0;
-      resync[n]       = 1'b0;
+      coef_index[n]     = 0;
+      coef_pending[n]   = 1'b0;
+      resync[n]         = 1'b0;
+      core_cut_check[n] = 1'b1;
     end
   endtask
 
-  task automatic pulse_recon_reset();
+  task automatic pulse_recon_reset(int cycles);
     rst_recon_n      = 1'b0;
     recon_reset_time = $realtime;
     for (int n = 0; n < ENGINES; n++)
       resync[n] = 1'b1;
-    #(RESET_RECON_CYCLES * recon_period_ns);
+    #(cycles * recon_period_ns);
     rst_recon_n      = 1'b1;
     recon_reset_time = $realtime;
   endtask
@@ -1373,7 +1455,27 @@ module cabac_tb;
           #(0.29);
           $display("rst_recon_n asserted in mid-block at %s", now_text());
           recon_cut_done = 1'b1;
-          pulse_recon_reset();
+          pulse_recon_reset(RESET_RECON_CYCLES);
+        end
+        // The engine stalls with both level buffers full. The long pulse gives
+        // it time to decode the short block after them into the buffer that
+        // the reset frees, so that two finished blocks wait for the drain.
+        forever begin
+          int n;
+          wait (full_cut_hold);
+          n = full_cut_engine;
+          while (taken[n] <= full_cut_next)
+            @(posedge clk_core);
+          repeat (FULL_CUT_WAIT_CYCLES) @(posedge clk_core);
+          #(0.29);
+          $display("rst_recon_n asserted at %s with both level buffers of engine %0d full (packets %0d and %0d)",
+                   now_text(), n, full_cut_block, full_cut_next);
+          expect_resume[n] = full_cut_next;
+          pulse_recon_reset(FULL_CUT_RECON_CYCLES);
+          full_cut_hold = 1'b0;
+          full_cut_count++;
+          wait (file_phase[coef_phase] != 1);
+          full_cut_engine = -1;
         end
       join_none
 
@@ -1388,6 +1490,8 @@ module cabac_tb;
     end
     if (cut_recon && !recon_cut_done)
       fail("no mid-block point was found for the reconstruction reset");
+    if (cut_recon && full_cut_count < rotations)
+      fail($sformatf("the reconstruction reset with full level buffers ran %0d times, not %0d", full_cut_count, rotations));
 
     report_settings();
     report_results();

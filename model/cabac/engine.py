@@ -23,6 +23,8 @@ ERROR_RESTORE = 5
 ERROR_INIT_TYPE = 6
 
 PAD_WORDS = 4
+ROW_COUNT = 256
+ROW_WINDOW = 16
 
 
 # -----------------------------------------------------------------------------
@@ -51,16 +53,16 @@ def slice_packet(qp, init_type, dep_quant=False, sign_hiding=False, ts_disabled=
                   ts_disabled=ts_disabled)
 
 
-def init_packet():
-    return Packet("init")
+def init_packet(row):
+    return Packet("init", row=row % ROW_COUNT)
 
 
-def save_packet(row, parity):
-    return Packet("save", row=row, parity=parity)
+def save_packet(row):
+    return Packet("save", row=row % ROW_COUNT)
 
 
-def restore_packet(row, parity):
-    return Packet("restore", row=row, parity=parity)
+def restore_packet(row):
+    return Packet("restore", row=row % ROW_COUNT)
 
 
 def table_packet(address, entry):
@@ -75,10 +77,10 @@ def opcode_packet(opcode):
 # Word formats
 # -----------------------------------------------------------------------------
 
-def descriptor_word(c_idx, log2_width, log2_height, transform_skip, bdpcm, zero_out_16,
+def descriptor_word(c_idx, log2_width, log2_height, transform_skip, bdpcm, sbt_mts,
                     range_value, offset, bit_offset):
     return ((OP_BLOCK << 60) | ((c_idx & 3) << 58) | ((log2_width & 7) << 55) | ((log2_height & 7) << 52)
-            | (int(transform_skip) << 51) | (int(bdpcm) << 50) | (int(zero_out_16) << 49)
+            | (int(transform_skip) << 51) | (int(bdpcm) << 50) | (int(sbt_mts) << 49)
             | ((range_value & 0x1FF) << 40) | ((offset & 0x1FF) << 31) | ((bit_offset & 63) << 25))
 
 
@@ -86,11 +88,9 @@ def config_word(packet):
     if packet.kind == "slice":
         return ((OP_SLICE << 60) | (packet.qp << 54) | (packet.init_type << 52) | (int(packet.dep_quant) << 51)
                 | (int(packet.sign_hiding) << 50) | (int(packet.ts_disabled) << 49))
-    if packet.kind == "init":
-        return OP_INIT << 60
-    if packet.kind in ("save", "restore"):
-        opcode = OP_SAVE if packet.kind == "save" else OP_RESTORE
-        return (opcode << 60) | (packet.row << 52) | (packet.parity << 51)
+    if packet.kind in ("init", "save", "restore"):
+        opcode = {"init": OP_INIT, "save": OP_SAVE, "restore": OP_RESTORE}[packet.kind]
+        return (opcode << 60) | (packet.row << 52)
     if packet.kind == "table":
         return (OP_TABLE << 60) | (packet.address << 52) | cx.table_word(packet.entry)
     if packet.kind == "opcode":
@@ -98,12 +98,12 @@ def config_word(packet):
     raise ValueError(packet.kind)
 
 
-def state_word(range_value=0, offset=0, error=0, config=False):
+def state_word(range_value=0, offset=0, error=0, config=False, flags=0):
     word = 0
     if error:
         word |= (1 << 26) | (error << 27)
     else:
-        word |= range_value | (offset << 9)
+        word |= range_value | (offset << 9) | (flags << 27)
     if config:
         word |= 1 << 31
     return word
@@ -166,8 +166,71 @@ class Store:
         self.contexts = None
 
 
+class RowStarts:
+    # A row number that lies less than 128 below the lowest row not yet
+    # started, modulo 256, counts as started.
+    def __init__(self):
+        self.lowest = None
+        self.started = set()
+
+    def distance(self, row):
+        return (row - self.lowest) % ROW_COUNT
+
+    def has_started(self, row):
+        row %= ROW_COUNT
+        if self.lowest is None:
+            return False
+        distance = self.distance(row)
+        if distance >= ROW_COUNT // 2:
+            return True
+        return row in self.started
+
+    def start(self, row):
+        row %= ROW_COUNT
+        if self.lowest is None:
+            self.lowest = row
+        distance = self.distance(row)
+        if distance >= ROW_COUNT // 2:
+            return
+        if distance >= ROW_WINDOW:
+            raise ValueError("row %d starts %d rows above the lowest row not started" % (row, distance))
+        self.started.add(row)
+        while self.lowest in self.started:
+            self.started.discard(self.lowest)
+            self.lowest = (self.lowest + 1) % ROW_COUNT
+
+
+class SnapshotFront:
+    def __init__(self):
+        self.stores = [Store(), Store()]
+        self.rows = RowStarts()
+        self.skipped_saves = 0
+
+    def save_ready(self, row):
+        return self.rows.has_started(row - 1)
+
+    def restore_ready(self, row):
+        store = self.stores[(row - 1) % 2]
+        return store.full and store.tag == (row - 1) % ROW_COUNT
+
+    def save(self, row, contexts):
+        if self.rows.has_started(row + 1):
+            self.skipped_saves += 1
+            return
+        store = self.stores[row % 2]
+        store.tag = row % ROW_COUNT
+        store.full = True
+        store.contexts = copy.deepcopy(contexts)
+
+    def restore(self, row):
+        store = self.stores[(row - 1) % 2]
+        store.full = False
+        self.rows.start(row)
+        return copy.deepcopy(store.contexts)
+
+
 class EngineState:
-    def __init__(self, index, packets):
+    def __init__(self, index, packets, contexts=None):
         self.index = index
         self.packets = packets
         self.next = 0
@@ -177,16 +240,19 @@ class EngineState:
         self.sign_hiding = False
         self.ts_disabled = False
         self.initialized = False
-        self.contexts = cx.init_contexts([[(0, 0)] * 3] * cx.CONTEXT_COUNT, 0, 0)
+        self.contexts = contexts
+        if contexts is None:
+            self.contexts = cx.init_contexts([[(0, 0)] * 3] * cx.CONTEXT_COUNT, 0, 0)
         self.records = []
 
 
 class Simulation:
-    def __init__(self, phase_packets, table, encoding, streams=None, schedule_seed=None):
-        self.engines = [EngineState(index, packets) for index, packets in enumerate(phase_packets)]
+    def __init__(self, phase_packets, table, encoding, streams=None, schedule_seed=None, contexts=None):
+        contexts = contexts or [None] * len(phase_packets)
+        self.engines = [EngineState(index, packets, contexts[index]) for index, packets in enumerate(phase_packets)]
         self.table = table
         self.encoding = encoding
-        self.stores = [Store(), Store()]
+        self.front = SnapshotFront()
         self.streams = streams
         self.schedule = random.Random(schedule_seed) if schedule_seed is not None else None
         self.segments = [[] for _ in self.engines]
@@ -226,13 +292,9 @@ class Simulation:
             if self.engines[other].next <= number:
                 return False
         if packet.kind == "save":
-            store = self.stores[packet.row % 2]
-            if store.full and store.tag[1] == packet.parity and store.tag[0] < packet.row:
-                return False
-        if packet.kind == "restore" and engine.initialized and packet.row > 0:
-            store = self.stores[(packet.row - 1) % 2]
-            if not (store.full and store.tag == (packet.row - 1, packet.parity)):
-                return False
+            return self.front.save_ready(packet.row)
+        if packet.kind == "restore" and engine.initialized:
+            return self.front.restore_ready(packet.row)
         return True
 
     # streams
@@ -277,20 +339,16 @@ class Simulation:
         elif packet.kind == "init":
             engine.contexts = cx.init_contexts(self.table, engine.qp, engine.init_type)
             engine.initialized = True
+            self.front.rows.start(packet.row)
         elif packet.kind == "table":
             self.table[packet.address] = list(packet.entry)
         elif packet.kind == "save":
-            store = self.stores[packet.row % 2]
-            store.tag = (packet.row, packet.parity)
-            store.full = True
-            store.contexts = copy.deepcopy(engine.contexts)
+            self.front.save(packet.row, engine.contexts)
         elif packet.kind == "restore":
-            if not engine.initialized or packet.row == 0:
+            if not engine.initialized:
                 error = ERROR_RESTORE
             else:
-                store = self.stores[(packet.row - 1) % 2]
-                engine.contexts = copy.deepcopy(store.contexts)
-                store.full = False
+                engine.contexts = self.front.restore(packet.row)
         elif packet.kind == "opcode":
             error = ERROR_OPCODE
         record["word"] = config_word(packet)
@@ -304,7 +362,7 @@ class Simulation:
         index = engine.index
         base = packet.params
         params = rs.BlockParams(base.c_idx, base.log2_width, base.log2_height, base.transform_skip,
-                                base.bdpcm_bit, base.zero_out_16, engine.dep_quant, engine.sign_hiding,
+                                base.bdpcm_bit, base.sbt_mts, engine.dep_quant, engine.sign_hiding,
                                 engine.ts_disabled)
         legal = params.legal()
         if self.encoding:
@@ -327,7 +385,7 @@ class Simulation:
             range_value, offset, position = 510, 0, self.position[index]
         record["first_word"] = position >> 6
         record["word"] = descriptor_word(params.c_idx, params.log2_width, params.log2_height, params.transform_skip,
-                                         params.bdpcm_bit, params.zero_out_16, range_value, offset, position & 63)
+                                         params.bdpcm_bit, params.sbt_mts, range_value, offset, position & 63)
         if not legal:
             record["state"] = state_word(error=ERROR_DESCRIPTOR)
             record["counts"] = (0, 0, 0, 0)
@@ -345,7 +403,7 @@ class Simulation:
             record["coefficients"] = []
             self.decoders[index] = None
         else:
-            record["state"] = state_word(decoder.range, decoder.offset)
+            record["state"] = state_word(decoder.range, decoder.offset, flags=result.flags)
             record["coefficients"] = coefficient_words(result)
 
 

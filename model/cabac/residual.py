@@ -16,6 +16,12 @@ ERROR_NONE = 0
 ERROR_DESCRIPTOR = 1
 ERROR_OVERFLOW = 3
 
+# State word flags, bit 27 upwards
+FLAG_LFNST_DC_ONLY = 1
+FLAG_LFNST_ZERO_OUT = 2
+FLAG_MTS_DC_ONLY = 4
+FLAG_MTS_ZERO_OUT = 8
+
 
 class LevelOverflow(Exception):
     pass
@@ -57,7 +63,7 @@ def group_scan(groups_wide, groups_high):
 
 class BlockParams:
     def __init__(self, c_idx=0, log2_width=3, log2_height=3, transform_skip=False,
-                 bdpcm=False, zero_out_16=False, dep_quant=False, sign_hiding=False,
+                 bdpcm=False, sbt_mts=False, dep_quant=False, sign_hiding=False,
                  ts_disabled=False):
         self.c_idx = c_idx
         self.log2_width = log2_width
@@ -65,7 +71,7 @@ class BlockParams:
         self.transform_skip = transform_skip
         self.bdpcm_bit = bdpcm
         self.bdpcm = bdpcm and transform_skip
-        self.zero_out_16 = zero_out_16
+        self.sbt_mts = sbt_mts
         self.dep_quant = dep_quant
         self.sign_hiding = sign_hiding
         self.ts_disabled = ts_disabled
@@ -74,18 +80,26 @@ class BlockParams:
     def ts_path(self):
         return self.transform_skip and not self.ts_disabled
 
-    def region_log2(self, log2_size):
-        if self.zero_out_16 and log2_size == 5:
+    # log2ZoTbWidth and log2ZoTbHeight of H.266
+    @property
+    def region_log2_width(self):
+        if self.sbt_mts and self.c_idx == 0 and self.log2_width == 5 and self.log2_height < 6:
             return 4
-        return min(log2_size, 5)
+        return min(self.log2_width, 5)
+
+    @property
+    def region_log2_height(self):
+        if self.sbt_mts and self.c_idx == 0 and self.log2_height == 5 and self.log2_width < 6:
+            return 4
+        return min(self.log2_height, 5)
 
     @property
     def region_width(self):
-        return 1 << self.region_log2(self.log2_width)
+        return 1 << self.region_log2_width
 
     @property
     def region_height(self):
-        return 1 << self.region_log2(self.log2_height)
+        return 1 << self.region_log2_height
 
     def legal(self):
         return self.c_idx in (0, 1, 2) and 2 <= self.log2_width <= 6 and 2 <= self.log2_height <= 6
@@ -269,6 +283,7 @@ class BlockResult:
         self.coded_groups = [[0] * (self.width >> 2) for _ in range(self.height >> 2)]
         self.bins = []
         self.error = ERROR_NONE
+        self.flags = 0
 
 
 # -----------------------------------------------------------------------------
@@ -337,14 +352,15 @@ class RegularWalk:
             self.groups()
         except LevelOverflow:
             self.result.error = ERROR_OVERFLOW
+            self.result.flags = 0
         self.result.bins = self.coder.bins
         return self.result
 
     def last_position(self):
         params = self.params
         coder = self.coder
-        log2_w = params.region_log2(params.log2_width)
-        log2_h = params.region_log2(params.log2_height)
+        log2_w = params.region_log2_width
+        log2_h = params.region_log2_height
         groups_wide = self.width >> 2
         groups_high = self.height >> 2
         self.group_order = group_scan(groups_wide, groups_high)
@@ -399,6 +415,21 @@ class RegularWalk:
                 for n in range(16):
                     if self.position(gx, gy, n) == (self.last_x, self.last_y):
                         self.last_scan = n
+        self.last_flags(log2_w, log2_h)
+
+    # LfnstDcOnly, LfnstZeroOutSigCoeffFlag and MtsDcOnly as residual_coding
+    # of H.266, clause 7.3.11.11, clears them after the last position
+    def last_flags(self, log2_w, log2_h):
+        last_group = self.last_group
+        last_scan = self.last_scan
+        flags = 0
+        if last_group == 0 and not self.params.transform_skip and last_scan > 0:
+            flags |= FLAG_LFNST_DC_ONLY
+        if last_group > 0 or (last_scan > 7 and log2_w in (2, 3) and log2_w == log2_h):
+            flags |= FLAG_LFNST_ZERO_OUT
+        if (last_group > 0 or last_scan > 0) and self.c_idx == 0:
+            flags |= FLAG_MTS_DC_ONLY
+        self.result.flags = flags
 
     def groups(self):
         coder = self.coder
@@ -428,6 +459,9 @@ class RegularWalk:
             result.coded_groups[gy][gx] = coded
             if not coded:
                 continue
+            # MtsZeroOutSigCoeffFlag, for signalled and inferred coded groups
+            if (gx > 3 or gy > 3) and self.c_idx == 0:
+                result.flags |= FLAG_MTS_ZERO_OUT
             self.group(group, gx, gy, start_qstate, infer_dc)
 
     def group(self, group, gx, gy, start_qstate, infer_dc):

@@ -23,7 +23,7 @@ def random_params(generator, **fixed):
         "log2_height": generator.randrange(2, 7),
         "transform_skip": generator.random() < 0.35,
         "bdpcm": generator.random() < 0.5,
-        "zero_out_16": generator.random() < 0.2,
+        "sbt_mts": generator.random() < 0.2,
         "dep_quant": generator.random() < 0.5,
         "sign_hiding": generator.random() < 0.5,
         "ts_disabled": generator.random() < 0.1,

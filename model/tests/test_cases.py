@@ -62,11 +62,11 @@ def field(word, high, low):
 # -----------------------------------------------------------------------------
 
 class Replay:
-    def __init__(self, test, phase, table):
+    def __init__(self, test, phase, table, contexts):
         self.test = test
         self.phase = phase
         self.table = table
-        self.stores = [{"tag": None, "full": False, "contexts": None} for _ in range(2)]
+        self.front = en.SnapshotFront()
         self.links = {}
         for index, link in phase.items():
             bits = []
@@ -74,7 +74,7 @@ class Replay:
                 bits.extend((word >> (63 - position)) & 1 for position in range(64))
             self.links[index] = {"next": 0, "bits": bits, "qp": 0, "init_type": 0, "dep_quant": False,
                                  "sign_hiding": False, "ts_disabled": False, "initialized": False,
-                                 "contexts": None}
+                                 "contexts": contexts.get(index)}
 
     def ready(self, index, packet):
         for other, number in packet["wait_for"]:
@@ -82,13 +82,10 @@ class Replay:
                 return False
         opcode = field(packet["word"], 63, 60)
         row = field(packet["word"], 59, 52)
-        parity = field(packet["word"], 51, 51)
         if opcode == en.OP_SAVE:
-            store = self.stores[row % 2]
-            return not (store["full"] and store["tag"] == (row - 2, parity))
-        if opcode == en.OP_RESTORE and self.links[index]["initialized"] and row > 0:
-            store = self.stores[(row - 1) % 2]
-            return store["full"] and store["tag"] == (row - 1, parity)
+            return self.front.save_ready(row)
+        if opcode == en.OP_RESTORE and self.links[index]["initialized"]:
+            return self.front.restore_ready(row)
         return True
 
     def run(self):
@@ -123,21 +120,17 @@ class Replay:
         elif opcode == en.OP_INIT:
             link["contexts"] = cx.init_contexts(self.table, link["qp"], link["init_type"])
             link["initialized"] = True
+            self.front.rows.start(field(word, 59, 52))
         elif opcode == en.OP_TABLE:
             self.table[field(word, 59, 52)] = [(field(word, 5 + 10 * kind, 10 * kind),
                                                 field(word, 9 + 10 * kind, 6 + 10 * kind)) for kind in range(3)]
         elif opcode == en.OP_SAVE:
-            store = self.stores[field(word, 59, 52) % 2]
-            store.update(tag=(field(word, 59, 52), field(word, 51, 51)), full=True,
-                         contexts=[list(context) for context in link["contexts"]])
+            self.front.save(field(word, 59, 52), link["contexts"])
         elif opcode == en.OP_RESTORE:
-            row = field(word, 59, 52)
-            if not link["initialized"] or row == 0:
+            if not link["initialized"]:
                 error = en.ERROR_RESTORE
             else:
-                store = self.stores[(row - 1) % 2]
-                link["contexts"] = [list(context) for context in store["contexts"]]
-                store["full"] = False
+                link["contexts"] = self.front.restore(field(word, 59, 52))
         else:
             error = en.ERROR_OPCODE
         self.test.assertEqual(packet["state"], en.state_word(error=error, config=True))
@@ -165,7 +158,7 @@ class Replay:
             self.test.assertEqual(packet["coefficients"], [])
             return
         self.test.assertLessEqual(decoder.position, len(link["bits"]))
-        self.test.assertEqual(packet["state"], en.state_word(decoder.range, decoder.offset))
+        self.test.assertEqual(packet["state"], en.state_word(decoder.range, decoder.offset, flags=result.flags))
         self.test.assertEqual(packet["coefficients"], en.coefficient_words(result))
 
 
@@ -176,8 +169,11 @@ class CaseFileTest(unittest.TestCase):
                 header, phases = parse(os.path.join(CASES, name))
                 self.assertTrue(header.startswith(HEADER))
                 table = [None] * cx.CONTEXT_COUNT
+                contexts = {}
                 for phase in phases:
-                    Replay(self, phase, table).run()
+                    replay = Replay(self, phase, table, contexts)
+                    replay.run()
+                    contexts = {index: link["contexts"] for index, link in replay.links.items()}
 
     def test_workload_share(self):
         _, phases = parse(os.path.join(CASES, "workload.txt"))
@@ -190,14 +186,16 @@ class CaseFileTest(unittest.TestCase):
         self.assertEqual(len(phases[0]), 4)
 
     def test_replay_detects_a_wrong_state(self):
-        _, phases = parse(os.path.join(CASES, "errors.txt"))
-        link = phases[0][0]
-        for packet in link["packets"]:
-            if field(packet["word"], 63, 60) == en.OP_BLOCK and not packet["state"] >> 26:
-                packet["state"] ^= 1 << 9
-                break
-        with self.assertRaises(AssertionError):
-            Replay(self, phases[0], [None] * cx.CONTEXT_COUNT).run()
+        for bit in (9, 27, 30):
+            with self.subTest(bit=bit):
+                _, phases = parse(os.path.join(CASES, "errors.txt"))
+                link = phases[0][0]
+                for packet in link["packets"]:
+                    if field(packet["word"], 63, 60) == en.OP_BLOCK and not field(packet["state"], 26, 26):
+                        packet["state"] ^= 1 << bit
+                        break
+                with self.assertRaises(AssertionError):
+                    Replay(self, phases[0], [None] * cx.CONTEXT_COUNT, {}).run()
 
 
 if __name__ == "__main__":

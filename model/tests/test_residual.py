@@ -40,9 +40,9 @@ class RoundTripTest(unittest.TestCase):
             for bdpcm in (False, True):
                 for dep_quant in (False, True):
                     for sign_hiding in (False, True):
-                        for zero_out in (False, True):
+                        for sbt_mts in (False, True):
                             fixed = dict(transform_skip=transform_skip, bdpcm=bdpcm, dep_quant=dep_quant,
-                                         sign_hiding=sign_hiding, zero_out_16=zero_out, ts_disabled=False)
+                                         sign_hiding=sign_hiding, sbt_mts=sbt_mts, ts_disabled=False)
                             params_list = [random_params(generator, **fixed) for _ in range(4)]
                             levels_list = [random_levels(generator, params, 0.5, 0.1) for params in params_list]
                             with self.subTest(**fixed):
