@@ -34,11 +34,8 @@ module cabac_cfg
   input  logic        snap_done
 );
 
-  // Fields are bits 59:49 of the packet. Slice settings use all of them,
-  // save and restore take the row from 59:52 and the parity from 51.
-  logic [7:0] row;
-
-  assign row = pkt_fields[10:3];
+  // Fields are bits 59:49 of the packet. Slice settings use all of them, and
+  // the shared units take the row or table address from 59:52.
 
   // ---------------------------------------------------------------------------
   // Slice settings
@@ -70,9 +67,6 @@ module cabac_cfg
   // ---------------------------------------------------------------------------
 
   logic initialized;
-  logic restore_refused;
-
-  assign restore_refused = ~initialized | (row == 8'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,7 +97,7 @@ module cabac_cfg
         save_request <= 1'b0;
       end
 
-      if (pkt_valid && pkt_opcode == OP_RESTORE && !restore_refused) begin
+      if (pkt_valid && pkt_opcode == OP_RESTORE && initialized) begin
         restore_request <= 1'b1;
       end
       else if (snap_done) begin
@@ -143,7 +137,7 @@ module cabac_cfg
         OP_INIT, OP_SAVE, OP_TABLE: begin
         end
         OP_RESTORE: begin
-          if (restore_refused) begin
+          if (!initialized) begin
             finish_now = 1'b1;
             finish_err = ERR_RESTORE;
           end

@@ -26,13 +26,6 @@ module cabac_coef_out (
   input  logic        scan_en
 );
 
-  // Reset handshake
-  // A side in reset raises its request and freezes its pointer. The other
-  // side freezes, clears its own pointer and answers. The requester clears
-  // its pointer and drops the request only once the answer is back, so
-  // neither side ever sees the other's pointer jump while it is running.
-  // Both sides stay frozen until the answer has fallen again.
-
   logic [73:0] entry [8];
 
   logic [3:0]  write_count;
@@ -97,27 +90,38 @@ module cabac_coef_out (
   // Core side
   // ---------------------------------------------------------------------------
 
+  // The request and the answer each fall only once the other side's pointer,
+  // as synchronized here, reads 0. The pointers and the handshake levels cross
+  // through separate synchronizers, so this keeps a stale pointer from being
+  // taken as the cleared one.
   logic       core_reset;
   logic       core_hold;
   logic       core_clear;
   logic       push;
+  logic       read_cleared;
   logic [3:0] write_count_next;
   logic [3:0] write_gray_next;
 
-  assign core_reset = rst_core | rst_core_port;
-  assign core_hold  = core_reset | core_request | recon_answer_synced | recon_request_synced | core_answer;
-  assign core_clear = (core_request & recon_answer_synced) | recon_request_synced;
-  assign push       = wr_valid & wr_ready;
+  assign core_reset   = rst_core | rst_core_port;
+  assign core_hold    = core_reset | core_request | core_answer | recon_request_synced | recon_answer_synced;
+  assign core_clear   = recon_request_synced | (core_request & recon_answer_synced);
+  assign read_cleared = (read_gray_synced == 4'd0);
+
+  // The push is cut in the first cycle of a hold as well, when wr_ready is
+  // still high, so a core reset never moves the write pointer.
+  assign push = wr_valid & wr_ready & ~core_hold;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       core_request <= 1'b1;
-      core_answer  <= 1'b0;
     end
-    else begin
-      core_request <= core_request & ~recon_answer_synced;
-      core_answer  <= recon_request_synced;
+    else if (recon_answer_synced && read_cleared && write_gray == 4'd0) begin
+      core_request <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    core_answer <= recon_request_synced | (core_answer & ~read_cleared);
   end
 
   always_comb begin
@@ -162,22 +166,26 @@ module cabac_coef_out (
   logic       recon_hold;
   logic       recon_clear;
   logic       pop;
+  logic       write_cleared;
   logic [3:0] read_count_next;
 
-  assign recon_reset = rst_recon | rst_recon_port;
-  assign recon_hold  = recon_reset | recon_request | core_answer_synced | core_request_synced | recon_answer;
-  assign recon_clear = (recon_request & core_answer_synced) | core_request_synced;
-  assign pop         = (read_gray != write_gray_synced) & (~iq_coef_valid | iq_coef_ready) & ~recon_hold;
+  assign recon_reset   = rst_recon | rst_recon_port;
+  assign recon_hold    = recon_reset | recon_request | recon_answer | core_request_synced | core_answer_synced;
+  assign recon_clear   = core_request_synced | (recon_request & core_answer_synced);
+  assign write_cleared = (write_gray_synced == 4'd0);
+  assign pop           = (read_gray != write_gray_synced) & (~iq_coef_valid | iq_coef_ready) & ~recon_hold;
 
   always_ff @(posedge clk_recon) begin
     if (recon_reset) begin
       recon_request <= 1'b1;
-      recon_answer  <= 1'b0;
     end
-    else begin
-      recon_request <= recon_request & ~core_answer_synced;
-      recon_answer  <= core_request_synced;
+    else if (core_answer_synced && write_cleared && read_gray == 4'd0) begin
+      recon_request <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk_recon) begin
+    recon_answer <= core_request_synced | (recon_answer & ~write_cleared);
   end
 
   always_comb begin
@@ -213,6 +221,44 @@ module cabac_coef_out (
 
   always_ff @(posedge output_clock) begin
     {iq_coef_info, iq_coef_data} <= entry[read_count[2:0]];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointer checks
+  // ---------------------------------------------------------------------------
+
+  // A synchronized pointer may only step forward while its reader runs: by
+  // one on clk_core, and by up to two on the slower clk_recon. Any other
+  // change must find the reader stopped in this cycle and the one before,
+  // and a reader must resume with both pointers equal.
+  function automatic logic [3:0] gray_steps(logic [3:0] gray_now, logic [3:0] gray_before);
+    logic [3:0] count_now;
+    logic [3:0] count_before;
+    count_now    = gray_now ^ (gray_now >> 1) ^ (gray_now >> 2) ^ (gray_now >> 3);
+    count_before = gray_before ^ (gray_before >> 1) ^ (gray_before >> 2) ^ (gray_before >> 3);
+    return count_now - count_before;
+  endfunction
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset) begin
+      assert (gray_steps(read_gray_synced, $past(read_gray_synced)) <= 4'd1 || (core_hold && $past(core_hold)))
+        else $error("cabac_coef_out: read pointer moved from %h to %h while the write side ran",
+                    $past(read_gray_synced), read_gray_synced);
+      assert (core_hold || !$past(core_hold) || write_gray == read_gray_synced)
+        else $error("cabac_coef_out: write side resumed with write pointer %h and read pointer %h",
+                    write_gray, read_gray_synced);
+    end
+  end
+
+  always_ff @(posedge clk_recon) begin
+    if (!recon_reset) begin
+      assert (gray_steps(write_gray_synced, $past(write_gray_synced)) <= 4'd2 || (recon_hold && $past(recon_hold)))
+        else $error("cabac_coef_out: write pointer moved from %h to %h while the read side ran",
+                    $past(write_gray_synced), write_gray_synced);
+      assert (recon_hold || !$past(recon_hold) || read_gray == write_gray_synced)
+        else $error("cabac_coef_out: read side resumed with read pointer %h and write pointer %h",
+                    read_gray, write_gray_synced);
+    end
   end
 
 endmodule

@@ -44,7 +44,6 @@ module cabac_front #(
   logic [ENGINES-1:0][3:0]  packet_opcode;
   logic [ENGINES-1:0][10:0] packet_fields;
   logic [ENGINES-1:0][29:0] packet_table;
-  logic [ENGINES-1:0][63:0] returned_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,7 +80,6 @@ module cabac_front #(
   logic [ENGINES-1:0]      table_done;
   logic [ENGINES-1:0]      snap_done;
   logic [ENGINES-1:0][7:0] row;
-  logic [ENGINES-1:0]      parity;
   logic [ENGINES-1:0][7:0] table_address;
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : links
@@ -108,7 +106,6 @@ module cabac_front #(
     );
 
     assign row[engine]           = packet_fields[engine][10:3];
-    assign parity[engine]        = packet_fields[engine][2];
     assign table_address[engine] = packet_fields[engine][10:3];
   end
 
@@ -144,6 +141,7 @@ module cabac_front #(
   );
 
   logic [ENGINES-1:0] snap_read;
+  logic [63:0]        returned_data;
   logic               snap_rsel;
   logic [5:0]         snap_raddr;
   logic [ENGINES-1:0] snap_write;
@@ -161,7 +159,7 @@ module cabac_front #(
     .save_request    (save_request),
     .restore_request (restore_request),
     .row             (row),
-    .parity          (parity),
+    .init_done       (init_done),
     .snap_done       (snap_done),
     .read_enable     (snap_read),
     .read_sel        (snap_rsel),
@@ -205,18 +203,15 @@ module cabac_front #(
     end
   end
 
-  // Write fields and read data have a clock gate per engine, so they only
-  // toggle while that engine is served.
+  // Write fields have a clock gate per engine, so they only toggle while that
+  // engine is served.
   for (genvar engine = 0; engine < ENGINES; engine++) begin : ports
     logic        write_clock;
-    logic        return_clock;
-    logic        returning;
     logic        write_sel;
     logic [5:0]  write_addr;
     logic [63:0] write_data;
     logic        mask_low;
     logic        mask_high;
-    logic [63:0] read_data;
 
     cabac_clock_gate write_gate (
       .clk     (clk),
@@ -246,29 +241,45 @@ module cabac_front #(
     assign ctx_waddr[engine] = write_addr;
     assign ctx_wdata[engine] = write_data;
     assign ctx_wmask[engine] = {{32{mask_high}}, {32{mask_low}}};
+  end
 
-    // Read data comes back the cycle after the read enable leaves
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        returning <= 1'b0;
-      end
-      else begin
-        returning <= ctx_ren[engine];
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+
+  // Read data comes back the cycle after the read enable leaves. Only the
+  // engine being saved is read, so one register takes the data of all.
+  logic [ENGINES-1:0] returning;
+  logic [63:0]        read_selected;
+  logic               return_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      returning <= '0;
+    end
+    else begin
+      returning <= ctx_ren;
+    end
+  end
+
+  always_comb begin
+    read_selected = '0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (returning[engine]) begin
+        read_selected = read_selected | ctx_rdata[engine];
       end
     end
+  end
 
-    cabac_clock_gate return_gate (
-      .clk     (clk),
-      .en      (returning),
-      .test_en (scan_en),
-      .gclk    (return_clock)
-    );
+  cabac_clock_gate return_gate (
+    .clk     (clk),
+    .en      (|returning),
+    .test_en (scan_en),
+    .gclk    (return_clock)
+  );
 
-    always_ff @(posedge return_clock) begin
-      read_data <= ctx_rdata[engine];
-    end
-
-    assign returned_data[engine] = read_data;
+  always_ff @(posedge return_clock) begin
+    returned_data <= read_selected;
   end
 
 endmodule
