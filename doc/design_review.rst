@@ -169,3 +169,71 @@ stage of the flow, which is named.
        tile does not save. This change has not had an independent review.
      - ``test=config`` (slice start, 34 rows, both arrival orders),
        ``test=stalls,seed=3,file=config.txt,rotate=2``
+   * - R15 The state word omits what the syntax engine needs to parse
+       ``lfnst_idx`` and ``mts_idx`` (second review of the plan)
+     - An intra 8x8 luma block with LFNST enabled: ``lfnst_idx`` follows the
+       residual only if the last position and the coded groups allow it. With
+       the last coefficient at DC it is absent, at scan position 3 present.
+       Only the engine knows the position, and the plan's state word returns
+       range, offset, unread count and error, so the syntax engine cannot tell
+       whether the next bin is ``lfnst_idx`` and loses the rest of the row.
+       The same holds for ``mts_idx``. A model of residual coding alone passes.
+     - high
+     - The state word carries four flags, one for each H.266 variable that the
+       block sets to 0 (``LfnstDcOnly``, ``LfnstZeroOutSigCoeffFlag``,
+       ``MtsDcOnly``, ``MtsZeroOutSigCoeffFlag``), in bits 30:27 of a block
+       without error.
+     - COVER_R15
+   * - R16 The descriptor lacks BDPCM and the SBT zero-out (second review of
+       the plan)
+     - Two transform-skip blocks with equal descriptors, one of them BDPCM:
+       H.266 gives the BDPCM block sign contexts 3 to 5 and no level
+       prediction, so one decodes wrongly. A 32x16 luma block of an SBT coding
+       unit with MTS enabled is coded only up to column 16, so its last x
+       prefix ends at 7, not 9, and its bin budget halves. A plan that reduces
+       only sides above 32 loses alignment.
+     - high
+     - The descriptor has ``bdpcm`` and ``sbt_mts`` bits. The engine applies
+       the BDPCM contexts and skips the level prediction, and reduces a luma
+       side of 32 to 16 where the other side is below 64, as H.266 does.
+     - COVER_R16
+   * - R17 A bitstream word pending at the state return can become the next
+       block's first word (second review of the plan)
+     - The syntax engine holds word 7 valid while the block ends in word 5.
+       Under plain valid and ready rules word 7 must stay until taken, so it
+       is taken first after the state return, and the next descriptor's bit
+       offset is applied to it. A word taken after the unread count was
+       captured would also put the resume position 64 bits off.
+     - medium
+     - A word taken at the edge that loads the state word is counted, no word
+       is taken while the state word waits, and the syntax engine must
+       withdraw or replace a pending word at the edge at which the state word
+       is taken.
+     - COVER_R17
+   * - R18 Snapshot rules hang at a slice start and when two pictures overlap
+       (second review of the plan)
+     - Row 4 saves to store 0, row 5 starts a slice and initializes, row 6
+       restores row 5 and saves to store 0, which still holds row 4's
+       unrestored snapshot: the save waits for ever. With an 8K picture of 34
+       rows and row 32 slow, row 0 of the next picture saves to store 0 first,
+       row 32 then overwrites it as stale, and row 1 of the next picture waits
+       for ever.
+     - high
+     - Rows are numbered continuously across slices, tiles and pictures, and
+       every initialization carries its row number. A save for row s waits
+       until row s - 1 has started, and ends without a write if row s + 1
+       has already started. This replaces the rule of R14.
+     - COVER_R18
+   * - R19 A core reset alone can send an old FIFO word to the inverse
+       quantizer (second review of the plan)
+     - The FIFO is empty with both pointers at 5 when ``rst_core_n`` is
+       asserted. The write pointer clears and the reset request rises at one
+       edge, but they cross through separate synchronizers, so the read side
+       can see the new pointer a cycle before the request, find the FIFO
+       non-empty and present an old word, perhaps with its last-word flag.
+       Zero-delay simulation and the maximum-delay constraints both pass.
+     - high
+     - The side in reset raises its request and keeps its pointer. Each side
+       clears its pointer only while the other side is stopped, and resumes
+       only when the handshake is over and the pointers read equal.
+     - COVER_R19

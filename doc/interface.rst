@@ -470,12 +470,14 @@ jumps while the other side can read it:
    (its ``valid`` or ``ready`` is 0) and keeps its pointer as it is.
 2. The other side synchronizes the request, stops its own FIFO access, clears
    its pointer to 0 and raises its answer.
-3. When the answer has come back, the requesting side clears its pointer to 0,
-   and lowers its request once its reset has ended.
+3. When the answer has come back, the requesting side clears its pointer to 0.
+   It lowers its request once its reset has ended and the answering side's
+   pointer, as synchronized, reads 0.
 4. The answering side lowers its answer and resumes when the request is low
    and the requester's pointer, as synchronized, reads 0.
-5. The requesting side resumes when the answer is low and the answering side's
-   pointer, as synchronized, reads 0.
+5. The requesting side resumes when the answer is low.
+
+A word offered to the FIFO in the first cycle of a handshake is not taken.
 
 Every word in the FIFO at the reset is dropped. Since no side reads a pointer
 that the other side has changed until both are 0 and both sides agree, a
