@@ -407,26 +407,18 @@ module cabac_engine
   // Level assembly and buffers
   // ---------------------------------------------------------------------------
 
-  logic [15:0][5:0] level_clip;
-  logic [15:0]      level_negative;
-  logic [15:0][5:0] held_clip;
-  logic [15:0]      held_negative;
-  logic [3:0][11:0] last_column;
-  logic [3:0][11:0] last_row;
-  logic             rows_done;
-  logic [2:0]       rows_x;
-  logic [2:0]       rows_y;
-  logic             rows_final;
-  logic             rows_loading;
-  logic             row_accept;
-  logic             row_write;
-  logic [7:0]       row_address;
-  logic [63:0]      row_data;
-  logic             wr_valid;
-  logic             wr_ready;
-  logic [63:0]      wr_data;
-  logic [9:0]       wr_info;
-  logic             fifo_in_reset;
+  logic [3:0][3:0][5:0]  held_clip;
+  logic [3:0][3:0]       held_nonzero;
+  logic [3:0][3:0]       held_negative;
+  logic                  row_write;
+  logic [7:0]            row_address;
+  logic [63:0]           row_data;
+  logic                  rows_mapping;
+  logic                  wr_valid;
+  logic                  wr_ready;
+  logic [63:0]           wr_data;
+  logic [9:0]            wr_info;
+  logic                  fifo_in_reset;
 
   cabac_level_asm assembly (
     .clk                (clk_assembly),
@@ -449,22 +441,14 @@ module cabac_engine
     .file_qs_high       (file_qs_high),
     .edges              (edges_cur),
     .edges_valid        (edges_cur_valid),
-    .level_clip         (level_clip),
-    .level_negative     (level_negative),
     .held_clip          (held_clip),
+    .held_nonzero       (held_nonzero),
     .held_negative      (held_negative),
-    .last_column        (last_column),
-    .last_row           (last_row),
-    .rows_done          (rows_done),
-    .rows_x             (rows_x),
-    .rows_y             (rows_y),
-    .rows_final         (rows_final),
-    .rows_loading       (rows_loading),
     .row_write          (row_write),
     .row_address        (row_address),
     .row_data           (row_data),
     .write_pending      (write_pending),
-    .row_accept         (row_accept)
+    .rows_mapping       (rows_mapping)
   );
 
   cabac_level_buf buffer (
@@ -482,22 +466,14 @@ module cabac_engine
     .map_set           (map_set),
     .map_x             (group_x),
     .map_y             (group_y),
+    .held_clip         (held_clip),
+    .held_nonzero      (held_nonzero),
+    .held_negative     (held_negative),
     .row_write         (row_write),
     .row_address       (row_address),
     .row_data          (row_data),
     .write_pending     (write_pending),
-    .row_accept        (row_accept),
-    .level_clip        (level_clip),
-    .level_negative    (level_negative),
-    .held_clip         (held_clip),
-    .held_negative     (held_negative),
-    .last_column       (last_column),
-    .last_row          (last_row),
-    .rows_done         (rows_done),
-    .rows_x            (rows_x),
-    .rows_y            (rows_y),
-    .rows_final        (rows_final),
-    .rows_loading      (rows_loading),
+    .rows_mapping      (rows_mapping),
     .edges_cur         (edges_cur),
     .edges_cur_sign    (edges_cur_sign),
     .edges_cur_valid   (edges_cur_valid),

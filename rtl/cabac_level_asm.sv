@@ -5,52 +5,44 @@
 module cabac_level_asm
   import cabac_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst,
+  input  logic                  clk,
+  input  logic                  rst,
 
   // Bypass stretch of the current group
-  input  block_t           block,
-  input  logic             stretch,
-  input  logic             abort,
-  input  step_t            cur,
-  input  logic             close_group,
-  input  logic [2:0]       close_x,
-  input  logic [2:0]       close_y,
-  output logic             stretch_bypass,
-  output logic             stretch_bypass_two,
-  output logic             stretch_done,
-  output logic             level_error,
-  input  logic             stall,
-  input  logic [1:0]       bypass_bins,
+  input  block_t                block,
+  input  logic                  stretch,
+  input  logic                  abort,
+  input  step_t                 cur,
+  input  logic                  close_group,
+  input  logic [2:0]            close_x,
+  input  logic [2:0]            close_y,
+  output logic                  stretch_bypass,
+  output logic                  stretch_bypass_two,
+  output logic                  stretch_done,
+  output logic                  level_error,
+  input  logic                  stall,
+  input  logic [1:0]            bypass_bins,
 
   // First-pass levels
-  input  logic [15:0][3:0] file_level,
-  input  logic [15:0]      file_sign,
-  input  logic [15:0]      file_qs_high,
+  input  logic [15:0][3:0]      file_level,
+  input  logic [15:0]           file_sign,
+  input  logic [15:0]           file_qs_high,
 
   // Neighbor groups
-  input  edges_t           edges,
-  input  logic             edges_valid,
+  input  edges_t                edges,
+  input  logic                  edges_valid,
 
-  // Levels of the last finished group
-  output logic [15:0][5:0] level_clip,
-  output logic [15:0]      level_negative,
-  output logic [15:0][5:0] held_clip,
-  output logic [15:0]      held_negative,
-  output logic [3:0][11:0] last_column,
-  output logic [3:0][11:0] last_row,
-  output logic             rows_done,
-  output logic [2:0]       rows_x,
-  output logic [2:0]       rows_y,
-  output logic             rows_final,
-  output logic             rows_loading,
+  // Levels of the group last finished
+  output logic [3:0][3:0][5:0]  held_clip,
+  output logic [3:0][3:0]       held_nonzero,
+  output logic [3:0][3:0]       held_negative,
 
   // Row writes
-  output logic             row_write,
-  output logic [7:0]       row_address,
-  output logic [63:0]      row_data,
-  output logic             write_pending,
-  input  logic             row_accept
+  output logic                  row_write,
+  output logic [7:0]            row_address,
+  output logic [63:0]           row_data,
+  output logic                  write_pending,
+  output logic                  rows_mapping
 );
 
   localparam logic [2:0] PH_IDLE  = 3'd0;
@@ -59,6 +51,8 @@ module cabac_level_asm
   localparam logic [2:0] PH_SIGN  = 3'd3;
 
   logic [15:0][15:0] level;
+  logic [15:0]       level_nonzero;
+  logic [15:0]       level_big;
   logic [15:0]       negative;
   logic [15:0]       qs_high;
   logic [2:0]        phase;
@@ -66,14 +60,13 @@ module cabac_level_asm
   logic              started;
   logic [1:0]        qs_run;
   logic [1:0]        row;
-  logic [3:0][17:0]  mapped;
-  logic [3:0]        row_negative;
+  logic              rows_pending;
+  logic              load_pending;
 
   // ---------------------------------------------------------------------------
   // Level view and work lists
   // ---------------------------------------------------------------------------
 
-  logic [15:0][17:0] view;
   logic [15:0][5:0]  view_clip;
   logic [15:0]       big_mask;
   logic [15:0]       nonzero;
@@ -85,10 +78,10 @@ module cabac_level_asm
     for (int i = 0; i < 16; i++) begin
       logic ts_in_pass2;
       ts_in_pass2 = 1'b0;
-      view[i]     = started ? {2'd0, level[i]} : {14'd0, file_level[i]};
-      view_clip[i] = clip6(view[i]);
+      // Levels saturate at 6 bits and keep their parity, which the templates use
+      view_clip[i] = started ? (level_big[i] ? {5'b11111, level[i][0]} : level[i][5:0]) : {2'd0, file_level[i]};
       big_mask[i] = (file_level[i] > 4'd3) && (!cur.dec || 4'(i) > cur.pos);
-      nonzero[i]  = (view[i] != 18'd0);
+      nonzero[i]  = started ? level_nonzero[i] : (file_level[i] != 4'd0);
       if (block.ts) begin
         ts_in_pass2 = (cur.pass2_end != 5'h1F) && (5'(i) <= cur.pass2_end);
         if (ts_in_pass2) begin
@@ -161,11 +154,6 @@ module cabac_level_asm
   // ---------------------------------------------------------------------------
   // Rice parameter
   // ---------------------------------------------------------------------------
-
-  // Saturate to 6 bits and keep the parity, which the templates use
-  function automatic logic [5:0] clip6(input logic [17:0] value);
-    return (value > 18'd63) ? {5'b11111, value[0]} : value[5:0];
-  endfunction
 
   logic [8:0] neighbor_sum;
   logic [4:0] rice_sum;
@@ -300,6 +288,20 @@ module cabac_level_asm
   assign step_second = rem_step(rem_t'(step_first[REM_BITS-1:0]), bypass_bins[1], rice);
   assign second_done = step_second[REM_BITS];
 
+  // A finished remainder is nonzero if it escaped or has a nonzero value
+  function automatic logic rem_nonzero(input rem_t r);
+    return r.escape | (r.value != 17'd0);
+  endfunction
+
+  // Transform skip always takes Rice parameter 1. The end of its stretch is
+  // taken from a copy of the steps with that constant, so the end of a
+  // stretch never waits on the template sums.
+  logic [REM_BITS:0] ts_first;
+  logic [REM_BITS:0] ts_second;
+
+  assign ts_first  = rem_step(rem_now, bypass_bins[0], 2'd1);
+  assign ts_second = rem_step(rem_t'(ts_first[REM_BITS-1:0]), bypass_bins[1], 2'd1);
+
   // ---------------------------------------------------------------------------
   // Signs
   // ---------------------------------------------------------------------------
@@ -368,27 +370,33 @@ module cabac_level_asm
 
   assign ts_beyond = block.ts & ((cur.pass1_end == 5'h1F) | ({1'b0, work_item} > cur.pass1_end));
 
+  // Last bin of a transform-skip item
+  always_comb begin
+    logic done_first;
+    logic done_any;
+    logic need_sign;
+    done_first    = ts_first[REM_BITS];
+    done_any      = done_first | ts_second[REM_BITS];
+    need_sign     = ts_beyond & done_any
+                  & rem_nonzero(done_first ? rem_t'(ts_first[REM_BITS-1:0]) : rem_t'(ts_second[REM_BITS-1:0]));
+    item_complete = ts_sign | ((work_phase == PH_REM || work_phase == PH_DEC) & (need_sign ? done_first : done_any));
+  end
+
   always_comb begin
     rem_value     = rem_final(first_done ? rem_t'(step_first[REM_BITS-1:0]) : rem_t'(step_second[REM_BITS-1:0]), rice);
-    ts_need_sign  = ts_beyond & (rem_value != 17'd0) & (first_done | second_done);
+    ts_need_sign  = ts_beyond & (first_done | second_done)
+                  & rem_nonzero(first_done ? rem_t'(step_first[REM_BITS-1:0]) : rem_t'(step_second[REM_BITS-1:0]));
     item_done     = 1'b0;
     take_two      = 1'b0;
-    item_complete = 1'b0;
-    if (block.ts && ts_sign) begin
-      item_complete = 1'b1;
-    end
-    else if (work_phase == PH_REM || work_phase == PH_DEC) begin
-      item_done     = first_done | second_done;
-      take_two      = ~first_done;
-      item_complete = item_done;
-      if (ts_need_sign) begin
-        take_two      = 1'b1;
-        item_complete = first_done;
+    if (!(block.ts && ts_sign)) begin
+      if (work_phase == PH_REM || work_phase == PH_DEC) begin
+        item_done = first_done | second_done;
+        take_two  = ~first_done | ts_need_sign;
       end
-    end
-    else if (work_phase == PH_SIGN) begin
-      item_done = (signs_todo <= 5'd2);
-      take_two  = (signs_todo >= 5'd2);
+      else if (work_phase == PH_SIGN) begin
+        item_done = (signs_todo <= 5'd2);
+        take_two  = (signs_todo >= 5'd2);
+      end
     end
     zero_pos = 18'(((qs_view > 2'd1) ? 18'd2 : 18'd1) << rice);
     // The item's own level is still its first-pass value, which has four bits
@@ -450,12 +458,14 @@ module cabac_level_asm
   logic active;
   logic sign_empty;
 
-  // The last cycle of a stretch loads the output rows, so it waits for the
-  // previous group's rows to be written
+  // The end of a stretch loads the output rows, so it waits until the
+  // previous group's rows have left the first mapping stage. Transform skip
+  // waits until they are written, since the next load maps against their
+  // edges.
   logic final_wait;
 
-  assign final_wait = write_pending & (block.ts ? (next_big == 5'd16)
-                                                : ((work_phase == PH_SIGN) & (signs_todo <= 5'd2)));
+  assign final_wait = block.ts ? (write_pending & (next_big == 5'd16))
+                              : ((load_pending | rows_pending) & (work_phase == PH_SIGN) & (signs_todo <= 5'd2));
   assign can_start  = edges_valid;
   assign active     = stretch & (started | can_start) & ~final_wait;
   assign sign_empty = (work_phase == PH_SIGN) & (signs_todo == 5'd0);
@@ -463,7 +473,7 @@ module cabac_level_asm
   assign stretch_bypass     = active & (work_phase == PH_REM || work_phase == PH_DEC || (work_phase == PH_SIGN && !sign_empty));
   assign stretch_bypass_two = take_two;
   assign stretch_done       = active & ~stall & (block.ts ? (item_complete & (next_big == 5'd16))
-                                                          : ((work_phase == PH_SIGN) & (item_done | sign_empty)));
+                                                          : ((work_phase == PH_SIGN) & (signs_todo <= 5'd2)));
   assign level_error        = active & ~stall & overflow;
 
   always_ff @(posedge clk) begin
@@ -478,9 +488,11 @@ module cabac_level_asm
         started <= 1'b1;
         if (!started) begin
           for (int i = 0; i < 16; i++) begin
-            level[i]    <= {12'd0, file_level[i]};
-            negative[i] <= file_sign[i];
-            qs_high[i]  <= file_qs_high[i];
+            level[i]         <= {12'd0, file_level[i]};
+            level_nonzero[i] <= (file_level[i] != 4'd0);
+            level_big[i]     <= 1'b0;
+            negative[i]      <= file_sign[i];
+            qs_high[i]       <= file_qs_high[i];
           end
           qs_run  <= qs_view;
         end
@@ -493,19 +505,23 @@ module cabac_level_asm
         end
         else if (work_phase == PH_REM || work_phase == PH_DEC) begin
           if (item_done && ts_need_sign && !first_done) begin
-            level[work_item] <= item_level[15:0];
-            ts_sign          <= 1'b1;
-            phase            <= work_phase;
-            item             <= work_item;
+            level[work_item]         <= item_level[15:0];
+            level_nonzero[work_item] <= (item_level[15:0] != 16'd0);
+            level_big[work_item]     <= (item_level[15:6] != 10'd0);
+            ts_sign                  <= 1'b1;
+            phase                    <= work_phase;
+            item                     <= work_item;
           end
           else if (item_done) begin
             if (ts_need_sign) begin
               negative[work_item] <= bypass_bins[1];
             end
-            level[work_item] <= item_level[15:0];
-            rem_q            <= rem_start;
-            phase            <= follow_phase;
-            item             <= follow_item;
+            level[work_item]         <= item_level[15:0];
+            level_nonzero[work_item] <= (item_level[15:0] != 16'd0);
+            level_big[work_item]     <= (item_level[15:6] != 10'd0);
+            rem_q                    <= rem_start;
+            phase                    <= follow_phase;
+            item                     <= follow_item;
             if (work_phase == PH_DEC) begin
               qs_high[work_item] <= qs_view[1];
               qs_run             <= block.dep_quant ? qs_next(qs_view, item_level[0]) : 2'd0;
@@ -536,72 +552,41 @@ module cabac_level_asm
       end
     end
 
-    // Groups closed without a stretch, and mapped rows once written
+    // Groups closed without a stretch
     if (close_group) begin
       for (int i = 0; i < 16; i++) begin
-        level[i]    <= {12'd0, file_level[i]};
-        negative[i] <= file_sign[i];
-        qs_high[i]  <= file_qs_high[i];
+        level[i]         <= {12'd0, file_level[i]};
+        level_nonzero[i] <= (file_level[i] != 4'd0);
+        level_big[i]     <= 1'b0;
+        negative[i]      <= file_sign[i];
+        qs_high[i]       <= file_qs_high[i];
       end
     end
 
   end
 
+
   // ---------------------------------------------------------------------------
-  // Final levels and row writes
+  // Output rows
   // ---------------------------------------------------------------------------
 
-  // Levels as they stand after this cycle, for the neighbor edges taken at a
-  // group change in the same cycle and for the output rows
-  logic [15:0][17:0] final_value;
-  logic [15:0]       final_negative;
-  logic [15:0]       qs_high_final;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      logic [17:0] value;
-      logic        neg;
-      value = {2'd0, level[i]};
-      neg   = negative[i];
-      if (close_group || (stretch && !started)) begin
-        value = {14'd0, file_level[i]};
-        neg   = file_sign[i];
-      end
-      if (active && !stall && (work_phase == PH_REM || work_phase == PH_DEC) && (item_done || (block.ts && ts_sign))
-          && work_item == 4'(i)) begin
-        if (item_done) begin
-          value = item_level;
-        end
-        if (block.ts && ts_sign) begin
-          neg = bypass_bins[0];
-        end
-        else if (ts_need_sign && first_done) begin
-          neg = bypass_bins[1];
-        end
-      end
-      if (active && !stall && work_phase == PH_SIGN && !block.ts) begin
-        if (sign_first[3:0] == 4'(i)) begin
-          neg = bypass_bins[0];
-        end
-        if (take_two && sign_second[3:0] == 4'(i)) begin
-          neg = bypass_bins[1];
-        end
-      end
-      final_value[i]    = value;
-      final_negative[i] = neg;
-      level_clip[i]     = clip6(value);
-      level_negative[i] = neg;
-      held_clip[i]      = clip6({2'd0, level[i]});
-      held_negative[i]  = negative[i];
-    end
-    qs_high_final = close_group ? file_qs_high : qs_high_view;
-  end
-
-  // Output rows: the finished group's magnitudes and signs are kept apart
-  // from the working levels, so the next stretch can start while its rows
-  // are written. They are held row by row and rotate by one row per write,
-  // so the row being written is always the first and the row above it, once
-  // mapped, the last.
+  // A finished group is taken into the output rows in the cycle after its
+  // last stretch cycle, from the working levels, which then hold every level
+  // and sign of the group. This keeps the bins of the last cycle out of the
+  // load. The output rows are kept apart from the working levels, so the next
+  // stretch can start while they are written.
+  //
+  // The rows rotate by one row per cycle through two stages of the
+  // transform-skip level mapping. The first maps columns 0 and 1 of the row
+  // in place 0, the second columns 2 and 3 of the row in place 3, which the
+  // first stage left there a cycle before. The mapping chain runs along a row, so
+  // splitting it halves the logic depth in front of the level RAM write. Row
+  // 0 passes the first stage as it is taken in.
+  logic                  load_rows;
+  logic                  load_hidden;
+  logic [3:0]            load_hidden_pos;
+  logic                  load_close;
+  logic [4:0]            load_pass1_end;
   logic [3:0][3:0][15:0] out_abs;
   logic [3:0][3:0]       out_qs_high;
   logic [3:0][3:0]       out_negative;
@@ -610,157 +595,220 @@ module cabac_level_asm
   logic [3:0][11:0]      map_above;
   logic [2:0]            out_x;
   logic [2:0]            out_y;
-  logic                  load_rows;
-  logic                  parity;
-  logic                  rows_pending;
-  logic                  row_advance;
+  logic                  second_valid;
+  logic [1:0]            second_row;
+  logic [1:0][15:0]      first_mapped;
+  logic [1:0][15:0]      second_mapped;
+  logic [3:0][15:0]      row_mapped;
 
-  assign load_rows   = stretch_done | close_group;
-  assign row_advance = rows_pending & row_accept;
-
-  always_comb begin
-    parity = 1'b0;
-    for (int i = 0; i < 16; i++) begin
-      parity = parity ^ final_value[i][0];
-    end
-  end
-
-  // Transform-skip level mapping of the first row
-  always_comb begin
-    logic [15:0] previous;
-    previous = 16'd0;
-    for (int x = 0; x < 4; x++) begin
-      logic [15:0] left;
-      logic [15:0] above;
-      logic [15:0] predictor;
-      logic [15:0] value;
-      value = out_abs[0][x];
-      if (x == 0) begin
-        left = {4'd0, map_left[row]};
-      end
-      else begin
-        left = previous;
-      end
-      if (row == 2'd0) begin
-        above = {4'd0, map_above[x]};
-      end
-      else begin
-        above = out_abs[3][x];
-      end
-      predictor = (left > above) ? left : above;
-      if (out_map[0][x] && value != 16'd0) begin
-        if (value == 16'd1 && predictor != 16'd0) begin
-          value = predictor;
-        end
-        else if (value <= predictor) begin
-          value = value - 16'd1;
-        end
-      end
-      previous        = value;
-      mapped[x]       = {2'd0, value};
-      row_negative[x] = out_negative[0][x];
-    end
-  end
+  assign load_rows = stretch_done | close_group;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      load_pending <= 1'b0;
+    end
+    else begin
+      load_pending <= load_rows;
+    end
+  end
+
+  // What the load needs of the group's last cycle
+  always_ff @(posedge clk) begin
     if (load_rows) begin
-      for (int r = 0; r < 4; r++) begin
-        for (int x = 0; x < 4; x++) begin
-          out_abs[r][x]      <= final_value[scan_pos(2'(x), 2'(r))][15:0];
-          out_qs_high[r][x]  <= qs_high_final[scan_pos(2'(x), 2'(r))];
-          out_negative[r][x] <= final_negative[scan_pos(2'(x), 2'(r))];
-          if (!close_group && hidden && first_nz == 5'(scan_pos(2'(x), 2'(r)))) begin
-            out_negative[r][x] <= parity;
-          end
-          out_map[r][x] <= block.ts && !block.bdpcm && !(close_group ? 1'b0 : (cur.pass1_end == 5'h1F))
-                        && (close_group || 5'(scan_pos(2'(x), 2'(r))) <= cur.pass1_end);
-        end
-      end
+      load_hidden     <= ~close_group & hidden;
+      load_hidden_pos <= first_nz[3:0];
+      load_close      <= close_group;
+      load_pass1_end  <= cur.pass1_end;
+      out_x           <= close_group ? close_x : cur.xs;
+      out_y           <= close_group ? close_y : cur.ys;
       for (int i = 0; i < 4; i++) begin
         map_left[i]  <= {edges.right[1][i], edges.right[0][i]};
         map_above[i] <= {edges.below[1][i], edges.below[0][i]};
       end
-      out_x <= close_group ? close_x : cur.xs;
-      out_y <= close_group ? close_y : cur.ys;
     end
-    else if (row_advance) begin
+  end
+
+  // Working levels in row order, with the hidden sign
+  logic [3:0][3:0][15:0] group_level;
+  logic [3:0][3:0]       group_negative;
+  logic [3:0][3:0]       group_qs_high;
+  logic [3:0][3:0]       group_map;
+  logic                  parity;
+
+  always_comb begin
+    parity = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      parity = parity ^ level[i][0];
+    end
+    for (int r = 0; r < 4; r++) begin
+      for (int x = 0; x < 4; x++) begin
+        logic [3:0] pos;
+        pos                  = scan_pos(2'(x), 2'(r));
+        group_level[r][x]    = level[pos];
+        group_qs_high[r][x]  = qs_high[pos];
+        group_negative[r][x] = (load_hidden && load_hidden_pos == pos) ? parity : negative[pos];
+        group_map[r][x]      = block.ts && !block.bdpcm && (load_close || (load_pass1_end != 5'h1F
+                                                                           && 5'(pos) <= load_pass1_end));
+      end
+    end
+  end
+
+  function automatic logic [15:0] map_level(input logic [15:0] value, input logic [15:0] left,
+                                            input logic [15:0] above, input logic enable);
+    logic [15:0] predictor;
+    predictor = (left > above) ? left : above;
+    if (enable && value != 16'd0) begin
+      if (value == 16'd1 && predictor != 16'd0) begin
+        return predictor;
+      end
+      if (value <= predictor) begin
+        return value - 16'd1;
+      end
+    end
+    return value;
+  endfunction
+
+  // First mapping stage
+  always_comb begin
+    logic [1:0][15:0] value;
+    logic [1:0][15:0] above;
+    logic [1:0]       enable;
+    logic [15:0]      left;
+    if (load_pending) begin
+      value  = {group_level[0][1], group_level[0][0]};
+      enable = {group_map[0][1], group_map[0][0]};
+      above  = {{4'd0, map_above[1]}, {4'd0, map_above[0]}};
+      left   = {4'd0, map_left[0]};
+    end
+    else begin
+      value  = {out_abs[0][1], out_abs[0][0]};
+      enable = {out_map[0][1], out_map[0][0]};
+      above  = {out_abs[3][1], out_abs[3][0]};
+      left   = {4'd0, map_left[row]};
+    end
+    first_mapped[0] = map_level(value[0], left, above[0], enable[0]);
+    first_mapped[1] = map_level(value[1], first_mapped[0], above[1], enable[1]);
+  end
+
+  // Second mapping stage
+  always_comb begin
+    logic [15:0] above2;
+    logic [15:0] above3;
+    above2           = (second_row == 2'd0) ? {4'd0, map_above[2]} : out_abs[2][2];
+    above3           = (second_row == 2'd0) ? {4'd0, map_above[3]} : out_abs[2][3];
+    second_mapped[0] = map_level(out_abs[3][2], out_abs[3][1], above2, out_map[3][2]);
+    second_mapped[1] = map_level(out_abs[3][3], second_mapped[0], above3, out_map[3][3]);
+    row_mapped       = {second_mapped[1], second_mapped[0], out_abs[3][1], out_abs[3][0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_pending) begin
       for (int r = 0; r < 3; r++) begin
+        out_abs[r]      <= group_level[r + 1];
+        out_qs_high[r]  <= group_qs_high[r + 1];
+        out_negative[r] <= group_negative[r + 1];
+        out_map[r]      <= group_map[r + 1];
+      end
+      out_abs[3]      <= {group_level[0][3], group_level[0][2], first_mapped[1], first_mapped[0]};
+      out_qs_high[3]  <= group_qs_high[0];
+      out_negative[3] <= group_negative[0];
+      out_map[3]      <= group_map[0];
+    end
+    else if (rows_pending || second_valid) begin
+      for (int r = 0; r < 2; r++) begin
         out_abs[r]      <= out_abs[r + 1];
         out_qs_high[r]  <= out_qs_high[r + 1];
         out_negative[r] <= out_negative[r + 1];
         out_map[r]      <= out_map[r + 1];
       end
-      for (int x = 0; x < 4; x++) begin
-        out_abs[3][x] <= mapped[x][15:0];
+      out_abs[2]      <= out_abs[3];
+      out_qs_high[2]  <= out_qs_high[3];
+      out_negative[2] <= out_negative[3];
+      out_map[2]      <= out_map[3];
+      if (second_valid) begin
+        out_abs[2][2] <= second_mapped[0];
+        out_abs[2][3] <= second_mapped[1];
       end
+      out_abs[3]      <= out_abs[0];
       out_qs_high[3]  <= out_qs_high[0];
       out_negative[3] <= out_negative[0];
       out_map[3]      <= out_map[0];
+      if (rows_pending) begin
+        out_abs[3][0] <= first_mapped[0];
+        out_abs[3][1] <= first_mapped[1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rows_pending <= 1'b0;
+      second_valid <= 1'b0;
       row          <= 2'd0;
     end
-    else if (load_rows) begin
+    else if (load_pending) begin
       rows_pending <= 1'b1;
-      row          <= 2'd0;
+      second_valid <= 1'b1;
+      second_row   <= 2'd0;
+      row          <= 2'd1;
     end
-    else if (row_advance) begin
-      rows_pending <= (row != 2'd3);
-      row          <= row + 2'd1;
-    end
-  end
-
-  logic held;
-
-  always_ff @(posedge clk) begin
-    if (rst || abort) begin
-      held <= 1'b0;
-    end
-    else if (load_rows) begin
-      held <= 1'b1;
-    end
-    else if (active && !started) begin
-      held <= 1'b0;
+    else begin
+      second_valid <= rows_pending;
+      second_row   <= row;
+      if (rows_pending) begin
+        rows_pending <= (row != 2'd3);
+        row          <= row + 2'd1;
+      end
     end
   end
 
-  assign rows_final    = held & ~stretch;
-  assign rows_loading  = load_rows;
-  assign write_pending = rows_pending;
-  assign row_write     = rows_pending;
-  assign row_address   = {out_y, out_x, row};
-  assign rows_done     = rows_pending & (row == 2'd3) & row_accept;
-  assign rows_x        = out_x;
-  assign rows_y        = out_y;
+  // Row words. Dependent quantization gives 2 |level| - 1 in quantizer
+  // states 2 and 3.
+  logic [63:0] row_word;
 
-  // Dependent quantization gives 2 |level| - 1 in quantizer states 2 and 3
   for (genvar x = 0; x < 4; x++) begin : row_words
     logic [15:0] magnitude;
     assign magnitude = (block.dep_quant && !block.ts)
-                     ? ({mapped[x][14:0], 1'b0} - {15'd0, out_qs_high[0][x]})
-                     : mapped[x][15:0];
-    assign row_data[16*x +: 16] = (mapped[x][15:0] == 16'd0) ? 16'd0
-                                : (row_negative[x] ? -magnitude : magnitude);
+                     ? ({row_mapped[x][14:0], 1'b0} - {15'd0, out_qs_high[3][x]})
+                     : row_mapped[x];
+    assign row_word[16*x +: 16] = (row_mapped[x] == 16'd0) ? 16'd0
+                                : (out_negative[3][x] ? -magnitude : magnitude);
   end
 
-  // Last column and row of the group just written, for transform skip, from
-  // registers only. Once written the rows are back in order. While the last
-  // row is written the first three rows have moved up by one, so the column
-  // holds their mapped values, and the last row and the last column's last
-  // value are taken from the row data instead.
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [15:0] column_value;
-      logic [15:0] row_value;
-      column_value   = rows_pending ? out_abs[(i + 1) % 4][3] : out_abs[i][3];
-      row_value      = out_abs[3][i];
-      last_column[i] = (column_value > 16'd4095) ? 12'd4095 : column_value[11:0];
-      last_row[i]    = (row_value > 16'd4095) ? 12'd4095 : row_value[11:0];
+  // The level RAM takes each row from registers, a cycle after the row
+  // leaves the mapping
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_write <= 1'b0;
+    end
+    else begin
+      row_write <= second_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (second_valid) begin
+      row_data    <= row_word;
+      row_address <= {out_y, out_x, second_row};
+    end
+  end
+
+  // The level buffer takes the group's edges in the cycle of the load, as
+  // levels clipped to 6 bits with their parity, and nonzero flags
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int x = 0; x < 4; x++) begin
+        logic [3:0] pos;
+        pos                = scan_pos(2'(x), 2'(r));
+        held_clip[r][x]    = level_big[pos] ? {5'b11111, level[pos][0]} : level[pos][5:0];
+        held_nonzero[r][x] = level_nonzero[pos];
+      end
+    end
+  end
+
+  assign held_negative = group_negative;
+
+  assign rows_mapping  = load_pending | rows_pending | second_valid;
+  assign write_pending = rows_mapping | row_write;
 
 endmodule
