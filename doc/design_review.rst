@@ -45,9 +45,11 @@ stage of the flow, which is named.
        Its neighbor (x+1, y+1) lies in the below-right group, which was not
        read, so its context is wrong whenever that level is nonzero.
      - high
-     - Prefetch the right, below and below-right edges of the next group
-       during pass 1 into a second set of edge registers, and forward the
-       edges of the group just finished from level assembly.
+     - Keep the edges of every group left in a store per group row and per
+       group column, written from level assembly in the cycle after the
+       group is left and bypassed in that cycle, with the corner in the row
+       store. (The plan's RAM prefetch into a second register set was built
+       first, and stalled after runs of uncoded groups.)
      - ``test=blocks`` (dense 8x8 and 32x32 against the model), the
        idle-cycle assertion in ``cabac_resid_seq``, ``test=workload``,
        ``model/tests/test_residual.py``
@@ -164,9 +166,8 @@ stage of the flow, which is named.
        took it as stale and overwrote it, and the restore of row r - 3 then
        waited for ever.
      - high
-     - A save waits while its store holds an unrestored snapshot of any lower
-       row of the same picture. A row whose next row starts a new slice or
-       tile does not save. This change has not had an independent review.
+     - Replaced by the rule of R18, which numbers rows continuously and lets
+       a save wait for the start of the row before it.
      - ``test=config`` (slice start, 34 rows, both arrival orders),
        ``test=stalls,seed=3,file=config.txt,rotate=2``
    * - R15 The state word omits what the syntax engine needs to parse
@@ -183,7 +184,9 @@ stage of the flow, which is named.
        block sets to 0 (``LfnstDcOnly``, ``LfnstZeroOutSigCoeffFlag``,
        ``MtsDcOnly``, ``MtsZeroOutSigCoeffFlag``), in bits 30:27 of a block
        without error.
-     - COVER_R15
+     - ``model/tests/test_flags.py``, ``test=blocks`` (directed flag blocks,
+       scan positions 7 and 8, group column or row 4), the state-word check of
+       every bench run
    * - R16 The descriptor lacks BDPCM and the SBT zero-out (second review of
        the plan)
      - Two transform-skip blocks with equal descriptors, one of them BDPCM:
@@ -196,7 +199,8 @@ stage of the flow, which is named.
      - The descriptor has ``bdpcm`` and ``sbt_mts`` bits. The engine applies
        the BDPCM contexts and skips the level prediction, and reduces a luma
        side of 32 to 16 where the other side is below 64, as H.266 does.
-     - COVER_R16
+     - ``test=blocks`` (BDPCM blocks, and SBT blocks of 32x16, 32x32, 16x32
+       luma and chroma, 64x32 and 32x64), ``model/tests/test_residual.py``
    * - R17 A bitstream word pending at the state return can become the next
        block's first word (second review of the plan)
      - The syntax engine holds word 7 valid while the block ends in word 5.
@@ -209,7 +213,9 @@ stage of the flow, which is named.
        is taken while the state word waits, and the syntax engine must
        withdraw or replace a pending word at the edge at which the state word
        is taken.
-     - COVER_R17
+     - ``test=stalls`` runs (state word held 2 to 11 cycles while the stale
+       word stays offered, replaced at the transfer edge, and no word taken
+       after the edge that loads the state word)
    * - R18 Snapshot rules hang at a slice start and when two pictures overlap
        (second review of the plan)
      - Row 4 saves to store 0, row 5 starts a slice and initializes, row 6
@@ -223,7 +229,10 @@ stage of the flow, which is named.
        every initialization carries its row number. A save for row s waits
        until row s - 1 has started, and ends without a write if row s + 1
        has already started. This replaces the rule of R14.
-     - COVER_R18
+     - ``test=config`` (rows 244 to 246 across a slice start, rows 270 to 274
+       across a picture boundary with a slow row, numbers wrapping past 255),
+       ``test=stalls,seed=3,file=config.txt,rotate=2``,
+       ``model/tests/test_snapshot.py``
    * - R19 A core reset alone can send an old FIFO word to the inverse
        quantizer (second review of the plan)
      - The FIFO is empty with both pointers at 5 when ``rst_core_n`` is
@@ -236,4 +245,7 @@ stage of the flow, which is named.
      - The side in reset raises its request and keeps its pointer. Each side
        clears its pointer only while the other side is stopped, and resumes
        only when the handshake is over and the pointers read equal.
-     - COVER_R19
+     - the pointer assertions on both sides of ``cabac_coef_out`` (seen to fail
+       on a copy that clears the write pointer with the request),
+       ``test=reset_core`` and ``test=reset_recon`` (first word after each
+       reset)

@@ -61,7 +61,7 @@ cell counts are plan estimates that the first synthesis replaces.
    Context selection    ``cabac_ctx_select``  context indices, quantizer state, templates      1,800
    Residual sequencer   ``cabac_resid_seq``   scan order, passes, bin budget                   900
    Level assembly       ``cabac_level_asm``   Rice parameter, remainders, signs, sign hiding   1,300
-   Level buffer         ``cabac_level_buf``   level RAMs, coded-group map, prefetch, drain     1,000
+   Level buffer         ``cabac_level_buf``   level RAMs, coded-group map, edge stores, drain  1,000
    Coefficient output   ``cabac_coef_out``    8-word asynchronous FIFO, reset handshake        1,100
    ===================  ====================  ===============================================  =====
 
@@ -166,21 +166,35 @@ The contexts written in the last two cycles are held in forwarding registers,
 and a candidate whose index matches one of them is taken from there instead
 of the RAM. A context used twice in a row thus costs no cycle.
 
-3.4 Template sums and edge prefetch
------------------------------------
+3.4 Template sums and edge stores
+---------------------------------
 
 The template sums are formed one coefficient ahead. In the diagonal scan the
 coefficient just decoded is a neighbor of the next one only at the two
 positions of section 3.2. In the forward scan of transform skip it always is,
 and the candidate pairs of that path cover it.
 
-The neighbors in the groups to the right, below and below-right are read from
-the level buffer during pass 1 of the current group, while that RAM is
-otherwise idle, into a second set of edge registers. The below-right group
-matters because position (3, 3) has its neighbor (x+1, y+1) there. The levels
-of the group just finished are forwarded from level assembly without a round
-trip through the RAM. A transition between coded groups therefore costs no
-idle cycle, and the level RAM is not in the loop.
+The neighbors in other groups come from edge stores, not from the level RAM.
+Each engine has one store per group row and one per group column (8 of each).
+Every group that is left writes the store of its row and the store of its
+column, in the cycle after it is left, from the working levels of level
+assembly. In the reverse diagonal scan the last group left in row y before
+group (x, y) is its right neighbor, and the last group left in column x is its
+lower neighbor, so the stores always hold the neighbors that the template
+reads. A row store holds columns 0 and 1 of its group and the corner, which is
+level (0, 0) of the group below it and covers the neighbor (x+1, y+1) of
+position (3, 3). A column store holds rows 0 and 1. Each store keeps the
+position of the group that wrote it, so a group not reached in this block
+reads as zero and no clearing is needed. In the cycle in which a group is
+written, its edges reach the current and the next group by a bypass.
+
+In transform skip the stores hold column 3 and row 3 of the left and upper
+groups, as 12-bit magnitudes with their signs. They hold nonzero flags when the
+group is left and the mapped levels once its rows are written.
+
+The edges are therefore ready at every group change, also after a run of
+uncoded groups, so no group transition costs an idle cycle, and the level RAM
+serves only the row writes and the drain.
 
 4 Read-ahead steps and idle cycles
 ==================================
@@ -252,9 +266,8 @@ the context map of the interface specification (section 4) gives. A level RAM
 holds one 32x32 region of 16-bit levels, with one row of a 4x4 group in each
 word. A block wider or taller than 32 uses the top-left 32x32 region, since
 H.266 zeroes the rest. A coded-group map of 64 bits beside each level RAM marks
-the groups that were written, so a new block needs no clearing pass, the
-template prefetch reads zero for an unmarked group, and the drain sends only
-the marked groups.
+the groups that were written, so a new block needs no clearing pass, and the
+drain sends only the marked groups.
 
 The init table holds one word per context with the init values and rates of
 the three init types. Each snapshot store holds one full context set with its
