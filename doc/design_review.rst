@@ -200,7 +200,9 @@ stage of the flow, which is named.
        the BDPCM contexts and skips the level prediction, and reduces a luma
        side of 32 to 16 where the other side is below 64, as H.266 does.
      - ``test=blocks`` (BDPCM blocks, and SBT blocks of 32x16, 32x32, 16x32
-       luma and chroma, 64x32 and 32x64), ``model/tests/test_residual.py``
+       luma and chroma, 64x32 and 32x64), ``model/tests/test_flags.py``
+       (coded region with SBT), ``model/tests/test_residual.py`` (BDPCM
+       round trip)
    * - R17 A bitstream word pending at the state return can become the next
        block's first word (second review of the plan)
      - The syntax engine holds word 7 valid while the block ends in word 5.
