@@ -5,7 +5,7 @@
 module cabac_ctx_init
   import cabac_pkg::*;
 #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 3
 ) (
   input  logic                     clk,
   input  logic                     rst,

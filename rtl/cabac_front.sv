@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module cabac_front #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 3
 ) (
   input  logic                     clk,
   input  logic                     rst,

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module cabac_snapshot #(
-  parameter int ENGINES      = 4,
+  parameter int ENGINES      = 3,
   parameter int RETURN_DELAY = 3
 ) (
   input  logic                     clk,

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module cabac_top #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 3
 ) (
   // Clocks and resets
   input  logic                    clk_core,
