@@ -2,13 +2,13 @@
 Tabouret-CABAC interface specification
 =======================================
 
-Tabouret-CABAC decodes the residual-coding syntax of H.266 for four syntax
-engines. This document gives everything that is seen at the ports of
+Tabouret-CABAC decodes the residual-coding syntax of H.266 for the CTU-row
+syntax engines of the decoder, one link per engine. This document gives everything that is seen at the ports of
 ``cabac_top``: the port list, the packet and word formats, the handshakes,
 the ordering rules where requests meet on one resource, the resets and the
 error outcomes. It is written so that a testbench can be built from it alone.
 
-``E`` is the parameter ``ENGINES`` (4 in this release). Engine ``n`` uses bit
+``E`` is the parameter ``ENGINES`` (3 in this release). Engine ``n`` uses bit
 ``n`` of every one-bit link signal and slice ``[W*n +: W]`` of a ``W``-bit
 bus. Bit 63 of a 64-bit word is its most significant bit.
 
@@ -264,8 +264,8 @@ started. After ``rst_core_n`` no row has started, and the first row to start
 after it counts as started every row up to 128 numbers below it (modulo 256). The syntax engines must not
 start a row 16 or more numbers above the lowest row that has not started,
 because such a start is not recorded and the save of the row after it would
-wait until ``rst_core_n``. With four engines and rows started in order this
-cannot occur. Every restore must also have a save of the row before it, or it
+wait until ``rst_core_n``. With at most five engines and rows started in
+order this cannot occur. Every restore must also have a save of the row before it, or it
 waits until ``rst_core_n``.
 
 A waiting save or restore holds its link. Bit 51 of these packets is
