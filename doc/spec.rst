@@ -16,7 +16,8 @@ all engines parses the configuration packets, initializes the contexts from a
 table and keeps the wavefront snapshots.
 
 Each engine decodes one context-coded bin or two bypass bins per cycle, so
-four engines at 850 MHz decode 3.4 Gbin/s of regular bins. The probability
+the three engines of this release decode 2.55 Gbin/s of regular bins at
+850 MHz (four would give the 3.4 Gbin/s of the plan). The probability
 model is that of H.266, with two estimates per context that adapt at the
 context's own two rates. Context selection covers the last position, the
 coded-subblock flags, the four-state dependent-quantization machine, the
@@ -32,9 +33,11 @@ revision B ECO a single database. The RTL keeps the hierarchy of section 2.
 total is nearest to the planned 48,000 (3 to 5 engines are accepted, with 15
 to 23 macros). The first synthesis of the complete RTL (run record
 ``placement-2``) gave 128,234 cells for 3 engines, 167,750 for 4 and 200,072
-for 5. Three engines lie nearest, but at 2.7 times the planned size, and they
-would miss the 3.4 Gbin/s throughput, so ``ENGINES`` stays at 4 until the
-engines come down toward their planned size and the rule can choose.
+for 5. After the rework of the level buffer and level assembly, the RTL gives
+107,634 cells for 3 engines and 147,366 for 4 (run record ``placement-5``).
+Three engines lie nearest to 48,000 in both syntheses, so ``ENGINES`` is 3,
+with 15 macros. The engines remain about three times their planned size
+(section 2).
 
 Everything seen at the ports (port list, packet and word formats, handshakes,
 ordering where requests meet, resets and error outcomes) is given in the
@@ -499,6 +502,7 @@ the outline is not final. It is frozen at RTL freeze.
    Plan estimate      47,000       11,000       7,000        8,403        149 x 194        54.0%
    ``placement-2``    167,750      14,246       20,576       8,403        203.96 x 265.14  54.0%
    ``placement-3``    150,593      15,062       19,041       8,403        198.50 x 258.12  54.0%
+   ``placement-5``    107,634      13,000       14,389       6,531        173.56 x 225.72  54.0%
    =================  ===========  ===========  ===========  ===========  ===============  ===========
 
 12.2 Band heights
@@ -625,10 +629,10 @@ out between the levels of the grid as listed below.
    Total               3.0%   18.9 mV
    ==================  =====  =======
 
-The macros draw 8 x 1.5 + 8 x 1.0 + 2 x 1.0 + 0.5 = 22.5 mW with 4 engines.
-With 40 to 60 mW of logic and clock (plan estimate) the block draws 62.5 to
-82.5 mW, which is 2.2 to 2.9 W/mm2 over the 0.0289 mm2 core and up to about
-130 mA per rail at 0.63 V.
+The macros draw 6 x 1.5 + 6 x 1.0 + 2 x 1.0 + 0.5 = 17.5 mW with 3 engines.
+With 40 to 60 mW of logic and clock (plan estimate) the block draws 57.5 to
+77.5 mW, which is 1.5 to 2.0 W/mm2 over the 0.0392 mm2 core of
+``placement-5`` and up to about 123 mA per rail at 0.63 V.
 
 13 Revision B
 =============
