@@ -488,7 +488,7 @@ At U = 54% and an aspect ratio H / W = 1.30 the core is:
 Sized with plain flip-flops, the same outline would have started at 57%. The
 table below holds the plan's figures and those of the synthesized RTL, from
 which the flow sets the outline by the same formula. ``placement-2`` is the
-first synthesis of the complete RTL and ``placement-3`` the latest (run records
+first synthesis of the complete RTL and ``placement-5`` the latest (run records
 in runs/). The synthesized engines are about three times the planned size, so
 the outline is not final. It is frozen at RTL freeze.
 
