@@ -267,10 +267,10 @@ endif
 
 # Every step runs even after an earlier one failed, and the target fails if
 # any did. The early sign-off takes six threads, so the equivalence check runs
-# beside it on eight.
+# beside it on six and the simulations of the stitched netlist on one each.
 ci:
 	@failed=""; \
-	for step in model-test ci-signoff place "-k -j 2 EQ_THREADS=8 equivalence early" check-floorplan ci-checks; do \
+	for step in model-test ci-signoff place "-k -j 3 EQ_THREADS=6 equivalence early ci-checks" check-floorplan; do \
 	    echo "==== $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
 	done; \
