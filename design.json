@@ -62,16 +62,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=late_bits +rotations=4",
-      "+test=blocks +rotations=4",
-      "+test=config +rotations=4",
-      "+test=errors +rotations=4",
-      "+test=reset_core +rotations=4",
-      "+test=reset_recon +rotations=4",
-      "+test=stalls +seed=2 +file=blocks.txt +rotate=3 +bits_gap_max=150",
+      "+test=late_bits +rotations=3",
+      "+test=blocks +rotations=3",
+      "+test=config +rotations=3",
+      "+test=errors +rotations=3",
+      "+test=reset_core +rotations=3",
+      "+test=reset_recon +rotations=3",
+      "+test=stalls +seed=2 +file=blocks.txt +rotate=1 +bits_gap_max=150",
       "+test=stalls +seed=3 +file=config.txt +rotate=2",
-      "+test=blocks +file=workload.txt +rotations=4",
-      "+test=stalls +seed=4 +file=errors.txt +rotations=4"
+      "+test=blocks +file=workload.txt +rotations=3",
+      "+test=stalls +seed=4 +file=errors.txt +rotations=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,7 +10,6 @@ module reset_tb;
   // Constants
   // ---------------------------------------------------------------------------
 
-  localparam int  ENGINES          = 4;
   localparam int  SCAN_CHAINS      = 16;
   localparam real CORE_PERIOD_NS   = 1.1765;
   localparam real RECON_PERIOD_NS  = 1.4286;
@@ -26,25 +25,14 @@ module reset_tb;
   // Design under test
   // ---------------------------------------------------------------------------
 
-  logic                  clk_core       = 1'b0;
-  logic                  clk_recon      = 1'b0;
-  logic                  rst_core_n     = 1'bx;
-  logic                  rst_recon_n    = 1'bx;
-  logic [ENGINES-1:0]    se_desc_valid  = '0;
-  wire  [ENGINES-1:0]    se_desc_ready;
-  logic [64*ENGINES-1:0] se_desc_data   = '0;
-  logic [ENGINES-1:0]    se_bits_valid  = '0;
-  wire  [ENGINES-1:0]    se_bits_ready;
-  logic [64*ENGINES-1:0] se_bits_data   = '0;
-  wire  [ENGINES-1:0]    se_state_valid;
-  logic [ENGINES-1:0]    se_state_ready = '1;
-  wire  [32*ENGINES-1:0] se_state_data;
-  wire  [ENGINES-1:0]    iq_coef_valid;
-  logic [ENGINES-1:0]    iq_coef_ready  = '1;
-  wire  [64*ENGINES-1:0] iq_coef_data;
-  wire  [10*ENGINES-1:0] iq_coef_info;
-  logic                  scan_en        = 1'b0;
-  logic [SCAN_CHAINS-1:0] scan_in       = '0;
+  // The engine links are tied off with fills and read through the instance,
+  // so the check takes the engine count of whatever RTL or netlist it is given.
+  logic                   clk_core    = 1'b0;
+  logic                   clk_recon   = 1'b0;
+  logic                   rst_core_n  = 1'bx;
+  logic                   rst_recon_n = 1'bx;
+  logic                   scan_en     = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in     = '0;
   wire  [SCAN_CHAINS-1:0] scan_out;
 
   cabac_top dut (
@@ -52,19 +40,19 @@ module reset_tb;
     .clk_recon      (clk_recon),
     .rst_core_n     (rst_core_n),
     .rst_recon_n    (rst_recon_n),
-    .se_desc_valid  (se_desc_valid),
-    .se_desc_ready  (se_desc_ready),
-    .se_desc_data   (se_desc_data),
-    .se_bits_valid  (se_bits_valid),
-    .se_bits_ready  (se_bits_ready),
-    .se_bits_data   (se_bits_data),
-    .se_state_valid (se_state_valid),
-    .se_state_ready (se_state_ready),
-    .se_state_data  (se_state_data),
-    .iq_coef_valid  (iq_coef_valid),
-    .iq_coef_ready  (iq_coef_ready),
-    .iq_coef_data   (iq_coef_data),
-    .iq_coef_info   (iq_coef_info),
+    .se_desc_valid  ('0),
+    .se_desc_ready  (),
+    .se_desc_data   ('0),
+    .se_bits_valid  ('0),
+    .se_bits_ready  (),
+    .se_bits_data   ('0),
+    .se_state_valid (),
+    .se_state_ready ('1),
+    .se_state_data  (),
+    .iq_coef_valid  (),
+    .iq_coef_ready  ('1),
+    .iq_coef_data   (),
+    .iq_coef_info   (),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
@@ -141,15 +129,14 @@ module reset_tb;
   int core_samples      = 0;
   int recon_samples     = 0;
 
-  wire [3*ENGINES-1:0] core_controls = {se_desc_ready, se_bits_ready, se_state_valid};
-
   always @(negedge clk_core) begin
-    if (rst_core_n === 1'b0 && core_edges_in_reset >= CLOSED_FROM_EDGE && core_controls !== '0) begin
+    if (rst_core_n === 1'b0 && core_edges_in_reset >= CLOSED_FROM_EDGE &&
+        {dut.se_desc_ready, dut.se_bits_ready, dut.se_state_valid} !== '0) begin
       core_not_closed++;
     end
     if (rst_core_n === 1'b1 && core_reset_seen) begin
       core_samples++;
-      if ($isunknown(core_controls)) begin
+      if ($isunknown({dut.se_desc_ready, dut.se_bits_ready, dut.se_state_valid})) begin
         core_unknown++;
       end
       if ($isunknown(scan_out)) begin
@@ -159,12 +146,12 @@ module reset_tb;
   end
 
   always @(negedge clk_recon) begin
-    if (rst_recon_n === 1'b0 && recon_edges_in_reset >= CLOSED_FROM_EDGE && iq_coef_valid !== '0) begin
+    if (rst_recon_n === 1'b0 && recon_edges_in_reset >= CLOSED_FROM_EDGE && dut.iq_coef_valid !== '0) begin
       recon_not_closed++;
     end
     if (rst_recon_n === 1'b1 && recon_reset_seen) begin
       recon_samples++;
-      if ($isunknown(iq_coef_valid)) begin
+      if ($isunknown(dut.iq_coef_valid)) begin
         recon_unknown++;
       end
     end
@@ -181,8 +168,8 @@ module reset_tb;
     $display("RESET recon edges_in_reset %0d not_closed %0d samples %0d unknown %0d",
              recon_edges_in_reset, recon_not_closed, recon_samples, recon_unknown);
     $display("RESET scan  samples %0d unknown %0d last %b", core_samples, scan_unknown, scan_out);
-    $display("RESET final se_desc_ready %b se_bits_ready %b se_state_valid %b iq_coef_valid %b",
-             se_desc_ready, se_bits_ready, se_state_valid, iq_coef_valid);
+    $display("RESET final engines %0d se_desc_ready %b se_bits_ready %b se_state_valid %b iq_coef_valid %b",
+             $bits(dut.se_desc_ready), dut.se_desc_ready, dut.se_bits_ready, dut.se_state_valid, dut.iq_coef_valid);
     if (core_edges_in_reset < CLOSED_FROM_EDGE || recon_edges_in_reset < CLOSED_FROM_EDGE ||
         core_edges_released < OPEN_FROM_EDGE || recon_edges_released < OPEN_FROM_EDGE) begin
       $display("RESET FAIL too few edges to judge");

@@ -37,7 +37,7 @@ bench-ports:
 	@if grep -E '^%Warning-WIDTH.*tb/cabac_tb.sv.*port connection' $(BENCH_BUILD)/ports.log; then \
 	  echo "cabac_top port widths differ from the bench's ENGINES"; exit 1; fi
 	@if grep -q '^%Error' $(BENCH_BUILD)/ports.log; then grep -m 5 '^%Error' $(BENCH_BUILD)/ports.log; exit 1; fi
-	@echo "port widths match ENGINES = 4"
+	@echo "port widths match the bench's ENGINES"
 
 # Runs
 bench: bench-ports $(BENCH_PROGRAM)

@@ -12,9 +12,9 @@ module cabac_tb;
   // Constants
   // ---------------------------------------------------------------------------
 
-  localparam int  ENGINES               = 4;
+  localparam int  ENGINES               = 3;
   localparam int  MAX_PHASES            = 16;
-  localparam int  SLOTS                 = MAX_PHASES * ENGINES;
+  localparam int  SLOTS                 = 1 << $clog2(MAX_PHASES * ENGINES);
   localparam real CORE_MHZ              = 850.0;
   localparam real RECON_PERIOD_NS       = 1.4286;
   localparam real RECON_START_NS        = 0.3183;
@@ -32,6 +32,7 @@ module cabac_tb;
   localparam int  SILENT_RECON_CYCLES   = 4000;
   localparam int  FULL_CUT_WAIT_CYCLES  = 150;
   localparam int  FULL_CUT_RECON_CYCLES = 40;
+  localparam int  CUT_HOLD_CYCLES       = 16;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -83,6 +84,9 @@ module cabac_tb;
   // Case data and run settings
   // ---------------------------------------------------------------------------
 
+  // The slot count is rounded up to a power of two. In Verilator 5.046 a push
+  // into one queue of an array of queues of any other size also lands in every
+  // queue above it.
   logic [63:0] words   [SLOTS][$];
   packet_t     packets [SLOTS][$];
   coef_t       coefs   [SLOTS][$];
@@ -191,6 +195,7 @@ module cabac_tb;
 
   bit      recon_cut_trigger;
   bit      recon_cut_done;
+  bit      cut_hold;
 
   // Reconstruction reset with both level buffers of one engine full
   int      full_cut_engine;
@@ -237,6 +242,7 @@ module cabac_tb;
     latency_compared  = 0;
     recon_cut_trigger = 1'b0;
     recon_cut_done    = 1'b0;
+    cut_hold          = 1'b0;
     full_cut_engine   = -1;
     full_cut_block    = -1;
     full_cut_next     = -1;
@@ -360,6 +366,7 @@ module cabac_tb;
     packet_t     packet;
     coef_t       coef;
     wait_t       pending_waits [$];
+    bit          engines_seen;
 
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -371,7 +378,8 @@ module cabac_tb;
     engine = -1;
     file_phase[phase]    = 0;
     file_rotation[phase] = rotation;
-    line_number = 0;
+    line_number  = 0;
+    engines_seen = 1'b0;
     while ($fgets(line, fd)) begin
       line_number++;
       hash = -1;
@@ -386,7 +394,13 @@ module cabac_tb;
       if (count != 1)
         continue;
 
-      if (keyword == "phase") begin
+      if (keyword == "engines") begin
+        count = $sscanf(line, "engines %d", value);
+        if (count != 1 || value != ENGINES)
+          fail($sformatf("%s:%0d: the file was written for %0d engines, the bench has %0d", path, line_number, value,
+                         ENGINES));
+        engines_seen = 1'b1;
+      end else if (keyword == "phase") begin
         count = $sscanf(line, "phase %d", value);
         value = value + phase_base;
         if (count != 1 || value < phase_base || value >= MAX_PHASES || value < phase)
@@ -471,6 +485,8 @@ module cabac_tb;
       end
     end
     $fclose(fd);
+    if (!engines_seen)
+      fail($sformatf("%s: no engines record", path));
 
     // Consistency of the file
     for (int s = phase_base * ENGINES; s < phases * ENGINES; s++) begin
@@ -1140,7 +1156,7 @@ module cabac_tb;
 
   task automatic recon_drive();
     for (int n = 0; n < ENGINES; n++) begin
-      if (full_cut_hold && n == full_cut_engine) begin
+      if (cut_hold || (full_cut_hold && n == full_cut_engine)) begin
         iq_coef_ready[n] = 1'b0;
       end else if (!stalls) begin
         iq_coef_ready[n] = 1'b1;
@@ -1390,29 +1406,40 @@ module cabac_tb;
     return longint'(real'(budget) * core_period_ns);
   endfunction
 
-  // The cut comes once half of the phase's blocks have returned, in a cycle
-  // in which some engine is decoding a block.
-  task automatic cut_core_phase();
+  // The cut comes once half of the phase's blocks have returned, while some
+  // engine has a block with more than CUT_HOLD_CYCLES of decoding left. The
+  // inverse quantizer stops taking words for those cycles first, so that
+  // words wait in the FIFOs, which the reset must empty.
+  task automatic cut_core_phase(int phase);
     int  total;
     int  done;
     bit  decoding;
     total = 0;
     for (int n = 0; n < ENGINES; n++)
-      for (int i = 0; i < packets[slot_of(0, n)].size(); i++)
-        total += is_block(packets[slot_of(0, n)][i].data);
+      for (int i = 0; i < packets[slot_of(phase, n)].size(); i++)
+        total += is_block(packets[slot_of(phase, n)][i].data);
     do begin
       @(posedge clk_core);
       done     = 0;
       decoding = 1'b0;
       for (int n = 0; n < ENGINES; n++) begin
+        packet_t packet;
         done += blocks_taken[n];
-        if (accepted[n] > presented[n] && is_block(packets[slot_of(0, n)][presented[n]].data))
-          decoding = 1'b1;
+        if (accepted[n] > presented[n]) begin
+          packet = packets[slot_of(phase, n)][presented[n]];
+          if (is_block(packet.data) && !packet.state[26] &&
+              accept_edge[n] + packet.cycles - core_edge > CUT_HOLD_CYCLES + LATENCY_ALLOWANCE)
+            decoding = 1'b1;
+        end
       end
-    end while (phase_armed || done < total / 2 || !decoding);
+    end while (phase_armed || drive_phase != phase || done < total / 2 || !decoding);
+    cut_hold = 1'b1;
+    repeat (CUT_HOLD_CYCLES) @(posedge clk_core);
     #(0.37);
-    $display("rst_core_n asserted in phase 0 at %s, in mid-block, after %0d of %0d blocks", now_text(), done, total);
-    pulse_core_reset(1);
+    $display("rst_core_n asserted in phase %0d at %s, in mid-block, after %0d of %0d blocks, iq_coef_valid %b",
+             phase, now_text(), done, total, iq_coef_valid);
+    pulse_core_reset(phase + 1);
+    cut_hold = 1'b0;
   endtask
 
   initial begin : sequence_run
@@ -1482,8 +1509,8 @@ module cabac_tb;
     for (int phase = 0; phase < phases; phase++) begin
       if (phase > 0)
         pulse_core_reset(phase);
-      if (phase == 0 && cut_core) begin
-        cut_core_phase();
+      if (cut_core && file_phase[phase] == 0) begin
+        cut_core_phase(phase);
         phase++;
       end
       wait_phase(phase);

@@ -15,7 +15,7 @@ SIMULATOR = os.environ.get("CHECK_SIMULATOR", "")
 # Each domain resets its handshake outputs through a two-flop synchronizer,
 # so they are 0 from the third edge, as the interface asks.
 TOP = """\
-module cabac_top #(parameter int ENGINES = 4) (
+module cabac_top #(parameter int ENGINES = ENGINE_COUNT) (
   input  logic                  clk_core,
   input  logic                  clk_recon,
   input  logic                  rst_core_n,
@@ -72,7 +72,7 @@ module cabac_top #(parameter int ENGINES = 4) (
 endmodule
 """
 
-GOOD = {"STATE_RESET": "se_state_valid <= '0;", "SCAN_OUT": "'0"}
+GOOD = {"ENGINE_COUNT": "3", "STATE_RESET": "se_state_valid <= '0;", "SCAN_OUT": "'0"}
 
 
 class ResetSimulationTest(unittest.TestCase):
@@ -105,6 +105,15 @@ class ResetSimulationTest(unittest.TestCase):
 
     def test_output_without_reset(self):
         self.assert_fails("core: a handshake output was not 0", changes={"STATE_RESET": ""})
+
+    def test_engine_count_from_the_design(self):
+        code, output = self.run_check(changes={"ENGINE_COUNT": "5"})
+        self.assertEqual(code, 0, output)
+        self.assertIn("engines 5 ", output)
+
+    def test_top_engine_without_reset(self):
+        self.assert_fails("core: a handshake output was not 0",
+                          changes={"ENGINE_COUNT": "5", "STATE_RESET": "se_state_valid[3:0] <= '0;"})
 
     def test_scan_out_from_unreset_flop(self):
         self.assert_fails("scan_out: unknown", changes={"SCAN_OUT": "{16{data}}"})

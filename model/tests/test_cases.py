@@ -7,6 +7,7 @@ import unittest
 
 from helpers import arith, cx, rs
 
+import gen_cases
 from cabac import engine as en
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "tests", "cases")
@@ -22,13 +23,16 @@ def parse(path):
     phases = []
     engine = None
     waits = []
+    engines = None
     with open(path) as handle:
         lines = handle.read().split("\n")
     for line in lines:
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
-        if fields[0] == "phase":
+        if fields[0] == "engines":
+            engines = int(fields[1])
+        elif fields[0] == "phase":
             phases.append({})
         elif fields[0] == "engine":
             engine = {"words": [], "packets": []}
@@ -50,11 +54,27 @@ def parse(path):
             engine["packets"][-1]["coefficients"].append((int(fields[1], 16), int(fields[2], 16)))
         else:
             raise ValueError("unparsed line: " + line)
-    return lines[0], phases
+    if engines is None:
+        raise ValueError("no engines record in " + path)
+    return lines[0], phases, engines
 
 
 def field(word, high, low):
     return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def row_packets(phase, opcode):
+    # (row, engine, packet index, packet) of every packet with this opcode
+    found = []
+    for engine, link in phase.items():
+        for index, packet in enumerate(link["packets"]):
+            if field(packet["word"], 63, 60) == opcode:
+                found.append((field(packet["word"], 59, 52), engine, index, packet))
+    return found
+
+
+def failed(packet):
+    return field(packet["state"], 26, 26) == 1
 
 
 # -----------------------------------------------------------------------------
@@ -166,8 +186,11 @@ class CaseFileTest(unittest.TestCase):
     def test_case_files(self):
         for name in NAMES:
             with self.subTest(name=name):
-                header, phases = parse(os.path.join(CASES, name))
+                header, phases, engines = parse(os.path.join(CASES, name))
                 self.assertTrue(header.startswith(HEADER))
+                self.assertEqual(engines, gen_cases.ENGINES)
+                for phase in phases:
+                    self.assertLessEqual(set(phase), set(range(engines)))
                 table = [None] * cx.CONTEXT_COUNT
                 contexts = {}
                 for phase in phases:
@@ -176,19 +199,63 @@ class CaseFileTest(unittest.TestCase):
                     contexts = {index: link["contexts"] for index, link in replay.links.items()}
 
     def test_workload_share(self):
-        _, phases = parse(os.path.join(CASES, "workload.txt"))
+        _, phases, engines = parse(os.path.join(CASES, "workload.txt"))
         regular = bypass = 0
         for link in phases[0].values():
             for packet in link["packets"]:
                 regular += packet["counts"][1]
                 bypass += packet["counts"][2]
         self.assertGreaterEqual(regular, 0.75 * (regular + bypass))
-        self.assertEqual(len(phases[0]), 4)
+        self.assertEqual(len(phases[0]), engines)
+
+    def test_config_rows(self):
+        _, phases, engines = parse(os.path.join(CASES, "config.txt"))
+        inits = {row: (engine, index) for row, engine, index, _ in row_packets(phases[0], en.OP_INIT)}
+        restores = {row: packet for row, _, _, packet in row_packets(phases[0], en.OP_RESTORE)}
+        saves = {row: (engine, index, packet) for row, engine, index, packet in row_packets(phases[0], en.OP_SAVE)}
+
+        def before(row):
+            return (row - 1) % en.ROW_COUNT
+
+        def after(row, count=1):
+            return (row + count) % en.ROW_COUNT
+
+        # neighboring rows on different engines
+        for row, (engine, _, _) in saves.items():
+            if after(row) in saves:
+                self.assertNotEqual(engine, saves[after(row)][0])
+
+        # slice start: row s saves, row s + 1 initializes, row s + 2 restores and saves
+        self.assertTrue([row for row in saves if after(row) in inits and after(row, 2) in restores
+                         and after(row, 2) in saves])
+
+        # both arrival orders of save and restore
+        save_first = [row for row, packet in restores.items() if saves[before(row)][:2] in packet["wait_for"]]
+        self.assertTrue(save_first)
+        self.assertLess(len(save_first), len(restores))
+
+        # a picture of 34 rows, whose next picture's first row asks to save
+        # before the slow row two above it has saved
+        overlap = []
+        for row, (engine, _, packet) in saves.items():
+            first = after(row, 2)
+            if first in inits and (first - 34) % en.ROW_COUNT in inits and packet["wait_for"]:
+                other, number = packet["wait_for"][0]
+                if other == inits[first][0] != engine and number > inits[first][1]:
+                    overlap.append(row)
+        self.assertTrue(overlap)
+
+        # after the core reset: restores before a link's first initialization
+        # fail, and a restore waits for a save made after the reset
+        outcomes = [(row, failed(packet)) for row, _, _, packet in row_packets(phases[1], en.OP_RESTORE)]
+        saved = [row for row, _, _, _ in row_packets(phases[1], en.OP_SAVE)]
+        self.assertGreaterEqual(sum(error for _, error in outcomes), engines - 1)
+        self.assertTrue([row for row, error in outcomes if not error and before(row) in saved])
 
     def test_replay_detects_a_wrong_state(self):
         for bit in (9, 27, 30):
             with self.subTest(bit=bit):
-                _, phases = parse(os.path.join(CASES, "errors.txt"))
+                _, phases, _ = parse(os.path.join(CASES, "errors.txt"))
                 link = phases[0][0]
                 for packet in link["packets"]:
                     if field(packet["word"], 63, 60) == en.OP_BLOCK and not field(packet["state"], 26, 26):
