@@ -61,7 +61,7 @@
     "seconds": 9,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
+      "+test=stalls +seed=20",
       "+test=late_bits +rotations=3",
       "+test=blocks +rotations=3",
       "+test=config +rotations=3",
