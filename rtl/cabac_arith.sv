@@ -201,8 +201,7 @@ module cabac_arith (
   logic [6:0] position_mps;
   logic [6:0] position_next;
   logic       decode;
-  logic       short_regular;
-  logic       short_bypass;
+  logic       window_low;
 
   // Every next position is summed ahead, so the late bin and bypass count
   // only select
@@ -221,10 +220,12 @@ module cabac_arith (
     end
   end
 
-  assign short_regular = take_lps ? ({4'd0, renorm_lps} > available) : ({6'd0, renorm_mps} > available);
-  assign short_bypass  = (bypass_two ? 7'd2 : 7'd1) > available;
-  assign stall         = active & ~bits_valid & (regular ? short_regular : (bypass & short_bypass));
-  assign decode        = active & ~stall;
+  // A bin waits while fewer than 6 bits are unread and no word is buffered,
+  // whatever it turns out to consume. The stall then comes from registers
+  // and not from the bin, at the cost of a wait that the bin may not need.
+  // The window level (window_low) is registered beside the position.
+  assign stall  = active & ~bits_valid & window_low & (regular | bypass);
+  assign decode = active & ~stall;
 
   assign bits_pop = start | (active & bits_valid & (decode ? position_next[6] : position[6]));
 
@@ -266,6 +267,26 @@ module cabac_arith (
       else if (decode) begin
         position <= position_next;
       end
+    end
+  end
+
+  // A pop leaves at most 6 bits consumed of the new window
+  always_ff @(posedge clk) begin
+    if (start) begin
+      window_low <= (start_bit > 6'd58);
+    end
+    else if (bits_pop) begin
+      window_low <= 1'b0;
+    end
+    else if (decode) begin
+      window_low <= (position_next > 7'd58);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && active) begin
+      assert (window_low == (position > 7'd58))
+        else $error("cabac_arith: window level %0d does not match position %0d", window_low, position);
     end
   end
 

@@ -284,21 +284,28 @@ module cabac_ctx_select
     end
   end
 
-  // Next group's edges with the current group's levels where it is a neighbor
+  // Next group's edges with the current group's levels where it is a neighbor.
+  // Only the regular scan takes template sums, so its view leaves out the
+  // transform skip corrections, which wait on the coded-group map.
+  edges_t edges_next_regular;
   edges_t edges_next_view;
 
   always_comb begin
-    edges_next_view = edges_next;
+    edges_next_regular = edges_next;
     for (int i = 0; i < 4; i++) begin
       for (int c = 0; c < 2; c++) begin
         if (next_right_is_cur) begin
-          edges_next_view.right[c][i] = {3'd0, group_clip[scan_pos(2'(c), 2'(i))]};
+          edges_next_regular.right[c][i] = {3'd0, group_clip[scan_pos(2'(c), 2'(i))]};
         end
         if (next_below_is_cur) begin
-          edges_next_view.below[c][i] = {3'd0, group_clip[scan_pos(2'(i), 2'(c))]};
+          edges_next_regular.below[c][i] = {3'd0, group_clip[scan_pos(2'(i), 2'(c))]};
         end
       end
     end
+  end
+
+  always_comb begin
+    edges_next_view = edges_next_regular;
     if (block.ts) begin
       for (int i = 0; i < 4; i++) begin
         if (keep_left_next || !sbf_inc_next[1]) begin
@@ -363,8 +370,8 @@ module cabac_ctx_select
 
   assign t1  = template_add(inner_sum[m1], edge_sum[m1]);
   assign t2  = template_add(inner_sum[m2], edge_sum[m2]);
-  assign t15 = template_regular(4'd15, zero_group, edges_next_view);
-  assign t14 = template_regular(4'd14, zero_group, edges_next_view);
+  assign t15 = template_regular(4'd15, zero_group, edges_next_regular);
+  assign t14 = template_regular(4'd14, zero_group, edges_next_regular);
 
   // Position 15 of the first group after an uncoded flag of the group before
   // it: the neighbors lie in the group being left (right), the uncoded group
@@ -382,7 +389,7 @@ module cabac_ctx_select
     coded    = two_d & (anchor.kind == K_BYP);
     v1       = coded ? group_clip[scan_pos(2'd0, 2'd3)] : 3'd0;
     v2       = coded ? group_clip[scan_pos(2'd1, 2'd3)] : 3'd0;
-    v3       = two_d ? tmpl_clip(edges_next_view.right[0][0]) : 3'd0;
+    v3       = two_d ? tmpl_clip(edges_next_regular.right[0][0]) : 3'd0;
     t_first  = {saturate({2'd0, level_excess(v1)} + {2'd0, level_excess(v2)} + {2'd0, level_excess(v3)}),
                 saturate({2'd0, v1} + {2'd0, v2} + {2'd0, v3})};
     first_ok = ~two_d | (edges_next_valid & (next_x == 3'd0) & (next_y == 3'd1)

@@ -235,12 +235,21 @@ module cabac_resid_seq
     return r;
   endfunction
 
+  function automatic logic [6:0] group_follow(input logic [2:0] xs, input logic [2:0] ys, input logic ts,
+                                             input logic [5:0] last_group);
+    return ts ? group_later(xs, ys, last_group) : group_earlier(xs, ys, last_group);
+  endfunction
+
+  // The group after a step's own comes in with the last group of the block
+  // ({after, last}), from registers that follow the current group, so no
+  // group arithmetic lies between a step and its successors.
+
   // Move to the group after the current one (regular scan)
-  function automatic step_t leave_group(input step_t s, input logic [5:0] last_group);
+  function automatic step_t leave_group(input step_t s, input logic [12:0] groups);
     step_t      r;
     logic [6:0] earlier;
     r      = s;
-    earlier = group_earlier(s.xs, s.ys, last_group);
+    earlier = groups[12:6];
     if (earlier[6]) begin
       r.kind = K_END;
     end
@@ -289,11 +298,11 @@ module cabac_resid_seq
   endfunction
 
   // Move to the group after the current one (transform skip)
-  function automatic step_t leave_group_ts(input step_t s, input logic [5:0] last_group);
+  function automatic step_t leave_group_ts(input step_t s, input logic [12:0] groups);
     step_t      r;
     logic [6:0] after;
     r     = s;
-    after = group_later(s.xs, s.ys, last_group);
+    after = groups[12:6];
     if (after[6]) begin
       r.kind = K_END;
     end
@@ -302,7 +311,7 @@ module cabac_resid_seq
       r.ys   = after[2:0];
       r.kind = K_SBF;
       r.pos  = 4'd0;
-      if (after[5:0] == last_group && s.none_coded) begin
+      if (after[5:0] == groups[5:0] && s.none_coded) begin
         r = enter_group_ts(r);
       end
     end
@@ -336,7 +345,7 @@ module cabac_resid_seq
   endfunction
 
   // Transform skip: bypass pass of the group, or the next group when empty
-  function automatic step_t ts_pass3(input step_t s, input logic [5:0] last_group);
+  function automatic step_t ts_pass3(input step_t s, input logic [12:0] groups);
     step_t      r;
     logic [4:0] beyond;
     r      = s;
@@ -346,24 +355,24 @@ module cabac_resid_seq
       r.big  = 1'b1;
     end
     else begin
-      r = leave_group_ts(s, last_group);
+      r = leave_group_ts(s, groups);
     end
     return r;
   endfunction
 
   // Transform skip: second pass after a position (31 for the whole group)
-  function automatic step_t ts_pass2(input step_t s, input logic [4:0] after, input logic [5:0] last_group);
+  function automatic step_t ts_pass2(input step_t s, input logic [4:0] after, input logic [12:0] groups);
     step_t      r;
     logic [4:0] found;
     r     = s;
     found = next_gt1(s.gt1_mask, after);
     if (s.budget < 11'd4) begin
       r.pass2_end = after;
-      r = ts_pass3(r, last_group);
+      r = ts_pass3(r, groups);
     end
     else if (found == 5'd16) begin
       r.pass2_end = 5'd15;
-      r = ts_pass3(r, last_group);
+      r = ts_pass3(r, groups);
     end
     else begin
       r.kind = K_GTX;
@@ -374,7 +383,7 @@ module cabac_resid_seq
   endfunction
 
   // A coefficient of the regular scan ends with its first-pass level
-  function automatic step_t finish_regular(input step_t s, input logic [2:0] level, input block_t blk, input logic [5:0] last_group);
+  function automatic step_t finish_regular(input step_t s, input logic [2:0] level, input block_t blk, input logic [12:0] groups);
     step_t r;
     logic  nz_next;
     r         = s;
@@ -392,7 +401,7 @@ module cabac_resid_seq
         r.dec  = 1'b0;
       end
       else begin
-        r = leave_group(r, last_group);
+        r = leave_group(r, groups);
       end
     end
     else if (s.budget < 11'd4) begin
@@ -414,7 +423,7 @@ module cabac_resid_seq
   endfunction
 
   // Transform skip: the first pass of a coefficient ends
-  function automatic step_t finish_ts_pass1(input step_t s, input logic [3:0] level, input logic sign, input logic [5:0] last_group);
+  function automatic step_t finish_ts_pass1(input step_t s, input logic [3:0] level, input logic sign, input logic [12:0] groups);
     step_t r;
     r           = s;
     r.nz        = s.nz | (level != 4'd0);
@@ -429,7 +438,7 @@ module cabac_resid_seq
       r.gt1_mask[s.pos] = 1'b1;
     end
     if (s.pos == 4'd15 || s.budget < 11'd4) begin
-      r = ts_pass2(r, 5'h1F, last_group);
+      r = ts_pass2(r, 5'h1F, groups);
     end
     else begin
       r.pos  = s.pos + 4'd1;
@@ -442,7 +451,7 @@ module cabac_resid_seq
     return r;
   endfunction
 
-  function automatic step_t step_next(input step_t s, input logic b, input block_t blk, input logic [5:0] last_group);
+  function automatic step_t step_next(input step_t s, input logic b, input block_t blk, input logic [12:0] groups);
     step_t      r;
     logic [3:0] prefix;
     r = s;
@@ -500,14 +509,14 @@ module cabac_resid_seq
             r.none_coded = 1'b0;
           end
           else begin
-            r = leave_group_ts(s, last_group);
+            r = leave_group_ts(s, groups);
           end
         end
         else if (b) begin
           r = enter_group(s, 1'b1);
         end
         else begin
-          r = leave_group(s, last_group);
+          r = leave_group(s, groups);
         end
       end
       K_SIG: begin
@@ -519,7 +528,7 @@ module cabac_resid_seq
             r.infer = 1'b0;
           end
           else begin
-            r = finish_ts_pass1(r, 4'd0, 1'b0, last_group);
+            r = finish_ts_pass1(r, 4'd0, 1'b0, groups);
           end
         end
         else if (b) begin
@@ -528,7 +537,7 @@ module cabac_resid_seq
           r.infer = 1'b0;
         end
         else begin
-          r = finish_regular(r, 3'd0, blk, last_group);
+          r = finish_regular(r, 3'd0, blk, groups);
         end
       end
       K_SGN: begin
@@ -543,16 +552,16 @@ module cabac_resid_seq
           r.lvl  = 4'd2;
         end
         else if (blk.ts) begin
-          r = finish_ts_pass1(r, 4'd1, s.sgn, last_group);
+          r = finish_ts_pass1(r, 4'd1, s.sgn, groups);
         end
         else begin
-          r = finish_regular(r, 3'd1, blk, last_group);
+          r = finish_regular(r, 3'd1, blk, groups);
         end
       end
       K_PAR: begin
         r.budget = s.budget - 11'd1;
         if (blk.ts) begin
-          r = finish_ts_pass1(r, 4'd2 + 4'(b), s.sgn, last_group);
+          r = finish_ts_pass1(r, 4'd2 + 4'(b), s.sgn, groups);
         end
         else begin
           r.kind = K_GT3;
@@ -561,7 +570,7 @@ module cabac_resid_seq
       end
       K_GT3: begin
         r.budget = s.budget - 11'd1;
-        r = finish_regular(r, 3'(s.lvl) + {1'b0, b, 1'b0}, blk, last_group);
+        r = finish_regular(r, 3'(s.lvl) + {1'b0, b, 1'b0}, blk, groups);
       end
       K_GTX: begin
         r.budget = s.budget - 11'd1;
@@ -572,15 +581,15 @@ module cabac_resid_seq
           r.cnt = s.cnt + 4'd1;
         end
         else begin
-          r = ts_pass2(r, {1'b0, s.pos}, last_group);
+          r = ts_pass2(r, {1'b0, s.pos}, groups);
         end
       end
       K_BYP: begin
         if (blk.ts) begin
-          r = leave_group_ts(s, last_group);
+          r = leave_group_ts(s, groups);
         end
         else begin
-          r = leave_group(s, last_group);
+          r = leave_group(s, groups);
         end
       end
       default: begin
@@ -607,6 +616,7 @@ module cabac_resid_seq
   logic            running;
   logic [2:0]      suffix_left;
   logic [5:0]      suffix_bits;
+  logic [2:0]      cur_class;
 
   assign block = block_q;
   assign cur   = cur_q;
@@ -621,6 +631,14 @@ module cabac_resid_seq
   function automatic logic needs_context(input step_t s);
     return (s.kind == K_LASTX) | (s.kind == K_LASTY) | (s.kind == K_SBF) | (s.kind == K_SIG)
          | (s.kind == K_GT1) | (s.kind == K_PAR) | (s.kind == K_GT3) | (s.kind == K_SGN) | (s.kind == K_GTX);
+  endfunction
+
+  // Returns {context step, bypass stretch, last position}
+  function automatic logic [2:0] kind_class(input logic [3:0] kind);
+    step_t s;
+    s      = '0;
+    s.kind = kind;
+    return {needs_context(s), kind == K_BYP, kind == K_LPOS};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -641,8 +659,9 @@ module cabac_resid_seq
     y_length = (s.cnt > 4'd3) ? 3'((s.cnt >> 1) - 4'd1) : 3'd0;
     bits_x   = bits >> y_length;
     bits_y   = bits & ((6'd1 << y_length) - 6'd1);
-    x        = (s.pfx > 4'd3) ? 5'(({4'd0, 1'b1, s.pfx[0]} << x_length) + bits_x) : {1'b0, s.pfx};
-    y        = (s.cnt > 4'd3) ? 5'(({4'd0, 1'b1, s.cnt[0]} << y_length) + bits_y) : {1'b0, s.cnt};
+    // The suffix never reaches the prefix bits, so an OR places it
+    x        = (s.pfx > 4'd3) ? 5'(({4'd0, 1'b1, s.pfx[0]} << x_length) | bits_x) : {1'b0, s.pfx};
+    y        = (s.cnt > 4'd3) ? 5'(({4'd0, 1'b1, s.cnt[0]} << y_length) | bits_y) : {1'b0, s.cnt};
     return {x[4:2], y[4:2], scan_pos(x[1:0], y[1:0])};
   endfunction
 
@@ -681,10 +700,23 @@ module cabac_resid_seq
   logic mode_last;
   logic last_ready;
 
-  assign mode_decode  = running & needs_context(cur_q) & cur_ready;
-  assign mode_restart = running & needs_context(cur_q) & ~cur_ready;
-  assign mode_stretch = running & (cur_q.kind == K_BYP);
-  assign mode_last    = running & (cur_q.kind == K_LPOS);
+  // The cycle mode selects the base of every candidate lookup, so it is
+  // registered one-hot from the next state of the registers it depends on.
+  // The kind of the current step is held decoded for it (cur_class).
+  // Returns {decode, restart, stretch at its first step, stretch after it,
+  // last position}
+  function automatic logic [4:0] cycle_mode(input logic run, input logic [2:0] class_bits, input logic ready,
+                                            input logic [1:0] phase);
+    return {run & class_bits[2] & ready, run & class_bits[2] & ~ready, run & class_bits[1] & (phase == 2'd0),
+            run & class_bits[1] & (phase != 2'd0), run & class_bits[0]};
+  endfunction
+
+  logic [4:0] mode_q;
+
+  assign mode_decode  = mode_q[4];
+  assign mode_restart = mode_q[3];
+  assign mode_stretch = mode_q[2] | mode_q[1];
+  assign mode_last    = mode_q[0];
   assign last_ready   = mode_last & (suffix_left == 3'd0);
 
   assign restart = mode_restart;
@@ -695,11 +727,11 @@ module cabac_resid_seq
 
   always_comb begin
     base = next_q;
-    if (mode_restart || (mode_stretch && stretch_phase == 2'd0)) begin
+    if (mode_q[3] || mode_q[2]) begin
       base[0] = cur_q;
       base[1] = cur_q;
     end
-    else if (mode_stretch) begin
+    else if (mode_q[1]) begin
       base[1] = next_q[0];
     end
     else if (mode_last) begin
@@ -708,12 +740,35 @@ module cabac_resid_seq
     end
   end
 
+  // Group after each base. A base lies in the current group or the one
+  // after it, except the first coefficient after the last position.
+  logic [6:0]      follow_one;
+  logic [6:0]      follow_two;
+  logic [6:0]      last_follow;
+  logic [1:0][6:0] base_follow;
+
+  assign last_follow = group_follow(last_place_q[9:7], last_place_q[6:4], 1'b0, group_last_q);
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      if (mode_last) begin
+        base_follow[a] = last_follow;
+      end
+      else if (base[a].xs == cur_q.xs && base[a].ys == cur_q.ys) begin
+        base_follow[a] = follow_one;
+      end
+      else begin
+        base_follow[a] = follow_two;
+      end
+    end
+  end
+
   step_t [1:0][1:0] candidate_full;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int x = 0; x < 2; x++) begin
-        candidate[a][x]           = step_next(base[a], x[0], block_q, group_last_q);
+        candidate[a][x]           = step_next(base[a], x[0], block_q, {base_follow[a], group_last_q});
         candidate_full[a][x]      = candidate[a][x];
         candidate_full[a][x].gofs = candidate_gofs[a][x];
       end
@@ -953,10 +1008,19 @@ module cabac_resid_seq
 
   logic  advance;
   step_t cur_next;
+  step_t after_bypass;
   logic  enter_check;
   logic  early_last;
 
   assign advance = ~stall;
+
+  // Step after a stretch taken straight from the current one, so that only
+  // its context offset goes through the candidate lookup
+  always_comb begin
+    after_bypass      = block_q.ts ? leave_group_ts(cur_q, {follow_one, group_last_q})
+                                     : leave_group(cur_q, {follow_one, group_last_q});
+    after_bypass.gofs = candidate_gofs[0][0];
+  end
 
   always_comb begin
     cur_next = cur_q;
@@ -964,7 +1028,7 @@ module cabac_resid_seq
       cur_next = next_q[bin];
     end
     else if (mode_stretch && stretch_done) begin
-      cur_next = (stretch_phase == 2'd0) ? candidate_full[0][0] : next_q[0];
+      cur_next = (stretch_phase == 2'd0) ? after_bypass : next_q[0];
     end
     else if (last_ready) begin
       cur_next = last_first;
@@ -990,10 +1054,41 @@ module cabac_resid_seq
   assign group_coded = running & advance & ((cur_next.kind == K_SIG) | (cur_next.kind == K_GT1) | (cur_next.kind == K_SGN)
                                           | (cur_next.kind == K_BYP) | (cur_next.kind == K_GTX));
 
+  logic [5:0] group_last_decoded;
+
+  assign group_last_decoded = {3'((4'd1 << block_decoded.groups_x_log2) - 4'd1),
+                               3'((4'd1 << block_decoded.groups_y_log2) - 4'd1)};
+
   always_ff @(posedge clk) begin
     if (block_start) begin
       block_q      <= block_decoded;
-      group_last_q <= {3'((4'd1 << block_decoded.groups_x_log2) - 4'd1), 3'((4'd1 << block_decoded.groups_y_log2) - 4'd1)};
+      group_last_q <= group_last_decoded;
+    end
+  end
+
+  // Groups after the current one, moved along as the current group changes
+  logic [6:0] start_one;
+  logic [6:0] last_two;
+  logic       group_moves;
+
+  assign start_one   = group_follow(3'd0, 3'd0, block_decoded.ts, group_last_decoded);
+  assign last_two    = group_follow(last_follow[5:3], last_follow[2:0], 1'b0, group_last_q);
+  assign group_moves = (cur_next.xs != cur_q.xs) | (cur_next.ys != cur_q.ys);
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      follow_one <= start_one;
+      follow_two <= group_follow(start_one[5:3], start_one[2:0], block_decoded.ts, group_last_decoded);
+    end
+    else if (running && advance && !tb_done && !level_error) begin
+      if (last_ready) begin
+        follow_one <= last_follow;
+        follow_two <= last_two;
+      end
+      else if (group_moves) begin
+        follow_one <= follow_two;
+        follow_two <= group_follow(follow_two[5:3], follow_two[2:0], block_q.ts, group_last_q);
+      end
     end
   end
 
@@ -1026,34 +1121,102 @@ module cabac_resid_seq
     end
   end
 
+  // Next state of the registers that set the cycle mode, so that the mode
+  // itself can be registered
+  logic       running_next;
+  logic       cur_ready_next;
+  logic [1:0] stretch_phase_next;
+  logic [2:0] cur_class_next;
+
+  always_comb begin
+    running_next       = running;
+    cur_ready_next     = cur_ready;
+    stretch_phase_next = stretch_phase;
+    cur_class_next     = cur_class;
+    if (rst) begin
+      running_next       = 1'b0;
+      cur_ready_next     = 1'b0;
+      stretch_phase_next = 2'd0;
+      cur_class_next     = 3'b000;
+    end
+    else if (block_start) begin
+      running_next       = ~desc_illegal;
+      cur_ready_next     = 1'b0;
+      stretch_phase_next = 2'd0;
+      cur_class_next     = desc_illegal ? 3'b000 : kind_class(first_step.kind);
+    end
+    else if (tb_done) begin
+      running_next   = 1'b0;
+      cur_class_next = 3'b000;
+    end
+    else if (running && level_error) begin
+      cur_class_next = 3'b000;
+    end
+    else if (running && advance) begin
+      cur_class_next = kind_class(cur_next.kind);
+      if (mode_decode) begin
+        cur_ready_next     = next_ok;
+        stretch_phase_next = (next_ok && path_avail[bin][0]) ? 2'd1 : 2'd0;
+      end
+      else if (mode_restart) begin
+        if (restart_hit) begin
+          cur_ready_next = 1'b1;
+        end
+      end
+      else if (mode_stretch) begin
+        if (stretch_phase == 2'd0) begin
+          if (candidate_valid[0][0] || !candidate_need[0][0]) begin
+            stretch_phase_next = 2'd1;
+          end
+          if (stretch_done) begin
+            cur_ready_next = ~candidate_need[0][0];
+          end
+        end
+        else begin
+          stretch_phase_next = 2'd2;
+          if (stretch_done) begin
+            cur_ready_next     = 1'b1;
+            stretch_phase_next = 2'd0;
+          end
+        end
+      end
+      else if (mode_last) begin
+        if (suffix_left == 3'd0) begin
+          cur_ready_next = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    running       <= running_next;
+    cur_ready     <= cur_ready_next;
+    stretch_phase <= stretch_phase_next;
+    cur_class     <= cur_class_next;
+    mode_q        <= cycle_mode(running_next, cur_class_next, cur_ready_next, stretch_phase_next);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      running       <= 1'b0;
-      cur_ready     <= 1'b0;
       cur_avail     <= 1'b0;
       next_avail    <= 2'b00;
-      stretch_phase <= 2'd0;
       suffix_left   <= 3'd0;
       cur_q.kind    <= K_NONE;
       error_flag    <= 1'b0;
     end
     else if (block_start) begin
-      running       <= ~desc_illegal;
       cur_q         <= desc_illegal ? '0 : first_step;
       if (desc_illegal) begin
         cur_q.kind <= K_END;
       end
-      cur_ready      <= 1'b0;
       cur_avail      <= ~desc_illegal;
       cur_read_index <= first_index;
       next_avail     <= 2'b00;
-      stretch_phase  <= 2'd0;
       suffix_bits    <= 6'd0;
       last_place_q   <= 10'd0;
       error_flag     <= desc_illegal;
     end
     else if (tb_done) begin
-      running    <= 1'b0;
       cur_q.kind <= K_NONE;
       error_flag <= 1'b0;
     end
@@ -1062,17 +1225,15 @@ module cabac_resid_seq
       error_flag <= 1'b1;
     end
     else if (running && advance) begin
-      cur_q <= cur_next;
+      cur_q     <= cur_next;
 
       if (mode_decode) begin
-        cur_ready      <= next_ok;
         cur_avail      <= ~next_ok;
         cur_read_index <= next_index[bin];
         next_q     <= candidate_full[bin];
         next_index <= candidate_index[bin];
         next_avail <= next_ok ? path_avail[bin] : 2'b00;
         next_conflict <= next_ok ? path_conflict[bin] : 2'b00;
-        stretch_phase <= (next_ok && path_avail[bin][0]) ? 2'd1 : 2'd0;
         if (next_q[bin].kind == K_LPOS) begin
           suffix_left <= 3'((next_q[bin].pfx > 4'd3 ? (next_q[bin].pfx >> 1) - 4'd1 : 4'd0)
                           + (next_q[bin].cnt > 4'd3 ? (next_q[bin].cnt >> 1) - 4'd1 : 4'd0));
@@ -1080,7 +1241,6 @@ module cabac_resid_seq
       end
       else if (mode_restart) begin
         if (restart_hit) begin
-          cur_ready  <= 1'b1;
           cur_avail  <= 1'b0;
           next_q     <= candidate_full[0];
           next_index <= candidate_index[0];
@@ -1098,11 +1258,7 @@ module cabac_resid_seq
           next_q     <= candidate_full[0];
           next_index <= candidate_index[0];
           next_avail <= path_avail[0];
-          if (candidate_valid[0][0] || !candidate_need[0][0]) begin
-            stretch_phase <= 2'd1;
-          end
           if (stretch_done) begin
-            cur_ready      <= ~candidate_need[0][0];
             cur_avail      <= candidate_need[0][0] & path_avail[0][0];
             cur_read_index <= candidate_index[0][0];
           end
@@ -1110,13 +1266,10 @@ module cabac_resid_seq
         else begin
           next_avail    <= path_avail[1];
           next_conflict <= path_conflict[1];
-          stretch_phase <= 2'd2;
           if (stretch_done) begin
-            cur_ready     <= 1'b1;
             cur_avail     <= 1'b0;
             next_q        <= candidate_full[1];
             next_index    <= candidate_index[1];
-            stretch_phase <= 2'd0;
           end
         end
       end
@@ -1127,7 +1280,6 @@ module cabac_resid_seq
           last_place_q <= last_place(cur_q, suffix_bits_next);
         end
         else begin
-          cur_ready     <= 1'b1;
           cur_avail     <= 1'b0;
           next_q        <= candidate_full[0];
           next_index    <= candidate_index[0];
@@ -1173,6 +1325,23 @@ module cabac_resid_seq
                         | ((cur_q.kind == K_SBF) & (next_q[bin].xs == 3'd0) & (next_q[bin].ys == 3'd0)));
   assign idle_now    = (mode_decode & ~stall & ~next_ok & ~idle_listed)
                      | (mode_stretch & ~stall & stretch_done & (stretch_phase == 2'd0) & candidate_need[0][0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (mode_q == cycle_mode(running, cur_class, cur_ready, stretch_phase))
+        else $error("cabac_resid_seq: registered cycle mode %b differs from the state", mode_q);
+    end
+  end
+
+  // Every move of the current group outside the last position goes to the
+  // group held as the next one
+  always_ff @(posedge clk) begin
+    if (!rst && running && advance && !tb_done && !level_error && !block_start && !last_ready && group_moves) begin
+      assert (!follow_one[6] && cur_next.xs == follow_one[5:3] && cur_next.ys == follow_one[2:0])
+        else $error("cabac_resid_seq: group %0d,%0d entered where %0d,%0d was expected",
+                    cur_next.xs, cur_next.ys, follow_one[5:3], follow_one[2:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
