@@ -107,7 +107,16 @@ word that holds the next unread bit, which the syntax engine finds from
 ``unread_bits``. This is the one case in which a source may lower ``valid``, or
 change its data, without a transfer.
 
-A missing bitstream word stalls decoding; it is not an error.
+A missing bitstream word stalls decoding; it is not an error. The engine
+waits for a word in any cycle in which fewer than 6 bits of its window are
+unread and no word is buffered, also where the next bin would need fewer
+(a regular bin consumes at most 6 bits, since the LPS range is at least 4).
+The syntax engine therefore offers at least one word after the last word that
+holds slice data, and keeps offering words until the last block's state word
+has been taken. Their content is ignored, and their bits count in
+``unread_bits`` like any other. The 5-cycle first-bin latency holds when the
+word after the first one is buffered by the cycle of the first bin, which a
+syntax engine that offers its words without gaps ensures.
 
 2.3 Coefficient link
 --------------------
