@@ -114,9 +114,10 @@ unread and no word is buffered, also where the next bin would need fewer
 The syntax engine therefore offers at least one word after the last word that
 holds slice data, and keeps offering words until the last block's state word
 has been taken. Their content is ignored, and their bits count in
-``unread_bits`` like any other. The 5-cycle first-bin latency holds when the
-word after the first one is buffered by the cycle of the first bin, which a
-syntax engine that offers its words without gaps ensures.
+``unread_bits`` like any other. A block whose ``bit_offset`` is 59 or more
+starts with fewer than 6 bits in its first word, so its 5-cycle first-bin
+latency holds only if the next word is buffered by the cycle of the first
+bin, which a syntax engine that offers its words without gaps ensures.
 
 2.3 Coefficient link
 --------------------
