@@ -4,3 +4,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 3,placement-3,global placement and scan stitch,-906.4,-6041043,-10.2,0.0990,,30322
 4,placement-4,global placement and scan stitch,-847.2,-5936969,-11.5,0.0996,,30425
 5,placement-5,global placement and scan stitch,-539.0,-1782118,-11.7,0.0989,,23184
+6,placement-6,global placement and scan stitch,-465.7,-1404999,-12.0,0.0987,,23518
