@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# Makefile : synthesis, layout to placement, checks and CI
+# Makefile : synthesis, layout, hand-off views, checks and CI
 # ------------------------------------------------------------------------------
 
 TOP        := cabac_top
@@ -9,6 +9,7 @@ LOGS       := $(BUILD)/logs
 SYNTH_DIR  := $(BUILD)/synth
 TRIALS     := $(BUILD)/trials
 EQ_DIR     := $(BUILD)/equivalence
+VIEWS      := $(BUILD)/views
 EARLY_DIR  := build/signoff/early
 CI_DIR     := build/ci
 
@@ -21,12 +22,12 @@ FLOW_TCL   := flow/setup.tcl flow/settings.tcl flow/kit.mk
 SDC_FUNC   := constraints/func.sdc
 CONFIG     := signoff/$(TOP).toml
 
-export PLATFORM_DIR LIBS_SS LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT TRACKS
+export PLATFORM_DIR LIBS_SS LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT RCX_RULES TRACKS
 export FLOW_OUT     := $(BUILD)
 export FLOW_SDC     := $(SDC_FUNC)
 export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth units floorplan place record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
+.PHONY: all synth units floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
 .PHONY: own-checks ci-checks
 .DELETE_ON_ERROR:
@@ -48,12 +49,17 @@ $(STAMPS)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Run one layout stage, keep its log, and show the end of it on failure.
+# Run one layout stage, keep its log with its run time and peak memory, and
+# show the end of the log on failure.
 define layout_stage
 	@mkdir -p $(LOGS)
-	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
+	$(call stage_time,$(2)) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
 	@touch $@
 endef
+
+# Run time and peak memory of a stage go to LOGS/NAME.time where GNU time is
+# installed.
+stage_time = $(if $(wildcard /usr/bin/time),/usr/bin/time -f 'wall_s %e peak_kb %M' -o $(LOGS)/$(1).time)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -130,6 +136,63 @@ floorplan: $(BUILD)/3_pdn.odb
 
 place: $(BUILD)/5_stitch.def $(BUILD)/timing.txt $(BUILD)/placement.png
 	@cat $(BUILD)/timing.txt
+
+# ------------------------------------------------------------------------------
+# Layout: clock trees, routing and GDS
+# ------------------------------------------------------------------------------
+
+$(eval $(call stamp,cts,flow/cts.tcl $(FLOW_TCL) $(SDC_FUNC) $(BUILD)/5_stitch.odb))
+$(eval $(call stamp,route,flow/route.tcl $(FLOW_TCL) $(SDC_FUNC) $(BUILD)/6_cts.odb))
+$(eval $(call stamp,finish,flow/finish.tcl $(FLOW_TCL) $(SDC_FUNC) $(BUILD)/7_route.odb))
+$(eval $(call stamp,gds,flow/gds_merge.py flow/kit.mk $(BUILD)/8_finish.def))
+
+$(BUILD)/6_cts.odb: $(STAMPS)/cts
+	$(call layout_stage,cts,6_cts)
+
+$(BUILD)/7_route.odb: $(STAMPS)/route
+	$(call layout_stage,route,7_route)
+
+$(BUILD)/8_finish.odb $(BUILD)/8_finish.def $(BUILD)/8_finish.spef $(BUILD)/8_finish.v &: $(STAMPS)/finish
+	$(call layout_stage,finish,8_finish)
+
+$(BUILD)/8_finish.gds: $(STAMPS)/gds
+	$(call stage_time,gds) klayout -zz -r flow/gds_merge.py -rd design=$(BUILD)/8_finish.def -rd top=$(TOP) \
+	    -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	    -rd empty='$(EMPTY_GDS)' -rd gds=$@ > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
+
+layout: $(BUILD)/8_finish.gds check-power-sources
+	@for stage in 6_cts 7_route 8_finish; do echo "== $$stage"; cat $(BUILD)/$$stage.txt; done
+
+# The sign-off feed points follow the power grid, so they are written anew
+# whenever the outline changes, and the layout fails while they are stale.
+power-sources: $(BUILD)/3_pdn.def
+	python3 flow/power_sources.py $(BUILD)/3_pdn.def signoff/$(TOP).power.toml
+
+check-power-sources: $(BUILD)/3_pdn.def
+	python3 flow/power_sources.py $(BUILD)/3_pdn.def $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml signoff/$(TOP).power.toml \
+	    || { echo "signoff/$(TOP).power.toml does not match the power grid: run make power-sources" >&2; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each corner's Liberty view is written in a session of its own.
+$(eval $(call stamp,views,flow/views.tcl flow/timing_model.tcl $(FLOW_TCL) $(SDC_FUNC) $(BUILD)/8_finish.odb $(BUILD)/8_finish.gds))
+
+$(VIEWS)/done: $(STAMPS)/views
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(LOGS)
+	VIEWS_OUT=$(VIEWS) $(LAYOUT) flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -30 $(LOGS)/views.log; exit 1; }
+	for corner in ss ff; do \
+	    VIEWS_OUT=$(VIEWS) FLOW_CORNER=$$corner $(LAYOUT) flow/timing_model.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/8_finish.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/8_finish.spef $(VIEWS)/$(TOP).spef
+	touch $@
+
+views: $(VIEWS)/done
+	@ls -l $(VIEWS)
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed, stitched netlist with the RTL

@@ -23,4 +23,11 @@ TECH_LEF     := $(KIT_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
 MACRO_LEFS   := $(foreach macro,$(MACROS),$(KIT_LEF)/$(macro).lef)
 RC_SCRIPT    := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
 TRACKS       := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Cell layouts and the stream's layer map. The memory macros have no layout
+# in the kit, so their cells stay empty in the GDS.
+CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+EMPTY_GDS    := fake.*

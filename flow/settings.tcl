@@ -78,3 +78,42 @@ set chain_column_width     8.0
 set scan_flop              SDFH
 set sync_first_stage       stage1
 set sync_second_stage      stage2
+
+# Clock tree, times in ps
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer       M5
+set clock_max_skew         25
+set clock_trunk_layers     M6-M7
+set clock_trunk_spacing    2
+
+# Clock tree: macro clock pins, times in ps, distances in um
+set macro_clock_pins       {clk wclk rclk}
+set macro_level_pins       {fakeregfile_64x64/rclk}
+set macro_clock_lead       40
+set macro_clock_radius     40.0
+set macro_clock_reach      50.0
+set macro_clock_buffer     BUFx8_ASAP7_75t_L
+set macro_feed_buffer      BUFx4_ASAP7_75t_L
+set macro_clock_gate       ICGx5_ASAP7_75t_L
+set clock_buffer_delay     20.0
+set clock_wire_delay       0.3
+set macro_clock_passes     6
+
+# Macro inputs
+set macro_driver_buffer    BUFx2_ASAP7_75t_L
+set macro_driver_distance  8.0
+set macro_driver_gap       0.5
+
+# Timing repair, margins in ps. Global route estimates read hold at FF up to
+# 8 ps better than extraction, hence the hold margin.
+set setup_margin           0
+set hold_margin            10
+
+# Routing
+set congestion_iterations  100
+set route_iterations       64
+
+# Finish: fill of both threshold voltages, since the filler next to a cell
+# must match its implant and the clock gates of the RTL are RVT
+set filler_cells           {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

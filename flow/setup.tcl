@@ -23,13 +23,17 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 
-# The macros have a typical view only, which stands in at both corners.
-define_corners ss ff
-foreach library [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
-    read_liberty -corner ss $library
+# The macros have a typical view only, which stands in at both corners. A
+# session that writes one corner's views reads that corner alone.
+set corners {ss ff}
+if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
+    set corners [list $::env(FLOW_CORNER)]
 }
-foreach library [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] {
-    read_liberty -corner ff $library
+define_corners {*}$corners
+foreach corner $corners {
+    foreach library [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] {
+        read_liberty -corner $corner $library
+    }
 }
 set_dont_use $dont_use
 
@@ -74,15 +78,138 @@ proc check_constrained {} {
     }
 }
 
+# The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and
+# above, so its wires are estimated as M5 (19 ohm/um) instead.
 proc load_stage {stage {constraints 1}} {
     read_db [file join $::out $stage.odb]
     if {$constraints} {
         read_constraints $::env(FLOW_SDC)
     }
     source $::env(RC_SCRIPT)
+    set_wire_rc -clock -layer $::clock_wire_layer
 }
 
 proc save_stage {stage} {
     write_db  [file join $::out $stage.odb]
     write_def [file join $::out $stage.def]
+}
+
+# One summary file a stage: setup at SS, hold at FF, cells, their area and
+# any figures that the stage adds as name value pairs
+proc record_stage {stage {figures {}}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cells 0
+    set area  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        if {[string match DECAP* [$master getName]]} continue
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set record [open [file join $::out $stage.txt] w]
+    puts $record [format "setup_ss_wns_ps     %.1f" [worst_slack -max -corner ss]]
+    puts $record [format "setup_ss_tns_ps     %.1f" [total_negative_slack -max -corner ss]]
+    puts $record [format "hold_ff_wns_ps      %.1f" [worst_slack -min -corner ff]]
+    puts $record [format "hold_ff_tns_ps      %.1f" [total_negative_slack -min -corner ff]]
+    puts $record [format "cells               %d" $cells]
+    puts $record [format "cell_area_um2       %.1f" $area]
+    foreach {name value} $figures {
+        puts $record [format "%-19s %s" $name $value]
+    }
+    close $record
+}
+
+# ------------------------------------------------------------------------------
+# Pins and drivers
+# ------------------------------------------------------------------------------
+
+proc center {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A macro input must be driven by a register or a buffer of x2 drive or more
+# within macro_driver_distance of the pin. Tied inputs never switch and pass.
+proc strong_driver {iterm} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+        return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIE* $master]} {
+        return 1
+    }
+    if {![regexp {^(SDFH|SDFL|BUF)x([0-9]+)} $master -> kind size] || $size < 2} {
+        return 0
+    }
+    expr {[distance [center $iterm] [center $driver]] <= $::macro_driver_distance}
+}
+
+# Macro inputs that break the rule above, written to a file
+proc weak_macro_inputs {file} {
+    set weak {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getName] in $::macro_clock_pins} continue
+            if {![strong_driver $iterm]} {
+                lappend weak [pin_name $iterm]
+            }
+        }
+    }
+    set record [open $file w]
+    puts $record "macro inputs without a strong driver close by: [llength $weak]"
+    foreach pin $weak {
+        puts $record $pin
+    }
+    close $record
+    return [llength $weak]
+}
+
+# Cells that touch a placement blockage (the keep-out), hold and repair
+# buffers included
+proc keepout_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] &&
+                [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+                lappend cells [$inst getName]
+            }
+        }
+    }
+    return $cells
+}
+
+# scan_en is held by case analysis, which hides its loads and slews from
+# repair, and lets timing repair shrink its tree. Sign-off still holds those
+# pins to the slew limit, so the case comes off for a repair of its own.
+proc repair_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    read_constraints $::env(FLOW_SDC)
 }

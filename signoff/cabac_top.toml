@@ -1,7 +1,11 @@
 # Tabouret-CABAC, revision A: sign-off configuration of the flat block
 
-include = "signoff/cabac_top.limits.toml"
+include = ["signoff/cabac_top.limits.toml", "signoff/cabac_top.power.toml"]
 design = "design.json"
+
+# The clock audit of the routed block ran past the default hour at 198,000
+# cells, so every time-out is tripled.
+patience = 3
 
 # Modes
 [[mode]]
@@ -59,6 +63,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after placement"
 
+# Power: activity of the bench's sustained workload; the feed points under the
+# bump pads stand in the included power file
+[power]
+workload = "test=workload"
+
+# Routed layout
 [files]
 synth = "build/flow/synth/cabac_top.v"
-def = "build/flow/5_stitch.def"
+def = "build/flow/8_finish.def"
+gds = "build/flow/8_finish.gds"
