@@ -3,5 +3,6 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2,placement-2,global placement and scan stitch,-1379.9,-9116565,-10.2,0.0997,,32200
 3,placement-3,global placement and scan stitch,-906.4,-6041043,-10.2,0.0990,,30322
 4,placement-4,global placement and scan stitch,-847.2,-5936969,-11.5,0.0996,,30425
-5,placement-5,global placement and scan stitch,-539.0,-1782118,-11.7,0.0989,,23184
-6,placement-6,global placement and scan stitch,-465.7,-1404999,-12.0,0.0987,,23518
+5,layout-1,detailed route and extraction,-829.9,-5232143,2.4,0,0,31474
+6,placement-5,global placement and scan stitch,-539.0,-1782118,-11.7,0.0989,,23184
+7,placement-6,global placement and scan stitch,-465.7,-1404999,-12.0,0.0987,,23518
