@@ -302,6 +302,11 @@ module cabac_level_asm
   assign ts_first  = rem_step(rem_now, bypass_bins[0], 2'd1);
   assign ts_second = rem_step(rem_t'(ts_first[REM_BITS-1:0]), bypass_bins[1], 2'd1);
 
+  // Remainder begun in a sign cycle
+  logic [REM_BITS:0] ts_carry;
+
+  assign ts_carry = rem_step(rem_start, bypass_bins[1], 2'd1);
+
   // ---------------------------------------------------------------------------
   // Signs
   // ---------------------------------------------------------------------------
@@ -364,9 +369,10 @@ module cabac_level_asm
   assign qs_view      = (started || (cur.dec && cur.pos == 4'd15)) ? qs_run : cur.qs;
   assign qs_high_view = started ? qs_high : file_qs_high;
 
-  logic ts_beyond;
-  logic ts_need_sign;
-  logic item_complete;
+  logic       ts_beyond;
+  logic       ts_need_sign;
+  logic       item_complete;
+  logic [4:0] next_big;
 
   assign ts_beyond = block.ts & ((cur.pass1_end == 5'h1F) | ({1'b0, work_item} > cur.pass1_end));
 
@@ -388,7 +394,10 @@ module cabac_level_asm
                   & rem_nonzero(first_done ? rem_t'(step_first[REM_BITS-1:0]) : rem_t'(step_second[REM_BITS-1:0]));
     item_done     = 1'b0;
     take_two      = 1'b0;
-    if (!(block.ts && ts_sign)) begin
+    if (block.ts && ts_sign) begin
+      take_two = (next_big != 5'd16);
+    end
+    else begin
       if (work_phase == PH_REM || work_phase == PH_DEC) begin
         item_done = first_done | second_done;
         take_two  = ~first_done | ts_need_sign;
@@ -416,7 +425,6 @@ module cabac_level_asm
   end
 
   // Next item after this one
-  logic [4:0] next_big;
   logic [2:0] follow_phase;
   logic [3:0] follow_item;
 
@@ -496,10 +504,13 @@ module cabac_level_asm
           end
           qs_run  <= qs_view;
         end
+        // A sign left over from the last cycle takes bin 0 and the next
+        // remainder starts with bin 1. One bin never ends a remainder, since
+        // Rice parameter 1 always adds a suffix bit.
         if (block.ts && ts_sign) begin
           negative[work_item] <= bypass_bins[0];
           ts_sign             <= 1'b0;
-          rem_q               <= rem_start;
+          rem_q               <= rem_t'(ts_carry[REM_BITS-1:0]);
           item                <= next_big[3:0];
           phase               <= PH_REM;
         end

@@ -631,13 +631,11 @@ module cabac_level_buf
       end
 
       if (drop) begin
-        drain_active <= 1'b0;
-        out_valid    <= 1'b0;
-        walk_more    <= 1'b0;
-        if (walk_more) begin
-          state[drain_buf] <= ST_FREE;
-          older_buf        <= ~drain_buf;
-        end
+        drain_active     <= 1'b0;
+        out_valid        <= 1'b0;
+        walk_more        <= 1'b0;
+        state[drain_buf] <= ST_FREE;
+        older_buf        <= ~drain_buf;
       end
       else if (!drain_active) begin
         if (any_full) begin
@@ -662,17 +660,16 @@ module cabac_level_buf
           else begin
             walk_row <= walk_row + 2'd1;
           end
-          // The buffer is free once its last word is read. The word waits in
-          // the output register, and the RAM keeps it until its next read.
-          if (drain_last) begin
-            state[drain_buf] <= ST_FREE;
-            older_buf        <= ~drain_buf;
-          end
         end
         else if (out_valid && wr_ready) begin
           out_valid <= 1'b0;
+          // The last word waits at the RAM output, where a row write of the
+          // next block would replace it, so the buffer is freed only once the
+          // FIFO has taken the word.
           if (!walk_more) begin
-            drain_active <= 1'b0;
+            drain_active     <= 1'b0;
+            state[drain_buf] <= ST_FREE;
+            older_buf        <= ~drain_buf;
           end
         end
       end
