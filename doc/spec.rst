@@ -420,8 +420,10 @@ first power figure and not taken from the stock grid.
 =============
 
 The ``clk_core`` tree starts at its south pin and runs a trunk up the middle
-of the die on M6 and M7, with double width and double spacing, tapping into
-each band. The clock pins of the level RAMs, the init table and the snapshot
+of the die on M6 and M7 with double spacing, tapping into each band. The
+kit's width tables hold no double width on these layers (M6 allows 0.032,
+0.16 and 0.288 um), and the router tapered a double-width trunk to the
+minimum, so the trunk keeps the minimum width. The clock pins of the level RAMs, the init table and the snapshot
 stores, and the write clocks of the context RAMs, are balanced about 40 ps
 ahead of the registers around them. That lead meets the macros' 50 ps input
 hold by clock arrival instead of hold buffers, and gives their read paths the
@@ -429,6 +431,13 @@ same 40 ps (section 12.4). The read clocks of the context RAMs are balanced
 with the registers, because their read address is steered by the bin decoded
 at the end of the cycle. Their seven read-address and enable pins get hold
 buffers instead.
+
+The tree builder would clock the macros from their units' clock gates over
+long wires, up to 398 ps after their registers (run record ``layout-1``).
+Each macro clock pin is therefore taken off the tree before it is built and
+fed afterwards from the tree net whose arrival lies nearest to the mean of the
+registers around the macro less its lead, through a copy of the unit's clock
+gate where it has one and a BUFx8 beside the pin.
 
 The ``clk_recon`` tree serves about 350 registers along the east edge. Clock
 nets meet 70 ps transition at SS, and the registers on port paths are
