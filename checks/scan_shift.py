@@ -41,15 +41,21 @@ def connectivity(design, outputs):
 
 
 def from_scan_enable(design, net):
-    """True when the net is scan_en or is driven from it through buffers."""
-    drivers = design.__dict__.setdefault("buffer_drivers", {
-        pins.get("Y"): pins.get("A") for master, pins in design.instances.values() if BUFFER.match(master)})
+    """True when the net is scan_en or is driven from it through buffers and
+    an even number of inverters."""
+    if not hasattr(design, "enable_drivers"):
+        design.enable_drivers = {
+            pins.get("Y"): (pins.get("A"), 1 if INVERTER.match(master) else 0)
+            for master, pins in design.instances.values() if BUFFER.match(master) or INVERTER.match(master)}
+    drivers = design.enable_drivers
     seen = set()
+    inversions = 0
     while net and net not in seen:
         if net == "scan_en":
-            return True
+            return inversions % 2 == 0
         seen.add(net)
-        net = drivers.get(net)
+        net, inverted = drivers.get(net, (None, 0))
+        inversions += inverted
     return False
 
 
