@@ -127,9 +127,12 @@ $(BUILD)/placement.png: $(STAMPS)/picture
 	PICTURE_DEF=$(BUILD)/5_stitch.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -30 $(LOGS)/picture.log; exit 1; }
 
-# Coarser copy of the picture for a run record: make record-picture RUN=name
-record-picture: $(BUILD)/5_stitch.def
-	PICTURE_DEF=$(BUILD)/5_stitch.def PICTURE_PNG=runs/$(RUN).png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+# Coarser copy of the picture for a run record: make record-picture RUN=name,
+# with RECORD_STAGE=8_finish for the routed layout
+RECORD_STAGE ?= 5_stitch
+
+record-picture: $(BUILD)/$(RECORD_STAGE).def
+	PICTURE_DEF=$(BUILD)/$(RECORD_STAGE).def PICTURE_PNG=runs/$(RUN).png PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/record_picture.log 2>&1 || { tail -30 $(LOGS)/record_picture.log; exit 1; }
 
 floorplan: $(BUILD)/3_pdn.odb
