@@ -36,8 +36,8 @@ stage of the flow, which is named.
        75% context coded and reports regular-bin efficiency.
      - ``model/tests/test_steps.py``, the idle-cycle assertion in
        ``cabac_resid_seq``, ``test=workload`` (both figures), the run records
-       ``placement-2`` and ``placement-3`` in runs/ (loop at SS, which still
-       misses the period: open)
+       ``placement-2`` to ``placement-6`` and ``layout-2`` in runs/ (loop at
+       SS, which still misses the period: open)
    * - R2 Template edges read at group start stall every transition and miss
        the corner neighbor
      - In an 8x8 block, sig at local (3, 3) of group (0, 0) waits 8 cycles for
@@ -136,7 +136,9 @@ stage of the flow, which is named.
      - medium
      - In revision A, drive every macro input from a register or buffer of
        at least x2 drive within a few um of the pin.
-     - open: routed run (revision A's transition at macro pins), open:
+     - run records ``layout-1`` and ``layout-2`` (every switching macro input
+       has its own BUFx2, and the flow's check finds no weak driver), open:
+       revision A's transition at macro pins in a whole sign-off run, and
        revision B (before and after figures)
    * - R12 The three macros of the front touch
      - Side by side they take 3 x 8.36 = 25.08 um, and the pin edge of the
@@ -144,8 +146,8 @@ stage of the flow, which is named.
      - medium
      - Place two back to back with their pins facing out and the third
        facing a 10 um channel, about 35 x 47 um in all.
-     - ``checks/floorplan_check.py`` (orientation and channels), open:
-       routed run (global route overflow)
+     - ``checks/floorplan_check.py`` (orientation and channels), run records
+       ``layout-1`` and ``layout-2`` (global route ends without overflow)
    * - R13 Five engines do not fit the band floorplan
      - If an engine synthesizes below about 9,300 cells, the sizing rule
        picks 5 engines. Bands of about 41 um are then lower than a 42 um
@@ -155,8 +157,8 @@ stage of the flow, which is named.
      - Keep the sizing rule. With 5 engines the level RAMs of adjacent bands
        are staggered in x and overhang their bands, and with 3 engines the
        bands are taller.
-     - run records ``placement-2`` and ``placement-3`` in runs/ (engine count,
-       still open because every count lies far above 48,000 cells),
+     - run records ``placement-2`` and ``placement-5`` in runs/ (every count
+       lies far above 48,000 cells, and the rule picks 3 engines),
        ``checks/floorplan_check.py`` at that count
    * - R14 A save that waits only on row r - 2 can deadlock (found by the
        reference model while it generated the configuration cases, after the
