@@ -6,3 +6,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 5,layout-1,detailed route and extraction,-829.9,-5232143,2.4,0,0,31474
 6,placement-5,global placement and scan stitch,-539.0,-1782118,-11.7,0.0989,,23184
 7,placement-6,global placement and scan stitch,-465.7,-1404999,-12.0,0.0987,,23518
+8,layout-2,detailed route and extraction,-368.8,-1101319,1.0,0,0,24259
