@@ -26,7 +26,7 @@ assembly forms the Rice and Exp-Golomb remainders and the signs, with sign
 hiding, into ping-pong level buffers.
 
 The block is built flat as one level, ``cabac_top``, in the ASAP7 PDK. At
-about 48,000 cells (plan estimate) and 19 macros, a flat block places and
+about 48,000 cells (plan estimate) and 15 to 23 macros, a flat block places and
 routes in minutes, times the engine boundaries without budgets, and gives the
 revision B ECO a single database. The RTL keeps the hierarchy of section 2.
 ``ENGINES`` is set once, after the first synthesis, to the count whose cell
@@ -340,11 +340,13 @@ clocks run at 100 MHz from the tester, and the resets are held inactive.
 ---------------------
 
 The outline follows the data flow from the syntax engines on the west edge
-to the inverse quantizer on the east edge. The core is a rectangle of about
-149 x 194 um, taller than wide at 1.30:1 (section 12.1). It is cut into four
-horizontal bands, one per engine, with engine 0 in the south band and engine 3
-in the north band. Bands 1 and 2 are taller than bands 0 and 3 because the
-front takes part of their area (section 12.2).
+to the inverse quantizer on the east edge. The core is a rectangle taller
+than wide at 1.30:1, planned at about 149 x 194 um for four engines (section
+12.1) and 173.9 x 226.3 um for the three engines of ``layout-2``. It is cut
+into horizontal bands, one per engine, with engine 0 in the south band. The
+front lies at mid-height, across the boundary of the two middle bands with
+four engines and within the middle band with three, and the bands that hold
+it are taller by its area (section 12.2).
 
 Within a band the units lie from west to east in the order of the data: the
 link registers against the west edge, the arithmetic decoder with the context
