@@ -114,6 +114,14 @@ set hold_margin            10
 set congestion_iterations  100
 set route_iterations       64
 
-# Finish: fill of both threshold voltages, since the filler next to a cell
-# must match its implant and the clock gates of the RTL are RVT
-set filler_cells           {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Finish: fill of all three threshold voltages, since the filler next to a
+# cell must match its implant, the late paths are SLVT and the clock gates of
+# the RTL are RVT
+set filler_cells           {
+    DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L  DECAPx4_ASAP7_75t_L  DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L    FILLERxp5_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL
+    FILLER_ASAP7_75t_SL   FILLERxp5_ASAP7_75t_SL
+    DECAPx10_ASAP7_75t_R  DECAPx6_ASAP7_75t_R  DECAPx4_ASAP7_75t_R  DECAPx2_ASAP7_75t_R  DECAPx1_ASAP7_75t_R
+    FILLER_ASAP7_75t_R    FILLERxp5_ASAP7_75t_R
+}
