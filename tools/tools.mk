@@ -6,8 +6,10 @@
 # SYNTH_* variables that the Makefile exports.
 SYNTHESIS       := gatesyn tools/synth.tcl
 
-# Layout (laypnr) runs the flow's Tcl scripts, one session a stage.
+# Layout (laypnr) runs the flow's Tcl scripts, one session a stage, with the
+# tool's own settings read after each stage's database.
 LAYOUT          := laypnr -exit
+export LAYOUT_SETTINGS := tools/layout_settings.tcl
 
 # Equivalence (eqcheck): reference from the RTL, then the job below. The tool
 # refuses paths through a link and inputs in its working folder, so it runs in
