@@ -18,7 +18,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_TCL   := flow/setup.tcl flow/settings.tcl flow/kit.mk
+FLOW_TCL   := flow/setup.tcl flow/settings.tcl flow/kit.mk $(LAYOUT_SETTINGS)
 SDC_FUNC   := constraints/func.sdc
 CONFIG     := signoff/$(TOP).toml
 

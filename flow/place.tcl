@@ -13,4 +13,11 @@ check_constrained
 global_placement -timing_driven -density $place_density
 check_supplies
 
+# Repair on placement estimates, with ideal clocks: slew and load limits
+# first, then setup, then legal sites for the cells that repair added
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
 save_stage 4_place

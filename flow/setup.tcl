@@ -82,6 +82,9 @@ proc check_constrained {} {
 # above, so its wires are estimated as M5 (19 ohm/um) instead.
 proc load_stage {stage {constraints 1}} {
     read_db [file join $::out $stage.odb]
+    if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+        source $::env(LAYOUT_SETTINGS)
+    }
     if {$constraints} {
         read_constraints $::env(FLOW_SDC)
     }
