@@ -26,7 +26,7 @@ module cabac_coef_out (
   input  logic        scan_en
 );
 
-  logic [73:0] entry [8];
+  logic [7:0][73:0] entry;
 
   logic [3:0]  write_count;
   logic [3:0]  write_gray;
@@ -144,7 +144,8 @@ module cabac_coef_out (
   // Each entry has its own clock gate, opened by the write to it, in place
   // of a load enable on all of its 74 flops.
   for (genvar k = 0; k < 8; k++) begin : entries
-    logic entry_clock;
+    logic        entry_clock;
+    logic [73:0] stored;
 
     cabac_clock_gate write_gate (
       .clk     (clk_core),
@@ -154,8 +155,10 @@ module cabac_coef_out (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry[k] <= {wr_info, wr_data};
+      stored <= {wr_info, wr_data};
     end
+
+    assign entry[k] = stored;
   end
 
   // ---------------------------------------------------------------------------
