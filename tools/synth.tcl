@@ -76,7 +76,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 
 # A trial build may replace the constraints' clocks by one relaxed period, to
 # size the logic apart from the cost of a missed clock.
-set options [list -stages $out/stages]
+set options [list -stages $out/stages -effort high]
 if {[info exists ::env(SYNTH_PERIOD)] && $::env(SYNTH_PERIOD) ne ""} {
     lappend options -period $::env(SYNTH_PERIOD)
 }
