@@ -18,6 +18,23 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 # Every port that switches gets a buffer at its pin, which sign-off asks for.
 # Clock inputs and scan_en, held by case analysis, are left out.
 buffer_ports
+
+# The scan outputs are constant under the functional case analysis, so port
+# buffering passes them over. Each gets its buffer at the pin here. Repair
+# may size it, since a pin beside a macro leaves the nearest row far away.
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set driver [net_driver [$bterm getNet]]
+    if {$driver eq ""} {
+        error "cts: [$bterm getName] has no driver"
+    }
+    set box [$bterm getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $scan_out_buffer -net [get_nets -of_objects [get_pins [pin_name $driver]]] \
+        -location [list $x $y] -buffer_name scan_out_buffer -net_name scan_out_drive
+}
+
 detailed_placement
 estimate_parasitics -placement
 

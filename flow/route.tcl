@@ -52,22 +52,44 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # ------------------------------------------------------------------------------
-# Hold on extracted wires
+# Repair on extracted wires
 # ------------------------------------------------------------------------------
 
-# Global route estimates read hold a few ps better than extraction, so hold
-# is timed again on extracted wires and mended in place where it fails. The
-# timer takes the extracted wires only from a SPEF read back in.
+# Global route estimates differ from extraction by a few ps in both
+# directions, so setup and hold are timed again on extracted wires, and one
+# round of repair with an incremental route mends the endpoints that fail.
+# The timer takes the extracted wires only from a SPEF read back in.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/7_route.spef
 read_spef $out/7_route.spef
-set hold_routed [worst_slack -min -corner ff]
-puts [format "route: hold at FF on extracted wires %.1f ps" $hold_routed]
 
-if {$hold_routed < 0} {
+set setup_routed [worst_slack -max -corner ss]
+set hold_routed  [worst_slack -min -corner ff]
+puts [format "route: setup at SS %.1f ps, hold at FF %.1f ps on extracted wires" $setup_routed $hold_routed]
+
+# A routed repair of the layout tool's own, where its settings give one,
+# takes the place of the round below.
+if {[info commands routed_repair] ne ""} {
+    if {$setup_routed < 0 || $hold_routed < 0} {
+        remove_fillers
+        routed_repair
+        filler_placement $filler_cells
+        check_supplies
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $out/7_route.spef
+        read_spef $out/7_route.spef
+        puts [format "route: setup at SS %.1f ps, hold at FF %.1f ps after repair" \
+            [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+    }
+} elseif {$setup_routed < 0 || $hold_routed < 0} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin
+    if {$setup_routed < 0} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {$hold_routed < 0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     repair_scan_enable
     detailed_placement
     global_route -end_incremental
@@ -78,7 +100,8 @@ if {$hold_routed < 0} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/7_route.spef
     read_spef $out/7_route.spef
-    puts [format "route: hold at FF after repair %.1f ps" [worst_slack -min -corner ff]]
+    puts [format "route: setup at SS %.1f ps, hold at FF %.1f ps after repair" \
+        [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 }
 
 # The kit's technology LEF has no antenna rules, so this counts what the
@@ -95,5 +118,6 @@ if {[file exists $out/route_drc.rpt]} {
     close $report
 }
 
-record_stage 7_route [list router_violations $violations antenna_nets $antennas hold_ff_routed_ps $hold_routed]
+record_stage 7_route [list router_violations $violations antenna_nets $antennas setup_ss_routed_ps $setup_routed \
+    hold_ff_routed_ps $hold_routed]
 save_stage 7_route

@@ -238,6 +238,13 @@ foreach inst [$block getInsts] {
 read_constraints $::env(FLOW_SDC)
 check_constrained
 detailed_placement
+
+# Setup once more on the legal placement with the chains in, since
+# legalizing and stitching take back about 30 ps of what the first repair
+# gained
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_supplies
 save_stage 5_stitch
 write_verilog $out/5_stitch.v

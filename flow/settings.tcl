@@ -100,6 +100,9 @@ set clock_buffer_delay     20.0
 set clock_wire_delay       0.3
 set macro_clock_passes     6
 
+# Scan output port buffers
+set scan_out_buffer        BUFx2_ASAP7_75t_L
+
 # Macro inputs
 set macro_driver_buffer    BUFx2_ASAP7_75t_L
 set macro_driver_distance  8.0
