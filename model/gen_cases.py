@@ -360,6 +360,18 @@ def sbt_blocks(link):
     link.block(0, 5, 3, sbt_mts=True, levels=placed_levels(16, 8, [(15, 7, 1)]))
 
 
+def stale_edge_blocks(link):
+    # The transform-skip block leaves the edge store of group row 4 tagged
+    # with group (3, 4). The next block never reaches its own group (3, 4),
+    # so group (2, 4) must read that store as zero. The group left before
+    # (2, 4) lies in another row.
+    link.block(0, 4, 5, transform_skip=True,
+               levels=placed_levels(16, 32, [(15, 16, 2), (15, 17, -1), (15, 18, 3), (15, 19, 1),
+                                             (14, 17, 1), (2, 3, 1)]))
+    link.block(0, 5, 5, levels=placed_levels(32, 32, [(12, 12, 1), (11, 16, 1), (11, 18, -1), (10, 17, 2),
+                                                      (9, 19, 1), (1, 1, 1)]))
+
+
 def blocks(table):
     generator = random.Random(303)
     links = [Link(generator) for _ in range(ENGINES)]
@@ -420,6 +432,7 @@ def blocks(table):
         link = min(links[0], links[2], key=lambda candidate: candidate.regular + candidate.bypass)
         link.block(count % 3, generator.randrange(3, 6), generator.randrange(3, 6), "dense", qp=22)
     links[0].block(0, 4, 3, "natural", bdpcm=True)
+    stale_edge_blocks(links[0])
     return [[link.packets for link in links]]
 
 
