@@ -6,9 +6,10 @@
 """Write the sign-off power sources of cabac_top from its power grid DEF.
 
 Each rail is fed from bump pads on a 50 um grid, the VSS grid shifted by
-half a pitch in x and y from the VDD grid. A pad is moved in x onto the
-nearest M9 strap of its rail, and the points of that strap under the pad
-become the rail's sources.
+half a pitch in x and y from the VDD grid. The pads of both rails together
+are centred on the die, so that no edge lies further from a pad than the
+other. A pad is moved in x onto the nearest M9 strap of its rail, and the
+points of that strap under the pad become the rail's sources.
 """
 
 import argparse
@@ -17,7 +18,7 @@ import re
 PAD_PITCH = 50.0
 PAD_SIZE = 16.0
 LAYER = "M9"
-OFFSETS = {"VDD": (0.5, 0.5), "VSS": (1.0, 1.0)}
+OFFSETS = {"VDD": (0.0, 0.0), "VSS": (0.5, 0.5)}
 POINTS_PER_PAD = 3
 
 
@@ -38,6 +39,11 @@ def read_straps(path):
     return die, straps
 
 
+def array_start(low, high):
+    steps = int((high - low - PAD_SIZE) // (PAD_PITCH / 2))
+    return low + (high - low - steps * PAD_PITCH / 2) / 2
+
+
 def pad_sources(die, straps, net):
     x_low, y_low, x_high, y_high = die
     vertical = [strap for strap in straps if strap[0] == strap[2]]
@@ -46,9 +52,9 @@ def pad_sources(die, straps, net):
     half = PAD_SIZE / 2
     x_offset, y_offset = OFFSETS[net]
     points = []
-    y = y_low + y_offset * PAD_PITCH
+    y = array_start(y_low, y_high) + y_offset * PAD_PITCH
     while y + half <= y_high:
-        x = x_low + x_offset * PAD_PITCH
+        x = array_start(x_low, x_high) + x_offset * PAD_PITCH
         while x + half <= x_high:
             strap = min(vertical, key=lambda item: abs(item[0] - x))
             strap_x = strap[0]

@@ -59,7 +59,7 @@ set m7_pitch               10.8
 set m7_offset              1.0
 set mesh_width             1.6
 set mesh_spacing           1.6
-set mesh_pitch             21.6
+set mesh_pitch             10.8
 set mesh_offset            2.0
 set m6_m7_cut_pitch        0.078
 set m8_m9_cut_pitch        0.114
