@@ -52,17 +52,66 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # ------------------------------------------------------------------------------
-# Repair on extracted wires
+# Extraction
 # ------------------------------------------------------------------------------
 
-# Global route estimates differ from extraction by a few ps in both
-# directions, so setup and hold are timed again on extracted wires, and one
-# round of repair with an incremental route mends the endpoints that fail.
 # The timer takes the extracted wires only from a SPEF read back in.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/7_route.spef
 read_spef $out/7_route.spef
 
+# ------------------------------------------------------------------------------
+# Threshold voltage recovery
+# ------------------------------------------------------------------------------
+
+# Synthesis and repair take SLVT cells wherever a path is late, and leave
+# more of them than the specification's share allows. Cells with the most
+# slack go back to their LVT twin, which has the same footprint and pins, so
+# no wire changes. A swap stands only if its outputs keep the recovery
+# margin, and swapping stops once the share is at the target. The repair
+# below then mends what the swaps cost through the input loads they change.
+remove_fillers
+
+set threshold_cells {}
+set cell_count      0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    incr cell_count
+    if {![string match *_SL [$master getName]]} continue
+    set twin [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+    if {$twin eq "NULL"} continue
+    lappend threshold_cells [list [output_slack $inst] $inst $master $twin]
+}
+
+set slvt_cells [llength $threshold_cells]
+set slvt_limit [expr {int($vt_share_target * $cell_count)}]
+set swaps      0
+foreach entry [lsort -real -decreasing -index 0 $threshold_cells] {
+    if {$slvt_cells <= $slvt_limit} break
+    lassign $entry slack inst master twin
+    if {$slack < $vt_recovery_margin} break
+    $inst swapMaster $twin
+    if {[output_slack $inst] < $vt_recovery_margin} {
+        $inst swapMaster $master
+        continue
+    }
+    incr slvt_cells -1
+    incr swaps
+}
+puts [format "route: %d cells back to LVT, SLVT %.1f%% of %d cells, setup at SS %.1f ps" \
+    $swaps [expr {100.0 * $slvt_cells / $cell_count}] $cell_count [worst_slack -max -corner ss]]
+
+filler_placement $filler_cells
+check_supplies
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# Global route estimates differ from extraction by a few ps in both
+# directions, so setup and hold are timed again on extracted wires, and the
+# endpoints that fail are repaired with an incremental route.
 set setup_routed [worst_slack -max -corner ss]
 set hold_routed  [worst_slack -min -corner ff]
 puts [format "route: setup at SS %.1f ps, hold at FF %.1f ps on extracted wires" $setup_routed $hold_routed]

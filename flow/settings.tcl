@@ -113,6 +113,11 @@ set macro_driver_gap       0.5
 set setup_margin           0
 set hold_margin            10
 
+# Threshold voltage recovery after routing: SLVT share of the cells to stop
+# at (the limit is 32%), and setup slack in ps that a swapped cell keeps
+set vt_share_target        0.28
+set vt_recovery_margin     30.0
+
 # Routing
 set congestion_iterations  100
 set route_iterations       64

@@ -142,6 +142,20 @@ proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Worst setup slack at the outputs of an instance (a large value where none
+# is timed)
+proc output_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
