@@ -17,7 +17,7 @@ PATTERN_BITS = 64
 SHIFT_PERIOD_NS = 10.0
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_")
-INVERTER = re.compile(r"^INV\w*_ASAP7_")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_")
 ENABLE_GATE = re.compile(r"AND2x\d+_ASAP7_75t_")
 
 

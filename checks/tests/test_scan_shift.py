@@ -24,6 +24,7 @@ def netlist(changes=None):
     enable = {name: "scan_en" for name in ("f0", "f1", "f2", "g0", "g1")}
     enable.update(changes.get("enable", {}))
     g1_input = changes.get("g1_input", "g0_q")
+    inverter = changes.get("inverter", "INVx1_ASAP7_75t_L")
     return f"""\
 module tiny (clk_core, clk_recon, scan_en, scan_in, scan_out);
  input clk_core;
@@ -42,7 +43,7 @@ module tiny (clk_core, clk_recon, scan_en, scan_in, scan_out);
 
  TIELOx1_ASAP7_75t_L tie (.L(low));
  SDFHx1_ASAP7_75t_L f0 (.CLK(clk_core), .QN(f0_q), .D(f2_q), .SE({enable['f0']}), .SI(scan_in[0]));
- INVx1_ASAP7_75t_L inv (.A(f0_q), .Y(f1_d));
+ {inverter} inv (.A(f0_q), .Y(f1_d));
  SDFHx1_ASAP7_75t_L f1 (.CLK(clk_core), .QN(f1_q), .D(f0_q), .SE({enable['f1']}), .SI(f1_d));
  SDFHx1_ASAP7_75t_L f2 (.CLK(clk_core), .QN(f2_q), .D(f1_q), .SE({enable['f2']}), .SI(f1_q));
  BUFx2_ASAP7_75t_L scan_out_buffer_0 (.A(f2_q), .Y(scan_out[0]));
@@ -77,6 +78,11 @@ class ScanShiftTest(unittest.TestCase):
 
     def test_good_chains_pass(self):
         code, output = self.run_check()
+        self.assertEqual(code, 0, output)
+
+    # Timing repair may size a chain inverter up to a clock inverter cell
+    def test_clock_inverter_in_chain_passes(self):
+        code, output = self.run_check(changes={"inverter": "CKINVDCx20_ASAP7_75t_L"})
         self.assertEqual(code, 0, output)
         self.assertIn("2 of 2 chains shift exactly", output)
 
