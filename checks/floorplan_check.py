@@ -292,6 +292,30 @@ class Checker:
             net = pin_nets.get((driver[0], INPUT_PINS[driver[1]]))
         return None
 
+    # Scan inputs and ports behind a net. Timing repair may put buffers and
+    # inverters into a chain, and the chain ends in an AND gate with the
+    # scan enable.
+    def behind(self, net, pin_nets, flops):
+        loads = []
+        ports = []
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for component, pin in self.design["nets"].get(net, []):
+                if component == "PIN":
+                    ports.append(pin)
+                    continue
+                master = self.design["components"].get(component, ("",))[0]
+                if pin == "SI" and component in flops:
+                    loads.append(component)
+                elif pin == "A" and re.match(r"((CK)?INV|BUF|HB|AND2)", master):
+                    pending.append(pin_nets.get((component, "Y")))
+        return loads, ports
+
     def check_chains(self):
         pin_nets = {}
         drivers = {}
@@ -315,8 +339,7 @@ class Checker:
             net = pin_nets.get(("PIN", port))
             members = []
             while net is not None:
-                loads = [component for component, pin in self.design["nets"][net]
-                         if pin == "SI" and component in flops]
+                loads, _ports = self.behind(net, pin_nets, flops)
                 if len(loads) != 1:
                     break
                 flop = loads[0]
@@ -329,12 +352,8 @@ class Checker:
             if not members:
                 continue
             chains[chain] = members
-            last_net = pin_nets.get((members[-1], "QN"))
-            ends = [component for component, pin in self.design["nets"].get(last_net, [])
-                    if component != "PIN" and pin == "A"]
-            out_nets = [pin_nets.get((component, "Y")) for component in ends]
-            if not any(("PIN", f"scan_out[{chain}]") in self.design["nets"].get(net, []) for net in out_nets) and \
-                    ("PIN", f"scan_out[{chain}]") not in self.design["nets"].get(last_net, []):
+            _loads, ports = self.behind(pin_nets.get((members[-1], "QN")), pin_nets, flops)
+            if f"scan_out[{chain}]" not in ports:
                 self.fail(f"chains: chain {chain} does not reach scan_out[{chain}]")
             if first in members[-1].split(".")[-1]:
                 self.fail(f"chains: chain {chain} ends on the first stage {members[-1]}")

@@ -71,6 +71,8 @@ def layout(changes=None):
         "u_b.gate": "ICGx1_ASAP7_75t_R + PLACED ( 91000 5000 ) N",
         "scan_out_buffer_0": "BUFx2_ASAP7_75t_L + PLACED ( 8000 5000 ) N",
     }
+    if changes.get("buffered"):
+        components["repair_buffer"] = "BUFx2_ASAP7_75t_L + PLACED ( 5500 5270 ) N"
     for index in range(122):
         components[f"fill_{index}"] = f"FILL_TEST + PLACED ( 2000 {45000 + index * 400} ) N"
     if "fill" in changes:
@@ -104,6 +106,10 @@ def layout(changes=None):
     nets = [f"    - scan_in[0] ( PIN scan_in[0] ) ( {chain0[0]} SI ) + USE SIGNAL ;\n"]
     for index, (source, target) in enumerate(zip(chain0, chain0[1:])):
         extra = " ( u_a.inv A )" if source == "u_a.sync.stage1" else ""
+        if index == 0 and changes.get("buffered"):
+            nets.append(f"    - chain_{index} ( {source} QN ) ( repair_buffer A ){extra} + USE SIGNAL ;\n")
+            nets.append(f"    - chain_{index}_buffered ( repair_buffer Y ) ( {target} SI ) + USE SIGNAL ;\n")
+            continue
         nets.append(f"    - chain_{index} ( {source} QN ) ( {target} SI ){extra} + USE SIGNAL ;\n")
     if "u_a.sync.stage1" in chain0[:-1]:
         nets.append("    - sync_d ( u_a.inv Y ) ( u_a.sync.stage2 D ) + USE SIGNAL ;\n")
@@ -175,6 +181,11 @@ class FloorplanCheckTest(unittest.TestCase):
 
     def test_pin_layer(self):
         self.assert_fails("not M4 or M6", {"pins": {"se_desc_valid[0]": ("M5", 0, 20000)}})
+
+    # Timing repair may buffer the net between two chain flops
+    def test_buffered_chain_passes(self):
+        code, output = self.run_check({"buffered": True})
+        self.assertEqual(code, 0, output)
 
     def test_chain_count(self):
         self.assert_fails("1 stitched, 2 wanted", {"no_chain1": True})
