@@ -45,6 +45,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset $m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -49,6 +49,7 @@ set m5_width               0.12
 set m5_spacing             0.072
 set m5_pitch               5.4
 set m5_offset              0.3
+set macro_m5_pitch         1.08
 set m6_width               0.288
 set m6_spacing             0.096
 set m6_pitch               5.4
