@@ -53,7 +53,7 @@ reason = "FIFO reset request and answer levels, held until the other side has an
 
 [[crossing]]
 scheme = "qualified"
-from = ["*entry"]
+from = ["*coef_out.entries*.stored"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
 # Scan added in layout
