@@ -36,8 +36,10 @@ stage of the flow, which is named.
        75% context coded and reports regular-bin efficiency.
      - ``model/tests/test_steps.py``, the idle-cycle assertion in
        ``cabac_resid_seq``, ``test=workload`` (both figures), the run records
-       ``placement-2`` to ``placement-6`` and ``layout-2`` in runs/ (loop at
-       SS, which still misses the period: open)
+       ``placement-2`` to ``placement-7`` and ``layout-3`` in runs/ (loop at
+       SS met after routing). Open: random transform-skip blocks whose group
+       (0, 0) is not coded trip the idle-cycle assertion, so one idle cycle
+       there is not in the list; no committed case holds such a block.
    * - R2 Template edges read at group start stall every transition and miss
        the corner neighbor
      - In an 8x8 block, sig at local (3, 3) of group (0, 0) waits 8 cycles for

@@ -342,7 +342,7 @@ clocks run at 100 MHz from the tester, and the resets are held inactive.
 The outline follows the data flow from the syntax engines on the west edge
 to the inverse quantizer on the east edge. The core is a rectangle taller
 than wide at 1.30:1, planned at about 149 x 194 um for four engines (section
-12.1) and 173.9 x 226.3 um for the three engines of ``layout-2``. It is cut
+12.1) and 173.8 x 226.0 um for the three engines of ``layout-3``. It is cut
 into horizontal bands, one per engine, with engine 0 in the south band. The
 front lies at mid-height, across the boundary of the two middle bands with
 four engines and within the middle band with three, and the bands that hold
@@ -409,14 +409,17 @@ level RAMs of adjacent bands are staggered in x and each overhangs its band.
 9 Power grid
 ============
 
-The grid has M1 and M2 rails, M5 and M6 straps that also cross the macros and
-reach their M4 supply pins, M7 straps, and a mesh on M8 and M9. Signals use M1
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and a mesh on M8
+and M9. Over each macro, M5 straps of both rails every 1.08 um reach its M4
+supply pins, since the 5.4 um pitch of the core grid left one strap of each
+rail to a context RAM. Signals use M1
 to M7 only. Each rail is fed from the chip's bumps over the block on a pitch
 of 50 um per rail, which sign-off models as the points of the M9 straps under
-each 16 um bump pad. The static drop of each rail is held to 3% of the SS
-supply, shared out between the levels of the grid as section 12.5 derives.
-The block draws about 2.5 W/mm2 at SS, so the mesh pitch is set from the
-first power figure and not taken from the stock grid.
+each 16 um bump pad. The pads of both rails together are centred on the
+die. The static drop of each rail is held to 3% of the SS supply, shared out
+between the levels of the grid as section 12.5 derives. The mesh has 1.6 um
+straps of each rail every 10.8 um on M8 and M9, so that every bump pad has
+a strap of its rail under it.
 
 10 Clock tree
 =============
@@ -499,9 +502,8 @@ At U = 54% and an aspect ratio H / W = 1.30 the core is:
 Sized with plain flip-flops, the same outline would have started at 57%. The
 table below holds the plan's figures and those of the synthesized RTL, from
 which the flow sets the outline by the same formula. ``placement-2`` is the
-first synthesis of the complete RTL and ``placement-5`` the latest (run records
-in runs/). The synthesized engines are about three times the planned size, so
-the outline is not final. It is frozen at RTL freeze.
+first synthesis of the complete RTL and ``placement-5`` the last before RTL
+freeze (run records in runs/).
 
 .. table:: Area and outline
 
@@ -514,7 +516,14 @@ the outline is not final. It is frozen at RTL freeze.
    ``placement-2``    167,750      14,246       20,576       8,403        203.96 x 265.14  54.0%
    ``placement-3``    150,593      15,062       19,041       8,403        198.50 x 258.12  54.0%
    ``placement-5``    107,634      13,000       14,389       6,531        173.56 x 225.72  54.0%
+   RTL freeze         108,002      13,069       14,448       6,531        173.77 x 225.99  54.0%
    =================  ===========  ===========  ===========  ===========  ===============  ===========
+
+The RTL is frozen at commit ``fda3095``, whose last change moved the
+coefficient FIFO's entries into generate blocks of their own. Its synthesis
+(``layout-3``) sets the outline above, inside a die of 175.93 x 228.15 um
+(40,139 um2), which is frozen with it. From freeze on, an RTL change needs a
+reason from a report, a review or a failing test, recorded in runs/.
 
 12.2 Band heights
 -----------------
@@ -605,8 +614,15 @@ get 1,176 ps to their synchronizers.
 
 Long paths are fixed in the RTL until placed timing at SS, with scan flops,
 clock gates, derates and uncertainty, is within 5% of the period (59 ps).
-LVT is the default threshold voltage. SLVT cells are kept to at most 32% of
-the cells, and RVT or delay cells serve as hold buffers.
+Flops, clock buffers and most logic are LVT. Synthesis and timing repair
+take SLVT logic cells on late paths, and RVT or delay cells serve as hold
+buffers. SLVT cells must stay at or below 32% of the cells of the routed
+layout. After routing, the SLVT cells with the most setup slack go back to
+their LVT twins, which have the same footprint, until the share is 28%, and
+each swapped cell keeps 30 ps of slack. Timing repair already runs at
+placement, on placement estimates with ideal clocks, and again after scan
+stitching, so that the placed figure is the one that the clock trees start
+from.
 
 12.4 Hold and transition margins
 --------------------------------
@@ -643,7 +659,11 @@ out between the levels of the grid as listed below.
 The macros draw 6 x 1.5 + 6 x 1.0 + 2 x 1.0 + 0.5 = 17.5 mW with 3 engines.
 With 40 to 60 mW of logic and clock (plan estimate) the block draws 57.5 to
 77.5 mW, which is 1.5 to 2.0 W/mm2 over the 0.0392 mm2 core of
-``placement-5`` and up to about 123 mA per rail at 0.63 V.
+``placement-5`` and up to about 123 mA per rail at 0.63 V. Sign-off took
+80.0 mW for the routed layout of ``layout-3`` and measured 1.94% of drop on
+VDD and 2.52% on VSS, both at cells beside a context RAM. Before the mesh
+pitch was halved and the macro straps were added, the same block dropped
+5.30% and 5.55% (run record ``signoff-1``).
 
 13 Revision B
 =============
