@@ -7,3 +7,6 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 6,placement-5,global placement and scan stitch,-539.0,-1782118,-11.7,0.0989,,23184
 7,placement-6,global placement and scan stitch,-465.7,-1404999,-12.0,0.0987,,23518
 8,layout-2,detailed route and extraction,-368.8,-1101319,1.0,0,0,24259
+9,placement-7,global placement and scan stitch,3.4,0,-11.0,0.0991,,24079
+10,layout-3,detailed route and extraction,15.9,0,7.8,0,0,24374
+11,signoff-1,whole sign-off run of the layout of 3900b1e,-88.2,-141900,1.6,0,0,24000
