@@ -82,3 +82,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_engine_mbin_per_s"
 min = 850
+
+# Outline at RTL freeze: die 175.93 x 228.15 um, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 40140
