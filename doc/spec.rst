@@ -522,8 +522,13 @@ freeze (run records in runs/).
 The RTL is frozen at commit ``fda3095``, whose last change moved the
 coefficient FIFO's entries into generate blocks of their own. Its synthesis
 (``layout-3``) sets the outline above, inside a die of 175.93 x 228.15 um
-(40,139 um2), which is frozen with it. From freeze on, an RTL change needs a
-reason from a report, a review or a failing test, recorded in runs/.
+(40,139 um2), which is frozen with it. From freeze on, the flow's settings
+hold the outline as fixed figures (3,218 sites by 837 rows, with a 1.08 um
+margin) rather than computing it from the synthesized area, so a later
+netlist starts at whatever utilization results, which the floorplan check
+reports. The die area is also a goal of the locked limits (at most
+40,140 um2). From freeze on, an RTL change needs a reason from a report, a
+review or a failing test, recorded in runs/.
 
 12.2 Band heights
 -----------------

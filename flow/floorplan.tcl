@@ -17,7 +17,7 @@ proc microns {value} { expr {double($value) / $::dbu} }
 proc units {value} { expr {round($value * $::dbu)} }
 
 # ------------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline and the area it starts with
 # ------------------------------------------------------------------------------
 
 # Every flop is counted as the scan flop that replaces it after the floorplan.
@@ -43,14 +43,10 @@ foreach library [$db getLibs] {
 set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
 
-set keepout_area [expr {$keepout_size * $keepout_size}]
-set core_area    [expr {($cell_area + $macro_area) / $utilization + $keepout_area}]
-set core_width   [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height  [expr {$core_width * $aspect_ratio}]
-set sites        [expr {int(ceil($core_width / $site_width))}]
-set rows         [expr {int(ceil($core_height / $row_height))}]
-set core_width   [expr {$sites * $site_width}]
-set core_height  [expr {$rows * $row_height}]
+set sites       $core_sites
+set rows        $core_rows
+set core_width  [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]

@@ -11,9 +11,14 @@ set threads                8
 # twin; the RVT library is read for the clock gate of the RTL alone
 set dont_use               {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
-# Floorplan: outline
+# Floorplan: outline, fixed at RTL freeze. The synthesized cells (14,448.2 um2,
+# flops counted as scan flops) and macros (6,530.8 um2) at 54% utilization,
+# plus the 20 x 20 um keep-out, give 39,250 um2 of core; at 1.3:1 that rounds
+# up to 3,218 sites by 837 rows (173.772 x 225.990 um). The 1.08 um margin
+# makes the die 175.932 x 228.150 um. Later netlists keep this outline.
 set utilization            0.54
-set aspect_ratio           1.30
+set core_sites             3218
+set core_rows              837
 set core_margin            1.08
 set site_name              asap7sc7p5t
 
