@@ -29,7 +29,7 @@ export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: all synth units floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
-.PHONY: own-checks ci-checks
+.PHONY: own-checks ci-checks signoff routed-checks
 .DELETE_ON_ERROR:
 
 all: place
@@ -303,6 +303,46 @@ endef
 
 own-checks: check-tests
 	$(call run_checks,$(OWN_CHECKS))
+
+# Own checks on the routed layout, with the extracted parasitics
+ROUTED_CHECKS := CHECK_STAGE=8_finish CHECK_SPEF=$(BUILD)/8_finish.spef
+
+routed-checks: check-tests
+	$(call run_checks,$(OWN_CHECKS),$(ROUTED_CHECKS))
+
+# ------------------------------------------------------------------------------
+# Whole sign-off of every configuration, outside CI
+# ------------------------------------------------------------------------------
+
+# Each configuration gets a whole run of its own, one after the other, with
+# its figures recorded in runs/signoff.csv. Only SIGNOFF PASS counts: an OPEN
+# verdict, a pending own check or any failure fails the target after every
+# run and check has been made. The own checks are called as a plain make, so
+# that make -n signoff only prints the runs.
+SIGNOFF_CONFIGS := $(CONFIG)
+SIGNOFF_JOBS    ?= 6
+SIGNOFF_DIR     := build/signoff
+
+signoff: layout views
+	@verdicts=""; status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    echo "==== signoff $$name"; \
+	    signoff run $$config -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/whole-$$name \
+	        > $(SIGNOFF_DIR)/whole-$$name.log 2>&1; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR)/whole-$$name.log | tail -1); \
+	    [ -n "$$verdict" ] || verdict="no verdict (see $(SIGNOFF_DIR)/whole-$$name.log)"; \
+	    grep -E '^(FAIL|ERROR|open) ' $(SIGNOFF_DIR)/whole-$$name.log; \
+	    verdicts="$$verdicts\n$$name: $$verdict"; \
+	    [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	done; \
+	echo "==== own checks on the routed layout"; \
+	make --no-print-directory routed-checks > $(SIGNOFF_DIR)/own-checks.log 2>&1; checks=$$?; \
+	grep -E '^(====|failed|.*listed as pending)' $(SIGNOFF_DIR)/own-checks.log; \
+	if [ $$checks -ne 0 ]; then verdicts="$$verdicts\nown checks: FAIL"; status=1; \
+	elif grep -q 'listed as pending' $(SIGNOFF_DIR)/own-checks.log; then verdicts="$$verdicts\nown checks: OPEN"; status=1; \
+	else verdicts="$$verdicts\nown checks: PASS"; fi; \
+	printf "$$verdicts\n"; exit $$status
 
 # The simulations of the stitched netlist are quick enough for every landing.
 ci-checks:
