@@ -27,7 +27,7 @@ export FLOW_OUT     := $(BUILD)
 export FLOW_SDC     := $(SDC_FUNC)
 export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth units floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
+.PHONY: all synth units unit-sizes floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
 .PHONY: own-checks ci-checks signoff routed-checks
 .DELETE_ON_ERROR:
@@ -92,6 +92,11 @@ units: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	@mkdir -p $(LOGS)
 	$(SYNTH_ENV) SYNTH_UNITS=1 SYNTH_OUT=$(TRIALS)/units $(SYNTHESIS) \
 	    > $(LOGS)/units.log 2>&1 || { tail -30 $(LOGS)/units.log; exit 1; }
+
+# Unit size tables of the specification, from the unit build, with the flat
+# build as its last row
+unit-sizes: units synth
+	python3 tools/unit_sizes.py $(TRIALS)/units/cells_by_module.txt doc/unit_sizes.rst --flat $(SYNTH_DIR)/cells.txt
 
 # ------------------------------------------------------------------------------
 # Layout
