@@ -50,43 +50,12 @@ elements of VVC and their hardware generation, sections 3.2 and 3.3.
 2 Units and pipeline
 ====================
 
-Each engine (``cabac_engine``) contains the units in the table below. The
-cell counts are plan estimates that the first synthesis replaces.
-
-.. table:: Units of one engine
-
-   ===================  ====================  ===============================================  =====
-   Unit                 Module                Function                                         Cells
-   ===================  ====================  ===============================================  =====
-   Link interface       ``cabac_link``        packet demux, bitstream buffer, state register   1,200
-   Arithmetic decoder   ``cabac_arith``       64-bit window, bins, renormalization, update     1,500
-   Context store        ``cabac_ctx_store``   context RAMs, read-ahead, forwarding             1,800
-   Context selection    ``cabac_ctx_select``  context indices, quantizer state, templates      1,800
-   Residual sequencer   ``cabac_resid_seq``   scan order, passes, bin budget                   900
-   Level assembly       ``cabac_level_asm``   Rice parameter, remainders, signs, sign hiding   1,300
-   Level buffer         ``cabac_level_buf``   level RAMs, coded-group map, edge stores, drain  1,000
-   Coefficient output   ``cabac_coef_out``    8-word asynchronous FIFO, reset handshake        1,100
-   ===================  ====================  ===============================================  =====
-
-The front (``cabac_front``) contains the units below, again with planned cell
-counts.
-
-.. table:: Units of the front
-
-   ======================  ====================  ==========================================  =====
-   Unit                    Module                Function                                    Cells
-   ======================  ====================  ==========================================  =====
-   Configuration           ``cabac_cfg``         packet parsing, per-engine slice settings   1,500
-   Context initialization  ``cabac_ctx_init``    init table, initialization sequence         1,200
-   Snapshot                ``cabac_snapshot``    snapshot stores, save and restore           800
-   Pipeline registers      ``cabac_front``       one register stage each way to the engines  1,000
-   ======================  ====================  ==========================================  =====
-
-Four engines and the front add up to about 47,000 cells, of which about
-11,000 are flip-flops (plan estimates). Every cell that is not inferred sits
-behind a wrapper. ``cabac_ctx_ram``, ``cabac_level_ram``, ``cabac_init_ram``
-and ``cabac_snap_ram`` wrap the macros of section 5, ``cabac_clock_gate`` wraps
-the integrated clock gate, and ``cabac_sync`` is the two-flop synchronizer.
+Each engine (``cabac_engine``) contains the units of the first table of
+section 2.1, and the front (``cabac_front``) those of the second. Every cell
+that is not inferred sits behind a wrapper. ``cabac_ctx_ram``,
+``cabac_level_ram``, ``cabac_init_ram`` and ``cabac_snap_ram`` wrap the
+macros of section 5, ``cabac_clock_gate`` wraps the integrated clock gate,
+and ``cabac_sync`` is the two-flop synchronizer.
 
 A descriptor from ``cabac_link`` starts the residual sequencer. Context
 selection and the context store supply one context per cycle to the
@@ -99,6 +68,106 @@ while the engine is idle.
 The 5 cycles allowed from acceptance to the first regular bin are taken by
 acceptance, descriptor decode, the read of the first candidates, the context
 register and the bin itself.
+
+2.1 Unit sizes
+--------------
+
+The sizes of the units were measured on the frozen RTL (section 12.1) by a
+synthesis that keeps every module (``make units``, run record ``units-1``),
+so each cell is counted in the unit whose RTL holds it, together with the
+wrappers below it. Cells are standard cells without the macros, and area is
+their area in um2 with plain flip-flops, before the scan swap. Every
+flip-flop is a DFFHQN, whose only output is inverted, so most flip-flops
+come with an inverter. The column without buffers and inverters leaves these
+out. The plan's estimate of each unit stands beside its measurement.
+
+.. include:: unit_sizes.rst
+
+The block row of the last table is the planned size of the block, in place
+of the plan's estimate of 47,000 cells and 11,000 flip-flops for four
+engines. The layout takes the flat synthesis of the same RTL, which
+``layout-3`` used and ``units-1`` repeated with the same result. It has the
+same 13,069 flip-flops but 5,448 more cells (5.3%) and 556 um2 more area
+(4.3%).
+
+The difference is timing. With every module kept, synthesis maps each module
+apart, so a path that crosses a unit border cannot be restructured as a
+whole, and its estimate of the layout misses the core clock by 138 ps. The
+flat synthesis misses by 22 ps on the same latest path, which runs from the
+sequencer's descriptor register through level assembly into its working
+levels. It spends the extra cells on speed. Cells other than buffers and
+inverters rise by 5,335 and buffers and inverters by 113 only. SLVT cells
+rise by 7,124 (31.7% of the cells against 26.4%), and wide AND-OR cells
+(AO32, AO331, AO332) fall by 4,199 while two-input cells (AND2, OR2, AO21,
+OA21, NAND2) rise by 6,417. The flat netlist keeps the unit names of its
+registers but not of its logic cells, so its extra cells cannot be assigned
+to units.
+
+2.2 Growth over the plan
+------------------------
+
+An engine comes to about three times the 10,600 cells of the plan. The clock
+accounts for little of it. With the core clock relaxed to 3,000 ps, the same
+build gives 29,948 cells per engine, so the 850 MHz clock costs about 3,200
+cells per engine, most of them in level assembly (run record ``units-1``).
+The rest is logic that the regular-bin loop needs in parallel to decode one
+bin per cycle, and registers that hold whole groups and group edges. The
+causes for each unit that exceeds its estimate are given below. They come
+from the unit's RTL and from the flip-flop counts by register of the same
+synthesis.
+
+.. table:: Causes of growth
+
+   ==================  ==========================================================================
+   Unit                Cause
+   ==================  ==========================================================================
+   Context store       The seven coded-subblock flag contexts and the six of bin 0 of the y prefix
+                       are mirrored in 364 flip-flops (13 contexts of 28 bits), written through
+                       from the engine and from the front. For each of the two candidates, the
+                       index is compared with all 13 and with the last written context, and the
+                       probability sum is formed, before the bin selects one.
+   Context selection   The context index is formed five times in parallel, for the four
+                       candidates of the read-ahead and for the anchor step. Template sums over
+                       the edge registers are formed for all 16 positions of the current group at
+                       once and for positions 14 and 15 of the next group. These are 18 sums of
+                       five 3-bit neighbors, each with its excess sum beside it. Most flip-flops
+                       are the level file (96) and the kept inner sums (78).
+   Residual sequencer  The read-ahead forms the successors of two base steps for both outcomes of
+                       the undecided bin, so the step transition is built four times, each time
+                       giving an 85-bit step record with its read addresses and word conflicts.
+                       The current step (85 bits) and the two next steps (170 bits) are 255 of
+                       the flip-flops.
+   Level assembly      Two bypass bins a cycle step a remainder twice in a chain, and the result is
+                       written into any of 16 working levels of 16 bits. The Rice parameter reads
+                       five template neighbors of the current item through 16-way selects of 6
+                       bits. Each of the four transform-skip mapping stages compares a 16-bit
+                       level with the larger of two neighbors and decrements it, and each row word
+                       forms 2 \|level\| - 1 under dependent quantization and negates four
+                       16-bit levels. The working levels with their flags (320 flip-flops) and
+                       the output rows, which let the next stretch start while the rows are
+                       written (304), are most of the flip-flops.
+   Level buffer        The 16 edge stores of section 3.4 take 944 flip-flops. A row store holds
+                       62 bits (columns 0 and 1, their signs, the corner, the writer's position
+                       and a valid flag) and a column store 56. The current and the next group
+                       each read them through an 8-way AND-OR select of 110 bits, with a bypass
+                       of the group just left, and each store has three write sources (the group
+                       left, and the mapped rows and columns of transform skip). The two
+                       coded-group maps take 128 flip-flops, and the drain finds the next coded
+                       group with a 64-bit priority encoder.
+   Coefficient output  The eight FIFO entries of 74 bits (64 data, 10 info) and the output register
+                       take 666 flip-flops, and each entry has its own clock gate. The unit is 13%
+                       over its estimate.
+   Snapshot            The record of row starts (16 flags and the lowest row not started), the two
+                       8-bit row tags and the arbitration of the engines' save and restore
+                       requests make the unit 20% larger than its estimate.
+   Pipeline registers  Each engine has its own registered write port into its context RAMs (64
+                       data, 6 address, select and two half masks), 219 flip-flops for three
+                       engines, beside the registered packets (138) and the returned read word
+                       (64).
+   ==================  ==========================================================================
+
+The link interface, the arithmetic decoder, the configuration and the context
+initialization stay below their estimates.
 
 3 The regular-bin loop
 ======================
@@ -533,41 +602,45 @@ review or a failing test, recorded in runs/.
 12.2 Band heights
 -----------------
 
-The cell area is shared out in proportion to the planned cell counts, 10,600
-per engine and 4,500 for the front. An engine then needs about 1,582 um2 of
-cells and 1,873 um2 of macros, 3,455 um2 in all, and the front about 672 um2
-of cells and 913 um2 of macros, 1,585 um2 in all. At 54% across the 149 um
-width these take:
+The cell area of the flat synthesis, 14,448 um2 with scan flops (section
+12.1), is shared out in proportion to the measured areas with scan flops of
+section 2.1. An engine then needs 4,644 um2 of cells and 1,873 um2 of
+macros, 6,517 um2 in all. The front, with the reset synchronizers of the top
+level, needs 515 um2 of cells and 913 um2 of macros, 1,428 um2 in all. At 54%
+across the 173.77 um width of the core these take:
 
 .. math::
 
-   h_{engine} = \frac{3{,}455}{0.54 \times 149} = 42.9\ \mathrm{um}, \qquad
-   h_{front} = \frac{1{,}585}{0.54 \times 149} = 19.7\ \mathrm{um}, \qquad
-   h_{keepout} = \frac{400}{149} = 2.7\ \mathrm{um}
+   h_{engine} = \frac{6{,}517}{0.54 \times 173.77} = 69.45\ \mathrm{um}, \qquad
+   h_{front} = \frac{1{,}428}{0.54 \times 173.77} = 15.22\ \mathrm{um}, \qquad
+   h_{keepout} = \frac{400}{173.77} = 2.30\ \mathrm{um}
 
-The sum is 4 x 42.9 + 19.7 + 2.7 = 194 um. Equal density alone would make
-bands 0 and 3 about 43 um high, which leaves a 42 um level RAM no room for its
-halo. The outer bands are therefore set by the level RAM, 42 um plus a 2.5 um
-halo toward the inner band, since the core edge bounds the other side. Bands
-1 and 2 share the rest and carry the front. The heights and densities that
-result are given below (plan estimates).
+The sum is 3 x 69.45 + 15.22 + 2.30 = 225.87 um, against a core height of
+225.99 um. The floorplan sets the bands by the macros instead. The middle
+band grows by the area of the front's macro block with its halos (40.08 x
+47.0 um), which is 10.84 um of height, and the three bands share the rest
+equally. Each engine band is thus 2.27 um taller than its cells need, and
+the front's cells take 4.38 um of band 1 beyond the height that it adds. The
+keep-out lies wholly in band 0 (y = 42.93 to 62.91 um). The bands and the
+density that the shares above give them are listed below, from the
+floorplan record of ``units-1``, which the fixed outline makes equal to that
+of ``layout-3``.
 
 .. table:: Bands
 
-   ====  ==============  ======  ========  ========  =======
-   Band  y (um)          Height  Keep-out  Content   Density
-                         (um)    (um2)     (um2)
-   ====  ==============  ======  ========  ========  =======
-   0     0 to 44.5       44.5    153       3,455     53.3%
-   1     44.5 to 97.0    52.5    247       4,247     56.1%
-   2     97.0 to 149.5   52.5    0         4,247     54.3%
-   3     149.5 to 194.0  44.5    0         3,455     52.1%
-   ====  ==============  ======  ========  ========  =======
+   ====  ================  ======  ========  ========  =======
+   Band  y (um)            Height  Keep-out  Content   Density
+                           (um)    (um2)     (um2)
+   ====  ================  ======  ========  ========  =======
+   0     0 to 71.72        71.72   399       6,517     54.0%
+   1     71.72 to 154.27   82.56   0         7,945     55.4%
+   2     154.27 to 225.99  71.72   0         6,517     52.3%
+   ====  ================  ======  ========  ========  =======
 
 The front's macro block is 35 um wide, being two 8.36 um macros back to back,
 a 10 um channel and the third 8.36 um macro. It is 47 um high, the 42 um init
-table with 2.5 um of halo on each side, and spans 23.5 um of each of bands 1
-and 2 around their boundary at y = 97 um.
+table with 2.5 um of halo on each side, and is centred at mid-height
+(y = 113.0 um) in band 1.
 
 12.3 Timing budgets
 -------------------
