@@ -114,9 +114,11 @@ set macro_driver_buffer    BUFx2_ASAP7_75t_L
 set macro_driver_distance  8.0
 set macro_driver_gap       0.5
 
-# Timing repair, margins in ps. Global route estimates read hold at FF up to
+# Timing repair, margins in ps. Routed setup at SS spread by 18.7 ps across
+# placements of one netlist, so every repair aims 20 ps above zero, which lets
+# a second placement close too. Global route estimates read hold at FF up to
 # 8 ps better than extraction, hence the hold margin.
-set setup_margin           0
+set setup_margin           20
 set hold_margin            10
 
 # Threshold voltage recovery after routing: SLVT share of the cells to stop
