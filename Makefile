@@ -185,22 +185,40 @@ check-power-sources: $(BUILD)/3_pdn.def
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each corner's Liberty view is written in a session of its own.
-$(eval $(call stamp,views,flow/views.tcl flow/timing_model.tcl $(FLOW_TCL) $(SDC_FUNC) $(BUILD)/8_finish.odb $(BUILD)/8_finish.gds))
+# Views of one revision: $(1) its folder under the views, $(2) its routed
+# stage (path without extension), $(3) and $(4) its func and shift SDC. Each
+# mode's SDC and each corner's Liberty view is written in a session of its
+# own. The kit has one extraction corner, so the SS and FF parasitics are the
+# same extraction under each corner's name.
+VIEW_SCRIPTS := flow/views.tcl flow/views_sdc.tcl flow/timing_model.tcl
 
-$(VIEWS)/done: $(STAMPS)/views
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(LOGS)
-	VIEWS_OUT=$(VIEWS) $(LAYOUT) flow/views.tcl > $(LOGS)/views.log 2>&1 || { tail -30 $(LOGS)/views.log; exit 1; }
+define revision_views
+$$(eval $$(call stamp,views_$(1),$(VIEW_SCRIPTS) $(FLOW_TCL) $(3) $(4) $(2).odb $(2).gds $(2).spef))
+
+$(VIEWS)/$(1)/done: $(STAMPS)/views_$(1)
+	rm -rf $(VIEWS)/$(1) && mkdir -p $(VIEWS)/$(1) $(LOGS)
+	VIEWS_DB=$(2).odb VIEWS_OUT=$(VIEWS)/$(1) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 \
+	    || { tail -30 $(LOGS)/views_$(1).log; exit 1; }
+	VIEWS_DB=$(2).odb VIEWS_OUT=$(VIEWS)/$(1) VIEWS_MODE=func FLOW_SDC=$(3) $(LAYOUT) flow/views_sdc.tcl \
+	    > $(LOGS)/views_$(1)_func.log 2>&1 || { tail -30 $(LOGS)/views_$(1)_func.log; exit 1; }
+	VIEWS_DB=$(2).odb VIEWS_OUT=$(VIEWS)/$(1) VIEWS_MODE=shift FLOW_SDC=$(4) $(LAYOUT) flow/views_sdc.tcl \
+	    > $(LOGS)/views_$(1)_shift.log 2>&1 || { tail -30 $(LOGS)/views_$(1)_shift.log; exit 1; }
 	for corner in ss ff; do \
-	    VIEWS_OUT=$(VIEWS) FLOW_CORNER=$$corner $(LAYOUT) flow/timing_model.tcl > $(LOGS)/views_$$corner.log 2>&1 \
-	        || { tail -30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	    VIEWS_DB=$(2).odb VIEWS_SPEF=$(2).spef VIEWS_OUT=$(VIEWS)/$(1) FLOW_SDC=$(3) FLOW_CORNER=$$$$corner \
+	        $(LAYOUT) flow/timing_model.tcl > $(LOGS)/views_$(1)_$$$$corner.log 2>&1 \
+	        || { tail -30 $(LOGS)/views_$(1)_$$$$corner.log; exit 1; }; \
+	    cp $(2).spef $(VIEWS)/$(1)/cabac_top_$$$$corner.spef; \
 	done
-	cp $(BUILD)/8_finish.gds $(VIEWS)/$(TOP).gds
-	cp $(BUILD)/8_finish.spef $(VIEWS)/$(TOP).spef
-	touch $@
+	cp $(2).gds $(VIEWS)/$(1)/cabac_top.gds
+	touch $$@
+endef
 
-views: $(VIEWS)/done
-	@ls -l $(VIEWS)
+$(eval $(call revision_views,revision_a,$(BUILD)/8_finish,constraints/func.sdc,constraints/shift.sdc))
+
+VIEW_REVISIONS := revision_a
+
+views: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS)/$(revision)/done)
+	@ls -l $(foreach revision,$(VIEW_REVISIONS),$(VIEWS)/$(revision))
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed, stitched netlist with the RTL

@@ -8,7 +8,7 @@
 # add the port driver's delay to every arc of the model.
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set ::clock_tree_built 1
-read_db $out/8_finish.odb
+read_db $::env(VIEWS_DB)
 
 set views  $::env(VIEWS_OUT)
 set corner $::env(FLOW_CORNER)
@@ -23,5 +23,5 @@ close $sdc
 read_constraints $views/model_$corner.sdc
 file delete $views/model_$corner.sdc
 
-read_spef $out/8_finish.spef
+read_spef $::env(VIEWS_SPEF)
 write_timing_model -corner $corner -library_name cabac_top_$corner $views/cabac_top_$corner.lib

@@ -1,14 +1,13 @@
 # ------------------------------------------------------------------------------
-# views.tcl : abstract, netlist and constraints for hand-off
+# views.tcl : abstract and netlist for hand-off
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set ::clock_tree_built 1
-load_stage 8_finish
+read_db $::env(VIEWS_DB)
 
 set views $::env(VIEWS_OUT)
 file mkdir $views
 
 write_abstract_lef -bloat_occupied_layers $views/cabac_top.lef
 write_verilog -remove_cells $filler_cells $views/cabac_top.v
-write_sdc -no_timestamp $views/cabac_top.sdc
