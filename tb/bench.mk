@@ -19,7 +19,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports
+.PHONY: bench bench-build bench-ports bench-range
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
@@ -43,3 +43,15 @@ bench-ports:
 bench: bench-ports $(BENCH_PROGRAM)
 	python3 tb/run_bench.py --command '$(BENCH_PROGRAM) {args} $(BENCH_ARGS)' --logs $(BENCH_BUILD)/runs \
 	  --jobs $(BENCH_JOBS) --budget 40 $(if $(BENCH_ONLY),--only $(BENCH_ONLY))
+
+# Reconstruction clock range, outside the sign-off runs
+BENCH_RANGE_PERIODS ?= 1.1765 1.4286 1.85 1.9 2.35
+BENCH_RANGE_ENDS    ?= 1.1765 2.35
+
+bench-range: bench-ports $(BENCH_PROGRAM)
+	python3 tb/run_bench.py --command '$(BENCH_PROGRAM) {args} $(BENCH_ARGS)' --logs $(BENCH_BUILD)/range \
+	  --jobs $(BENCH_JOBS) \
+	  $(foreach period,$(BENCH_RANGE_PERIODS),--run '+test=workload +recon_period_ns=$(period)') \
+	  $(foreach period,$(BENCH_RANGE_ENDS),--run '+test=reset_core +rotations=3 +recon_period_ns=$(period)' \
+	    --run '+test=reset_recon +rotations=3 +recon_period_ns=$(period)' --run '+test=stalls +seed=20 +recon_period_ns=$(period)')
+

@@ -504,6 +504,184 @@ module cabac_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Slice end and clock range
+  // ---------------------------------------------------------------------------
+
+  int  stream_limit [SLOTS];
+  int  slice_end_words   = -1;
+  real recon_periods [$];
+  real recon_period_next = 0.0;
+
+  task automatic choose_stream_and_clock();
+    string text;
+    int    start;
+    recon_periods.delete();
+    recon_period_next = 0.0;
+
+    // Words offered after the last word that holds bits of a stream's last
+    // block; without the option the whole case stream is offered
+    if (!$value$plusargs("slice_end_words=%d", slice_end_words) || slice_end_words < 0)
+      slice_end_words = -1;
+
+    // One clk_recon period for each rotation, separated by commas
+    if ($value$plusargs("recon_periods=%s", text)) begin
+      start = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text.getc(i) == ",") begin
+          recon_periods.push_back(text.substr(start, i - 1).atoreal());
+          start = i + 1;
+        end
+      foreach (recon_periods[i])
+        if (recon_periods[i] <= 0.0) begin
+          fail($sformatf("bad recon_periods value '%s'", text));
+          finish_fail();
+        end
+      recon_period_ns = recon_periods[0];
+    end
+  endtask
+
+  // The last word of a stream is the one that holds the last bit consumed by
+  // its last transform block
+  task automatic limit_streams();
+    for (int s = 0; s < SLOTS; s++) begin
+      int last_block;
+      int last_word;
+      stream_limit[s] = words[s].size();
+      if (slice_end_words < 0)
+        continue;
+      last_block = -1;
+      for (int i = 0; i < packets[s].size(); i++)
+        if (is_block(packets[s][i].data))
+          last_block = i;
+      if (last_block < 0)
+        continue;
+      last_word = packets[s][last_block].first_word;
+      if (packets[s][last_block].consumed > 0)
+        last_word += (int'(packets[s][last_block].data[30:25]) + packets[s][last_block].consumed - 1) / 64;
+      if (last_word + 1 + slice_end_words < stream_limit[s])
+        stream_limit[s] = last_word + 1 + slice_end_words;
+      if (trace)
+        $display("TRACE slot %0d: stream ends after word %0d of %0d", s, stream_limit[s] - 1, words[s].size());
+    end
+  endtask
+
+  // A new clk_recon period starts with each rotation, between phases, while
+  // every FIFO is empty
+  task automatic switch_recon_period(int phase);
+    int rotation;
+    if (recon_periods.size() == 0 || file_phase[phase] != 0)
+      return;
+    rotation = phase / (phases / rotations);
+    if (rotation >= recon_periods.size() || recon_periods[rotation] == recon_period_ns)
+      return;
+    recon_period_next = recon_periods[rotation];
+    wait (recon_period_ns == recon_period_next);
+    $display("clk_recon period %0.4f ns from %s, rotation %0d", recon_period_ns, now_text(), rotation);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset edges at the ports
+  // ---------------------------------------------------------------------------
+
+  // Edges are counted from each change of a reset input. A change at the time
+  // of a rising edge of its own clock may or may not be taken by that edge, so
+  // for such a change the exact checks are skipped and iq_coef_valid may fall
+  // one edge early or late.
+  int                 core_since        = 0;
+  bit                 core_clean        = 1'b0;
+  bit                 core_fell         = 1'b0;
+  int                 recon_since       = 0;
+  bit                 recon_clean       = 1'b0;
+  int                 recon_after_core  = -1;
+  int                 core_edge_checks  = 0;
+  int                 core_close_checks = 0;
+  int                 core_first_access = 0;
+  int                 recon_edge_checks = 0;
+  int                 cross_edge_checks = 0;
+  logic [ENGINES-1:0] iq_valid_before   = '0;
+  logic [ENGINES-1:0] iq_ready_before   = '0;
+
+  always @(rst_core_n) begin
+    core_since = 0;
+    core_clean = core_rise_time > 0.0 && core_rise_time != $realtime;
+    core_fell  = !rst_core_n;
+  end
+
+  always @(rst_recon_n) begin
+    recon_since = 0;
+    recon_clean = recon_rise_time > 0.0 && recon_rise_time != $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    core_since++;
+    if (core_fell && core_since == 3)
+      recon_after_core = 0;
+  end
+
+  always @(posedge clk_recon) begin
+    recon_since++;
+    if (recon_after_core >= 0)
+      recon_after_core++;
+  end
+
+  // The se_* outputs close at the third rising edge after rst_core_n falls and
+  // reopen at the fourth after it rises; se_bits_ready reopens there, since
+  // the reset empties the bitstream buffer.
+  always @(negedge clk_core) begin
+    if (core_clean && core_fell && core_since == 2 && (se_desc_ready | se_bits_ready | se_state_valid) != '0)
+      core_close_checks++;
+    if (core_clean && core_fell && core_since >= 3 && (se_desc_ready !== '0 || se_bits_ready !== '0 || se_state_valid !== '0))
+      fail($sformatf("se_* ready or valid not 0 after rising edge %0d of clk_core since rst_core_n fell", core_since));
+    if (core_clean && !core_fell && core_since <= 3 && (se_desc_ready !== '0 || se_bits_ready !== '0 || se_state_valid !== '0))
+      fail($sformatf("se_* ready or valid already 1 after rising edge %0d of clk_core since rst_core_n rose", core_since));
+    if (core_clean && !core_fell && core_since == 4) begin
+      core_edge_checks++;
+      if (se_bits_ready !== '1)
+        fail($sformatf("se_bits_ready is %b after the fourth rising edge of clk_core since rst_core_n rose, not all 1", se_bits_ready));
+      if ((se_bits_valid & se_bits_ready) != '0)
+        core_first_access++;
+    end
+  end
+
+  // iq_coef_valid closes at the third rising clk_recon edge after rst_recon_n
+  // falls, and at the third after the edge at which the core side closes
+  // when rst_core_n falls. Only there may it fall without a transfer.
+  always @(negedge clk_recon) begin
+    bit recon_edge;
+    bit cross_edge;
+    recon_edge = !rst_recon_n && (recon_clean ? recon_since == 3 : recon_since >= 2 && recon_since <= 4);
+    cross_edge = recon_after_core >= 0 && (core_clean ? recon_after_core == 3 : recon_after_core >= 2 && recon_after_core <= 4);
+    if (recon_clean && !rst_recon_n && recon_since >= 3 && iq_coef_valid !== '0)
+      fail($sformatf("iq_coef_valid is %b after rising edge %0d of clk_recon since rst_recon_n fell", iq_coef_valid, recon_since));
+    if (recon_clean && !rst_recon_n && recon_since == 3)
+      recon_edge_checks++;
+    if (core_clean && recon_after_core == 3) begin
+      cross_edge_checks++;
+      if (iq_coef_valid !== '0)
+        fail($sformatf("iq_coef_valid is %b after the third rising edge of clk_recon since the core side closed", iq_coef_valid));
+    end
+    for (int n = 0; n < ENGINES; n++)
+      if (iq_valid_before[n] === 1'b1 && iq_ready_before[n] === 1'b0 && iq_coef_valid[n] === 1'b0 && !recon_edge && !cross_edge)
+        fail($sformatf("engine %0d: iq_coef_valid fell without a transfer at rising edge %0d of clk_recon since rst_recon_n changed, %0d since the core side closed",
+                       n, recon_since, recon_after_core));
+    if (rst_core_n && recon_after_core > 4)
+      recon_after_core = -1;
+    iq_valid_before = iq_coef_valid;
+    iq_ready_before = iq_coef_ready;
+  end
+
+  task automatic report_reset_edges();
+    $display("reset edges: %0d core resets closing an open port, %0d core releases (%0d with a word taken in the first cycle), %0d reconstruction resets, %0d core resets seen on clk_recon",
+             core_close_checks, core_edge_checks, core_first_access, recon_edge_checks, cross_edge_checks);
+    if (cut_core && (core_close_checks == 0 || cross_edge_checks == 0 || core_first_access == 0))
+      fail("reset_core checked no core reset at the ports");
+    if (cut_recon && recon_edge_checks == 0)
+      fail("reset_recon checked no reconstruction reset at the ports");
+    if (slice_end_words >= 0)
+      $display("slice end: every stream ended %0d word(s) after the last word of its last block", slice_end_words);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
 
@@ -527,21 +705,30 @@ module cabac_tb;
     end
   end
 
+  // A new period takes effect at a falling edge, from which the edges are
+  // counted again.
   initial begin : recon_clock
     longint half;
     realtime target;
+    realtime start;
     wait (recon_period_ns > 0.0);
-    half = 0;
+    half  = 0;
+    start = RECON_START_NS;
     #(RECON_START_NS);
     forever begin
       half++;
-      target = RECON_START_NS + half * recon_period_ns / 2.0;
+      target = start + half * recon_period_ns / 2.0;
       #(target - $realtime);
       if (half % 2 == 1) begin
         recon_rise_time = $realtime;
         clk_recon = 1'b1;
       end else begin
         clk_recon = 1'b0;
+        if (recon_period_next > 0.0 && recon_period_next != recon_period_ns) begin
+          start           = $realtime;
+          half            = 0;
+          recon_period_ns = recon_period_next;
+        end
       end
     end
   end
@@ -949,7 +1136,7 @@ module cabac_tb;
         else
           late_wait[n] = 1'b0;
       end
-      if (!se_bits_valid[n] && !late_wait[n] && word_ptr[n] < words[s].size()) begin
+      if (!se_bits_valid[n] && !late_wait[n] && word_ptr[n] < stream_limit[s]) begin
         if (bits_gap[n] > 0) begin
           bits_gap[n]--;
         end else begin
@@ -1384,6 +1571,7 @@ module cabac_tb;
         finish_fail();
       end
     endcase
+    choose_stream_and_clock();
     if ($value$plusargs("file=%s", case_file))
       file_name = case_file;
     case_file = {case_dir, "/", file_name};
@@ -1452,6 +1640,7 @@ module cabac_tb;
       first_phase = r == 0 ? 0 : phases;
       load_cases(case_file, first_phase, (rotate + r) % ENGINES);
     end
+    limit_streams();
     if (cut_core && phases < 2) begin
       fail("reset_core needs a case file with a second phase");
       finish_fail();
@@ -1507,8 +1696,11 @@ module cabac_tb;
       join_none
 
     for (int phase = 0; phase < phases; phase++) begin
-      if (phase > 0)
+      if (phase > 0) begin
+        switch_recon_period(phase);
+        #(DRIVE_DELAY_NS);
         pulse_core_reset(phase);
+      end
       if (cut_core && file_phase[phase] == 0) begin
         cut_core_phase(phase);
         phase++;
@@ -1520,6 +1712,7 @@ module cabac_tb;
     if (cut_recon && full_cut_count < rotations)
       fail($sformatf("the reconstruction reset with full level buffers ran %0d times, not %0d", full_cut_count, rotations));
 
+    report_reset_edges();
     report_settings();
     report_results();
     // The simulator may finish the time step after $finish, so the verdict

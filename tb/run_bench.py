@@ -67,11 +67,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--budget", type=float, default=0.0, help="seconds that all runs may take together")
+    parser.add_argument("--run", action="append", default=[], help="plusargs of a run, in place of design.json's list")
     options = parser.parse_args()
 
     design = json.loads(Path(options.design).read_text())
     period = design["clocks"][0]["period_ns"]
-    runs = design["bench"]["plusargs"]
+    runs = options.run or design["bench"]["plusargs"]
     if options.only:
         wanted = set(options.only.split(","))
         runs = [plusargs for plusargs in runs if re.search(r"\+test=(\S+)", plusargs)[1] in wanted]
