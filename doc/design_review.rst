@@ -255,3 +255,28 @@ stage of the flow, which is named.
        on a copy that clears the write pointer with the request),
        ``test=reset_core`` and ``test=reset_recon`` (first word after each
        reset)
+   * - R21 The FIFO pointer checks assume a range of clock ratios that is not
+       stated (found by the testbench, after the review)
+     - With ``clk_recon`` at 3.0 ns the read side sees the synchronized write
+       pointer move by three steps in one cycle, and at 1.1 ns the write side
+       sees the read pointer move by two. Both assertions fire, and the
+       1,176 ps bound on the crossing assumes that ``clk_core`` is the faster
+       clock.
+     - medium
+     - State the range of ``clk_recon`` periods, 1,176.5 ps up to but not
+       including 2,353 ps, and the 1,850 ps up to which the workload keeps
+       850 Mbin/s per engine (interface specification, section 9).
+     - ``test=reset_core`` and ``test=reset_recon`` runs, whose second and
+       third rotations run at 1,176.5 and 2,350 ps, ``make bench-range``
+   * - R22 The last block of a slice can wait for a word after the slice data
+       (found by the testbench, after the review)
+     - In ``errors.txt`` phase 1, engine 0 ends with block
+       ``01b1fefd12000000``, whose last bypass bins start at bit 59 of the
+       last word that holds its bits. With no word offered after that one,
+       the block waits for ever.
+     - low
+     - None in the RTL. The syntax engine offers at least one word after the
+       slice data (interface specification, section 2.2), and the engine
+       needs no more than that one.
+     - ``test=errors`` and ``test=stalls,seed=4,file=errors.txt`` runs, whose
+       streams end one word after the last word of each stream's last block

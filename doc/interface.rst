@@ -119,6 +119,11 @@ starts with fewer than 6 bits in its first word, so its 5-cycle first-bin
 latency holds only if the next word is buffered by the cycle of the first
 bin, which a syntax engine that offers its words without gaps ensures.
 
+Of the words after the last word that holds slice data, the engine needs at
+most the first to finish the last block. That word is needed when the last
+bins of the block start with fewer than 6 bits of the last word unread, and
+the block then waits for it.
+
 2.3 Coefficient link
 --------------------
 
@@ -461,6 +466,34 @@ reset input falls, and can rise again from the fourth rising edge after it
 rises. The first transfer after a reset can take place in the cycle after the
 outputs come back.
 
+The table below gives these edges for each port. E\ :sub:`k` is the k-th
+rising edge of ``clk_core`` after ``rst_core_n`` changes, R\ :sub:`k` the
+k-th rising edge of ``clk_recon`` after ``rst_recon_n`` changes, and
+C\ :sub:`k` the k-th rising edge of ``clk_recon`` after E\ :sub:`3` of a
+falling ``rst_core_n``. An output that is 1 in the cycle before its closing
+edge still makes a transfer at that edge if the other side is ready.
+
+.. table:: Port edges at a reset
+
+   ===============  ==================================  ==============  ================================  ==============================================
+   Reset            Outputs                             0 from          1 again from                      Transfer at the closing edge
+   ===============  ==================================  ==============  ================================  ==============================================
+   ``rst_core_n``   ``se_desc_ready``,                  E\ :sub:`3`     E\ :sub:`4` after the rise        the packet is ended without a state word, the
+                    ``se_bits_ready``,                                  (``se_bits_ready`` exactly         bitstream word is discarded with the buffer, and
+                    ``se_state_valid``                                  there, ``se_desc_ready`` once a    the state word counts as taken
+                                                                        word is buffered)
+   ``rst_core_n``   ``iq_coef_valid``                   C\ :sub:`3`     with the next block's first word  the word is the next of its block; a word that
+                                                                                                          is not taken is withdrawn with the rest of
+                                                                                                          its block
+   ``rst_recon_n``  ``iq_coef_valid``                   R\ :sub:`3`     R\ :sub:`4` after the rise at     the word is the next of its block; a word that
+                                                                        the earliest                      is not taken is dropped with its block
+   ===============  ==================================  ==============  ================================  ==============================================
+
+C\ :sub:`3` holds in simulation. In silicon the request crosses a
+synchronizer, which can take one more cycle to resolve, so the edge is
+C\ :sub:`3` or C\ :sub:`4`. The ``se_*`` ports do not change at
+``rst_recon_n``, and decoding goes on while a level buffer is free.
+
 ``rst_core_n`` alone ends every transform block and configuration packet in
 progress without a state word, empties the bitstream buffers, frees both level
 buffers, clears the snapshot tags and the per-link initialization flags, and
@@ -511,3 +544,61 @@ difference, and no old word reaches ``iq_coef_data``.
 A regular bin is decoded in every cycle except the listed idle cycles of the
 specification, in which the next context must come from a second word of one
 context memory.
+
+9 Clock range
+=============
+
+The block is timed with ``clk_core`` at 1,176.5 ps and ``clk_recon`` at
+1,428.6 ps, and only at these periods. With ``clk_core`` at 1,176.5 ps, the
+logic works for ``clk_recon`` periods from 1,176.5 ps up to, but not
+including, 2,353 ps, which is a ratio of ``clk_recon`` to ``clk_core``
+frequency from 1 down to just above 0.5. The limits and their reasons are
+listed below.
+
+.. table:: Limits of the ``clk_recon`` period
+
+   =======================  ======================  ==========================================================
+   Limit                    ``clk_recon`` period    Reason
+   =======================  ======================  ==========================================================
+   Fastest                  1,176.5 ps              The write side samples the read pointer with two
+                                                    ``clk_core`` flops and takes it to move by at most one
+                                                    step in a ``clk_core`` cycle. The bound of 1,176 ps on
+                                                    the FIFO's pointers and data is one period of the faster
+                                                    clock only while that clock is ``clk_core``.
+   Slowest                  below 2,353 ps          The read side takes the synchronized write pointer to
+                                                    move by at most two steps in a ``clk_recon`` cycle. A
+                                                    ``clk_recon`` cycle longer than two ``clk_core`` cycles
+                                                    can hold three writes.
+   Slowest at full          1,850 ps                The drain of the level buffers, one word per
+   throughput                                       ``clk_recon`` cycle, keeps the workload at 850 Mbin/s or
+                                                    more per engine up to this period.
+   =======================  ======================  ==========================================================
+
+Over the whole range the other sizes of the FIFO hold. A pointer crosses in
+two flops of the receiving clock, so an entry is free again about three
+``clk_recon`` cycles and three ``clk_core`` cycles after its write. At one
+word per ``clk_recon`` cycle that round trip holds about seven words at the
+fast end and five at the slow end, within the 8 entries. The reset handshake crosses
+two synchronizers in each direction and has no bound of its own. The minimum
+reset width of 8 ``clk_recon`` cycles is taken at the period in use, and at
+the fast end it is still 8 ``clk_core`` cycles, more than the 3 edges that a
+domain takes to close its ports.
+
+The workload run gave the figures below at the listed ``clk_recon`` periods
+(``make bench-range``, runs ``test=workload,recon_period_ns=P``).
+
+.. table:: Workload throughput against the ``clk_recon`` period
+
+   ====================  ================================
+   ``clk_recon`` (ps)    ``engine_mbin_per_s``
+   ====================  ================================
+   1,176.5               862.3
+   1,428.6               859.1
+   1,850                 850.8
+   1,900                 849.9
+   2,350                 839.7
+   ====================  ================================
+
+A ``clk_recon`` period below 1,428.6 ps shortens the budget of the ``iq_*``
+ports, whose external delays are given at 700 MHz, and needs a timing run of
+its own.
