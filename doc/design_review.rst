@@ -255,6 +255,20 @@ stage of the flow, which is named.
        on a copy that clears the write pointer with the request),
        ``test=reset_core`` and ``test=reset_recon`` (first word after each
        reset)
+   * - R20 The coefficient FIFO is ready in the first cycle of its reset hold
+       (found by the testbench, after the review)
+     - ``rst_recon_n`` falls while engine 0 drains a block. The core side sees
+       the request two ``clk_core`` edges after it rises. In that first cycle
+       of the hold ``wr_ready`` is still 1, being registered a cycle before,
+       while the push is cut, so the level buffer counts a word as written
+       that the FIFO never stores. A ``rst_core_n`` does the same in the
+       cycle in which its synchronizer first asserts the port reset. The same
+       hold drops the block that the word belongs to, so no port shows it.
+     - low
+     - Open. Drive ``wr_ready`` as its register and the inverse of the hold,
+       so that the write handshake and the push agree. A copy with that
+       change passes the FIFO bench and all twelve bench runs.
+     - ``make bench-fifo`` (fails, listed in ``tb/pending``)
    * - R21 The FIFO pointer checks assume a range of clock ratios that is not
        stated (found by the testbench, after the review)
      - With ``clk_recon`` at 3.0 ns the read side sees the synchronized write

@@ -520,7 +520,9 @@ jumps while the other side can read it:
    and the requester's pointer, as synchronized, reads 0.
 5. The requesting side resumes when the answer is low.
 
-A word offered to the FIFO in the first cycle of a handshake is not taken.
+The write side of the FIFO is ready in no cycle of its handshake, the first
+included, so a word that the level buffer offers in the first cycle is not
+taken and is dropped with its block.
 
 Every word in the FIFO at the reset is dropped. Since no side reads a pointer
 that the other side has changed until both are 0 and both sides agree, a

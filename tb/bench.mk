@@ -19,7 +19,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range
+.PHONY: bench bench-build bench-ports bench-range bench-fifo
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
@@ -55,3 +55,18 @@ bench-range: bench-ports $(BENCH_PROGRAM)
 	  $(foreach period,$(BENCH_RANGE_ENDS),--run '+test=reset_core +rotations=3 +recon_period_ns=$(period)' \
 	    --run '+test=reset_recon +rotations=3 +recon_period_ns=$(period)' --run '+test=stalls +seed=20 +recon_period_ns=$(period)')
 
+# Coefficient FIFO alone
+FIFO_SOURCES := rtl/cabac_pkg.sv rtl/cabac_clock_gate.sv rtl/cabac_sync.sv rtl/cabac_coef_out.sv \
+                $(BENCH_MODELS) tb/cabac_tb_pkg.sv tb/coef_out_tb.sv
+FIFO_PROGRAM := $(BENCH_BUILD)/fifo/bench
+VERILATOR_FIFO := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  --x-initial unique --x-assign unique \
+                  -j $(BENCH_JOBS) --top-module coef_out_tb --Mdir $(BENCH_BUILD)/fifo -o bench
+
+$(FIFO_PROGRAM): $(FIFO_SOURCES)
+	@mkdir -p $(BENCH_BUILD)/fifo
+	$(VERILATOR_FIFO) $(FIFO_SOURCES) > $(BENCH_BUILD)/fifo/build.log 2>&1 || { grep -m 5 '%Error' $(BENCH_BUILD)/fifo/build.log; exit 1; }
+
+bench-fifo: $(FIFO_PROGRAM)
+	python3 tb/run_bench.py --command '$(FIFO_PROGRAM) {args}' --logs $(BENCH_BUILD)/fifo/runs --jobs $(BENCH_JOBS) \
+	  $(foreach period,$(BENCH_RANGE_ENDS) 1.4286,--run '+seed=1 +recon_period_ns=$(period)')
