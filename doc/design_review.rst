@@ -268,7 +268,7 @@ stage of the flow, which is named.
      - Open. Drive ``wr_ready`` as its register and the inverse of the hold,
        so that the write handshake and the push agree. A copy with that
        change passes the FIFO bench and all twelve bench runs.
-     - ``make bench-fifo`` (fails, listed in ``tb/pending``)
+     - ``make bench-fifo`` (fails, an open item)
    * - R21 The FIFO pointer checks assume a range of clock ratios that is not
        stated (found by the testbench, after the review)
      - With ``clk_recon`` at 3.0 ns the read side sees the synchronized write
