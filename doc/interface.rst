@@ -479,9 +479,9 @@ edge still makes a transfer at that edge if the other side is ready.
    Reset            Outputs                             0 from          1 again from                      Transfer at the closing edge
    ===============  ==================================  ==============  ================================  ==============================================
    ``rst_core_n``   ``se_desc_ready``,                  E\ :sub:`3`     E\ :sub:`4` after the rise        the packet is ended without a state word, the
-                    ``se_bits_ready``,                                  (``se_bits_ready`` exactly         bitstream word is discarded with the buffer, and
-                    ``se_state_valid``                                  there, ``se_desc_ready`` once a    the state word counts as taken
-                                                                        word is buffered)
+                    ``se_bits_ready``,                                  (``se_bits_ready`` exactly        bitstream word is discarded with the buffer, and
+                    ``se_state_valid``                                  there, ``se_desc_ready`` once a   the state word is taken; a state word that is
+                                                                        word is buffered)                 not taken is withdrawn
    ``rst_core_n``   ``iq_coef_valid``                   C\ :sub:`3`     with the next block's first word  the word is the next of its block; a word that
                                                                                                           is not taken is withdrawn with the rest of
                                                                                                           its block
@@ -489,9 +489,10 @@ edge still makes a transfer at that edge if the other side is ready.
                                                                         the earliest                      is not taken is dropped with its block
    ===============  ==================================  ==============  ================================  ==============================================
 
-C\ :sub:`3` holds in simulation. In silicon the request crosses a
-synchronizer, which can take one more cycle to resolve, so the edge is
-C\ :sub:`3` or C\ :sub:`4`. The ``se_*`` ports do not change at
+These edges hold in simulation. In silicon a synchronizer that samples a
+changing input can resolve one cycle later, so each edge can come one cycle
+of its clock later, and C\ :sub:`3` one cycle of each clock later, since
+its path crosses two synchronizers. The ``se_*`` ports do not change at
 ``rst_recon_n``, and decoding goes on while a level buffer is free.
 
 ``rst_core_n`` alone ends every transform block and configuration packet in
@@ -576,15 +577,15 @@ listed below.
                                                     more per engine up to this period.
    =======================  ======================  ==========================================================
 
-Over the whole range the other sizes of the FIFO hold. A pointer crosses in
-two flops of the receiving clock, so an entry is free again about three
-``clk_recon`` cycles and three ``clk_core`` cycles after its write. At one
-word per ``clk_recon`` cycle that round trip holds about seven words at the
-fast end and five at the slow end, within the 8 entries. The reset handshake crosses
-two synchronizers in each direction and has no bound of its own. The minimum
-reset width of 8 ``clk_recon`` cycles is taken at the period in use, and at
-the fast end it is still 8 ``clk_core`` cycles, more than the 3 edges that a
-domain takes to close its ports.
+The FIFO depth and the reset handshake set no tighter limit. A pointer
+crosses in two flops of the receiving clock, so an entry is free again about
+three ``clk_recon`` cycles and three ``clk_core`` cycles after its write. At
+one word per ``clk_recon`` cycle that round trip holds about seven words at
+the fast end and five at the slow end, within the 8 entries. The reset
+handshake crosses two synchronizers in each direction and has no bound of
+its own. The minimum reset width of 8 ``clk_recon`` cycles is taken at the
+period in use, and at the fast end it is still 8 ``clk_core`` cycles, more
+than the 3 edges that a domain takes to close its ports.
 
 The workload run gave the figures below at the listed ``clk_recon`` periods
 (``make bench-range``, runs ``test=workload,recon_period_ns=P``).
