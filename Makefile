@@ -307,8 +307,8 @@ clock-tree:
 	    status=$$?; grep -E '^(parasitics|clock|clk_|FAIL)' $(CHECK_DIR)/clock_tree.log; \
 	    grep -q '^clock tree check: PASS' $(CHECK_DIR)/clock_tree.log || status=1; exit $$status
 
-OWN_CHECKS := scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
-CI_CHECKS  := scan-shift reset-rtl reset-netlist
+OWN_CHECKS := bench-fifo scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
+CI_CHECKS  := bench-fifo scan-shift reset-rtl reset-netlist
 
 # Every check runs even after one has failed. A failed check fails the target
 # unless its name stands as a key in signoff/pending with the miss and its
