@@ -265,10 +265,11 @@ stage of the flow, which is named.
        cycle in which its synchronizer first asserts the port reset. The same
        hold drops the block that the word belongs to, so no port shows it.
      - low
-     - Open. Drive ``wr_ready`` as its register and the inverse of the hold,
-       so that the write handshake and the push agree. A copy with that
-       change passes the FIFO bench and all twelve bench runs.
-     - ``make bench-fifo`` (fails, an open item)
+     - ``wr_ready`` is the registered room flag and the inverse of the
+       hold, and the push is the write handshake itself, so a word offered
+       in the first cycle of a hold stays with the level buffer. This is a
+       change after RTL freeze (specification, section 12.1).
+     - ``make bench-fifo`` (three runs, an own check in CI)
    * - R21 The FIFO pointer checks assume a range of clock ratios that is not
        stated (found by the testbench, after the review)
      - With ``clk_recon`` at 3.0 ns the read side sees the synchronized write

@@ -97,6 +97,7 @@ module cabac_coef_out (
   logic       core_reset;
   logic       core_hold;
   logic       core_clear;
+  logic       write_room;
   logic       push;
   logic       read_cleared;
   logic [3:0] write_count_next;
@@ -107,9 +108,11 @@ module cabac_coef_out (
   assign core_clear   = recon_request_synced | (core_request & recon_answer_synced);
   assign read_cleared = (read_gray_synced == 4'd0);
 
-  // The push is cut in the first cycle of a hold as well, when wr_ready is
-  // still high, so a core reset never moves the write pointer.
-  assign push = wr_valid & wr_ready & ~core_hold;
+  // The registered room flag is still high in the first cycle of a hold, so
+  // wr_ready is cut by the hold itself. A word offered then stays with the
+  // writer, and a reset never moves the write pointer.
+  assign wr_ready = write_room & ~core_hold;
+  assign push     = wr_valid & wr_ready;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -136,7 +139,7 @@ module cabac_coef_out (
   always_ff @(posedge clk_core) begin
     write_count   <= write_count_next;
     write_gray    <= write_gray_next;
-    wr_ready      <= ~core_hold & (write_gray_next != {~read_gray_synced[3:2], read_gray_synced[1:0]});
+    write_room    <= ~core_hold & (write_gray_next != {~read_gray_synced[3:2], read_gray_synced[1:0]});
     fifo_in_reset <= core_hold;
   end
 
