@@ -372,6 +372,35 @@ def stale_edge_blocks(link):
                                                       (9, 19, 1), (1, 1, 1)]))
 
 
+def random_blocks(generator, links, count, skip_share=0.5):
+    # Random sizes, components and level styles, transform skip about half of
+    # the time, with the slice settings redrawn now and then on each link
+    styles = ["natural", "natural", "sparse", "dense", "single", "patchy", "budget"]
+    for number in range(count):
+        link = links[number % len(links)]
+        if generator.random() < 0.08:
+            link.slice(generator.randrange(20, 40), generator.randrange(3), dep_quant=generator.random() < 0.4,
+                       sign_hiding=generator.random() < 0.5, ts_disabled=generator.random() < 0.1)
+        skip = generator.random() < skip_share
+        style = generator.choice(styles)
+        largest = 4 if style in ("dense", "budget") else 6
+        link.block(generator.randrange(3), generator.randrange(2, largest + 1), generator.randrange(2, largest + 1),
+                   style, transform_skip=skip, bdpcm=skip and generator.random() < 0.3,
+                   sbt_mts=generator.random() < 0.15, qp=generator.randrange(22, 38))
+
+
+def random_case(seed, count, skip_share=0.5):
+    generator = random.Random(seed)
+    links = [Link(generator) for _ in range(ENGINES)]
+    last_writes = table_writes(links, cx.make_init_table())
+    for index, link in enumerate(links):
+        link.slice(generator.randrange(22, 36), index % 3, dep_quant=generator.random() < 0.4,
+                   sign_hiding=generator.random() < 0.5)
+    init_after_table(links, last_writes, range(ENGINES))
+    random_blocks(generator, links, count, skip_share)
+    return links
+
+
 def blocks(table):
     generator = random.Random(303)
     links = [Link(generator) for _ in range(ENGINES)]
