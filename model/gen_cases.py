@@ -358,6 +358,11 @@ def sbt_blocks(link):
     link.block(0, 6, 5, sbt_mts=True, levels=placed_levels(32, 32, [(24, 5, 1), (0, 20, 1), (0, 0, 2)]))
     link.block(0, 5, 6, sbt_mts=True, levels=placed_levels(32, 32, [(21, 26, -1), (0, 0, 1)]))
     link.block(0, 5, 3, sbt_mts=True, levels=placed_levels(16, 8, [(15, 7, 1)]))
+    # the transform skip syntax codes the whole block
+    link.block(0, 5, 3, sbt_mts=True, transform_skip=True,
+               levels=placed_levels(32, 8, [(20, 2, 3), (31, 7, -1), (17, 0, 1), (2, 5, 2)]))
+    link.block(0, 2, 5, sbt_mts=True, transform_skip=True,
+               levels=placed_levels(4, 32, [(1, 20, -2), (3, 31, 1), (0, 0, 1)]))
 
 
 def stale_edge_blocks(link):

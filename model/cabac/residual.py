@@ -80,16 +80,21 @@ class BlockParams:
     def ts_path(self):
         return self.transform_skip and not self.ts_disabled
 
-    # log2ZoTbWidth and log2ZoTbHeight of H.266
+    # log2ZoTbWidth and log2ZoTbHeight of H.266. The transform skip residual
+    # syntax codes the whole block, so the SBT zero-out leaves it alone.
+    @property
+    def sbt_zero_out(self):
+        return self.sbt_mts and self.c_idx == 0 and not self.ts_path
+
     @property
     def region_log2_width(self):
-        if self.sbt_mts and self.c_idx == 0 and self.log2_width == 5 and self.log2_height < 6:
+        if self.sbt_zero_out and self.log2_width == 5 and self.log2_height < 6:
             return 4
         return min(self.log2_width, 5)
 
     @property
     def region_log2_height(self):
-        if self.sbt_mts and self.c_idx == 0 and self.log2_height == 5 and self.log2_width < 6:
+        if self.sbt_zero_out and self.log2_height == 5 and self.log2_width < 6:
             return 4
         return min(self.log2_height, 5)
 

@@ -88,8 +88,9 @@ class CodedGroupFlagTest(unittest.TestCase):
 
 
 class CodedRegionTest(unittest.TestCase):
-    def region(self, c_idx, log2_width, log2_height, sbt_mts):
-        params = rs.BlockParams(c_idx, log2_width, log2_height, sbt_mts=sbt_mts)
+    def region(self, c_idx, log2_width, log2_height, sbt_mts, transform_skip=False, ts_disabled=False):
+        params = rs.BlockParams(c_idx, log2_width, log2_height, transform_skip, sbt_mts=sbt_mts,
+                                ts_disabled=ts_disabled)
         return params.region_width, params.region_height
 
     def test_sbt_reduces_a_luma_side_of_32(self):
@@ -101,6 +102,12 @@ class CodedRegionTest(unittest.TestCase):
         self.assertEqual(self.region(1, 4, 5, True), (16, 32))
         self.assertEqual(self.region(0, 6, 5, True), (32, 32))
         self.assertEqual(self.region(0, 5, 6, True), (32, 32))
+
+    def test_transform_skip_syntax_has_no_zero_out(self):
+        self.assertEqual(self.region(0, 5, 3, True, transform_skip=True), (32, 8))
+        self.assertEqual(self.region(0, 2, 5, True, transform_skip=True), (4, 32))
+        # with ts_residual_coding_disabled the block takes the regular syntax
+        self.assertEqual(self.region(0, 5, 3, True, transform_skip=True, ts_disabled=True), (16, 8))
 
     def test_without_sbt(self):
         self.assertEqual(self.region(0, 5, 4, False), (32, 16))
