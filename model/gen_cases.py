@@ -406,6 +406,19 @@ def random_case(seed, count, skip_share=0.5):
     return links
 
 
+def inferred_group_blocks(link):
+    # Transform skip blocks whose groups before the last are all uncoded, so
+    # that the last group is inferred coded and its sig at position 0 follows
+    # the last coded-group flag: right after the first flag of the block (Cr
+    # 8x4, 4x8), and two groups after the group of the flag before (16x4,
+    # 4x16, 8x8)
+    link.block(2, 3, 2, transform_skip=True, levels=placed_levels(8, 4, [(5, 1, 1), (6, 2, -2)]))
+    link.block(0, 2, 3, transform_skip=True, levels=placed_levels(4, 8, [(0, 4, 3), (2, 6, 1)]))
+    link.block(1, 4, 2, transform_skip=True, levels=placed_levels(16, 4, [(12, 0, 2), (14, 3, -1)]))
+    link.block(0, 2, 4, transform_skip=True, bdpcm=True, levels=placed_levels(4, 16, [(1, 12, -1), (3, 15, 4)]))
+    link.block(2, 3, 3, transform_skip=True, levels=placed_levels(8, 8, [(4, 4, 1), (7, 5, 1), (5, 7, -3)]))
+
+
 def blocks(table):
     generator = random.Random(303)
     links = [Link(generator) for _ in range(ENGINES)]
@@ -467,6 +480,7 @@ def blocks(table):
         link.block(count % 3, generator.randrange(3, 6), generator.randrange(3, 6), "dense", qp=22)
     links[0].block(0, 4, 3, "natural", bdpcm=True)
     stale_edge_blocks(links[0])
+    inferred_group_blocks(links[1])
     return [[link.packets for link in links]]
 
 
