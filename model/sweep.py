@@ -71,9 +71,10 @@ def write_chunk(folder, seed, index, count, skip_share):
 # Runs
 # -----------------------------------------------------------------------------
 
-def run_chunk(bench, folder, name, blocks, period):
-    command = [bench, "+test=blocks", "+cases=" + folder, "+file=" + name, "+trace", "+max_errors=100000",
-               "+verilator+error+limit+100000", "+period_ns=%s" % period]
+def run_chunk(bench, folder, name, blocks, period, stalls):
+    test = ["+test=stalls", "+seed=%d" % stalls] if stalls else ["+test=blocks"]
+    command = [bench] + test + ["+cases=" + folder, "+file=" + name, "+trace", "+max_errors=100000",
+                                "+verilator+error+limit+100000", "+period_ns=%s" % period]
     done = subprocess.run(command, capture_output=True, text=True, timeout=1800)
     output = done.stdout + done.stderr
     with open(os.path.join(folder, name.replace(".txt", ".log")), "w") as handle:
@@ -146,6 +147,7 @@ def main():
     parser.add_argument("--work", default="build/sweep")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--period", default="1.1765")
+    parser.add_argument("--stalls", type=int, default=0, help="run with random link stalls from this seed")
     options = parser.parse_args()
 
     if not os.path.exists(options.bench):
@@ -164,7 +166,8 @@ def main():
     failures = []
     failed_files = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        futures = [pool.submit(run_chunk, options.bench, folder, name, blocks, options.period)
+        futures = [pool.submit(run_chunk, options.bench, folder, name, blocks, options.period,
+                               options.stalls)
                    for name, blocks in chunks]
         for future in futures:
             passed, found = future.result()
