@@ -581,8 +581,9 @@ module cabac_ctx_select
       end
     end
 
-    // Transform skip neighbors
-    nb = ts_nb;
+    // Transform skip neighbors. The first sig of an inferred last group
+    // outside the current group has only uncoded groups beside it.
+    nb = (s.none_coded && !in_cur) ? 4'd0 : ts_nb;
     if (nb[3] && nb[1]) begin
       sign_ctx = (nb[2] != nb[0]) ? 2'd0 : (nb[2] ? 2'd2 : 2'd1);
     end
@@ -673,7 +674,7 @@ module cabac_ctx_select
 
     if (blk.ts) begin
       valid = (s.kind == K_SIG || s.kind == K_SGN || s.kind == K_GT1)
-            ? (in_cur ? cur_ok : (next_ok & (s.xs == nx) & (s.ys == ny))) : 1'b1;
+            ? (in_cur ? cur_ok : ((next_ok & (s.xs == nx) & (s.ys == ny)) | s.none_coded)) : 1'b1;
     end
 
     return {valid, gofs, index};
