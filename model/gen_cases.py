@@ -419,6 +419,43 @@ def inferred_group_blocks(link):
     link.block(2, 3, 3, transform_skip=True, levels=placed_levels(8, 8, [(4, 4, 1), (7, 5, 1), (5, 7, -3)]))
 
 
+def closing_edge_blocks(link):
+    # Transform-skip groups that close without a bypass stretch, whose first
+    # column or row maps against the last column or row of the group before
+    # them. In the 16x8 block that group closes with a remainder stretch.
+    link.block(0, 4, 2, transform_skip=True,
+               levels=placed_levels(16, 4, [(3, 0, 3), (3, 1, -4), (3, 2, 2), (3, 3, 5), (1, 1, 1), (4, 0, 3),
+                                            (4, 1, 1), (4, 2, -2), (4, 3, 6), (6, 1, 2), (8, 0, 4), (8, 3, -2),
+                                            (7, 2, 3), (12, 1, 1)]))
+    link.block(0, 3, 3, transform_skip=True,
+               levels=placed_levels(8, 8, [(0, 3, 2), (1, 3, 5), (2, 3, -3), (3, 3, 4), (0, 4, 2), (1, 4, 1),
+                                           (2, 4, 3), (3, 4, -7), (3, 0, 2), (4, 0, 2), (4, 3, 1), (5, 4, 4),
+                                           (4, 5, 2), (3, 6, 1), (4, 6, 1)]))
+    link.block(0, 4, 3, transform_skip=True,
+               levels=placed_levels(16, 8, [(3, 0, 14), (3, 1, 2), (3, 2, 6), (3, 3, 3), (0, 3, 11), (4, 0, 14),
+                                            (4, 1, 2), (4, 2, 5), (5, 3, -1), (0, 4, 11), (1, 4, 2)]))
+
+
+def stretch_pair_blocks(link):
+    # The budget runs out with the last coefficient of the group before
+    # (0, 0), whose stretch of signs ends at its first step, and the stretch
+    # of group (0, 0) follows it directly
+    link.block(0, 3, 3, levels=[[0, 0, 0, 0, 5, 0, -7, 0], [0, 0, 0, 0, -3, 2, 0, -3], [2, 0, 0, 0, 1, -3, 1, 0],
+                                [0, 0, 0, 0, 1, 0, 7, -7], [0, 3, 0, 0, -3, 3, -3, 5], [0, 0, 0, 0, 1, -1, 5, -1],
+                                [0, 0, 0, 0, 0, 0, 3, 1], [0, -1, 0, 0, 0, 7, -7, -3]])
+    link.block(2, 4, 4, levels=placed_levels(16, 16, [
+        (8, 0, -3), (11, 0, 2), (12, 0, 7), (15, 0, 1), (2, 1, 2), (8, 1, -9), (10, 1, -5), (15, 1, 5), (5, 2, 3),
+        (6, 2, 3), (11, 2, -9), (12, 2, -9), (4, 3, 9), (8, 3, 9), (9, 3, -1), (10, 3, -7), (12, 3, -7), (8, 4, -5),
+        (14, 4, 1), (15, 4, -7), (6, 5, 7), (9, 5, 1), (12, 5, 5), (13, 5, -5), (15, 5, -2), (1, 6, -1), (6, 6, 2),
+        (8, 6, -1), (9, 6, 5), (11, 6, -5), (15, 6, 5), (7, 7, 7), (8, 7, -2), (10, 7, 5), (11, 7, -2), (13, 7, -2),
+        (3, 8, -3), (4, 8, -9), (5, 8, -5), (10, 8, -2), (12, 8, -5), (13, 8, -3), (1, 9, 1), (2, 9, -9), (4, 9, -2),
+        (6, 9, 9), (7, 9, -1), (8, 9, -5), (12, 9, -3), (13, 9, -5), (14, 9, -5), (3, 10, -7), (5, 10, 5),
+        (6, 10, 7), (7, 10, -5), (12, 10, -9), (1, 11, -3), (9, 11, 3), (13, 11, -5), (3, 12, -7), (6, 12, -7),
+        (8, 12, -2), (9, 12, -2), (13, 12, -3), (4, 13, 5), (6, 13, 1), (10, 13, -7), (0, 14, -1), (3, 14, -9),
+        (5, 14, -7), (6, 14, -7), (7, 14, -5), (9, 14, 7), (12, 14, -1), (13, 14, 9), (1, 15, 1), (2, 15, -9),
+        (5, 15, -3), (7, 15, -1), (10, 15, 7), (11, 15, 3)]))
+
+
 def blocks(table):
     generator = random.Random(303)
     links = [Link(generator) for _ in range(ENGINES)]
@@ -481,6 +518,9 @@ def blocks(table):
     links[0].block(0, 4, 3, "natural", bdpcm=True)
     stale_edge_blocks(links[0])
     inferred_group_blocks(links[1])
+    links[1].slice(26, 0)
+    closing_edge_blocks(links[1])
+    stretch_pair_blocks(links[1])
     return [[link.packets for link in links]]
 
 
