@@ -521,6 +521,9 @@ def blocks(table):
     links[1].slice(26, 0)
     closing_edge_blocks(links[1])
     stretch_pair_blocks(links[1])
+
+    # a short seed set of the random sweep, with its own generator
+    random_blocks(random.Random(916), links, 240, skip_share=0.6)
     return [[link.packets for link in links]]
 
 
