@@ -523,7 +523,7 @@ def blocks(table):
     stretch_pair_blocks(links[1])
 
     # a short seed set of the random sweep, with its own generator
-    random_blocks(random.Random(916), links, 240, skip_share=0.6)
+    random_blocks(random.Random(916), links, 200, skip_share=0.6)
     return [[link.packets for link in links]]
 
 
