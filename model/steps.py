@@ -220,6 +220,10 @@ def skip_steps(steps):
                 x0, y0 = position(0)
                 ts_sig0 = {cx.SIG + 60 + count for count in range((x0 > 0) + (y0 > 0) + 1)}
                 steps.product("ts sb_coded", ("ts sig",), [None], ts_sig0 | {None})
+                # Where every group so far is uncoded and the next one is the
+                # last, outcome 0 leads to the sig at position 0 of that group,
+                # which is coded by inference. Both neighbourhoods are empty.
+                steps.add("ts sb_coded", ("ts sig", "ts sig of an inferred group"), (cx.SIG + 60, cx.SIG + 60))
                 for bdpcm in (False, True):
                     for n in range(16):
                         x, y = position(n)
@@ -346,11 +350,14 @@ def write_document(steps, path):
         "last position). The context of bin t+1 is read while bin t is still undecided, so the candidates",
         "are the contexts that bin t+1 uses for either outcome of bin t. An outcome that leads to a bypass",
         "bin, to another group or to the end of the block gives no candidate, and neither does bin 0 of",
-        "last_sig_coeff_y_prefix, whose context is held in a register. A step takes one idle cycle when",
-        "two of its candidates lie in different words of one context memory. Context indices and words",
-        "follow the context map of the interface specification (section 4). The sets below are",
-        "enumerated over every block size, component, quantizer state and template value, so a few of",
-        "them may not occur in a real block.",
+        "last_sig_coeff_y_prefix, whose context is held in a register. One outcome to another group does",
+        "give a candidate: a transform-skip coded-group flag of 0 after which the last group is coded by",
+        "inference leads to the sig at position 0 of that group. Every group before it is uncoded, so its",
+        "context is 60, as is that of the coded outcome. A step takes one idle cycle when two of its",
+        "candidates lie in different words of one context memory. Context indices and words follow the",
+        "context map of the interface specification (section 4). The sets below are enumerated over every",
+        "block size, component, quantizer state and template value, so a few of them may not occur in a",
+        "real block.",
         "",
         "1 Steps by kind",
         "===============",
