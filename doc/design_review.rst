@@ -37,9 +37,9 @@ stage of the flow, which is named.
      - ``model/tests/test_steps.py``, the idle-cycle assertion in
        ``cabac_resid_seq``, ``test=workload`` (both figures), the run records
        ``placement-2`` to ``placement-7`` and ``layout-3`` in runs/ (loop at
-       SS met after routing). Open: random transform-skip blocks whose group
-       (0, 0) is not coded trip the idle-cycle assertion, so one idle cycle
-       there is not in the list; no committed case holds such a block.
+       SS met after routing), the random blocks of ``model/sweep.py`` outside
+       CI and their seed set in ``test=blocks`` (the transform-skip idle
+       cycles they found are R23)
    * - R2 Template edges read at group start stall every transition and miss
        the corner neighbor
      - In an 8x8 block, sig at local (3, 3) of group (0, 0) waits 8 cycles for
@@ -52,9 +52,9 @@ stage of the flow, which is named.
        group is left and bypassed in that cycle, with the corner in the row
        store. (The plan's RAM prefetch into a second register set was built
        first, and stalled after runs of uncoded groups.)
-     - ``test=blocks`` (dense 8x8 and 32x32 against the model), the
-       idle-cycle assertion in ``cabac_resid_seq``, ``test=workload``,
-       ``model/tests/test_residual.py``
+     - ``test=blocks`` (dense 8x8 and 32x32 against the model, and the
+       transform-skip groups of R25), the idle-cycle assertion in
+       ``cabac_resid_seq``, ``test=workload``, ``model/tests/test_residual.py``
    * - R3 A snapshot full flag deadlocks or hands over the wrong snapshot
      - An 8K picture of 128x128 CTUs has 34 rows, and the snapshot of row 33
        is never restored. In the next picture row 2 takes it as row 1's, or
@@ -295,3 +295,81 @@ stage of the flow, which is named.
        needs no more than that one.
      - ``test=errors`` and ``test=stalls,seed=4,file=errors.txt`` runs, whose
        streams end one word after the last word of each stream's last block
+   * - R23 The first sig of an inferred transform-skip group costs an idle
+       cycle that the list does not hold (found by the random sweep of the
+       model, after RTL freeze)
+     - A Cr 8x4 transform-skip block whose group (0, 0) is not coded decodes
+       that group's flag first. Its outcome 0 leads to the sig at position 0
+       of group (1, 0), which is coded by inference, but the flag is decoded
+       before the level buffer holds the block's groups, so that candidate
+       was rejected and an idle cycle followed. In 16x4, 4x16, 4x32 and 8x8
+       blocks whose groups before the last are uncoded, the same sig is
+       looked up two groups ahead, outside the current and the next group.
+       The idle-cycle assertion fired in 10 of 3,000 random blocks (seed 1,
+       with the model fixed as in R24), and the ports matched the model.
+     - low
+     - Such a sig has only uncoded neighbors, so ``cabac_ctx_select`` takes
+       it as a valid candidate with context increment 60 wherever its group
+       lies.
+     - ``test=blocks`` and ``test=stalls,seed=2,file=blocks.txt,rotate=1,bits_gap_max=150``
+       (five directed blocks, and the seed set of 200 random blocks, three of
+       which tripped the assertion before the fix), ``model/sweep.py`` (3,000
+       blocks of seed 1, and 1,500 blocks of seed 2 with link stalls, none
+       failing after the fix)
+   * - R24 The model applied the SBT zero-out to transform-skip blocks (found
+       by the random sweep of the model)
+     - A 32x8 luma transform-skip block with ``sbt_mts`` set: the model coded
+       columns 0 to 15 only, while the RTL decodes all 32 columns, as the
+       interface specification requires. The state word differed, and so did
+       every later block on that engine. The 3,000 random blocks held 14 such
+       blocks, with 172 failing blocks in all.
+     - medium
+     - The model leaves transform-skip blocks out of the zero-out. The RTL
+       was right.
+     - ``model/tests/test_flags.py`` (seen to fail before the fix),
+       ``test=blocks`` (32x8 and 4x32 luma transform-skip blocks with
+       ``sbt_mts``)
+   * - R25 A transform-skip group that closes without a stretch may map its
+       levels against unmapped edges (found by reasoning)
+     - A group left without a bypass stretch loads its rows at once, with no
+       wait for the rows of the group before it, and maps its first column
+       and row against the edge stores. If the neighbor's rows were not yet
+       written, a store would still hold the nonzero flags left with the
+       group, and a level equal to a predictor of 3 would decode as 1.
+     - none
+     - No fix is needed. A store holds the mapped levels at most 6 cycles
+       after its group is left (load, four rows through the mapping, RAM
+       write), while a group that closes without a stretch decodes all 16
+       positions in pass 1, at least 15 regular bins after it is entered. No
+       group of the same row or column lies between a group and its left or
+       upper neighbor in the forward scan.
+     - ``test=blocks``: 16x4, 8x8 and 16x8 luma transform-skip blocks whose
+       groups close without a stretch and map against the group before, with
+       levels below, equal to and above the predictor, that group closing
+       without a stretch (16x4, 8x8) or with a remainder stretch (16x8); they
+       pass
+   * - R26 A stretch that ends at its first step and is followed directly by
+       another stretch leaves ``stretch_phase`` at 1 (found by reasoning)
+     - A stretch that starts at phase 0 sets the phase to 1 in its first
+       cycle and, unlike a stretch at phase 1 or 2, does not clear it when it
+       ends in that cycle. A stretch that followed directly would start at
+       phase 1, skip its own lookup of the step after it and take the stale
+       ``next_q[0]``.
+     - none
+     - No fix is needed, because the case cannot occur. A stretch follows
+       another directly only where the budget runs out at the end of the
+       group before (0, 0) in the regular scan, since transform skip decodes
+       a coded-group flag between two stretches. The first stretch is then
+       entered from a decode cycle whose outcome-0 candidate is the second
+       stretch, which needs no context, so it starts at phase 1, and a
+       stretch at phase 1 or 2 clears the phase when it ends. A stretch
+       starts at phase 0 only after another stretch or after a decode that
+       could not validate the step after it, and neither is followed by a
+       second stretch.
+     - ``test=blocks``: an 8x8 luma and a 16x16 Cr block in which the budget
+       runs out at the last coefficient of group (0, 1), whose stretch of
+       signs ends at its first step, followed directly by the stretch of
+       group (0, 0); they pass. A trace of the sequencer, added for the check
+       and not committed, showed that pair at phase 1 and no stretch that
+       started at phase 0 and ended at its first step, in the block cases and
+       in 540 random blocks.
