@@ -270,9 +270,9 @@ CHECK_FLOORPLAN ?= $(BUILD)/2_scan.def
 CELL_MODELS     := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS    := $(wildcard rtl/models/*.sv)
 
-# Largest insertion delay per clock (ps), the upper ends of the expected
-# delays in the specification, section Clock tree
-CLOCK_LIMITS    := clk_core=300 clk_recon=150
+# Largest insertion delay and skew per clock (ps), as derived in the
+# specification, section 12.6
+CLOCK_LIMITS    := clk_core=318/25 clk_recon=241/12
 
 check-tests:
 	python3 -m unittest discover -s checks/tests

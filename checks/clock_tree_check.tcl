@@ -13,7 +13,8 @@ proc give_up {text} {
 # Design and parasitics
 # ------------------------------------------------------------------------------
 
-# CHECK_LIMITS holds clock=ps pairs, the largest insertion delay allowed.
+# CHECK_LIMITS holds clock=ps or clock=ps/ps entries: the largest insertion
+# delay allowed and, where given, the largest skew.
 foreach name {CHECK_DB CHECK_SDC CHECK_LIMITS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "$name is not set"
@@ -54,9 +55,15 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 # their clocks are balanced ahead of the registers on purpose.
 set faults {}
 set rows {}
-foreach {clock limit} [string map {= " "} $::env(CHECK_LIMITS)] {
+foreach entry $::env(CHECK_LIMITS) {
+    if {![regexp {^([^=]+)=([^/]*)(/(.*))?$} $entry -> clock limit - skew_limit]} {
+        give_up "limit '$entry' is not clock=ps or clock=ps/ps"
+    }
     if {![string is double -strict $limit]} {
         give_up "limit '$limit' of $clock is not a number"
+    }
+    if {$skew_limit ne "" && ![string is double -strict $skew_limit]} {
+        give_up "skew limit '$skew_limit' of $clock is not a number"
     }
     set clock_object [get_clocks -quiet $clock]
     if {[llength $clock_object] == 0} {
@@ -80,10 +87,14 @@ foreach {clock limit} [string map {= " "} $::env(CHECK_LIMITS)] {
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set latest   [tcl::mathfunc::max {*}$arrivals]
     set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend rows [list $clock [llength $arrivals] $earliest $mean $latest \
-        [expr {$latest - $earliest}] $limit]
+    set skew [expr {$latest - $earliest}]
+    lappend rows [list $clock [llength $arrivals] $earliest $mean $latest $skew $limit \
+        [expr {$skew_limit eq "" ? "-" : [format %.1f $skew_limit]}]]
     if {$latest > $limit} {
         lappend faults [format "%s: insertion delay %.1f ps over %.1f ps" $clock $latest $limit]
+    }
+    if {$skew_limit ne "" && $skew > $skew_limit} {
+        lappend faults [format "%s: skew %.1f ps over %.1f ps" $clock $skew $skew_limit]
     }
 }
 
@@ -92,9 +103,9 @@ foreach {clock limit} [string map {= " "} $::env(CHECK_LIMITS)] {
 # ------------------------------------------------------------------------------
 
 puts "parasitics: $parasitics"
-puts [format "%-10s %9s %9s %9s %9s %9s %9s" clock registers "min ps" "mean ps" "max ps" "skew ps" "limit ps"]
+puts [format "%-10s %9s %9s %9s %9s %9s %9s %9s" clock registers "min ps" "mean ps" "max ps" "skew ps" "limit ps" "skew lim"]
 foreach row $rows {
-    puts [format "%-10s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" {*}$row]
+    puts [format "%-10s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %9s" {*}$row]
 }
 foreach fault $faults {
     puts "FAIL $fault"

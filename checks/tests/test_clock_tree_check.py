@@ -89,6 +89,21 @@ class ClockTreeCheckTest(unittest.TestCase):
         self.assertNotEqual(code, 0, output)
         self.assertIn("FAIL clk_core: insertion delay", output)
 
+    def test_skew_within_limit(self):
+        code, output = self.run_check("clk_core=1000/1000 clk_recon=1000/1000")
+        self.assertEqual(code, 0, output)
+
+    def test_skew_over_limit(self):
+        code, output = self.run_check("clk_core=1000/1 clk_recon=1000")
+        self.assertNotEqual(code, 0, output)
+        self.assertIn("FAIL clk_core: skew", output)
+        self.assertNotIn("FAIL clk_recon", output)
+
+    def test_malformed_skew_limit(self):
+        code, output = self.run_check("clk_core=1000/fast")
+        self.assertNotEqual(code, 0, output)
+        self.assertIn("could not run: skew limit 'fast'", output)
+
     def test_missing_database(self):
         code, output = self.run_check("clk_core=1000", database="none.odb")
         self.assertNotEqual(code, 0, output)
