@@ -524,11 +524,12 @@ fed afterwards from the tree net whose arrival lies nearest to the mean of the
 registers around the macro less its lead, through a copy of the unit's clock
 gate where it has one and a BUFx8 beside the pin.
 
-The ``clk_recon`` tree serves about 350 registers along the east edge. Clock
-nets meet 70 ps transition at SS, and the registers on port paths are
-balanced to within 30 ps of the mean arrival of their domain. The expected
-insertion delay is 250 to 300 ps for ``clk_core`` and about 150 ps for
-``clk_recon`` (plan estimates).
+The ``clk_recon`` tree serves the 294 registers of the FIFO read sides and
+the coefficient outputs along the east edge. Clock nets meet 70 ps
+transition at SS, and the registers on port paths are balanced to within
+30 ps of the mean arrival of their domain. Section 12.6 derives the
+insertion delay and skew that each tree must reach, 318 ps and 25 ps for
+``clk_core`` and 241 ps and 12 ps for ``clk_recon``.
 
 Clock gates sit per engine unit (arithmetic and context, level assembly,
 level buffer, drain) and in the front (initialization, snapshot). Each is a
@@ -753,6 +754,116 @@ With 40 to 60 mW of logic and clock (plan estimate) the block draws 57.5 to
 VDD and 2.52% on VSS, both at cells beside a context RAM. Before the mesh
 pitch was halved and the macro straps were added, the same block dropped
 5.30% and 5.55% (run record ``signoff-1``).
+
+12.6 Clock insertion delay and skew
+-----------------------------------
+
+The insertion delay of a clock is the latest late arrival at SS, with the
+5% late derate, at any register clock pin, and its skew is that arrival less
+the earliest one. Macro clock pins are not counted, since section 10 places
+them ahead of the registers on purpose. The figures below are derived from
+the outline, the clock pins, the spread of the registers, the RC values of
+the kit's RC script and the LVT Liberty tables at SS.
+
+The registers of each clock were measured on the routed database of
+``layout-3``, as listed below. The distance D is the Manhattan distance from
+the clock pin to the farthest register.
+
+.. table:: Clock pins and registers
+
+   ===================  =========================  =========================
+   Figure               ``clk_core``               ``clk_recon``
+   ===================  =========================  =========================
+   Pin (x, y)           (87.2, 0.0) um on M5       (149.6, 0.0) um on M7
+   Registers N          12,775                     294
+   Behind a clock gate  11,764, under 60 gates     222, under 3 gates
+   Spread in x          1.3 to 173.5 um            159.1 to 173.5 um
+   Spread in y          1.2 to 226.9 um            2.3 to 226.7 um
+   Centroid             (88.3, 114.0) um           (170.2, 97.5) um
+   Distance D           313 um                     251 um
+   ===================  =========================  =========================
+
+A balanced tree gives every register the same number of stages, so the
+insertion delay is that of the path to the farthest register. The path has
+one buffer level for each fourfold branching down to leaves of 16
+registers, so that a clock of N registers has L buffer levels. The first
+n\ :sub:`d` of them also carry the clock across the die, one for every
+100 um. A clock gate, and the buffer that the tree builder puts behind every
+gate, add two stages:
+
+.. math::
+
+   L = 1 + \left\lceil \log_4 \frac{N}{16} \right\rceil, \qquad
+   n_d = \left\lceil \frac{D}{100\ \mathrm{um}} \right\rceil
+
+   T = 1.05 \left[ t_p + n_d\, t_d + (L - n_d - 1)\, t_l + t_f + t_g + t_{gb} \right]
+
+A stage of 100 um keeps the slew at its far end near 40 ps, within the
+54 ps that the tree builder aims at under the 70 ps limit. The stage delays
+are taken at an input slew of 30 ps, with the Elmore delay of the wire from
+the kit's RC values (M7: 12.5 ohm and 0.147 fF per um, M6: 11.9 ohm and
+0.176 fF, M3: 36.3 ohm and 0.154 fF). The router takes the upper levels of
+the trees to M6 and M7, which hold 98% of the wire of the first three levels
+of ``clk_core`` in ``layout-3``. The stages are listed below.
+
+.. table:: Clock tree stages at SS
+
+   ==============  ==============================================  =======  =======  =======
+   Stage           Cell and load                                   Cell ps  Wire ps  Sum ps
+   ==============  ==============================================  =======  =======  =======
+   t\ :sub:`d`     BUFx12f, 100 um of M7 and two BUFx12f inputs    29.7     14.9     44.6
+                   (19.2 fF)
+   t\ :sub:`l`     BUFx12f, 20 um of M6 and four BUFx12f inputs    26.5     2.6      29.1
+                   (12.6 fF)
+   t\ :sub:`f`     BUFx12f, 20 um of M3 and 16 register clock      25.4     3.8      29.2
+                   pins of 0.46 fF (10.5 fF)
+   t\ :sub:`g`     ICGx5 into one BUFx16f (2.8 fF)                 27.9              27.9
+   t\ :sub:`gb`    BUFx16f behind the gate, loaded as t\ :sub:`l`  28.2     2.6      30.8
+   t\ :sub:`p`     BUFx2 drive of the constraints into the root                      7.5
+                   buffer at the pin (``layout-3``)
+   ==============  ==============================================  =======  =======  =======
+
+With these figures the two clocks come to:
+
+.. math::
+
+   T_{core} = 1.05\,(7.5 + 4 \times 44.6 + 29.1 + 29.2 + 27.9 + 30.8)
+            = 1.05 \times 302.9 = 318\ \mathrm{ps}
+            \qquad (L = 6,\ n_d = 4)
+
+   T_{recon} = 1.05\,(7.5 + 3 \times 44.6 + 29.2 + 27.9 + 30.8)
+             = 1.05 \times 229.2 = 241\ \mathrm{ps}
+             \qquad (L = 4,\ n_d = 3)
+
+The ``clk_recon`` registers are few, but they stand along the whole east
+edge, up to 227 um from the south pin, so distance and not fanout sets its
+delay. The 150 ps first expected in the plan left that spread out.
+
+The skew has three parts. The tree builder balances to within a few ps of
+its own estimate (7.4 ps for ``clk_core`` and 1.4 ps for ``clk_recon`` in
+``layout-3``). Leaves of 8 to 24 registers differ by 3.7 ps in the delay of
+their BUFx12f, and the registers on one leaf net see 0 to 3.8 ps of its
+wire, 7.5 ps together. Last, the tree is balanced on the M5 values that the
+flow gives clock wires, while the router puts the upper levels on M6 and M7,
+where a 100 um stage has 10.4 ps less wire delay, and the leaves on M2 to
+M4. Two paths whose trunks differ by one stage, with buffers standing in for
+wire on the shorter one, therefore move about 10 ps apart once routed.
+``clk_core`` so comes to about 25 ps. The ``clk_recon`` branches run side
+by side up the east edge with nearly equal trunks, which leaves about
+12 ps. The project's clock tree check holds every routed layout to the
+limits below.
+
+.. table:: Derived clock tree limits at SS
+
+   =============  ==============  =========
+   Clock          Insertion (ps)  Skew (ps)
+   =============  ==============  =========
+   ``clk_core``   318             25
+   ``clk_recon``  241             12
+   =============  ==============  =========
+
+Both skews lie within the 30 ps by which sign-off lets a port register stray
+from the mean arrival of its domain.
 
 13 Revision B
 =============
