@@ -521,8 +521,10 @@ The tree builder would clock the macros from their units' clock gates over
 long wires, up to 398 ps after their registers (run record ``layout-1``).
 Each macro clock pin is therefore taken off the tree before it is built and
 fed afterwards from the tree net whose arrival lies nearest to the mean of the
-registers around the macro less its lead, through a copy of the unit's clock
-gate where it has one and a BUFx8 beside the pin.
+registers around the macro less its lead. A BUFx4 beside that net's driver
+feeds a long wire to a BUFx8 beside the pin, with a copy of the unit's clock
+gate in front of the BUFx8 where the unit has one. The tree net so carries
+one small input per macro pin.
 
 The ``clk_recon`` tree serves the 294 registers of the FIFO read sides and
 the coefficient outputs along the east edge. Clock nets meet 70 ps

@@ -111,13 +111,16 @@ foreach inst [$block getInsts] {
     lappend registers [list [pin_name $iterm] [center $iterm]]
 }
 
-# Each pin gets two cells of its own: a feed cell beside the driver of the
+# Each pin gets cells of its own: a feed buffer beside the driver of the
 # tree net whose arrival comes nearest to the registers' mean less the pin's
 # lead, and a strong driver beside the pin, with the long wire between them.
-# The tree net so sees a short stub only. Behind a clock gate the feed cell
-# is a copy of that gate, with the same enable and test enable, since the
-# gate itself often stands far from the macro. Later passes correct the
-# estimate by what the timer then reads.
+# The tree net so sees a short stub and one small input only. Behind a clock
+# gate a copy of that gate, with the same enable and test enable, stands
+# beside the driver, since the gate itself often stands far from the macro.
+# The copy is kept off the tree net, because its clock pin loads four times
+# as much as the feed buffer and made the branches that carried copies late
+# against the rest of the balanced tree. Later passes correct the estimate
+# by what the timer then reads.
 proc feed_estimate {net place} {
     set driver [net_driver $net]
     if {$driver eq ""} {
@@ -206,7 +209,6 @@ foreach entry $macro_clocks {
     $net setSigType CLOCK
 
     set driver [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] ${name}_clock_driver]
-    [$driver findITerm A] connect $branch
     [$driver findITerm Y] connect $net
     $iterm connect $net
     place_at $driver $place
@@ -215,18 +217,24 @@ foreach entry $macro_clocks {
     set gate   [net_driver $root]
     if {$gate ne "" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
         set gate   [$gate getInst]
-        set feed   [odb::dbInst_create $block [$db findMaster $macro_clock_gate] ${name}_clock_feed]
+        set copy   [odb::dbInst_create $block [$db findMaster $macro_clock_gate] ${name}_clock_gate]
         foreach pin_name {ENA SE} {
-            [$feed findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+            [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
         }
-        set input  [$feed findITerm CLK]
+        set gated  [odb::dbNet_create $block ${name}_clock_gated]
+        $gated setSigType CLOCK
+        [$copy findITerm CLK] connect $branch
+        [$copy findITerm GCLK] connect $gated
+        [$driver findITerm A] connect $gated
+        place_at $copy $place
         set root   [tree_root [[$gate findITerm CLK] getNet]]
-        [$feed findITerm GCLK] connect $branch
     } else {
-        set feed   [odb::dbInst_create $block [$db findMaster $macro_feed_buffer] ${name}_clock_feed]
-        set input  [$feed findITerm A]
-        [$feed findITerm Y] connect $branch
+        [$driver findITerm A] connect $branch
     }
+
+    set feed   [odb::dbInst_create $block [$db findMaster $macro_feed_buffer] ${name}_clock_feed]
+    set input  [$feed findITerm A]
+    [$feed findITerm Y] connect $branch
     feed_from $input [best_feed $root $place $target] $place
     lappend hung [list $pin $root $input $place $mean $lead]
 }
