@@ -613,6 +613,26 @@ reports. The die area is also a goal of the locked limits (at most
 40,140 um2). From freeze on, an RTL change needs a reason from a report, a
 review or a failing test, recorded in runs/.
 
+The changes after freeze are listed below, each with the test that failed
+before it. They were made as one batch, synthesized and laid out once
+(``layout-5``).
+
+.. table:: RTL changes after freeze
+
+   ======================  ==========================================  ================================  ======
+   Module                  Change                                      Failing test before it            Review
+   ======================  ==========================================  ================================  ======
+   ``cabac_ctx_select``    The first sig of a transform-skip group     ``test=blocks`` (directed         R23
+                           that is coded by inference, two groups      blocks and the seed set of
+                           ahead or before the level buffer holds      random blocks), through the
+                           the block's groups, is a valid candidate    idle-cycle assertion of
+                           with context increment 60, since all its    ``cabac_resid_seq``
+                           neighbors are uncoded.
+   ``cabac_coef_out``      ``wr_ready`` is the registered room flag    ``make bench-fifo``, a word       R20
+                           and the inverse of the reset hold, and the  taken at the edge at which the
+                           push is the write handshake itself.         FIFO enters its reset hold
+   ======================  ==========================================  ================================  ======
+
 12.2 Band heights
 -----------------
 
