@@ -312,10 +312,10 @@ stage of the flow, which is named.
        it as a valid candidate with context increment 60 wherever its group
        lies.
      - ``test=blocks`` and ``test=stalls,seed=2,file=blocks.txt,rotate=1,bits_gap_max=150``
-       (five directed blocks, and the seed set of 200 random blocks, three of
+       (five directed blocks, and the seed set of 200 random blocks, four of
        which tripped the assertion before the fix), ``model/sweep.py`` (3,000
-       blocks of seed 1, and 1,500 blocks of seed 2 with link stalls, none
-       failing after the fix)
+       blocks each of seeds 1 and 3, and 1,500 blocks of seed 2 with link
+       stalls, none failing after the fix)
    * - R24 The model applied the SBT zero-out to transform-skip blocks (found
        by the random sweep of the model)
      - A 32x8 luma transform-skip block with ``sbt_mts`` set: the model coded

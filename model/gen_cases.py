@@ -377,7 +377,7 @@ def stale_edge_blocks(link):
                                                       (9, 19, 1), (1, 1, 1)]))
 
 
-def random_blocks(generator, links, count, skip_share=0.5):
+def random_blocks(generator, links, count, skip_share=0.5, largest_log2=6):
     # Random sizes, components and level styles, transform skip about half of
     # the time, with the slice settings redrawn now and then on each link
     styles = ["natural", "natural", "sparse", "dense", "single", "patchy", "budget"]
@@ -388,7 +388,7 @@ def random_blocks(generator, links, count, skip_share=0.5):
                        sign_hiding=generator.random() < 0.5, ts_disabled=generator.random() < 0.1)
         skip = generator.random() < skip_share
         style = generator.choice(styles)
-        largest = 4 if style in ("dense", "budget") else 6
+        largest = min(4, largest_log2) if style in ("dense", "budget") else largest_log2
         link.block(generator.randrange(3), generator.randrange(2, largest + 1), generator.randrange(2, largest + 1),
                    style, transform_skip=skip, bdpcm=skip and generator.random() < 0.3,
                    sbt_mts=generator.random() < 0.15, qp=generator.randrange(22, 38))
@@ -523,7 +523,7 @@ def blocks(table):
     stretch_pair_blocks(links[1])
 
     # a short seed set of the random sweep, with its own generator
-    random_blocks(random.Random(916), links, 200, skip_share=0.6)
+    random_blocks(random.Random(918), links, 200, skip_share=0.6, largest_log2=4)
     return [[link.packets for link in links]]
 
 
