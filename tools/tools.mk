@@ -11,6 +11,10 @@ SYNTHESIS       := gatesyn tools/synth.tcl
 LAYOUT          := laypnr -exit
 export LAYOUT_SETTINGS := tools/layout_settings.tcl
 
+# The revision B ECO reads settings of its own on top, which keep its repairs
+# to sizing and buffering.
+export ECO_SETTINGS := tools/eco_settings.tcl
+
 # Equivalence (eqcheck): reference from the RTL, then the job below. The tool
 # refuses paths through a link and inputs in its working folder, so it runs in
 # the real build folder with its inputs one folder down.
