@@ -30,6 +30,7 @@ export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: all synth units unit-sizes floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
 .PHONY: own-checks ci-checks signoff routed-checks
+.PHONY: revb-sdc
 .DELETE_ON_ERROR:
 
 all: place
@@ -370,6 +371,28 @@ signoff: layout views
 # The simulations of the stitched netlist are quick enough for every landing.
 ci-checks:
 	$(call run_checks,$(CI_CHECKS),CHECK_STAGE=5_stitch)
+
+# ------------------------------------------------------------------------------
+# Revision B: hold and transition ECO on revision A's routed layout
+# ------------------------------------------------------------------------------
+
+REVB         := $(BUILD)/revb
+REVB_SDC     := constraints/revb/func.sdc constraints/revb/shift.sdc
+
+# Revision B's constraints are revision A's with the new hold uncertainty and
+# transition limit. They are generated and committed: make revb-sdc writes
+# them, and the ECO stops while the committed copies differ from the output.
+revb-sdc:
+	for mode in func shift; do python3 constraints/revb/revb_sdc.py constraints/$$mode.sdc constraints/revb/$$mode.sdc; done
+
+$(REVB)/sdc_checked: constraints/revb/revb_sdc.py constraints/func.sdc constraints/shift.sdc $(REVB_SDC)
+	@mkdir -p $(REVB)
+	@for mode in func shift; do \
+	    python3 constraints/revb/revb_sdc.py constraints/$$mode.sdc $(REVB)/$$mode.sdc || exit 1; \
+	    cmp -s $(REVB)/$$mode.sdc constraints/revb/$$mode.sdc \
+	        || { echo "constraints/revb/$$mode.sdc differs from its generator's output: run make revb-sdc" >&2; exit 1; }; \
+	done
+	@touch $@
 
 # ------------------------------------------------------------------------------
 # Model and testbench
