@@ -30,7 +30,7 @@ export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: all synth units unit-sizes floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
 .PHONY: own-checks ci-checks signoff routed-checks
-.PHONY: revb-sdc
+.PHONY: revb revb-sdc
 .DELETE_ON_ERROR:
 
 all: place
@@ -164,10 +164,15 @@ $(BUILD)/7_route.odb: $(STAMPS)/route
 $(BUILD)/8_finish.odb $(BUILD)/8_finish.def $(BUILD)/8_finish.spef $(BUILD)/8_finish.v &: $(STAMPS)/finish
 	$(call layout_stage,finish,8_finish)
 
-$(BUILD)/8_finish.gds: $(STAMPS)/gds
-	$(call stage_time,gds) klayout -zz -r flow/gds_merge.py -rd design=$(BUILD)/8_finish.def -rd top=$(TOP) \
+# Merge a routed DEF with the cell layouts: $(1) DEF, $(2) log name
+define gds_merge
+	$(call stage_time,$(2)) klayout -zz -r flow/gds_merge.py -rd design=$(1) -rd top=$(TOP) \
 	    -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
-	    -rd empty='$(EMPTY_GDS)' -rd gds=$@ > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; }
+	    -rd empty='$(EMPTY_GDS)' -rd gds=$@ > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
+endef
+
+$(BUILD)/8_finish.gds: $(STAMPS)/gds
+	$(call gds_merge,$(BUILD)/8_finish.def,gds)
 
 layout: $(BUILD)/8_finish.gds check-power-sources
 	@for stage in 6_cts 7_route 8_finish; do echo "== $$stage"; cat $(BUILD)/$$stage.txt; done
@@ -379,6 +384,10 @@ ci-checks:
 REVB         := $(BUILD)/revb
 REVB_SDC     := constraints/revb/func.sdc constraints/revb/shift.sdc
 
+# The ECO runs on a fixed thread count, so that two runs on the same database
+# give the same layout.
+ECO_THREADS  := 4
+
 # Revision B's constraints are revision A's with the new hold uncertainty and
 # transition limit. They are generated and committed: make revb-sdc writes
 # them, and the ECO stops while the committed copies differ from the output.
@@ -393,6 +402,21 @@ $(REVB)/sdc_checked: constraints/revb/revb_sdc.py constraints/func.sdc constrain
 	        || { echo "constraints/revb/$$mode.sdc differs from its generator's output: run make revb-sdc" >&2; exit 1; }; \
 	done
 	@touch $@
+
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_TCL) $(ECO_SETTINGS) $(REVB_SDC) $(BUILD)/8_finish.odb $(BUILD)/8_finish.spef,$(ECO_THREADS)))
+$(eval $(call stamp,revb_gds,flow/gds_merge.py flow/kit.mk $(REVB)/9_eco.def))
+
+$(REVB)/9_eco.odb $(REVB)/9_eco.def $(REVB)/9_eco.spef $(REVB)/9_eco.v &: $(STAMPS)/eco | $(REVB)/sdc_checked
+	@mkdir -p $(LOGS)
+	FLOW_THREADS=$(ECO_THREADS) FLOW_SDC=constraints/revb/func.sdc ECO_OUT=$(REVB) \
+	    $(call stage_time,9_eco) $(LAYOUT) flow/eco.tcl > $(LOGS)/9_eco.log 2>&1 || { tail -30 $(LOGS)/9_eco.log; exit 1; }
+	@touch $@
+
+$(REVB)/9_eco.gds: $(STAMPS)/revb_gds
+	$(call gds_merge,$(REVB)/9_eco.def,revb_gds)
+
+revb: $(REVB)/9_eco.gds
+	@for stage in 9_eco_before 9_eco; do echo "== $$stage"; cat $(REVB)/$$stage.txt; done
 
 # ------------------------------------------------------------------------------
 # Model and testbench

@@ -894,7 +894,63 @@ Revision B raises the hold uncertainty to 10 ps and tightens the maximum
 transition of nets other than clocks to 70 ps. It is an ECO script on the
 routed database of revision A that adds, resizes or moves cells (at most 3% of
 the instances moved), adds no flip-flop, and leaves the clock tree and the
-macros as they are.
+macros as they are. Revision A ships unchanged, so both routed databases are
+delivered, and every other target of revision A holds for revision B.
+
+13.1 Constraints
+----------------
+
+The constraints of revision B (``constraints/revb/``) are generated from
+those of revision A by a script beside them. Each mode's file differs only in
+the two lines below, and the build stops while a committed copy differs from
+the generator's output.
+
+.. table:: Constraint changes of revision B
+
+   ============================  ==========  ==========
+   Constraint                    Revision A  Revision B
+   ============================  ==========  ==========
+   Hold uncertainty, all clocks  5 ps        10 ps
+   Maximum transition, nets      90 ps       70 ps
+   Maximum transition, clocks    70 ps       70 ps
+   ============================  ==========  ==========
+
+13.2 ECO steps
+--------------
+
+The ECO reads revision A's routed database with its extracted parasitics at
+both corners, then the constraints of revision B. It repairs transition and
+load with ``scan_en`` free, then hold at FF and SS, padding only the
+endpoints below the hold margin. Hold repair sizes or buffers a path only
+where setup slack remains. The cells that the repairs added, resized or moved
+are legalized while every other cell is locked in place. Revision A's fill
+cells go back wherever no changed cell now stands, and new fill closes the
+gaps. The wires of every net with a changed pin are removed and routed again
+among the untouched wires, after which the layout is extracted and timed
+again. The ECO runs on four threads, whatever the caller sets, so that a
+rerun gives the same layout.
+
+13.3 ECO margins
+----------------
+
+The transition repair aims 5% under the limit, at 66.5 ps. On revision A the
+flow found 58 pins over 70 ps, the worst at 84.8 ps, and none of them a macro
+input (section 12.4), so the margin adds few repairs. It covers the
+difference between the flow's extraction of the rerouted nets and that of
+sign-off, which was not measured for transitions on revision A.
+
+The hold repair aims 5 ps above the new uncertainty. During repair the
+rerouted nets are timed on estimates. Revision A's routing stage keeps 10 ps
+for such estimates, which read hold at FF up to 8 ps better than extraction
+over a whole global route. The nets of an ECO are few and short, with a
+buffer next to its load, so half of that margin is kept. At FF the flow read revision A's hold within 0.1 ps of sign-off
+(+7.8 ps against +7.9 ps, run ``layout-3``). Revision A already meets the new
+uncertainty with +2.8 ps at FF and +11.9 ps at SS, so the margin decides how
+many endpoints are padded (2 at FF below 5 ps, 930 below 10 ps).
+
+At most 3% of revision A's 141,902 standard cells, or 4,257, may move. Taps,
+fill and macros are not counted in this base, which makes it the strictest
+reading of the limit.
 
 14 Reference model and verification
 ===================================
