@@ -30,7 +30,7 @@ export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: all synth units unit-sizes floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
 .PHONY: own-checks ci-checks signoff routed-checks
-.PHONY: revb revb-sdc
+.PHONY: revb revb-sdc revb-checks macros-unmoved
 .DELETE_ON_ERROR:
 
 all: place
@@ -276,6 +276,9 @@ CHECK_FLOORPLAN ?= $(BUILD)/2_scan.def
 CELL_MODELS     := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS    := $(wildcard rtl/models/*.sv)
 
+# Largest hold-buffer share of cell area: revision A's limit
+HOLD_SHARE_LIMIT ?= 0.08
+
 # Largest insertion delay and skew per clock (ps), as derived in the
 # specification, section 12.6
 CLOCK_LIMITS    := clk_core=318/25 clk_recon=241/12
@@ -301,7 +304,7 @@ utilization:
 	    --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 hold-share:
-	python3 checks/hold_share_check.py --def $(CHECK_DEF) --lef $(CELL_LEFS)
+	python3 checks/hold_share_check.py --def $(CHECK_DEF) --lef $(CELL_LEFS) --limit $(HOLD_SHARE_LIMIT)
 
 slvt-share:
 	python3 checks/slvt_share_check.py --def $(CHECK_DEF)
@@ -417,6 +420,17 @@ $(REVB)/9_eco.gds: $(STAMPS)/revb_gds
 
 revb: $(REVB)/9_eco.gds
 	@for stage in 9_eco_before 9_eco; do echo "== $$stage"; cat $(REVB)/$$stage.txt; done
+
+# Own checks of revision B: hold buffers at its 10% limit, the SLVT share and
+# the macros against revision A's routed layout
+REVB_CHECKS  := hold-share slvt-share macros-unmoved
+MACRO_START  ?= $(BUILD)/8_finish.def
+
+macros-unmoved:
+	python3 checks/macro_place_check.py --start $(MACRO_START) --def $(CHECK_DEF)
+
+revb-checks: check-tests
+	$(call run_checks,$(REVB_CHECKS),CHECK_DEF=$(REVB)/9_eco.def HOLD_SHARE_LIMIT=0.10)
 
 # ------------------------------------------------------------------------------
 # Model and testbench

@@ -29,6 +29,7 @@ class Layout:
         self.scale = None
         self.rows = []
         self.components = {}
+        self.places = {}
         self.placement_blockages = []
         section = None
         pending = ""
@@ -72,6 +73,9 @@ class Layout:
         if not match:
             raise ValueError(f"component not understood: {text[:80]}")
         self.components[match.group(1)] = match.group(2)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+        if place:
+            self.places[match.group(1)] = (place.group(1), int(place.group(2)), int(place.group(3)), place.group(4))
 
     def add_blockage(self, text):
         match = re.search(r"-\s+PLACEMENT\b.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
