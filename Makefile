@@ -30,7 +30,7 @@ export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: all synth units unit-sizes floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
 .PHONY: own-checks ci-checks signoff routed-checks
-.PHONY: revb revb-sdc revb-checks macros-unmoved
+.PHONY: revb revb-sdc revb-checks revb-signoff macros-unmoved
 .DELETE_ON_ERROR:
 
 all: place
@@ -386,6 +386,7 @@ ci-checks:
 
 REVB         := $(BUILD)/revb
 REVB_SDC     := constraints/revb/func.sdc constraints/revb/shift.sdc
+REVB_CONFIG  := signoff/$(TOP)_revb.toml
 
 # The ECO runs on a fixed thread count, so that two runs on the same database
 # give the same layout.
@@ -431,6 +432,9 @@ macros-unmoved:
 
 revb-checks: check-tests
 	$(call run_checks,$(REVB_CHECKS),CHECK_DEF=$(REVB)/9_eco.def HOLD_SHARE_LIMIT=0.10)
+
+revb-signoff: $(REVB)/9_eco.gds
+	signoff run $(REVB_CONFIG) -j 3 --out build/signoff/revb
 
 # ------------------------------------------------------------------------------
 # Model and testbench
