@@ -44,6 +44,24 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
+# The ECO's netlist against revision A's routed netlist, register by
+# register: both hold the same registers and clock gates under the same names.
+define EQ_ECO_JOB
+input_paths:
+  - ['in/golden.v']
+  - ['in/net.v']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $(MACRO_LIBS),'$(lib)'))]
+clock: ['clk_core', 'clk_recon']
+control_rule: off
+ignored_cells: ['TAPCELL_ASAP7_75t_L']
+threads: $(EQ_THREADS)
+budget_wall_s: $(EQ_WALL_SECONDS)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
 # Simulation (Poppy) is set up by the testbench in tools/sim.mk.
 SIMULATOR       := poppy
 
