@@ -18,7 +18,6 @@ if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
 }
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set out   $::env(ECO_OUT)
 file mkdir $out
 
@@ -86,17 +85,8 @@ proc eco_figures {} {
 record_stage 9_eco_before [eco_figures]
 report_check_types -max_slew -max_capacitance -violators > $out/before_electrical.txt
 
-# Every cell and net of revision A, with master, place and pin count, so that
-# the ECO's changes can be told apart afterwards
-proc instance_places {} {
-    set places [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        lassign [$inst getLocation] x y
-        dict set places [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    }
-    return $places
-}
-
+# Revision A's fillers, then every other cell with its master and place and
+# every net with its pin count, so that the ECO's changes can be told apart
 set fillers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -105,8 +95,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-set start_places [instance_places]
-set start_pins   [dict create]
+set start_places [dict create]
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set start_places [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+set start_pins [dict create]
 foreach net [$block getNets] {
     dict set start_pins [$net getName] [$net getITermCount]
 }
