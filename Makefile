@@ -30,7 +30,7 @@ export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 .PHONY: all synth units unit-sizes floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
 .PHONY: own-checks ci-checks signoff routed-checks
-.PHONY: revb revb-sdc revb-checks revb-signoff macros-unmoved
+.PHONY: revb revb-sdc revb-checks revb-equivalence revb-eco-equivalence revb-signoff macros-unmoved
 .DELETE_ON_ERROR:
 
 all: place
@@ -230,18 +230,24 @@ views: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS)/$(revision)/done)
 # Equivalence of the placed, stitched netlist with the RTL
 # ------------------------------------------------------------------------------
 
-export EQ_JOB
+export EQ_JOB EQ_ECO_JOB
 $(eval $(call stamp,equivalence,$(BUILD)/5_stitch.v $(RTL_FILES) tools/tools.mk tools/equivalence_netlist.py))
 
-$(EQ_DIR)/passed: $(STAMPS)/equivalence
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call EQ_REFERENCE,$(EQ_DIR)/in/ref.v) > $(EQ_DIR)/reference.log 2>&1 || { tail -30 $(EQ_DIR)/reference.log; exit 1; }
-	python3 tools/equivalence_netlist.py $(BUILD)/5_stitch.v $(EQ_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	printf '%s\n' "$$EQ_JOB" > $(EQ_DIR)/job.yaml
-	cd "$$(realpath $(EQ_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+# Prove a netlist equal to the RTL: $(1) work folder, $(2) netlist, $(3) the
+# name of the job
+define equivalence_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(call EQ_REFERENCE,$(1)/in/ref.v) > $(1)/reference.log 2>&1 || { tail -30 $(1)/reference.log; exit 1; }
+	python3 tools/equivalence_netlist.py $(2) $(1)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	printf '%s\n' "$$$(3)" > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
 	    tail -20 run.log; exit $$status
 	touch $@
+endef
+
+$(EQ_DIR)/passed: $(STAMPS)/equivalence
+	$(call equivalence_run,$(EQ_DIR),$(BUILD)/5_stitch.v,EQ_JOB)
 
 equivalence: $(EQ_DIR)/passed
 
@@ -384,13 +390,15 @@ ci-checks:
 # Revision B: hold and transition ECO on revision A's routed layout
 # ------------------------------------------------------------------------------
 
-REVB         := $(BUILD)/revb
-REVB_SDC     := constraints/revb/func.sdc constraints/revb/shift.sdc
-REVB_CONFIG  := signoff/$(TOP)_revb.toml
+REVB            := $(BUILD)/revb
+REVB_SDC        := constraints/revb/func.sdc constraints/revb/shift.sdc
+REVB_CONFIG     := signoff/$(TOP)_revb.toml
+REVB_EQ_DIR     := $(REVB)/equivalence
+REVB_ECO_EQ_DIR := $(REVB)/eco_equivalence
 
 # The ECO runs on a fixed thread count, so that two runs on the same database
 # give the same layout.
-ECO_THREADS  := 4
+ECO_THREADS     := 4
 
 # Revision B's constraints are revision A's with the new hold uncertainty and
 # transition limit. They are generated and committed: make revb-sdc writes
@@ -424,14 +432,35 @@ revb: $(REVB)/9_eco.gds
 
 # Own checks of revision B: hold buffers at its 10% limit, the SLVT share and
 # the macros against revision A's routed layout
-REVB_CHECKS  := hold-share slvt-share macros-unmoved
-MACRO_START  ?= $(BUILD)/8_finish.def
+REVB_CHECKS     := hold-share slvt-share macros-unmoved
+MACRO_START     ?= $(BUILD)/8_finish.def
 
 macros-unmoved:
 	python3 checks/macro_place_check.py --start $(MACRO_START) --def $(CHECK_DEF)
 
 revb-checks: check-tests
 	$(call run_checks,$(REVB_CHECKS),CHECK_DEF=$(REVB)/9_eco.def HOLD_SHARE_LIMIT=0.10)
+
+$(eval $(call stamp,revb_equivalence,$(REVB)/9_eco.v $(RTL_FILES) tools/tools.mk tools/equivalence_netlist.py))
+
+$(REVB_EQ_DIR)/passed: $(STAMPS)/revb_equivalence
+	$(call equivalence_run,$(REVB_EQ_DIR),$(REVB)/9_eco.v,EQ_JOB)
+
+revb-equivalence: $(REVB_EQ_DIR)/passed
+
+# The ECO's netlist against revision A's routed netlist, register by register
+$(eval $(call stamp,revb_eco_equivalence,$(BUILD)/8_finish.v $(REVB)/9_eco.v tools/tools.mk))
+
+$(REVB_ECO_EQ_DIR)/passed: $(STAMPS)/revb_eco_equivalence
+	rm -rf $(REVB_ECO_EQ_DIR) && mkdir -p $(REVB_ECO_EQ_DIR)/in
+	cp $(BUILD)/8_finish.v $(REVB_ECO_EQ_DIR)/in/golden.v
+	cp $(REVB)/9_eco.v $(REVB_ECO_EQ_DIR)/in/net.v
+	printf '%s\n' "$$EQ_ECO_JOB" > $(REVB_ECO_EQ_DIR)/job.yaml
+	cd "$$(realpath $(REVB_ECO_EQ_DIR))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+	    tail -20 run.log; exit $$status
+	touch $@
+
+revb-eco-equivalence: $(REVB_ECO_EQ_DIR)/passed
 
 revb-signoff: $(REVB)/9_eco.gds
 	signoff run $(REVB_CONFIG) -j 3 --out build/signoff/revb
