@@ -430,16 +430,17 @@ $(REVB)/9_eco.gds: $(STAMPS)/revb_gds
 revb: $(REVB)/9_eco.gds
 	@for stage in 9_eco_before 9_eco; do echo "== $$stage"; cat $(REVB)/$$stage.txt; done
 
-# Own checks of revision B: hold buffers at its 10% limit, the SLVT share and
-# the macros against revision A's routed layout
-REVB_CHECKS     := hold-share slvt-share macros-unmoved
+# Own checks of revision B: hold buffers at its 10% limit, the SLVT share, the
+# macros against revision A's routed layout, and the scan chains through the
+# ECO's buffers
+REVB_CHECKS     := hold-share slvt-share macros-unmoved scan-shift
 MACRO_START     ?= $(BUILD)/8_finish.def
 
 macros-unmoved:
 	python3 checks/macro_place_check.py --start $(MACRO_START) --def $(CHECK_DEF)
 
 revb-checks: check-tests
-	$(call run_checks,$(REVB_CHECKS),CHECK_DEF=$(REVB)/9_eco.def HOLD_SHARE_LIMIT=0.10)
+	$(call run_checks,$(REVB_CHECKS),CHECK_DEF=$(REVB)/9_eco.def CHECK_NETLIST=$(REVB)/9_eco.v HOLD_SHARE_LIMIT=0.10)
 
 $(eval $(call stamp,revb_equivalence,$(REVB)/9_eco.v $(RTL_FILES) tools/tools.mk tools/equivalence_netlist.py))
 
