@@ -139,9 +139,10 @@ stage of the flow, which is named.
      - In revision A, drive every macro input from a register or buffer of
        at least x2 drive within a few um of the pin.
      - run records ``layout-1`` and ``layout-2`` (every switching macro input
-       has its own BUFx2, and the flow's check finds no weak driver), open:
-       revision A's transition at macro pins in a whole sign-off run, and
-       revision B (before and after figures)
+       has its own BUFx2, and the flow's check finds no weak driver), run
+       record ``eco-1`` (none of the 58 pins over 70 ps before the revision B
+       ECO is a macro input), open: revision A's transition at macro pins in
+       a whole sign-off run
    * - R12 The three macros of the front touch
      - Side by side they take 3 x 8.36 = 25.08 um, and the pin edge of the
        middle macro faces the M1 to M4 blockage of its neighbor at 0 um.

@@ -937,7 +937,9 @@ The transition repair aims 5% under the limit, at 66.5 ps. On revision A the
 flow found 58 pins over 70 ps, the worst at 84.8 ps, and none of them a macro
 input (section 12.4), so the margin adds few repairs. It covers the
 difference between the flow's extraction of the rerouted nets and that of
-sign-off, which was not measured for transitions on revision A.
+sign-off, which was not measured for transitions on revision A. After the
+ECO of run ``eco-1`` the flow read the worst transition as 66.3 ps and
+sign-off as 65.8 ps.
 
 The hold repair aims 5 ps above the new uncertainty. During repair the
 rerouted nets are timed on estimates. Revision A's routing stage keeps 10 ps
@@ -946,7 +948,9 @@ over a whole global route. The nets of an ECO are few and short, with a
 buffer next to its load, so half of that margin is kept. At FF the flow read revision A's hold within 0.1 ps of sign-off
 (+7.8 ps against +7.9 ps, run ``layout-3``). Revision A already meets the new
 uncertainty with +2.8 ps at FF and +11.9 ps at SS, so the margin decides how
-many endpoints are padded (2 at FF below 5 ps, 930 below 10 ps).
+many endpoints are padded (2 at FF below 5 ps, 930 below 10 ps). In run
+``eco-1`` the flow read the worst hold at FF as +5.2 ps both on estimates
+and after extraction, and sign-off read +5.0 ps.
 
 At most 3% of revision A's 141,902 standard cells, or 4,257, may move. Taps,
 fill and macros are not counted in this base, which makes it the strictest

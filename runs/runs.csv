@@ -12,3 +12,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 11,signoff-1,whole sign-off run of the layout of 3900b1e,-88.2,-141900,1.6,0,0,24000
 12,units-1,synthesis with every module kept,-218.6,-618144,,,,19470
 13,layout-4,detailed route and extraction,29.1,0,8.8,0,0,24340
+14,eco-1,revision B ECO on layout-3 to incremental route and extraction,15.9,0,5.2,,0,24375
