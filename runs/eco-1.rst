@@ -187,7 +187,10 @@ and netlist to the bit. The GDS merge took 17 s.
 =============
 
 The ECO's figures rest on the flow's extraction and the sign-off checks
-named above. The sign-off checks not listed above were not run on revision
+named above. Sign-off's ``rtl`` check ran beside ``equiv``
+(``--only equiv,rtl -j 2``) and has no result: the machine ran out of memory
+while other runs shared it, and the kernel ended the sign-off process after
+an hour, at 16.8 GB. The sign-off checks not listed above were not run on revision
 B, so it has no SIGNOFF PASS: among them ``drc``, ``lvs``, ``grid``,
 ``ir``, ``power``, ``gatesim``, ``crossings`` and the constraint audits. No
 hand-off views were built for revision B.
