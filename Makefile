@@ -221,7 +221,7 @@ endef
 
 $(eval $(call revision_views,revision_a,$(BUILD)/8_finish,constraints/func.sdc,constraints/shift.sdc))
 
-VIEW_REVISIONS := revision_a
+VIEW_REVISIONS := revision_a revision_b
 
 views: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS)/$(revision)/done)
 	@ls -l $(foreach revision,$(VIEW_REVISIONS),$(VIEWS)/$(revision))
@@ -352,16 +352,17 @@ routed-checks: check-tests
 # Whole sign-off of every configuration, outside CI
 # ------------------------------------------------------------------------------
 
-# Each configuration gets a whole run of its own, one after the other, with
-# its figures recorded in runs/signoff.csv. Only SIGNOFF PASS counts: an OPEN
+# Each configuration (revision A, then revision B) gets a whole run of its
+# own, one after the other, with its figures recorded in runs/signoff.csv,
+# and then both revisions' own checks run. Only SIGNOFF PASS counts: an OPEN
 # verdict, a pending own check or any failure fails the target after every
 # run and check has been made. The own checks are called as a plain make, so
 # that make -n signoff only prints the runs.
-SIGNOFF_CONFIGS := $(CONFIG)
-SIGNOFF_JOBS    ?= 6
+SIGNOFF_CONFIGS  = $(CONFIG) $(REVB_CONFIG)
+SIGNOFF_JOBS    ?= 4
 SIGNOFF_DIR     := build/signoff
 
-signoff: layout views
+signoff: layout revb views
 	@verdicts=""; status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    name=$$(basename $$config .toml); \
@@ -374,12 +375,14 @@ signoff: layout views
 	    verdicts="$$verdicts\n$$name: $$verdict"; \
 	    [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
 	done; \
-	echo "==== own checks on the routed layout"; \
-	make --no-print-directory routed-checks > $(SIGNOFF_DIR)/own-checks.log 2>&1; checks=$$?; \
-	grep -E '^(====|failed|.*listed as pending)' $(SIGNOFF_DIR)/own-checks.log; \
-	if [ $$checks -ne 0 ]; then verdicts="$$verdicts\nown checks: FAIL"; status=1; \
-	elif grep -q 'listed as pending' $(SIGNOFF_DIR)/own-checks.log; then verdicts="$$verdicts\nown checks: OPEN"; status=1; \
-	else verdicts="$$verdicts\nown checks: PASS"; fi; \
+	for checks in routed-checks revb-checks; do \
+	    echo "==== $$checks"; \
+	    make --no-print-directory $$checks > $(SIGNOFF_DIR)/$$checks.log 2>&1; result=$$?; \
+	    grep -E '^(====|failed|.*listed as pending)' $(SIGNOFF_DIR)/$$checks.log; \
+	    if [ $$result -ne 0 ]; then verdicts="$$verdicts\n$$checks: FAIL"; status=1; \
+	    elif grep -q 'listed as pending' $(SIGNOFF_DIR)/$$checks.log; then verdicts="$$verdicts\n$$checks: OPEN"; status=1; \
+	    else verdicts="$$verdicts\n$$checks: PASS"; fi; \
+	done; \
 	printf "$$verdicts\n"; exit $$status
 
 # The simulations of the stitched netlist are quick enough for every landing.
@@ -433,7 +436,7 @@ revb: $(REVB)/9_eco.gds
 # Own checks of revision B: hold buffers at its 10% limit, the SLVT share, the
 # macros against revision A's routed layout, and the scan chains through the
 # ECO's buffers
-REVB_CHECKS     := hold-share slvt-share macros-unmoved scan-shift
+REVB_CHECKS     := hold-share slvt-share macros-unmoved scan-shift revb-eco-equivalence revb-equivalence
 MACRO_START     ?= $(BUILD)/8_finish.def
 
 macros-unmoved:
@@ -465,6 +468,8 @@ revb-eco-equivalence: $(REVB_ECO_EQ_DIR)/passed
 
 revb-signoff: $(REVB)/9_eco.gds
 	signoff run $(REVB_CONFIG) -j 3 --out build/signoff/revb
+
+$(eval $(call revision_views,revision_b,$(REVB)/9_eco,constraints/revb/func.sdc,constraints/revb/shift.sdc))
 
 # ------------------------------------------------------------------------------
 # Model and testbench
