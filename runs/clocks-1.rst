@@ -210,6 +210,24 @@ build/signoff/feed`` on the same layout ended as below.
    PASS  slack        36 of 36 items passed, 1305 s
    figures: period_ns=1.1765 setup_slack_ns=0.023887 hold_slack_ns=0.009562
 
+``--only equiv`` passed 6 of 6 items, so the routed netlist with the gate
+copies beside the macros is equal to the RTL with ``scan_en`` at 0.
+
+``--only clocks,placement,routing`` passed all three (16 of 16, 4 of 4 and
+6 of 6 items), the clock audit in 87 minutes. Its figures were a clock skew
+of 17.5 ps, a port skew of 8.6 ps and a clock slew of 35.5 ps, and the
+clock arrivals below (ns), which the integration notes can take for each
+corner.
+
+.. table:: Clock arrivals recorded by sign-off
+
+   =============  ======  ======  ======
+   Clock          SS      TT      FF
+   =============  ======  ======  ======
+   ``clk_core``   0.289   0.218   0.178
+   ``clk_recon``  0.214   0.163   0.134
+   =============  ======  ======  ======
+
 Sign-off's worst slack per mode and corner was as below (ns), against
 +0.0235 ns of setup and +0.0079 ns of hold in ``layout-3``.
 
@@ -229,11 +247,10 @@ Sign-off's worst slack per mode and corner was as below (ns), against
 6 Not run and open
 ==================
 
-No other sign-off check was run on the new layout. The equivalence of the
-routed netlist, whose clock gate copies now stand beside the macros, was not
-proved again, and the constraint audits, the IR drop and the DRC deck were
-not run. The new flow was not run from the floorplan. Every run here used
-the placement of ``layout-3``.
+No other sign-off check was run on the new layout, the constraint audits
+``sdc``, ``constrained`` and ``exceptions``, the IR drop and the DRC deck
+among them. The new flow was not run from the
+floorplan. Every run here used the placement of ``layout-3``.
 
 The CTS stage alone read -8.5 ps of setup, against -2.0 ps in
 ``layout-3``, before routing recovered it. A change to the clock tree stage
