@@ -13,3 +13,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 12,units-1,synthesis with every module kept,-218.6,-618144,,,,19470
 13,layout-4,detailed route and extraction,29.1,0,8.8,0,0,24340
 14,eco-1,revision B ECO on layout-3 to incremental route and extraction,15.9,0,5.2,,0,24375
+15,clocks-1,clock trees rebuilt on the placement of layout-3 and routed,16.2,0,9.6,0,0,
+16,layout-5,detailed route and extraction,13.6,0,9.7,0,0,24102
