@@ -16,3 +16,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 15,clocks-1,clock trees rebuilt on the placement of layout-3 and routed,16.2,0,9.6,0,0,
 16,layout-5,detailed route and extraction,13.6,0,9.7,0,0,24102
 17,eco-2,revision B ECO on layout-5 to incremental route and extraction,10.9,0,5.1,,0,24102
+18,signoff-2,sign-off checks of the layout of 1e442a6 in two runs,21.0,0,9.1,0,0,24102
