@@ -29,7 +29,7 @@ export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: all synth units unit-sizes floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
-.PHONY: own-checks ci-checks signoff routed-checks
+.PHONY: own-checks ci-checks signoff routed-checks routed-equivalence
 .PHONY: revb revb-sdc revb-checks revb-equivalence revb-eco-equivalence revb-signoff macros-unmoved
 .DELETE_ON_ERROR:
 
@@ -234,11 +234,12 @@ export EQ_JOB EQ_ECO_JOB
 $(eval $(call stamp,equivalence,$(BUILD)/5_stitch.v $(RTL_FILES) tools/tools.mk tools/equivalence_netlist.py))
 
 # Prove a netlist equal to the RTL: $(1) work folder, $(2) netlist, $(3) the
-# name of the job
+# name of the job, $(4) options of the netlist copy (a routed netlist has its
+# clock gate copies merged)
 define equivalence_run
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(call EQ_REFERENCE,$(1)/in/ref.v) > $(1)/reference.log 2>&1 || { tail -30 $(1)/reference.log; exit 1; }
-	python3 tools/equivalence_netlist.py $(2) $(1)/in/net.v
+	python3 tools/equivalence_netlist.py $(4) $(2) $(1)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 	printf '%s\n' "$$$(3)" > $(1)/job.yaml
 	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
@@ -250,6 +251,15 @@ $(EQ_DIR)/passed: $(STAMPS)/equivalence
 	$(call equivalence_run,$(EQ_DIR),$(BUILD)/5_stitch.v,EQ_JOB)
 
 equivalence: $(EQ_DIR)/passed
+
+# The routed netlist of revision A against the RTL
+ROUTED_EQ_DIR := $(BUILD)/routed_equivalence
+$(eval $(call stamp,routed_equivalence,$(BUILD)/8_finish.v $(RTL_FILES) tools/tools.mk tools/equivalence_netlist.py))
+
+$(ROUTED_EQ_DIR)/passed: $(STAMPS)/routed_equivalence
+	$(call equivalence_run,$(ROUTED_EQ_DIR),$(BUILD)/8_finish.v,EQ_JOB,--merge-gate-copies)
+
+routed-equivalence: $(ROUTED_EQ_DIR)/passed
 
 # ------------------------------------------------------------------------------
 # Sign-off and own checks
@@ -346,7 +356,7 @@ own-checks: check-tests
 ROUTED_CHECKS := CHECK_STAGE=8_finish CHECK_SPEF=$(BUILD)/8_finish.spef
 
 routed-checks: check-tests
-	$(call run_checks,$(OWN_CHECKS),$(ROUTED_CHECKS))
+	$(call run_checks,$(OWN_CHECKS) routed-equivalence,$(ROUTED_CHECKS))
 
 # ------------------------------------------------------------------------------
 # Whole sign-off of every configuration, outside CI
@@ -448,7 +458,7 @@ revb-checks: check-tests
 $(eval $(call stamp,revb_equivalence,$(REVB)/9_eco.v $(RTL_FILES) tools/tools.mk tools/equivalence_netlist.py))
 
 $(REVB_EQ_DIR)/passed: $(STAMPS)/revb_equivalence
-	$(call equivalence_run,$(REVB_EQ_DIR),$(REVB)/9_eco.v,EQ_JOB)
+	$(call equivalence_run,$(REVB_EQ_DIR),$(REVB)/9_eco.v,EQ_JOB,--merge-gate-copies)
 
 revb-equivalence: $(REVB_EQ_DIR)/passed
 
