@@ -17,3 +17,6 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 16,layout-5,detailed route and extraction,13.6,0,9.7,0,0,24102
 17,eco-2,revision B ECO on layout-5 to incremental route and extraction,10.9,0,5.1,,0,24102
 18,signoff-2,sign-off checks of the layout of 1e442a6 in two runs,21.0,0,9.1,0,0,24102
+19,layout-6,clk_recon pin under the FIFOs: detailed route and extraction (clocks-2),16.8,0,9.3,0,0,24168
+20,layout-7,as layout-6 with strong far macro clock feeds: detailed route and extraction (clocks-2),9.8,0,8.7,0,0,24033
+21,layout-8,as layout-7 with a repeater on each far feed: detailed route and extraction (clocks-2),0.9,0,9.5,0,0,24149
