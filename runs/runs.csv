@@ -20,3 +20,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 19,layout-6,clk_recon pin under the FIFOs: detailed route and extraction (clocks-2),16.8,0,9.3,0,0,24168
 20,layout-7,as layout-6 with strong far macro clock feeds: detailed route and extraction (clocks-2),9.8,0,8.7,0,0,24033
 21,layout-8,as layout-7 with a repeater on each far feed: detailed route and extraction (clocks-2),0.9,0,9.5,0,0,24149
+22,signoff-3,whole sign-off of layout-5 (revision A): SIGNOFF PASS,21.0,0,9.1,0,0,24102

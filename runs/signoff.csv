@@ -1,12 +1,16 @@
 name,figure,value
 cabac_top,bench_engine_mbin_per_s,859.1
 cabac_top,bench_regular_bin_efficiency_pct,96.4
-cabac_top,cell_area_um2,17842.9
+cabac_top,cell_area_um2,17570.8
 cabac_top,core_area_um2,39270.7
 cabac_top,die_area_um2,40138.9
-cabac_top,hold_slack_ns,0.007873
+cabac_top,excepted_endpoints,1036
+cabac_top,exceptions,28
+cabac_top,hold_slack_ns,0.009134
+cabac_top,max_delays_ns,1.176
 cabac_top,period_ns,1.1765
-cabac_top,power_mw,80.0435
-cabac_top,setup_slack_ns,0.023511
-cabac_top,synth_cells,107987
-cabac_top,wire_length_um,843099
+cabac_top,power_mw,80.2173
+cabac_top,setup_slack_ns,0.021007
+cabac_top,synth_cells,103512
+cabac_top,timed_endpoints,56040
+cabac_top,wire_length_um,811429
