@@ -471,9 +471,12 @@ cell and no signal wire on M1 to M7. The M8 and M9 power mesh passes over it.
 The pins of engine n lie within band n on M4 and M6, with the ``se_*`` pins on
 the west edge and the ``iq_*`` pins on the east edge. Clocks, resets and scan
 pins lie on the south edge, with ``clk_core`` at its middle and ``clk_recon``
-toward the east, below the FIFOs. Each engine has 166 pins on the west edge
-and 76 on the east edge, and the south edge has 37. The west pins of a band,
-alternated between M4 and M6, stand about 0.54 um apart on each layer.
+toward the east, at 0.85 of the core's width, below the level RAMs of engine
+0, 9.5 um west of the FIFO column (x 159.1 to 173.5 um). Under the FIFOs the
+``clk_recon`` tree is about 26 ps shorter (run ``clocks-2``), but the layout
+of revision A keeps the pin where it is. Each engine has 166 pins on the west
+edge and 76 on the east edge, and the south edge has 37. The west pins of a
+band, alternated between M4 and M6, stand about 0.54 um apart on each layer.
 
 8.4 Room for revision B and other engine counts
 -----------------------------------------------
