@@ -90,7 +90,18 @@ pin, and the skew is that less the earliest. Revision B keeps the trees.
 
 The ``clk_recon`` tree is 0.8 ps over its derived insertion delay (an open
 item of revision A). The macro clock pins are fed ahead of their
-registers on purpose and are not counted.
+registers on purpose and are not counted. The whole sign-off run
+``signoff-3`` recorded the mean arrival at the registers of each clock at
+each corner, given below for the chip's clock balancing.
+
+.. table:: Mean clock arrival at the registers (``signoff-3``)
+
+   ==============  ========  ========  ========
+   Clock           SS        TT        FF
+   ==============  ========  ========  ========
+   ``clk_core``    283.2 ps  217.3 ps  180.2 ps
+   ``clk_recon``   225.0 ps  172.2 ps  141.8 ps
+   ==============  ========  ========  ========
 
 The port registers of each domain are balanced to within 30 ps of the mean
 arrival of that domain. The input and output delays of the delivered SDC
@@ -168,7 +179,7 @@ feeds the grid at three points on the strap under each pad.
    ======  ===================================  ===================================
 
 The power and the static IR drop of revision A, from the whole sign-off run
-``signoff-2`` at the activity of the sustained workload, are given below.
+``signoff-3`` at the activity of the sustained workload, are given below.
 They rest on the macros' typical views and on the macro power of the
 specification, so both are estimates.
 
@@ -177,16 +188,18 @@ specification, so both are estimates.
    ================================  ==================
    Figure                            Revision A
    ================================  ==================
-   Power at SS, 850 MHz              62.7 mW
-   Of it, in the 15 macros           44.2 mW
+   Power at SS, 850 MHz              80.2 mW
+   Of it, in the 15 macros           61.7 mW
+   Of it, in the clock tree          3.8 mW
+   Leakage, all cells                6.4 mW
    Static IR drop, VDD               1.91%
    Static IR drop, VSS               2.50%
    Limit, each rail                  3%
    ================================  ==================
 
-The power is the sum of the sign-off power check's table of instances at
-the sustained workload's activity. Revision B adds 11 cells and changes no
-activity that this figure resolves, and its power and IR drop were not run.
+The power is the sign-off power check's total over every instance at the
+sustained workload's activity, without glitches. Revision B's run
+(``signoff-4``) gives the same power to 0.1 mW and the same drop.
 The 3% is the block's own share. The chip's grid and package add their drop
 to it.
 
@@ -235,22 +248,19 @@ resolved, so they read without the project's scripts.
 ==============
 
 The figures of revision A come from the layout of run ``layout-5`` and the
-sign-off runs of ``signoff-2``. A whole sign-off run was started on that
-layout and passed 19 checks before it was ended for lack of memory, and the
-remaining checks were run again alone. All of them passed but ``rtl`` and
-``goals``, which had not finished when these notes were written. The own
-checks pass except the clock tree check, whose ``clk_recon`` insertion delay
-is 0.8 ps over its derived figure.
+whole sign-off run ``signoff-3`` on it, which says SIGNOFF PASS. The own
+checks pass on that layout except the clock tree check, whose ``clk_recon``
+insertion delay is 0.8 ps over its derived figure. The DRC deck ran on 83
+of the die's 414 windows, and 192 of the 41,402 compare points of the RTL
+check rest on random simulation, not on proof.
 
-Revision B's figures come from run ``eco-2``. On it the ECO's own figures,
-the own checks and the sign-off checks named in that record were run. Its
-DRC, LVS, IR drop, power, gate-level simulation and constraint audits were
-not run, and no whole sign-off run was made, so revision B is not signed
-off. Neither revision's routed netlist has been proved equal to the RTL by
-the equivalence tool, which gives no answer on the copies of clock gates
-ahead of the macro clock pins. Sign-off's own equivalence check passes on
-both, and revision B's netlist is proved equal to revision A's register by
-register.
+Revision B's figures come from run ``eco-2`` and the whole sign-off run
+``signoff-4`` on its database, which says SIGNOFF PASS at revision B's
+targets, and every own check of revision B passes. Both routed netlists are proved equal to the RTL by the
+equivalence tool, with the copies of clock gates ahead of the macro clock
+pins merged into their units' gates, and revision B's netlist is proved
+equal to revision A's register by register. Neither configuration has had a
+release run (``signoff run --release``).
 
 Every timing, power and IR-drop figure rests on the macros' typical views
 and on the macro power of the specification, so all of them are estimates.

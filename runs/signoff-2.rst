@@ -39,11 +39,17 @@ that says SIGNOFF PASS.
    corners      PASS     1,346
    coverage     PASS     1,807
    macros       PASS     1,940   19 of 19 items
-   power        PASS     2,088   62.7 mW at SS over the instance table, 44.2 mW in macros
+   power        PASS     2,088   see the note below the table
    ir           PASS     2,338   VDD 1.91%, VSS 2.50% (limit 3%)
    routing      PASS     2,910   no router violation
    bench        PASS     3,492   16 of 16 items
    ===========  =======  ======  ==========================================================
+
+The power first given here, 62.7 mW with 44.2 mW in macros, was read from
+the report's internal, switching and leakage parts, which leave out the
+17.5 mW that the specification's per-macro figures add. The whole run
+``signoff-3`` on the same layout gives 80.2 mW in all at SS on the
+workload, 61.7 mW of it in the macros.
 
 Not finished when the run ended: ``mutants``, ``gatesim``, ``rtl``,
 ``drc``, the constraint audits (``sdc``, ``constrained``, ``exceptions``,
