@@ -250,7 +250,8 @@ resolved, so they read without the project's scripts.
 The figures of revision A come from the layout of run ``layout-5`` and the
 whole sign-off run ``signoff-3`` on it, which says SIGNOFF PASS. The own
 checks pass on that layout except the clock tree check, whose ``clk_recon``
-insertion delay is 0.8 ps over its derived figure. The DRC deck ran on 83
+insertion delay is 0.8 ps over its derived figure, so the design is not yet
+signed off. The DRC deck ran on 83
 of the die's 414 windows, and 192 of the 41,402 compare points of the RTL
 check rest on random simulation, not on proof.
 

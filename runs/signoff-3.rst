@@ -24,7 +24,8 @@ timing, power and IR drop are estimates.
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS cabac_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Revision A is signed off on ``layout-5``. The run took 2 hours 20 minutes.
+The sign-off command passes revision A on ``layout-5``. The run took 2 hours
+20 minutes.
 Its figures went to ``runs/signoff.csv``. The table gives every check with
 its finishing time.
 

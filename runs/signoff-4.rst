@@ -5,7 +5,7 @@ Run signoff-4: whole sign-off of revision B on eco-2
 This run is ``signoff run signoff/cabac_top_revb.toml -j 3 --record --out
 build/signoff/whole-cabac_top_revb`` on the revision B database of run
 ``eco-2``, the ECO on the routed layout of ``layout-5`` that ``signoff-3``
-signed off. ``make revb`` builds it from the head commit, and no later
+passed. ``make revb`` builds it from the head commit, and no later
 commit changes its inputs. The run judged revision B's constraints (10 ps
 of hold uncertainty, 70 ps transition on every net) and its ``[frozen]``
 table against ``layout-5``. It shared the machine with the last 25 minutes
@@ -31,8 +31,8 @@ estimates.
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS cabac_top_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Revision B is signed off on the database of ``eco-2``. The run took 2 hours
-19 minutes, and its figures went to ``runs/signoff.csv``.
+The sign-off command passes revision B on the database of ``eco-2``. The
+run took 2 hours 19 minutes, and its figures went to ``runs/signoff.csv``.
 
 .. table:: Checks of the run
 
