@@ -29,7 +29,7 @@ export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: all synth units unit-sizes floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
-.PHONY: own-checks ci-checks signoff routed-checks routed-equivalence
+.PHONY: own-checks ci-checks signoff release routed-checks routed-equivalence
 .PHONY: revb revb-sdc revb-checks revb-equivalence revb-eco-equivalence revb-signoff macros-unmoved
 .DELETE_ON_ERROR:
 
@@ -392,6 +392,25 @@ signoff: layout revb views
 	    if [ $$result -ne 0 ]; then verdicts="$$verdicts\n$$checks: FAIL"; status=1; \
 	    elif grep -q 'listed as pending' $(SIGNOFF_DIR)/$$checks.log; then verdicts="$$verdicts\n$$checks: OPEN"; status=1; \
 	    else verdicts="$$verdicts\n$$checks: PASS"; fi; \
+	done; \
+	printf "$$verdicts\n"; exit $$status
+
+# Release runs: the whole sign-off command with its release bars on each
+# configuration, one after the other, on the databases of make signoff. The
+# figures are compared with runs/signoff.csv, so the records of the whole
+# runs must be committed first.
+release: layout revb views
+	@verdicts=""; status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    echo "==== release $$name"; \
+	    signoff run $$config -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/release-$$name \
+	        > $(SIGNOFF_DIR)/release-$$name.log 2>&1; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR)/release-$$name.log | tail -1); \
+	    [ -n "$$verdict" ] || verdict="no verdict (see $(SIGNOFF_DIR)/release-$$name.log)"; \
+	    grep -E '^(FAIL|ERROR|open) ' $(SIGNOFF_DIR)/release-$$name.log; \
+	    verdicts="$$verdicts\n$$name: $$verdict"; \
+	    [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
 	done; \
 	printf "$$verdicts\n"; exit $$status
 
