@@ -456,6 +456,75 @@ def stretch_pair_blocks(link):
         (5, 15, -3), (7, 15, -1), (10, 15, 7), (11, 15, 3)]))
 
 
+class CountingEncoder(arith.ArithEncoder):
+    # Keeps the decoder's bit position before each regular bin, counted from
+    # the start of the stream (9 bits are read before the first bin)
+    def __init__(self):
+        super().__init__()
+        self.positions = []
+
+    def regular(self, context, bin_value):
+        self.positions.append(9 + self.shifts())
+        return super().regular(context, bin_value)
+
+    def shifts(self):
+        return len(self.bits) + self.outstanding + (0 if self.first_bit else 1)
+
+
+def prefix_wait_bin(encoder, contexts, params, levels):
+    # Index of the regular bin of the block that is the first to start beyond
+    # bit 58 of the block's first word, where the bin waits for the next word
+    # when none is buffered
+    trial = copy.deepcopy(encoder)
+    trial.positions = []
+    rs.encode_block(trial, copy.deepcopy(contexts), params, levels)
+    word_start = trial.positions[0] & ~63
+    for number, position in enumerate(trial.positions):
+        if position - word_start > 58:
+            return number
+    return None
+
+
+def waiting_prefix_blocks(generator, link, table, count):
+    # Luma 4x4 blocks with the last position at (3, 3), whose six prefix bins
+    # are all 1. Each block is chosen so that the next one starts in the last
+    # bits of a word and waits for the next word in its second, fourth or
+    # fifth prefix bin, where the bin after it takes its context from another
+    # memory word. The word read before the wait must survive it.
+    link.slice(30, 0)
+    link.add(en.init_packet(0))
+    params = rs.BlockParams(0, 2, 2, False, False, False, False, False, False)
+    contexts = cx.init_contexts(table, 30, 0)
+    encoder = CountingEncoder()
+    probe = placed_levels(4, 4, [(3, 3, 1)])
+
+    def candidate():
+        points = [(3, 3, generator.choice([1, -1, 2, -3]))]
+        for _ in range(generator.randrange(4)):
+            magnitude = generator.choice([1, 2, 5, generator.randrange(1, 300)])
+            points.append((generator.randrange(3), generator.randrange(3), generator.choice([magnitude, -magnitude])))
+        return placed_levels(4, 4, points)
+
+    aligned = 0
+    for number in range(count):
+        chosen = None
+        for _ in range(1000):
+            levels = candidate()
+            trial = copy.deepcopy(encoder)
+            trial_contexts = copy.deepcopy(contexts)
+            rs.encode_block(trial, trial_contexts, params, levels)
+            if prefix_wait_bin(trial, trial_contexts, params, probe) in (1, 3, 4):
+                chosen = levels
+                break
+        if chosen is None:
+            chosen = candidate()
+        else:
+            aligned += 1
+        rs.encode_block(encoder, contexts, params, chosen)
+        link.block(0, 2, 2, levels=chosen, new_stream=number == 0)
+    return aligned
+
+
 def blocks(table):
     generator = random.Random(303)
     links = [Link(generator) for _ in range(ENGINES)]
@@ -524,6 +593,11 @@ def blocks(table):
 
     # a short seed set of the random sweep, with its own generator
     random_blocks(random.Random(918), links, 200, skip_share=0.6, largest_log2=4)
+
+    # engine 0: waits for bitstream within the last-position prefix
+    aligned = waiting_prefix_blocks(random.Random(505), links[0], table, 40)
+    if aligned < 30:
+        raise AssertionError("only %d of 40 blocks end where the next one waits in its prefix" % aligned)
     return [[link.packets for link in links]]
 
 
