@@ -985,7 +985,9 @@ together take under 40 seconds. The runs are listed below.
    ``test=late_bits``      a bitstream word that arrives after its descriptor
    ``test=blocks``         sparse and dense large blocks, back-to-back small
                            blocks, budget exhaustion, transform skip, sign
-                           hiding
+                           hiding, small blocks whose last-position prefix
+                           waits for bitstream in the stall run with long
+                           gaps
    ``test=config``         init, save and restore in both arrival orders, a
                            picture's last row, a slice start
    ``test=errors``         each error case of the interface specification
