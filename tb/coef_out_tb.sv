@@ -115,6 +115,7 @@ module coef_out_tb;
   logic [63:0] read_random;
   bit          write_taken = 1'b0;
   bit          hold_before = 1'b0;
+  bit          core_reset_before = 1'b0;
 
   task automatic fail(string message);
     errors++;
@@ -134,6 +135,16 @@ module coef_out_tb;
     end
     if (hold_before && !fifo_in_reset)
       resumed_tag = next_tag;
+
+    // Core reset against the hold
+    // The checks above follow fifo_in_reset, so a hold that starts late would
+    // pass them. Judge the write side by the reset itself as well.
+    if ((rst_core_port || rst_core) && wr_ready)
+      fail("wr_ready is 1 in a clk_core cycle of the core reset");
+    if (core_reset_before && !fifo_in_reset)
+      fail("fifo_in_reset is 0 in the clk_core cycle after a core reset cycle");
+    core_reset_before = rst_core_port || rst_core;
+
     hold_before = fifo_in_reset;
     write_taken = wr_valid && wr_ready;
     if (write_taken) begin
