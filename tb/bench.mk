@@ -19,7 +19,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
@@ -70,3 +70,11 @@ $(FIFO_PROGRAM): $(FIFO_SOURCES)
 bench-fifo: $(FIFO_PROGRAM)
 	python3 tb/run_bench.py --command '$(FIFO_PROGRAM) {args}' --logs $(BENCH_BUILD)/fifo/runs --jobs $(BENCH_JOBS) \
 	  $(foreach period,$(BENCH_RANGE_ENDS) 1.4286,--run '+seed=1 +recon_period_ns=$(period)')
+
+# Link 2's init-table word register, proved to hold the link's packet
+# whenever the init table is written from it
+PROOF_BUILD ?= $(BENCH_BUILD)/proof
+
+proof-table-word:
+	@mkdir -p $(PROOF_BUILD)
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/table_word tb/proof/table_word.sby
