@@ -77,4 +77,4 @@ PROOF_BUILD ?= $(BENCH_BUILD)/proof
 
 proof-table-word:
 	@mkdir -p $(PROOF_BUILD)
-	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/table_word tb/proof/table_word.sby
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/table_word tb/formal/table_word.sby
