@@ -22,3 +22,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 21,layout-8,as layout-7 with a repeater on each far feed: detailed route and extraction (clocks-2),0.9,0,9.5,0,0,24149
 22,signoff-3,whole sign-off of layout-5 (revision A): SIGNOFF PASS,21.0,0,9.1,0,0,24102
 23,signoff-4,whole sign-off of eco-2 (revision B): SIGNOFF PASS,18.0,0,4.6,0,0,24102
+24,release-1,release run of layout-5 (revision A): SIGNOFF PASS,21.0,0,9.1,0,0,24102
+25,release-1,release run of eco-2 (revision B): SIGNOFF PASS,18.0,0,4.6,0,0,24102
