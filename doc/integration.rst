@@ -252,7 +252,7 @@ whole sign-off run ``signoff-3`` on it, which says SIGNOFF PASS. The own
 checks pass on that layout except the clock tree check, whose ``clk_recon``
 insertion delay is 0.8 ps over its derived figure, so the design is not yet
 signed off. The DRC deck ran on 83
-of the die's 414 windows, and 192 of the 41,402 compare points of the RTL
+of the die's 414 windows in each run, and 192 of the 41,402 compare points of the RTL
 check rest on random simulation, not on proof.
 
 Revision B's figures come from run ``eco-2`` and the whole sign-off run
@@ -260,8 +260,10 @@ Revision B's figures come from run ``eco-2`` and the whole sign-off run
 targets, and every own check of revision B passes. Both routed netlists are proved equal to the RTL by the
 equivalence tool, with the copies of clock gates ahead of the macro clock
 pins merged into their units' gates, and revision B's netlist is proved
-equal to revision A's register by register. Neither configuration has had a
-release run (``signoff run --release``).
+equal to revision A's register by register. The release runs of
+``release-1`` passed both configurations on commit ``5c45a3c``, release 1.0,
+under the release bars, and measured every recorded figure again within
+2%. A second DRC draw of 83 windows passed on revision A.
 
 Every timing, power and IR-drop figure rests on the macros' typical views
 and on the macro power of the specification, so all of them are estimates.
