@@ -17,9 +17,11 @@ the copy.
 
 .. code-block:: sh
 
-   make place eqcheck check-floorplan
+   make place equivalence check-floorplan
    make trial-3 trial-5 units
    make trial-4 trial-3 trial-5 TRIAL_PERIOD=3000
+
+The equivalence check is called by its present target name.
 
 2 Size
 ======

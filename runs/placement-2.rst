@@ -16,9 +16,11 @@ a copy of the RTL so that edits during the run could not mix versions.
 
 .. code-block:: sh
 
-   make place eqcheck check-floorplan early
+   make place equivalence check-floorplan early
    make trial-3 trial-5 units
    make trial-4 trial-3 trial-5 TRIAL_PERIOD=3000
+
+The equivalence check is called by its present target name.
 
 2 Size
 ======

@@ -19,8 +19,10 @@ The run used the make targets below in the clone.
 .. code-block:: sh
 
    make place
-   make -k -j 2 EQ_THREADS=6 eqcheck check-floorplan
+   make -k -j 2 EQ_THREADS=6 equivalence check-floorplan
    make record-picture RUN=placement-3
+
+The equivalence check is called by its present target name.
 
 2 Results
 =========
