@@ -362,57 +362,90 @@ routed-checks: check-tests
 # Whole sign-off of every configuration, outside CI
 # ------------------------------------------------------------------------------
 
-# Each configuration (revision A, then revision B) gets a whole run of its
-# own, one after the other, with its figures recorded in runs/signoff.csv,
-# and then both revisions' own checks run. Only SIGNOFF PASS counts: an OPEN
-# verdict, a pending own check or any failure fails the target after every
-# run and check has been made. The own checks are called as a plain make, so
-# that make -n signoff only prints the runs.
-SIGNOFF_CONFIGS  = $(CONFIG) $(REVB_CONFIG)
-SIGNOFF_JOBS    ?= 4
-SIGNOFF_DIR     := build/signoff
+# make signoff runs the whole sign-off command on every configuration, side
+# by side, with --record, and beside them the own checks of each revision,
+# one set after the other. Only SIGNOFF PASS counts: an OPEN verdict, a
+# pending own check or any failure fails the target after every run and check
+# has ended. make release makes the release runs of the same configurations.
+#
+# Two runs of four threads that started together ran out of memory within
+# eight minutes (run signoff-3), so each later run starts after a delay. The
+# thread count and the delay in minutes are set per configuration, and the
+# machine's used memory is logged every 30 s into build/signoff/memory.log.
+SIGNOFF_DIR      := build/signoff
+SIGNOFF_NAMES     = $(TOP) $(TOP)_revb
+SIGNOFF_CHECKS   := routed-checks revb-checks
+
+SIGNOFF_JOBS_cabac_top       ?= 4
+SIGNOFF_DELAY_cabac_top      ?= 0
+SIGNOFF_JOBS_cabac_top_revb  ?= 4
+SIGNOFF_DELAY_cabac_top_revb ?= 25
+
+SIGNOFF_FLAGS_whole   := --record
+SIGNOFF_FLAGS_release := --release
+
+# One sign-off run, whole-NAME or release-NAME: $(1) whole or release. The
+# verdict file holds one line, and the run's wall time and largest process go
+# to its .time file.
+define signoff_run
+	@mkdir -p $(SIGNOFF_DIR)
+	@log=$(SIGNOFF_DIR)/$(1)-$*.log; rm -f $@; \
+	    sleep $$(( $(SIGNOFF_DELAY_$*) * 60 )); \
+	    echo "started $(1)-$*, $(SIGNOFF_JOBS_$*) threads, $$(date -u +%H:%M)"; \
+	    $(if $(wildcard /usr/bin/time),/usr/bin/time -f 'wall_s %e peak_kb %M' -o $(SIGNOFF_DIR)/$(1)-$*.time) \
+	        signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS_$(1)) --out $(SIGNOFF_DIR)/$(1)-$* \
+	        > $$log 2>&1; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -1); \
+	    grep -E '^(FAIL|ERROR|open) ' $$log; \
+	    echo "$*: $${verdict:-no verdict (see $$log)}" > $@; \
+	    echo "ended $(1)-$*, $$(date -u +%H:%M): $$(cat $@)"
+endef
+
+$(SIGNOFF_DIR)/whole-%.verdict: FORCE
+	$(call signoff_run,whole)
+
+$(SIGNOFF_DIR)/release-%.verdict: FORCE
+	$(call signoff_run,release)
+
+# The own checks of both revisions share build/checks, so they run in turn.
+$(SIGNOFF_DIR)/routed-checks.verdict $(SIGNOFF_DIR)/revb-checks.verdict: FORCE
+	@mkdir -p $(SIGNOFF_DIR)
+	@name=$$(basename $@ .verdict); log=$(SIGNOFF_DIR)/$$name.log; rm -f $@; \
+	    $(MAKE) --no-print-directory $$name > $$log 2>&1; result=$$?; \
+	    grep -E '^(====|failed|.*listed as pending)' $$log; \
+	    if [ $$result -ne 0 ]; then echo "$$name: FAIL" > $@; \
+	    elif grep -q 'listed as pending' $$log; then echo "$$name: OPEN" > $@; \
+	    else echo "$$name: PASS" > $@; fi
+
+$(SIGNOFF_DIR)/revb-checks.verdict: | $(SIGNOFF_DIR)/routed-checks.verdict
+
+# Run a set of verdict files side by side, log the memory, print every
+# verdict and fail unless each is a pass: $(1) the verdict files
+define signoff_parts
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/memory.stop $(1); \
+	    python3 flow/memory_log.py $(SIGNOFF_DIR)/memory.log $(SIGNOFF_DIR)/memory.stop & logger=$$!; \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -k -j $(words $(1)) $(1); \
+	    touch $(SIGNOFF_DIR)/memory.stop; wait $$logger; \
+	    echo "==== verdicts, $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	    status=0; \
+	    for part in $(1); do \
+	        if [ -f $$part ]; then cat $$part; else echo "$$(basename $$part .verdict): no verdict"; status=1; fi; \
+	        grep -qE ': (SIGNOFF PASS |PASS$$)' $$part 2>/dev/null || status=1; \
+	    done; \
+	    tail -1 $(SIGNOFF_DIR)/memory.log; \
+	    exit $$status
+endef
 
 signoff: layout revb views
-	@verdicts=""; status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    name=$$(basename $$config .toml); \
-	    echo "==== signoff $$name"; \
-	    signoff run $$config -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/whole-$$name \
-	        > $(SIGNOFF_DIR)/whole-$$name.log 2>&1; \
-	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR)/whole-$$name.log | tail -1); \
-	    [ -n "$$verdict" ] || verdict="no verdict (see $(SIGNOFF_DIR)/whole-$$name.log)"; \
-	    grep -E '^(FAIL|ERROR|open) ' $(SIGNOFF_DIR)/whole-$$name.log; \
-	    verdicts="$$verdicts\n$$name: $$verdict"; \
-	    [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
-	done; \
-	for checks in routed-checks revb-checks; do \
-	    echo "==== $$checks"; \
-	    make --no-print-directory $$checks > $(SIGNOFF_DIR)/$$checks.log 2>&1; result=$$?; \
-	    grep -E '^(====|failed|.*listed as pending)' $(SIGNOFF_DIR)/$$checks.log; \
-	    if [ $$result -ne 0 ]; then verdicts="$$verdicts\n$$checks: FAIL"; status=1; \
-	    elif grep -q 'listed as pending' $(SIGNOFF_DIR)/$$checks.log; then verdicts="$$verdicts\n$$checks: OPEN"; status=1; \
-	    else verdicts="$$verdicts\n$$checks: PASS"; fi; \
-	done; \
-	printf "$$verdicts\n"; exit $$status
+	$(call signoff_parts,$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_DIR)/whole-$(name).verdict) \
+	    $(foreach checks,$(SIGNOFF_CHECKS),$(SIGNOFF_DIR)/$(checks).verdict))
 
-# Release runs: the whole sign-off command with its release bars on each
-# configuration, one after the other, on the databases of make signoff. The
-# figures are compared with runs/signoff.csv, so the records of the whole
-# runs must be committed first.
+# The release runs compare their figures with runs/signoff.csv, so the
+# records of the whole runs must be committed first.
 release: layout revb views
-	@verdicts=""; status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    name=$$(basename $$config .toml); \
-	    echo "==== release $$name"; \
-	    signoff run $$config -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/release-$$name \
-	        > $(SIGNOFF_DIR)/release-$$name.log 2>&1; \
-	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR)/release-$$name.log | tail -1); \
-	    [ -n "$$verdict" ] || verdict="no verdict (see $(SIGNOFF_DIR)/release-$$name.log)"; \
-	    grep -E '^(FAIL|ERROR|open) ' $(SIGNOFF_DIR)/release-$$name.log; \
-	    verdicts="$$verdicts\n$$name: $$verdict"; \
-	    [ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
-	done; \
-	printf "$$verdicts\n"; exit $$status
+	$(call signoff_parts,$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_DIR)/release-$(name).verdict))
 
 # The simulations of the stitched netlist are quick enough for every landing.
 ci-checks:
