@@ -2,30 +2,58 @@
 # Makefile : synthesis, layout, hand-off views, checks and CI
 # ------------------------------------------------------------------------------
 
+# The three-engine block (revisions A and B) is the default configuration.
+# The four-engine derivative is built with VARIANT=quad, or by its own
+# targets quad-NAME, which run make NAME in that configuration.
+VARIANT    ?= top
+
+ifeq ($(VARIANT),quad)
+TOP        := cabac_quad
+BUILD      := build/quad
+DESIGN     := design_quad.json
+SDC_DIR    := constraints/quad
+EARLY_DIR  := build/signoff/quad-early
+CI_DIR     := build/ci-quad
+CHECK_DIR  := build/quad/checks
+VARIANT_SETTINGS := flow/quad_settings.tcl
+else ifeq ($(VARIANT),top)
 TOP        := cabac_top
 BUILD      := build/flow
+DESIGN     := design.json
+SDC_DIR    := constraints
+EARLY_DIR  := build/signoff/early
+CI_DIR     := build/ci
+CHECK_DIR  := build/checks
+VARIANT_SETTINGS :=
+else
+$(error VARIANT is top or quad, not '$(VARIANT)')
+endif
+
 STAMPS     := $(BUILD)/stamps
 LOGS       := $(BUILD)/logs
 SYNTH_DIR  := $(BUILD)/synth
 TRIALS     := $(BUILD)/trials
 EQ_DIR     := $(BUILD)/equivalence
 VIEWS      := $(BUILD)/views
-EARLY_DIR  := build/signoff/early
-CI_DIR     := build/ci
 
 include flow/kit.mk
 include tools/tools.mk
 include tools/checks.mk
 
-RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_TCL   := flow/setup.tcl flow/settings.tcl flow/kit.mk $(LAYOUT_SETTINGS)
-SDC_FUNC   := constraints/func.sdc
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+FLOW_TCL   := flow/setup.tcl flow/settings.tcl flow/kit.mk $(LAYOUT_SETTINGS) $(VARIANT_SETTINGS)
+SDC_FUNC   := $(SDC_DIR)/func.sdc
+SDC_SHIFT  := $(SDC_DIR)/shift.sdc
 CONFIG     := signoff/$(TOP).toml
 
 export PLATFORM_DIR LIBS_SS LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT RCX_RULES TRACKS
 export FLOW_OUT     := $(BUILD)
 export FLOW_SDC     := $(SDC_FUNC)
 export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
+export FLOW_VARIANT_SETTINGS := $(VARIANT_SETTINGS)
+
+quad-%: FORCE
+	$(MAKE) --no-print-directory VARIANT=quad $*
 
 .PHONY: all synth units unit-sizes floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
@@ -71,7 +99,7 @@ SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC_FUNC) SYNTH_FILES="$(RTL_FILES)" \
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/kit.mk,$(LIBS_SS) $(MACRO_LIBS)))
 
-$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth $(if $(filter quad,$(VARIANT)),$(BUILD)/sdc_checked)
 	@mkdir -p $(LOGS)
 	$(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR) $(SYNTHESIS) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
 	@touch $@
@@ -213,13 +241,13 @@ $(VIEWS)/$(1)/done: $(STAMPS)/views_$(1)
 	    VIEWS_DB=$(2).odb VIEWS_SPEF=$(2).spef VIEWS_OUT=$(VIEWS)/$(1) FLOW_SDC=$(3) FLOW_CORNER=$$$$corner \
 	        $(LAYOUT) flow/timing_model.tcl > $(LOGS)/views_$(1)_$$$$corner.log 2>&1 \
 	        || { tail -30 $(LOGS)/views_$(1)_$$$$corner.log; exit 1; }; \
-	    cp $(2).spef $(VIEWS)/$(1)/cabac_top_$$$$corner.spef; \
+	    cp $(2).spef $(VIEWS)/$(1)/$(TOP)_$$$$corner.spef; \
 	done
-	cp $(2).gds $(VIEWS)/$(1)/cabac_top.gds
+	cp $(2).gds $(VIEWS)/$(1)/$(TOP).gds
 	touch $$@
 endef
 
-$(eval $(call revision_views,revision_a,$(BUILD)/8_finish,constraints/func.sdc,constraints/shift.sdc))
+$(eval $(call revision_views,revision_a,$(BUILD)/8_finish,$(SDC_FUNC),$(SDC_SHIFT)))
 
 VIEW_REVISIONS := revision_a revision_b
 
@@ -281,7 +309,6 @@ check-floorplan: $(BUILD)/5_stitch.def
 # nothing. Until the routed stages exist they judge the stitched placement:
 # point them at the final stage with make own-checks CHECK_STAGE=name, or
 # set each file on its own.
-CHECK_DIR       := build/checks
 CHECK_STAGE     ?= 5_stitch
 CHECK_NETLIST   ?= $(BUILD)/$(CHECK_STAGE).v
 CHECK_DEF       ?= $(BUILD)/$(CHECK_STAGE).def
@@ -308,7 +335,7 @@ scan-shift:
 	    --simulator "$$CHECK_SIMULATOR" --work $(CHECK_DIR)/scan_shift
 
 reset-rtl:
-	python3 checks/reset_sim.py --design design.json --rtl-models $(MACRO_MODELS) \
+	python3 checks/reset_sim.py --design $(DESIGN) --rtl-models $(MACRO_MODELS) \
 	    --simulator "$$CHECK_SIMULATOR" --work $(CHECK_DIR)/reset_rtl
 
 reset-netlist:
@@ -532,6 +559,31 @@ revb-signoff: $(REVB)/9_eco.gds
 	signoff run $(REVB_CONFIG) -j 3 --out build/signoff/revb
 
 $(eval $(call revision_views,revision_b,$(REVB)/9_eco,constraints/revb/func.sdc,constraints/revb/shift.sdc))
+
+# ------------------------------------------------------------------------------
+# Four-engine derivative
+# ------------------------------------------------------------------------------
+
+# The derivative takes revision B's hold uncertainty and transition limit
+# from its first layout. Its constraints are written from revision A's by
+# revision B's generator and committed: make quad-sdc writes them, and its
+# synthesis stops while the committed copies differ from the output.
+QUAD_SDC_DIR := constraints/quad
+
+quad-sdc:
+	for mode in func shift; do \
+	    python3 constraints/revb/revb_sdc.py constraints/$$mode.sdc $(QUAD_SDC_DIR)/$$mode.sdc --design cabac_quad; \
+	done
+
+build/quad/sdc_checked: constraints/revb/revb_sdc.py constraints/func.sdc constraints/shift.sdc \
+                        $(QUAD_SDC_DIR)/func.sdc $(QUAD_SDC_DIR)/shift.sdc
+	@mkdir -p build/quad
+	@for mode in func shift; do \
+	    python3 constraints/revb/revb_sdc.py constraints/$$mode.sdc build/quad/$$mode.sdc --design cabac_quad || exit 1; \
+	    cmp -s build/quad/$$mode.sdc $(QUAD_SDC_DIR)/$$mode.sdc \
+	        || { echo "$(QUAD_SDC_DIR)/$$mode.sdc differs from its generator's output: run make quad-sdc" >&2; exit 1; }; \
+	done
+	@touch $@
 
 # ------------------------------------------------------------------------------
 # Model and testbench

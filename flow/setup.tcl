@@ -5,6 +5,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
+# A derivative's settings replace some of the above
+if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne ""} {
+    source $::env(FLOW_VARIANT_SETTINGS)
+}
+
 set out $::env(FLOW_OUT)
 file mkdir $out
 
