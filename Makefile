@@ -51,6 +51,7 @@ export FLOW_OUT     := $(BUILD)
 export FLOW_SDC     := $(SDC_FUNC)
 export FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 export FLOW_VARIANT_SETTINGS := $(VARIANT_SETTINGS)
+export FLOW_TOP     := $(TOP)
 
 quad-%: FORCE
 	$(MAKE) --no-print-directory VARIANT=quad $*
@@ -299,7 +300,7 @@ early: $(BUILD)/5_stitch.def
 check-floorplan: $(BUILD)/5_stitch.def
 	python3 -m unittest discover -s checks/tests
 	python3 checks/floorplan_check.py --def $(BUILD)/5_stitch.def --floorplan $(BUILD)/1_floorplan.def \
-	    --settings flow/settings.tcl --record $(BUILD)/floorplan.txt --lef $(CELL_LEFS) $(MACRO_LEFS)
+	    --settings flow/settings.tcl $(VARIANT_SETTINGS) --record $(BUILD)/floorplan.txt --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # ------------------------------------------------------------------------------
 # Own checks on netlists and databases

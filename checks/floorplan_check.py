@@ -414,7 +414,9 @@ def read_record(path):
 
 
 def run(arguments):
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     sizes = read_lef_sizes(arguments.lef)
     record = read_record(arguments.record)
     design = read_def(arguments.def_file)
@@ -430,7 +432,8 @@ def main():
     parser = argparse.ArgumentParser(description="Placed design against the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed and stitched DEF")
     parser.add_argument("--floorplan", help="DEF at the floorplan, for the starting utilization")
-    parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings.tcl, then any file that replaces some of its values")
     parser.add_argument("--record", required=True, help="floorplan.txt of the floorplan stage")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     arguments = parser.parse_args()

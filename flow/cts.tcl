@@ -87,7 +87,7 @@ proc subtree_nets {root} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {![string match BUF* [[$inst getMaster] getName]]} continue
-            if {[regexp {_clock_(feed|driver)$} [$inst getName]]} continue
+            if {[regexp {_clock_(feed|driver|repeater)[0-9]*$} [$inst getName]]} continue
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend nets [$output getNet]
@@ -266,6 +266,31 @@ foreach entry $hung {
         feed_from $input $feed $place
     }
 }
+
+# A feed that still stands far from its macro, where no tree net near the
+# pin had the arrival, drives a long wire into the driver or gate copy at the
+# pin. Its estimate can pass while the routed wire breaks the clock
+# transition limit, so such a feed gets a stronger buffer and a repeater
+# halfway along the branch.
+set far_feeds 0
+if {$macro_far_feed_buffer ne ""} {
+    foreach entry $hung {
+        lassign $entry pin root input place
+        set feed [$input getInst]
+        set feed_place [center [$feed findITerm Y]]
+        if {[distance $place $feed_place] <= $macro_clock_reach} continue
+        $feed swapMaster [$db findMaster $macro_far_feed_buffer]
+        set midpoint [list [expr {([lindex $place 0] + [lindex $feed_place 0]) / 2.0}] \
+                           [expr {([lindex $place 1] + [lindex $feed_place 1]) / 2.0}]]
+        set prefix [string range [$feed getName] 0 end-[string length _feed]]
+        set repeater [insert_buffer -buffer_cell $macro_far_repeater -net [get_nets [[[$feed findITerm Y] getNet] getName]] \
+            -location $midpoint -buffer_name ${prefix}_repeater -net_name ${prefix}_repeated]
+        [[[$block findInst [get_full_name $repeater]] findITerm Y] getNet] setSigType CLOCK
+        puts [format "cts: far feed %s, %.1f um from its pin" [$feed getName] [distance $place $feed_place]]
+        incr far_feeds
+    }
+}
+puts "cts: $far_feeds far macro clock feeds with a repeater"
 
 # A branch that still runs far, where no tree net near the pin had the
 # arrival, gets repeaters.

@@ -5,7 +5,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 read_verilog $::env(FLOW_NETLIST)
-link_design cabac_top
+link_design $::env(FLOW_TOP)
 read_constraints $::env(FLOW_SDC)
 source $::env(RC_SCRIPT)
 

@@ -106,6 +106,12 @@ set clock_buffer_delay     20.0
 set clock_wire_delay       0.3
 set macro_clock_passes     6
 
+# Clock tree: a feed that stands farther than macro_clock_reach from its
+# macro gets this buffer and a repeater halfway along its branch; an empty
+# name leaves such feeds as they are
+set macro_far_feed_buffer  {}
+set macro_far_repeater     BUFx8_ASAP7_75t_L
+
 # Scan output port buffers
 set scan_out_buffer        BUFx2_ASAP7_75t_L
 

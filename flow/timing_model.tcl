@@ -24,4 +24,4 @@ read_constraints $views/model_$corner.sdc
 file delete $views/model_$corner.sdc
 
 read_spef $::env(VIEWS_SPEF)
-write_timing_model -corner $corner -library_name cabac_top_$corner $views/cabac_top_$corner.lib
+write_timing_model -corner $corner -library_name $::env(FLOW_TOP)_$corner $views/$::env(FLOW_TOP)_$corner.lib

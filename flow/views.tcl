@@ -9,5 +9,5 @@ read_db $::env(VIEWS_DB)
 set views $::env(VIEWS_OUT)
 file mkdir $views
 
-write_abstract_lef -bloat_occupied_layers $views/cabac_top.lef
-write_verilog -remove_cells $filler_cells $views/cabac_top.v
+write_abstract_lef -bloat_occupied_layers $views/$::env(FLOW_TOP).lef
+write_verilog -remove_cells $filler_cells $views/$::env(FLOW_TOP).v

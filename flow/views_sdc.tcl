@@ -11,4 +11,4 @@ read_constraints $::env(FLOW_SDC)
 
 set views $::env(VIEWS_OUT)
 file mkdir $views
-write_sdc -no_timestamp $views/cabac_top_$::env(VIEWS_MODE).sdc
+write_sdc -no_timestamp $views/$::env(FLOW_TOP)_$::env(VIEWS_MODE).sdc
