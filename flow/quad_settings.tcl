@@ -5,13 +5,15 @@
 # Plain "set name value" lines only, read after settings.tcl. Each replaces
 # the value of the three-engine block there.
 
-# Floorplan: outline, from the first synthesis of cabac_quad. The cells
-# (18,948.1 um2, flops counted as scan flops) and macros (8,403.5 um2) at 54%
-# utilization, plus the 20 x 20 um keep-out, give 51,051 um2 of core; at 1.3:1
-# that rounds up to 3,670 sites by 955 rows (198.180 x 257.850 um). The 1.08 um
-# margin makes the die 200.340 x 260.010 um (52,090 um2).
-set core_sites             3670
-set core_rows              955
+# Floorplan: outline, from the synthesis of cabac_quad at maximum effort.
+# The cells (19,101.8 um2, flops counted as scan flops) and macros
+# (8,403.5 um2) at 54% utilization, plus the 20 x 20 um keep-out, give
+# 51,336 um2 of core; at 1.3:1 that rounds up to 3,680 sites by 957 rows
+# (198.720 x 258.390 um). The 1.08 um margin makes the die 200.880 x
+# 260.550 um (52,339 um2). The first synthesis, at high effort, had 18,948.1
+# um2 of cells and gave 3,670 sites by 955 rows.
+set core_sites             3680
+set core_rows              957
 
 # Floorplan: clk_recon under the FIFO column at the east edge
 set clk_recon_x_fraction   0.95

@@ -1,6 +1,6 @@
 # Tabouret-CABAC, four-engine derivative: sign-off configuration of the flat block
 
-include = ["signoff/cabac_quad.limits.toml"]
+include = ["signoff/cabac_quad.limits.toml", "signoff/cabac_quad.power.toml"]
 design = "design_quad.json"
 
 # The clock audit of the routed block ran past the default hour at 198,000
