@@ -16,6 +16,11 @@ EARLY_DIR  := build/signoff/quad-early
 CI_DIR     := build/ci-quad
 CHECK_DIR  := build/quad/checks
 VARIANT_SETTINGS := flow/quad_settings.tcl
+# At high effort the four-engine netlist missed the clock by 78 ps by the
+# synthesis estimate, against 40 ps for the three engines of the same RTL,
+# and its regular-bin loop by 58 ps after placement. Maximum effort brings
+# the estimate to 39 ps (run record quad-1).
+SYNTH_EFFORT := max
 else ifeq ($(VARIANT),top)
 TOP        := cabac_top
 BUILD      := build/flow
@@ -25,6 +30,7 @@ EARLY_DIR  := build/signoff/early
 CI_DIR     := build/ci
 CHECK_DIR  := build/checks
 VARIANT_SETTINGS :=
+SYNTH_EFFORT :=
 else
 $(error VARIANT is top or quad, not '$(VARIANT)')
 endif
@@ -96,9 +102,9 @@ stage_time = $(if $(wildcard /usr/bin/time),/usr/bin/time -f 'wall_s %e peak_kb 
 # ------------------------------------------------------------------------------
 
 SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_SDC=$(SDC_FUNC) SYNTH_FILES="$(RTL_FILES)" \
-            SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)"
+            SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_EFFORT=$(SYNTH_EFFORT)
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/kit.mk,$(LIBS_SS) $(MACRO_LIBS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/kit.mk,$(LIBS_SS) $(MACRO_LIBS)$(if $(SYNTH_EFFORT), effort=$(SYNTH_EFFORT))))
 
 $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth $(if $(filter quad,$(VARIANT)),$(BUILD)/sdc_checked)
 	@mkdir -p $(LOGS)
@@ -248,11 +254,19 @@ $(VIEWS)/$(1)/done: $(STAMPS)/views_$(1)
 	touch $$@
 endef
 
-$(eval $(call revision_views,revision_a,$(BUILD)/8_finish,$(SDC_FUNC),$(SDC_SHIFT)))
-
+# The three-engine block has the views of both revisions, and make views
+# writes the derivative's too. The derivative has one layout.
+ifeq ($(VARIANT),quad)
+VIEW_REVISIONS := derivative
+VIEW_OTHERS    :=
+$(eval $(call revision_views,derivative,$(BUILD)/8_finish,$(SDC_FUNC),$(SDC_SHIFT)))
+else
 VIEW_REVISIONS := revision_a revision_b
+VIEW_OTHERS    := quad-views
+$(eval $(call revision_views,revision_a,$(BUILD)/8_finish,$(SDC_FUNC),$(SDC_SHIFT)))
+endif
 
-views: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS)/$(revision)/done)
+views: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS)/$(revision)/done) $(VIEW_OTHERS)
 	@ls -l $(foreach revision,$(VIEW_REVISIONS),$(VIEWS)/$(revision))
 
 # ------------------------------------------------------------------------------
@@ -295,7 +309,7 @@ routed-equivalence: $(ROUTED_EQ_DIR)/passed
 # ------------------------------------------------------------------------------
 
 early: $(BUILD)/5_stitch.def
-	signoff run $(CONFIG) -j 6 --early $(BUILD)/5_stitch.def --out $(EARLY_DIR)
+	signoff run $(CONFIG) -j 4 --early $(BUILD)/5_stitch.def --out $(EARLY_DIR)
 
 check-floorplan: $(BUILD)/5_stitch.def
 	python3 -m unittest discover -s checks/tests
@@ -324,8 +338,12 @@ MACRO_MODELS    := $(wildcard rtl/models/*.sv)
 HOLD_SHARE_LIMIT ?= 0.08
 
 # Largest insertion delay and skew per clock (ps), as derived in the
-# specification, section 12.6
+# specification for each outline (sections 12.6 and 15)
+ifeq ($(VARIANT),quad)
+CLOCK_LIMITS    := clk_core=349/25 clk_recon=241/12
+else
 CLOCK_LIMITS    := clk_core=318/25 clk_recon=241/12
+endif
 
 check-tests:
 	python3 -m unittest discover -s checks/tests
@@ -390,9 +408,9 @@ routed-checks: check-tests
 # Whole sign-off of every configuration, outside CI
 # ------------------------------------------------------------------------------
 
-# make signoff runs the whole sign-off command on every configuration, side
-# by side, with --record, and beside them the own checks of each revision,
-# one set after the other. Only SIGNOFF PASS counts: an OPEN verdict, a
+# make signoff runs the whole sign-off command on every configuration
+# (revisions A and B of the three-engine block and the derivative) side by
+# side, with --record, and beside them the own checks of each layout. Only SIGNOFF PASS counts: an OPEN verdict, a
 # pending own check or any failure fails the target after every run and check
 # has ended. make release makes the release runs of the same configurations.
 #
@@ -401,13 +419,15 @@ routed-checks: check-tests
 # thread count and the delay in minutes are set per configuration, and the
 # machine's used memory is logged every 30 s into build/signoff/memory.log.
 SIGNOFF_DIR      := build/signoff
-SIGNOFF_NAMES     = $(TOP) $(TOP)_revb
-SIGNOFF_CHECKS   := routed-checks revb-checks
+SIGNOFF_NAMES    := cabac_top cabac_top_revb cabac_quad
+SIGNOFF_CHECKS   := routed-checks revb-checks quad-routed-checks
 
 SIGNOFF_JOBS_cabac_top       ?= 4
 SIGNOFF_DELAY_cabac_top      ?= 0
 SIGNOFF_JOBS_cabac_top_revb  ?= 4
 SIGNOFF_DELAY_cabac_top_revb ?= 25
+SIGNOFF_JOBS_cabac_quad      ?= 4
+SIGNOFF_DELAY_cabac_quad     ?= 50
 
 SIGNOFF_FLAGS_whole   := --record
 SIGNOFF_FLAGS_release := --release
@@ -436,7 +456,8 @@ $(SIGNOFF_DIR)/release-%.verdict: FORCE
 	$(call signoff_run,release)
 
 # The own checks of both revisions share build/checks, so they run in turn.
-$(SIGNOFF_DIR)/routed-checks.verdict $(SIGNOFF_DIR)/revb-checks.verdict: FORCE
+# The derivative's have a folder of their own.
+$(SIGNOFF_DIR)/routed-checks.verdict $(SIGNOFF_DIR)/revb-checks.verdict $(SIGNOFF_DIR)/quad-routed-checks.verdict: FORCE
 	@mkdir -p $(SIGNOFF_DIR)
 	@name=$$(basename $@ .verdict); log=$(SIGNOFF_DIR)/$$name.log; rm -f $@; \
 	    $(MAKE) --no-print-directory $$name > $$log 2>&1; result=$$?; \
@@ -466,13 +487,13 @@ define signoff_parts
 	    exit $$status
 endef
 
-signoff: layout revb views
+signoff: layout revb views quad-layout
 	$(call signoff_parts,$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_DIR)/whole-$(name).verdict) \
 	    $(foreach checks,$(SIGNOFF_CHECKS),$(SIGNOFF_DIR)/$(checks).verdict))
 
 # The release runs compare their figures with runs/signoff.csv, so the
 # records of the whole runs must be committed first.
-release: layout revb views
+release: layout revb views quad-layout
 	$(call signoff_parts,$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_DIR)/release-$(name).verdict))
 
 # The simulations of the stitched netlist are quick enough for every landing.
@@ -615,20 +636,45 @@ endif
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Every step runs even after an earlier one failed, and the target fails if
-# any did. The early sign-off takes six threads, so the equivalence check runs
-# beside it on six and the simulations of the stitched netlist on one each.
+# Both configurations run side by side, each in its own log under build/ci:
+# the three-engine block with its stitched netlist's simulations, and the
+# derivative with the sign-off checks of its RTL and bench, its flow through
+# scan stitching, the equivalence of its placed netlist, the early check and
+# the floorplan check. Within a configuration every step runs even after an
+# earlier one failed, and the target fails if any did. The early sign-off
+# takes four threads, so the equivalence check runs beside it on four and
+# the simulations on one each.
+CI_STEPS_top  := ci-signoff place "-k -j 3 EQ_THREADS=4 equivalence early ci-checks" check-floorplan
+CI_STEPS_quad := ci-signoff place "-k -j 2 EQ_THREADS=4 equivalence early" check-floorplan
+CI_JOBS       ?= 6
+
 ci:
+	@mkdir -p build/ci
 	@failed=""; \
-	for step in model-test ci-signoff place "-k -j 3 EQ_THREADS=6 equivalence early ci-checks" check-floorplan; do \
-	    echo "==== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	echo "==== model-test"; \
+	$(MAKE) --no-print-directory model-test || failed=" model-test"; \
+	for variant in top quad; do \
+	    $(MAKE) --no-print-directory VARIANT=$$variant ci-steps > build/ci/$$variant.log 2>&1 & \
+	done; \
+	wait; \
+	for variant in top quad; do \
+	    echo "==== $$variant"; grep -E '^(====|ci-steps)' build/ci/$$variant.log; \
+	    grep -q '^ci-steps: passed' build/ci/$$variant.log || { tail -40 build/ci/$$variant.log; failed="$$failed $$variant"; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: passed"
 
+ci-steps:
+	@failed=""; \
+	for step in $(CI_STEPS_$(VARIANT)); do \
+	    echo "==== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci-steps: failed:$$failed"; exit 1; fi; \
+	echo "ci-steps: passed"
+
 ci-signoff:
-	signoff run $(CONFIG) -j 12 --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
+	signoff run $(CONFIG) -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 
 clean:
 	rm -rf $(BUILD) $(CI_DIR) $(EARLY_DIR)
