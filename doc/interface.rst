@@ -4,13 +4,16 @@ Tabouret-CABAC interface specification
 
 Tabouret-CABAC decodes the residual-coding syntax of H.266 for the CTU-row
 syntax engines of the decoder, one link per engine. This document gives everything that is seen at the ports of
-``cabac_top``: the port list, the packet and word formats, the handshakes,
-the ordering rules where requests meet on one resource, the resets and the
-error outcomes. It is written so that a testbench can be built from it alone.
+``cabac_top`` and of the four-engine derivative ``cabac_quad``: the port
+list, the packet and word formats, the handshakes, the ordering rules where
+requests meet on one resource, the resets and the error outcomes. It is
+written so that a testbench can be built from it alone.
 
-``E`` is the parameter ``ENGINES`` (3 in this release). Engine ``n`` uses bit
-``n`` of every one-bit link signal and slice ``[W*n +: W]`` of a ``W``-bit
-bus. Bit 63 of a 64-bit word is its most significant bit.
+``E`` is the parameter ``ENGINES``: 3 in ``cabac_top`` and 4 in
+``cabac_quad``. Engine ``n`` uses bit ``n`` of every one-bit link signal and
+slice ``[W*n +: W]`` of a ``W``-bit bus. Bit 63 of a 64-bit word is its most
+significant bit. Both blocks behave alike on every link, and everything
+below holds for each engine of either.
 
 1 Ports
 =======
@@ -48,6 +51,22 @@ captured in a register at the pin.
 In the RTL the scan chains are not yet stitched, so ``scan_out`` is tied to 0
 and ``scan_in`` is unused. ``scan_en`` drives the test enable of every clock
 gate.
+
+``cabac_quad`` has the same ports with ``E`` = 4, four links on the west
+edge and four on the east edge. The widths of its buses are listed below.
+
+.. table:: Bus widths of ``cabac_quad``
+
+   ============================================================  =====
+   Ports                                                         Width
+   ============================================================  =====
+   ``se_desc_valid``, ``se_desc_ready``, ``se_bits_valid``,      4
+   ``se_bits_ready``, ``se_state_valid``, ``se_state_ready``,
+   ``iq_coef_valid``, ``iq_coef_ready``
+   ``se_desc_data``, ``se_bits_data``, ``iq_coef_data``          256
+   ``se_state_data``                                             128
+   ``iq_coef_info``                                              40
+   ============================================================  =====
 
 2 Handshakes
 ============
