@@ -19,7 +19,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
@@ -84,3 +84,9 @@ proof-table-word:
 proof-reset-request:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/reset_request tb/formal/reset_request.sby
+
+# The level buffer's drain selection, proved to name the buffer being drained
+# in every cycle of a drain
+proof-drain-select:
+	@mkdir -p $(PROOF_BUILD)
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/drain_select tb/formal/drain_select.sby
