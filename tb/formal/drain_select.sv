@@ -2,11 +2,14 @@
 // drain_select.sv : proof of the level buffer's drain selection
 // -----------------------------------------------------------------------------
 
-// Link 2, its residual sequencer, its level buffer and the whole front, with
-// every other input free in every step. While a drain is active and the other
+// One link, its residual sequencer, its level buffer and the whole front, with
+// every other input free in every step. LINK is the link's index at the
+// front. While a drain is active and the other
 // buffer is full too, older_buf names the buffer being drained, so the drain
 // selection (full_buf) always equals drain_buf during a drain.
-module drain_select_proof (
+module drain_select_proof #(
+  parameter int LINK = 0
+) (
   input  logic                  step,
   input  logic                  rst,
   input  logic                  rst_port,
@@ -62,6 +65,8 @@ module drain_select_proof (
   logic             lvl_free;
   logic [2:0]       front_done;
   logic [2:0][2:0]  front_err;
+  logic             link_done;
+  logic [2:0]       link_err;
 
   assign block_start = pkt_valid & (pkt_data[63:60] == 4'd0);
 
@@ -87,8 +92,8 @@ module drain_select_proof (
     .lvl_free       (lvl_free),
     .tb_done        (tb_done),
     .tb_state       (tb_state),
-    .cfg_done       (front_done[2]),
-    .cfg_err        (front_err[2])
+    .cfg_done       (link_done),
+    .cfg_err        (link_err)
   );
 
 `ifdef FREE_BLOCK_END
@@ -202,14 +207,35 @@ module drain_select_proof (
   // Front
   // ---------------------------------------------------------------------------
 
+  logic [2:0]       front_valid;
+  logic [2:0][63:0] front_data;
+  always_comb begin
+    int other;
+    other = 0;
+    for (int i = 0; i < 3; i++) begin
+      if (i == LINK) begin
+        front_valid[i] = pkt_valid & (pkt_data[63:60] != 4'd0);
+        front_data[i]  = pkt_data;
+      end
+      else begin
+        front_valid[i] = other_valid[other];
+        front_data[i]  = other_data[other];
+        other++;
+      end
+    end
+  end
+
+  assign link_done = front_done[LINK];
+  assign link_err  = front_err[LINK];
+
   cabac_front #(
     .ENGINES (3)
   ) front (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (1'b0),
-    .pkt_valid      ({pkt_valid & (pkt_data[63:60] != 4'd0), other_valid}),
-    .pkt_data       ({pkt_data, other_data}),
+    .pkt_valid      (front_valid),
+    .pkt_data       (front_data),
     .pkt_done       (front_done),
     .pkt_err        (front_err),
     .dep_quant      (),
@@ -280,11 +306,11 @@ module drain_select_proof (
   logic       in_block;
 
   assign init_state = front.ctx_init.state;
-  assign init_grant = front.ctx_init.grant[2];
+  assign init_grant = front.ctx_init.grant[LINK];
   assign snap_state = front.snapshot.state;
-  assign snap_grant = front.snapshot.grant[2];
-  assign requests   = {front.init_request[2], front.table_request[2], front.save_request[2], front.restore_request[2]};
-  assign pending    = (|requests) | front.packet_valid[2] | front.finish[2] | front_done[2];
+  assign snap_grant = front.snapshot.grant[LINK];
+  assign requests   = {front.init_request[LINK], front.table_request[LINK], front.save_request[LINK], front.restore_request[LINK]};
+  assign pending    = (|requests) | front.packet_valid[LINK] | front.finish[LINK] | front_done[LINK];
   assign in_block   = seq.running || seq.error_flag;
 
   always @* begin
@@ -303,36 +329,36 @@ module drain_select_proof (
     end
 
     // Front input registers
-    if (front.packet_valid[2]) begin
-      assert (link.busy && pkt_data[63:60] != 4'd0 && front.packet_opcode[2] == pkt_data[63:60]);
-      assert (requests == 4'd0 && !front.finish[2] && !front_done[2]);
+    if (front.packet_valid[LINK]) begin
+      assert (link.busy && pkt_data[63:60] != 4'd0 && front.packet_opcode[LINK] == pkt_data[63:60]);
+      assert (requests == 4'd0 && !front.finish[LINK] && !front_done[LINK]);
     end
 
     // Requests and completion
     assert ((requests & (requests - 4'd1)) == 4'd0);
-    if (front.finish[2] || front_done[2]) begin
-      assert (requests == 4'd0 && !front.packet_valid[2]);
+    if (front.finish[LINK] || front_done[LINK]) begin
+      assert (requests == 4'd0 && !front.packet_valid[LINK]);
     end
-    assert (!(front.finish[2] && front_done[2]));
+    assert (!(front.finish[LINK] && front_done[LINK]));
 
     // Shared units serve the link's own request
     if (init_state == INIT_TABLE && init_grant) begin
-      assert (front.table_request[2]);
+      assert (front.table_request[LINK]);
     end
     if ((init_state == INIT_READ || init_state == INIT_DRAIN) && init_grant) begin
-      assert (front.init_request[2]);
+      assert (front.init_request[LINK]);
     end
-    if (front.init_done[2]) begin
-      assert (front.init_request[2] && init_state == INIT_FINISH);
+    if (front.init_done[LINK]) begin
+      assert (front.init_request[LINK] && init_state == INIT_FINISH);
     end
-    if (front.table_done[2]) begin
-      assert (front.table_request[2] && init_state == INIT_FINISH);
+    if (front.table_done[LINK]) begin
+      assert (front.table_request[LINK] && init_state == INIT_FINISH);
     end
     if (snap_state >= 3'd1 && snap_state <= 3'd4 && snap_grant) begin
-      assert (front.save_request[2] || front.restore_request[2]);
+      assert (front.save_request[LINK] || front.restore_request[LINK]);
     end
-    if (front.snap_done[2]) begin
-      assert ((front.save_request[2] || front.restore_request[2]) && snap_state == SNAP_FINISH);
+    if (front.snap_done[LINK]) begin
+      assert ((front.save_request[LINK] || front.restore_request[LINK]) && snap_state == SNAP_FINISH);
     end
 
     // A block decodes in the buffer that it started in, and a descriptor is
