@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// cabac_tb.sv : self-checking top-level testbench of cabac_top
+// cabac_tb.sv : self-checking top-level testbench of the decoder
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -12,7 +12,16 @@ module cabac_tb;
   // Constants
   // ---------------------------------------------------------------------------
 
-  localparam int  ENGINES               = 3;
+  // The four-engine derivative is selected by the define CABAC_QUAD, with
+  // case files of its own.
+`ifdef CABAC_QUAD
+  localparam int    ENGINES             = 4;
+  localparam string CASE_DIR            = "tests/cases/quad";
+`else
+  localparam int    ENGINES             = 3;
+  localparam string CASE_DIR            = "tests/cases";
+`endif
+
   localparam int  MAX_PHASES            = 16;
   localparam int  SLOTS                 = 1 << $clog2(MAX_PHASES * ENGINES);
   localparam real CORE_MHZ              = 850.0;
@@ -57,7 +66,11 @@ module cabac_tb;
   wire  [10*ENGINES-1:0] iq_coef_info;
   wire  [15:0]           scan_out;
 
+`ifdef CABAC_QUAD
+  cabac_quad dut (
+`else
   cabac_top dut (
+`endif
     .clk_core       (clk_core),
     .clk_recon      (clk_recon),
     .rst_core_n     (rst_core_n),
@@ -1477,10 +1490,14 @@ module cabac_tb;
     int     rate_count;
     longint regular_all;
     longint usable_all;
-    rate_sum     = 0.0;
-    rate_count   = 0;
-    regular_all  = 0;
-    usable_all   = 0;
+    longint block_bins_all;
+    longint block_cycles;
+    rate_sum       = 0.0;
+    rate_count     = 0;
+    regular_all    = 0;
+    usable_all     = 0;
+    block_bins_all = 0;
+    block_cycles   = 0;
     for (int n = 0; n < ENGINES; n++) begin
       longint bin_total;
       longint cycles;
@@ -1507,6 +1524,32 @@ module cabac_tb;
                  real'(bin_total) / real'(cycles) * CORE_MHZ);
       end
     end
+
+    // Whole block: every engine's bins over each phase's span, from the first
+    // block accepted on any engine to the last state word taken on any engine
+    for (int p = 0; p < phases; p++) begin
+      longint first;
+      longint last;
+      first = -1;
+      last  = -1;
+      for (int n = 0; n < ENGINES; n++) begin
+        int s;
+        s = slot_of(p, n);
+        if (!phase_counted[p] || first_block_edge[s] < 0)
+          continue;
+        block_bins_all += block_bins[s];
+        if (first < 0 || first_block_edge[s] < first)
+          first = first_block_edge[s];
+        if (last_taken_edge[s] > last)
+          last = last_taken_edge[s];
+      end
+      if (first >= 0)
+        block_cycles += last - first;
+    end
+    if (block_cycles > 0)
+      $display("block: %0d bins on %0d engines in %0d cycles, %0.1f Mbin/s", block_bins_all, ENGINES, block_cycles,
+               real'(block_bins_all) / real'(block_cycles) * CORE_MHZ);
+
     if (check_latency)
       $display("latency: %0d blocks checked, smallest margin %0d cycles, %0d compared across engines",
                latency_checked, worst_margin, latency_compared);
@@ -1517,6 +1560,7 @@ module cabac_tb;
         fail("no transform block was decoded, so the figures cannot be computed");
       end else begin
         $display("FIGURE engine_mbin_per_s %0.1f", rate_sum / rate_count);
+        $display("FIGURE block_mbin_per_s %0.1f", real'(block_bins_all) / real'(block_cycles) * CORE_MHZ);
         $display("FIGURE regular_bin_efficiency_pct %0.1f", 100.0 * real'(regular_all) / real'(usable_all));
       end
     end
@@ -1547,7 +1591,7 @@ module cabac_tb;
       rotations = 1;
 
     if (!$value$plusargs("cases=%s", case_dir))
-      case_dir = "tests/cases";
+      case_dir = CASE_DIR;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 8;
