@@ -2,12 +2,17 @@
 # bench.mk : Verilator build and runs of the testbench
 # ------------------------------------------------------------------------------
 
-# Sources, from design.json
-BENCH_DESIGN   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_SOURCES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# Sources and defines, from the design description (design_quad.json for the
+# four-engine derivative)
+DESIGN         ?= design.json
+BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
+BENCH_DESIGN   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+BENCH_SOURCES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH_DEFINES  := $(shell python3 -c 'import json; bench = json.load(open("$(DESIGN)"))["bench"]; \
+                    print(" ".join("-D%s=%s" % item for item in bench.get("defines", {}).items()))')
 BENCH_MODELS   := $(wildcard rtl/models/*.sv)
 
-BENCH_BUILD    ?= build/tb
+BENCH_BUILD    ?= build/tb$(patsubst design%.json,%,$(notdir $(DESIGN)))
 BENCH_JOBS     ?= 3
 BENCH_ONLY     ?=
 BENCH_PROGRAM  := $(BENCH_BUILD)/verilator/bench
@@ -16,32 +21,34 @@ BENCH_ARGS     ?=
 
 # Unknown registers start as random values, as in the sign-off build.
 VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                   --x-initial unique --x-assign unique \
+                   --x-initial unique --x-assign unique $(BENCH_DEFINES) \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
 .PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word
 
 # Build
-$(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
+$(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) $(DESIGN)
 	@mkdir -p $(BENCH_BUILD)
 	$(VERILATOR_BENCH) $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(BENCH_BUILD)/build.log; exit 1; }
 
 bench-build: $(BENCH_PROGRAM)
 
-# Port widths against the bench's engine count
+# Design under test and its port widths against the bench's engine count
 bench-ports:
 	@mkdir -p $(BENCH_BUILD)
-	verilator --lint-only --timing -Wall -Wno-fatal --top-module cabac_tb \
+	verilator --lint-only --timing -Wall -Wno-fatal --top-module cabac_tb $(BENCH_DEFINES) \
 	  $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_BUILD)/ports.log 2>&1 || true
 	@if grep -E '^%Warning-WIDTH.*tb/cabac_tb.sv.*port connection' $(BENCH_BUILD)/ports.log; then \
-	  echo "cabac_top port widths differ from the bench's ENGINES"; exit 1; fi
+	  echo "$(BENCH_TOP) port widths differ from the bench's ENGINES"; exit 1; fi
 	@if grep -q '^%Error' $(BENCH_BUILD)/ports.log; then grep -m 5 '^%Error' $(BENCH_BUILD)/ports.log; exit 1; fi
-	@echo "port widths match the bench's ENGINES"
+	@verilator -E -P $(BENCH_DEFINES) $(BENCH_SOURCES) | grep -q -E '^ *$(BENCH_TOP) +dut *\($$' \
+	  || { echo "the bench does not instantiate $(BENCH_TOP) as dut with the defines of $(DESIGN)"; exit 1; }
+	@echo "the bench instantiates $(BENCH_TOP), whose port widths match the bench's ENGINES"
 
 # Runs
 bench: bench-ports $(BENCH_PROGRAM)
-	python3 tb/run_bench.py --command '$(BENCH_PROGRAM) {args} $(BENCH_ARGS)' --logs $(BENCH_BUILD)/runs \
+	python3 tb/run_bench.py --design $(DESIGN) --command '$(BENCH_PROGRAM) {args} $(BENCH_ARGS)' --logs $(BENCH_BUILD)/runs \
 	  --jobs $(BENCH_JOBS) --budget 40 $(if $(BENCH_ONLY),--only $(BENCH_ONLY))
 
 # Reconstruction clock range, outside the sign-off runs
@@ -49,7 +56,7 @@ BENCH_RANGE_PERIODS ?= 1.1765 1.4286 1.85 1.9 2.35
 BENCH_RANGE_ENDS    ?= 1.1765 2.35
 
 bench-range: bench-ports $(BENCH_PROGRAM)
-	python3 tb/run_bench.py --command '$(BENCH_PROGRAM) {args} $(BENCH_ARGS)' --logs $(BENCH_BUILD)/range \
+	python3 tb/run_bench.py --design $(DESIGN) --command '$(BENCH_PROGRAM) {args} $(BENCH_ARGS)' --logs $(BENCH_BUILD)/range \
 	  --jobs $(BENCH_JOBS) \
 	  $(foreach period,$(BENCH_RANGE_PERIODS),--run '+test=workload +recon_period_ns=$(period)') \
 	  $(foreach period,$(BENCH_RANGE_ENDS),--run '+test=reset_core +rotations=3 +recon_period_ns=$(period)' \
