@@ -613,6 +613,7 @@ build/quad/sdc_checked: constraints/revb/revb_sdc.py constraints/func.sdc constr
 
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --engines 4
 
 model-test:
 	python3 -m unittest discover -s model/tests
