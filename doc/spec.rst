@@ -1013,3 +1013,150 @@ per block.
 The project's own scripts check the targets that the sign-off command does
 not measure, among them the utilization of section 12.1, the hold-buffer and
 SLVT shares, the scan shift and a four-state reset simulation.
+
+15 Four-engine derivative
+=========================
+
+The derivative ``cabac_quad`` serves all four syntax engines of the chip at
+3.4 Gbin/s. Its RTL is that of ``cabac_top`` with ``ENGINES`` = 4, under a
+top module of its own name (``rtl/cabac_quad.sv``), so that its views can't
+be taken for the three-engine block. Function, interfaces, clocks, modes,
+latencies and port budgets are those of the sections above. It is laid out
+on an outline of its own, from its first layout to revision B's hold
+uncertainty and transition limit, with no ECO.
+
+15.1 Targets
+------------
+
+The derivative's targets and their sources are listed below. The locked
+limits of the derivative hold the sign-off command's bars.
+
+.. table:: Targets of the derivative
+
+   ===================================  ===================  ==========================================
+   Target                               Value                Source
+   ===================================  ===================  ==========================================
+   Engines, macros                      4, 19                requirements, sections 1 to 3
+   Throughput per engine                at least 850 Mbin/s  locked limits (``bench_engine_mbin_per_s``)
+   Throughput of the block              at least 3,400       locked limits (``bench_block_mbin_per_s``)
+                                        Mbin/s
+   Hold uncertainty                     10 ps                requirements, revision B
+   Max transition, every net            70 ps                requirements, revision B
+   Setup uncertainty, port budgets      as section 12.3      requirements
+   Hold buffers                         at most 8% of cell   requirements, revision A
+                                        area
+   SLVT share of cells                  at most 32%          requirements
+   Static IR drop per rail              at most 3%           requirements
+   Die area                             at most 52,700 um2   locked limits (``die_area_um2``)
+   Clock insertion and skew             section 15.5         derived here
+   ===================================  ===================  ==========================================
+
+15.2 Outline
+------------
+
+The outline follows the rule of section 12.1 for the four-engine netlist
+that the flow uses, which is synthesized at maximum effort (run record
+``quad-1``): 143,130 cells with 17,337 flip-flops, 19,101.8 um2 of cells
+with every flip-flop counted as its scan flop, and 19 macros of 8,403.5 um2.
+
+.. math::
+
+   W H = \frac{19{,}101.8 + 8{,}403.5}{0.54} + 400 = 51{,}336\ \mathrm{um^2},
+   \qquad W = \sqrt{51{,}336 / 1.30} = 198.72\ \mathrm{um},
+   \qquad H = 258.33\ \mathrm{um}
+
+Rounded up to the placement grid this is 3,680 sites by 957 rows, a core of
+198.72 x 258.39 um, and with the 1.08 um margin a die of 200.88 x 260.55 um
+(52,339 um2). The flow's settings of the derivative hold these figures. The
+first synthesis, at high effort, had 18,948.1 um2 of cells and gave 3,670
+sites by 955 rows; it missed the clock by 78 ps by its own estimate, against
+39 ps at maximum effort.
+
+15.3 Floorplan
+--------------
+
+The floorplan script of section 8 lays out the derivative unchanged, from
+the engine count that it finds by query. The four bands, engine 0 in the
+south, are listed below from the floorplan record. Bands 1 and 2 share the
+front's macro block, which stands at mid-height on the west side.
+
+.. table:: Bands of the derivative
+
+   ====  ==================  ======
+   Band  y (um)              Height
+   ====  ==================  ======
+   0     0 to 62.23          62.23
+   1     62.23 to 129.20     66.97
+   2     129.20 to 196.16    66.97
+   3     196.16 to 258.39    62.23
+   ====  ==================  ======
+
+The keep-out stands at (59.62, 49.14) to (79.60, 69.12) um of the core, that
+is (0.30 W, 0.19 H), across the boundary of bands 0 and 1 in the southwest
+quadrant. Engine n's pins lie within band n on the west and east edges.
+``clk_recon`` enters on the south edge at 0.95 W (x = 190.8 um of the die),
+under the FIFO column, where its registers have their centroid (x = 193.0
+um).
+
+15.4 Power and IR drop
+----------------------
+
+The macros draw 8 x 1.5 + 8 x 1.0 + 2 x 1.0 + 0.5 = 22.5 mW. The
+three-engine block drew 80.2 mW at SS on its workload (``signoff-3``) over a
+core of 0.0392 mm2, or 2.05 W/mm2. The derivative's engines take four thirds
+of that block's power and the front the same, which gives about 105 mW over
+a core of 0.0513 mm2, the same density. The grid keeps the pitch of section
+9 and its feed points follow the new outline, one bump pad per rail every
+50 um, so the drop is expected near the three-engine block's 1.91% and 2.50%.
+This is an estimate; the sign-off IR check on the derivative's first routed
+layout decides it.
+
+15.5 Clock insertion delay and skew
+-----------------------------------
+
+The method of section 12.6 gives the derivative's limits from its own clock
+pins and registers, measured on the stitched placement of ``quad-1``.
+
+.. table:: Clock pins and registers of the derivative
+
+   ===================  =========================  =========================
+   Figure               ``clk_core``               ``clk_recon``
+   ===================  =========================  =========================
+   Pin (x, y)           (99.5, 0.0) um             (190.8, 0.0) um
+   Registers N          16,946                     391
+   Spread in x          1.2 to 198.3 um            160.5 to 198.3 um
+   Spread in y          1.1 to 259.2 um            1.1 to 256.5 um
+   Distance D           357 um                     264 um
+   Levels L, n_d        7, 4                       4, 3
+   ===================  =========================  =========================
+
+.. math::
+
+   T_{core} = 1.05\,(7.5 + 4 \times 44.6 + 2 \times 29.1 + 29.2 + 27.9 + 30.8)
+            = 1.05 \times 332.0 = 349\ \mathrm{ps}
+
+   T_{recon} = 1.05\,(7.5 + 3 \times 44.6 + 29.2 + 27.9 + 30.8)
+             = 241\ \mathrm{ps}
+
+``clk_core`` has one buffer level more than in the three-engine block, since
+N / 16 = 1,059 exceeds 4^5. The skews keep the reasoning of section 12.6,
+25 ps and 12 ps. The project's clock tree check holds the derivative's
+routed layout to 349 ps and 25 ps for ``clk_core`` and to 241 ps and 12 ps
+for ``clk_recon``.
+
+15.6 Testbench
+--------------
+
+The testbench runs on ``cabac_quad`` from the derivative's own design
+description, whose bench define ``CABAC_QUAD`` makes it instantiate
+``cabac_quad`` with four engines and read the four-engine case set in
+``tests/cases/quad/`` (``model/gen_cases.py --engines 4``). Every scenario
+gives the fourth link traffic of its own. In the workload every link's first
+block waits until all links are initialized, and each link is filled up to
+the busiest link's estimated decoding cycles, so that the four engines
+decode over the whole span. Besides the figures of section 14 the workload
+prints ``FIGURE block_mbin_per_s``: the bins of both kinds that the four
+engines decode, over the core cycles from the first transform-block
+descriptor accepted on any engine to the last state word taken on any
+engine, times the clock frequency in MHz. Sign-off reads it as
+``bench_block_mbin_per_s`` and requires at least 3,400.

@@ -24,3 +24,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 23,signoff-4,whole sign-off of eco-2 (revision B): SIGNOFF PASS,18.0,0,4.6,0,0,24102
 24,release-1,release run of layout-5 (revision A): SIGNOFF PASS,21.0,0,9.1,0,0,24102
 25,release-1,release run of eco-2 (revision B): SIGNOFF PASS,18.0,0,4.6,0,0,24102
+26,quad-1,derivative high-effort synthesis to global placement and scan stitch,-61.5,-55247,-11.1,,,
+27,quad-1,derivative max-effort synthesis to global placement and scan stitch,-53.1,-17685,-0.4,,,33500

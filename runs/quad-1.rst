@@ -1,0 +1,124 @@
+===========================================================
+Run quad-1: first synthesis and placement of the derivative
+===========================================================
+
+This run takes the four-engine derivative ``cabac_quad`` through synthesis,
+the floorplan and placement with scan stitching (``make quad-place``), twice:
+once from a synthesis at high effort, the effort of the three-engine block,
+and once from a synthesis at maximum effort. Both use the derivative's
+constraints (10 ps of hold uncertainty, 70 ps of transition on every net).
+The macros have a typical view only, so every timing figure is an estimate.
+
+1 Synthesis and outline
+=======================
+
+The two syntheses are listed below with that of the three-engine block
+(``make synth`` on the same RTL). The miss is the synthesis tool's own
+estimate of the layout. A third synthesis at high effort, with revision A's
+constraints (90 ps of transition), was run to see whether the transition
+limit made the difference.
+
+.. table:: Syntheses
+
+   ==========================  ========  =========  ===============  =================
+   Build                       Cells     Registers  Area with        Estimated miss of
+                                                    macros (um2)     the clock (ps)
+   ==========================  ========  =========  ===============  =================
+   Three engines, high effort  103,527   13,069     19,445.6         40
+   Four engines, high effort   141,969   17,337     25,916.9         78
+   Four engines, high effort,  141,199   17,337     25,878.5         85
+   revision A's constraints
+   Four engines, max effort    143,130   17,337     26,070.7         39
+   ==========================  ========  =========  ===============  =================
+
+The transition limit does not explain the worse estimate. Synthesis varies
+by a few percent with the order in which it meets the gates, and of four
+copies of the engine the worst decides. Maximum effort, which also builds
+at high and keeps the better, brings the miss back to that of the
+three-engine block, for 0.6% more area, so the derivative is synthesized at
+maximum effort (``SYNTH_EFFORT`` in the Makefile). Its synthesis then takes
+about 27 minutes on four threads on a loaded machine, against 4 minutes at
+high effort on six.
+
+The outline follows from the synthesis that the flow uses, by the rule of
+the specification (section 15): 19,101.8 um2 of cells with scan flops and
+8,403.5 um2 of macros at 54%, plus the keep-out, at 1.3:1, give 3,680 sites
+by 957 rows and a die of 200.88 x 260.55 um (52,339 um2, within the goal
+of 52,700 um2). The first synthesis had given 3,670 by 955. The floorplan
+record reads a starting utilization of 53.99%.
+
+2 Placement
+===========
+
+The placed and stitched figures are listed below, with those of the
+three-engine block's placement of the same flow (the clean rebuild of
+``layout-5`` made by ``make signoff`` on commit ``857dff0``).
+
+.. table:: Placed figures at SS (setup) and FF (hold), ideal clocks
+
+   ==========================  ===========  ============  =========  ========  ===============
+   Placement                   Setup WNS    Setup TNS     Failing    Hold WNS  Cell area growth
+                               (ps)         (ps)          endpoints  (ps)      over synthesis
+   ==========================  ===========  ============  =========  ========  ===============
+   Three engines               -16.9        not recorded  13 regs    not read  +17.6%
+   Four engines, high effort   -61.5        -55,247       2,449      -11.1     not recorded
+   Four engines, max effort    -53.1        -17,685       1,094      -0.4      +32.5%
+   ==========================  ===========  ============  =========  ========  ===============
+
+Every failing endpoint of the derivative is in the regular-bin loop of an
+engine: the residual sequencer's ``cur_q`` into the sequencer itself and
+into level assembly. Engine 3 meets it (+0.8 ps), engines 0, 1 and 2 miss
+by 41, 40 and 53 ps.
+
+3 Where the time goes
+=====================
+
+The layout tool's breakdown of the worst path of each failing register
+(``report_failing_paths`` on the stitched placement) is compared below for
+the worst eight registers of each block.
+
+.. table:: Worst failing paths, placed
+
+   ======================  ==============  ============  ============  ==========  ===========  ==========
+   Block                   Slack (ps)      Logic (ps)    Buffers (ps)  Wire (ps)   Buffers on   Detour
+                                                                                   the path
+   ======================  ==============  ============  ============  ==========  ===========  ==========
+   Three engines           -16.9 to -1.9   866 to 906    84 to 131     58 to 82    4 to 8       2.1 to 6.9
+   Four engines, max       -53.1 to -41.6  811 to 888    157 to 229    62 to 77    9 to 13      2.7 to 5.9
+   ======================  ==============  ============  ============  ==========  ===========  ==========
+
+::
+
+   block.engines[2].engine_unit.seq.cur_ready  slack -53.1  logic 838.8  buffer 202.6  wire 71.5
+       gates 40  buffers 11  distance 41.9 um  length 186.8 um  detour 4.46
+
+The logic of the loop is no slower in the derivative, and its paths are no
+longer; the difference is the buffering that the repair puts on them,
+about 90 ps more. The repair also grew the cell area by 32.5% over the
+synthesis, against 17.6% in the three-engine block, so the stitched
+placement stands at 66.2% of the core less the keep-out against 60.5%.
+Whether the 70 ps transition limit of the derivative drives that
+buffering is not settled: a placement of the same netlist under revision
+A's constraints was started and stopped for lack of memory beside the
+sign-off runs of ``make signoff``.
+
+4 Decision
+==========
+
+The derivative keeps maximum effort in synthesis and the outline above. The
+placement misses by 53 ps, which is not near enough to take the layout to
+the clock tree and routing, so no routed layout was built. The next step is
+to settle the cause of the extra buffering on the loop at placement, and to
+fix it there.
+
+5 Not run
+=========
+
+No clock tree, routing or sign-off check was run on the derivative's
+layout. The early check, the equivalence check and the floorplan check run
+in CI. The picture shows the stitched placement of the maximum-effort
+netlist.
+
+.. image:: quad-1.png
+   :width: 320
+   :alt: Stitched placement of the derivative: four bands, the front at mid-height on the west side
