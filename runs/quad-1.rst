@@ -102,7 +102,53 @@ buffering is not settled: a placement of the same netlist under revision
 A's constraints was started and stopped for lack of memory beside the
 sign-off runs of ``make signoff``.
 
-4 Decision
+4 Testbench, coverage and mutants
+=================================
+
+The sign-off command's function checks were run on the derivative's
+configuration at commit ``0d903e9``, where the testbench gained its
+four-engine build::
+
+   signoff run signoff/cabac_quad.toml --only lock,design,bench -j 4
+   signoff run signoff/cabac_quad.toml --only coverage,mutants -j 4
+
+The lock check was not applicable in that work tree. The design and bench
+checks passed, the bench with all 16 items, and coverage passed at 99.28% of
+lines and 98.20% of branches. The workload printed these figures::
+
+   FIGURE engine_mbin_per_s 863.7        (854.2, 868.5, 864.3, 867.8 by engine)
+   FIGURE block_mbin_per_s 3438.9
+   FIGURE regular_bin_efficiency_pct 96.3
+
+The mutant check failed its first bar: 25 of 30 mutants over all modules
+were caught (83.3%, against 85%), one was proved equivalent and one set
+aside; 16 of 20 in control logic were caught (80%, against 70%). The
+survivors of the first draw are listed below, with the reason found so far
+that no stimulus of the interface specification shows them. None has a test
+or a proof yet.
+
+.. table:: Survivors of the derivative's draw, all modules
+
+   ====  ============================  ===============================  ==========================================
+   No.   Place                         Change                           Reason, by reading the RTL
+   ====  ============================  ===============================  ==========================================
+   3     ``cabac_ctx_select``, line    bit 4 of the next group's view   a candidate two steps ahead never reads
+         323, engine 2                 row 0 stuck at 1                 that neighbor (a one-off proof on the
+                                                                        view, not committed)
+   14    ``cabac_sync``, FIFO write    first stage of bit 0 stuck at 0  the reader runs ahead only if the writer
+         pointer, engine 2                                              pauses at a pointer of 2 mod 4, which the
+                                                                        drain of whole groups never does
+   18    ``cabac_snap_ram``, store 0   write clock inverted             only a read in the cycle after a write to
+                                                                        the same address differs, which the front
+                                                                        never makes
+   22    ``cabac_coef_out``, line      answer and cleared term stuck    the handshake settles within the minimum
+         188, engine 2                 at 1                             reset width
+   27    ``cabac_ctx_select``, line    out-of-group valid term stuck    the next group's edges are always valid
+         543, engine 0                 at 1                             there; 1,200 random blocks showed no
+                                                                        difference
+   ====  ============================  ===============================  ==========================================
+
+5 Decision
 ==========
 
 The derivative keeps maximum effort in synthesis and the outline above. The
@@ -111,7 +157,7 @@ the clock tree and routing, so no routed layout was built. The next step is
 to settle the cause of the extra buffering on the loop at placement, and to
 fix it there.
 
-5 Not run
+6 Not run
 =========
 
 No clock tree, routing or sign-off check was run on the derivative's
