@@ -268,3 +268,36 @@ under the release bars, and measured every recorded figure again within
 Every timing, power and IR-drop figure rests on the macros' typical views
 and on the macro power of the specification, so all of them are estimates.
 No silicon has been measured.
+
+10 Four-engine derivative
+=========================
+
+``cabac_quad`` is the four-engine build of the same RTL, with 19 memory
+macros, for all four syntax engines of the chip. Its ports are those of
+``cabac_top`` with four links on each side (interface specification,
+section 1), and its clocks, resets, modes, scan chains and port budgets are
+the same. It is built to revision B's hold uncertainty and transition limit
+from its first layout. The figures known so far are listed below.
+
+.. table:: Derivative, figures so far
+
+   =========================  ==================================================
+   Figure                     Value
+   =========================  ==================================================
+   Die                        200.880 x 260.550 um (52,339 um2)
+   Core                       198.720 x 258.390 um, 1.08 um from each die edge
+   Rows                       957 rows of 0.27 um, 3,680 sites of 0.054 um
+   Bands of engines 0 to 3    y 0 to 62.2, 62.2 to 129.2, 129.2 to 196.2 and
+                              196.2 to 258.4 um of the core
+   Keep-out                   (60.70, 50.22) to (80.68, 70.20) um of the die
+   ``clk_recon`` pin          south edge at x = 190.8 um, under the FIFO column
+   Clock tree limits          ``clk_core`` 349 ps and 25 ps, ``clk_recon``
+                              241 ps and 12 ps (specification, section 15.5)
+   Power (estimate)           about 105 mW at SS, 22.5 mW of it in macros
+   =========================  ==================================================
+
+The derivative has no routed layout yet (run ``quad-1``), so its routed
+pins, clock insertion delay per corner, IR drop and views are not given
+here. ``make views`` writes its views into ``build/quad/views/derivative``
+once it is routed: GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner
+and the SDC of each mode.
