@@ -409,25 +409,31 @@ routed-checks: check-tests
 # ------------------------------------------------------------------------------
 
 # make signoff runs the whole sign-off command on every configuration
-# (revisions A and B of the three-engine block and the derivative) side by
-# side, with --record, and beside them the own checks of each layout. Only SIGNOFF PASS counts: an OPEN verdict, a
-# pending own check or any failure fails the target after every run and check
-# has ended. make release makes the release runs of the same configurations.
+# (revisions A and B of the three-engine block and the derivative), with
+# --record, and beside them the own checks of each layout. Only SIGNOFF PASS
+# counts: an OPEN verdict, a pending own check or any failure fails the
+# target after every run and check has ended. make release makes the release
+# runs of the same configurations.
 #
-# Two runs of four threads that started together ran out of memory within
-# eight minutes (run signoff-3), so each later run starts after a delay. The
-# thread count and the delay in minutes are set per configuration, and the
-# machine's used memory is logged every 30 s into build/signoff/memory.log.
+# Memory sets the plan. A whole run holds 10 to 15 GB in its main process and
+# 3 to 4.3 GB in each layout session, of which it runs about one more than its
+# thread count at once. The runs of revisions A and B at four threads, 25
+# minutes apart, with other work on the machine, took all 47 GB, and the
+# kernel ended revision B's run (run signoff-5). So revisions A and B run at two threads each, 30 minutes
+# apart, and the derivative, the largest, at four once revision A's run has
+# ended. The thread count and the delay in minutes are set per configuration,
+# and the machine's used memory is logged every 30 s into
+# build/signoff/memory.log.
 SIGNOFF_DIR      := build/signoff
 SIGNOFF_NAMES    := cabac_top cabac_top_revb cabac_quad
 SIGNOFF_CHECKS   := routed-checks revb-checks quad-routed-checks
 
-SIGNOFF_JOBS_cabac_top       ?= 4
+SIGNOFF_JOBS_cabac_top       ?= 2
 SIGNOFF_DELAY_cabac_top      ?= 0
-SIGNOFF_JOBS_cabac_top_revb  ?= 4
-SIGNOFF_DELAY_cabac_top_revb ?= 25
+SIGNOFF_JOBS_cabac_top_revb  ?= 2
+SIGNOFF_DELAY_cabac_top_revb ?= 30
 SIGNOFF_JOBS_cabac_quad      ?= 4
-SIGNOFF_DELAY_cabac_quad     ?= 50
+SIGNOFF_DELAY_cabac_quad     ?= 0
 
 SIGNOFF_FLAGS_whole   := --record
 SIGNOFF_FLAGS_release := --release
@@ -467,6 +473,10 @@ $(SIGNOFF_DIR)/routed-checks.verdict $(SIGNOFF_DIR)/revb-checks.verdict $(SIGNOF
 	    else echo "$$name: PASS" > $@; fi
 
 $(SIGNOFF_DIR)/revb-checks.verdict: | $(SIGNOFF_DIR)/routed-checks.verdict
+
+# The derivative's run waits for revision A's
+$(SIGNOFF_DIR)/whole-cabac_quad.verdict: | $(SIGNOFF_DIR)/whole-cabac_top.verdict
+$(SIGNOFF_DIR)/release-cabac_quad.verdict: | $(SIGNOFF_DIR)/release-cabac_top.verdict
 
 # Run a set of verdict files side by side, log the memory, print every
 # verdict and fail unless each is a pass: $(1) the verdict files
