@@ -136,12 +136,14 @@ module table_word_proof (
   // Property
   // ---------------------------------------------------------------------------
 
-  // Register loaded at every edge, as packet_table[2] would be with its load
-  // enable stuck at 1
+  // Registers loaded at every edge, as packet_table[2] and packet_fields[2]
+  // would be with their load enable stuck at 1
   logic [29:0] every_edge;
+  logic [10:0] every_edge_fields;
 
   always @(posedge clk) begin
-    every_edge <= pkt_data[29:0];
+    every_edge        <= pkt_data[29:0];
+    every_edge_fields <= pkt_data[59:49];
   end
 
   localparam logic [2:0] INIT_TABLE  = 3'd1;
@@ -160,9 +162,19 @@ module table_word_proof (
   assign snap_state = front.snapshot.state;
   assign snap_grant = front.snapshot.grant[2];
 
+  // The fields are read by the link's configuration unit with its packet, and
+  // as row and table address while its request is pending
+  logic fields_read;
+
+  assign fields_read = front.packet_valid[2] | front.init_request[2] | front.table_request[2]
+                     | front.save_request[2] | front.restore_request[2];
+
   always @* begin
     if (init_state == INIT_TABLE && init_grant) begin
       assert (front.packet_table[2] == every_edge);
+    end
+    if (fields_read) begin
+      assert (front.packet_fields[2] == every_edge_fields);
     end
   end
 
@@ -170,6 +182,8 @@ module table_word_proof (
   always @* begin
     cover (init_state == INIT_TABLE && init_grant);
     cover (front.packet_table[2] != every_edge && !pkt_valid);
+    cover (front.save_request[2] && !pkt_valid);
+    cover (front.packet_fields[2] != every_edge_fields && !pkt_valid);
   end
 
 `ifndef FREE_BLOCK_END
@@ -202,11 +216,15 @@ module table_word_proof (
     if (front.packet_valid[2]) begin
       assert (link.busy && pkt_data[63:60] != 4'd0 && front.packet_opcode[2] == pkt_data[63:60]);
       assert (front.packet_table[2] == pkt_data[29:0] && every_edge == pkt_data[29:0]);
+      assert (front.packet_fields[2] == pkt_data[59:49] && every_edge_fields == pkt_data[59:49]);
       assert (requests == 4'd0 && !front.finish[2] && !front_done[2]);
     end
 
     // Requests and completion
     assert ((requests & (requests - 4'd1)) == 4'd0);
+    if (requests != 4'd0) begin
+      assert (front.packet_fields[2] == pkt_data[59:49] && every_edge_fields == pkt_data[59:49]);
+    end
     if (front.table_request[2]) begin
       assert (pkt_data[63:60] == 4'd5 && front.packet_table[2] == pkt_data[29:0] && every_edge == pkt_data[29:0]);
     end
