@@ -19,7 +19,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-view-sequencer proof-idle-lookup
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
@@ -71,10 +71,21 @@ bench-fifo: $(FIFO_PROGRAM)
 	python3 tb/run_bench.py --command '$(FIFO_PROGRAM) {args}' --logs $(BENCH_BUILD)/fifo/runs --jobs $(BENCH_JOBS) \
 	  $(foreach period,$(BENCH_RANGE_ENDS) 1.4286,--run '+seed=1 +recon_period_ns=$(period)')
 
-# Link 2's init-table word register, proved to hold the link's packet
-# whenever the init table is written from it
+# Link 2's init-table word and field registers, proved to hold the link's
+# packet whenever they are read
 PROOF_BUILD ?= $(BENCH_BUILD)/proof
 
 proof-table-word:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/table_word tb/formal/table_word.sby
+
+# No look-ahead candidate of the sequencer reads rows 1 to 3 of the next
+# transform-skip view in a cycle mode
+proof-view-sequencer:
+	@mkdir -p $(PROOF_BUILD)
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/view_sequencer tb/formal/view_sequencer.sby
+
+# Look-ahead results and base groups change nothing without a cycle mode
+proof-idle-lookup:
+	python3 tb/formal/idle_lookup.py --out $(PROOF_BUILD)/idle
+	python3 tb/formal/idle_lookup.py --expect-fail --out $(PROOF_BUILD)/idle-fail
