@@ -19,7 +19,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-view-sequencer proof-idle-lookup proof-older-buffer
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
@@ -84,6 +84,12 @@ proof-table-word:
 proof-view-sequencer:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/view_sequencer tb/formal/view_sequencer.sby
+
+# Bit 4 of the next group's regular lower edge, column 1, reaches only sign
+# steps of a regular block, which the sequencer never looks up
+proof-below-view:
+	python3 tb/formal/below_view_proof.py --out $(PROOF_BUILD)/below
+	python3 tb/formal/below_view_proof.py --expect-fail --out $(PROOF_BUILD)/below-fail
 
 # The level buffer's older_buf, inverted at every drain start, selects the
 # same buffer

@@ -42,6 +42,24 @@ module view_sequencer_proof (
     end
   end
 
+  // A sign step of a regular block, which reads the next view's lower edge.
+  // No step of a regular block leads to one, so none is a candidate in any
+  // cycle.
+  logic regular_sign;
+
+  always_comb begin
+    regular_sign = 1'b0;
+    for (int a = 0; a < 2; a++) begin
+      for (int x = 0; x < 2; x++) begin
+        regular_sign = regular_sign | (!seq.block.ts && seq.candidate[a][x].kind == K_SGN);
+      end
+    end
+  end
+
+  always @* begin
+    assert (!regular_sign);
+  end
+
   logic decode_mode;
   logic stretch_after;
 
