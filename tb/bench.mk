@@ -19,7 +19,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
@@ -90,6 +90,11 @@ proof-view-sequencer:
 proof-below-view:
 	python3 tb/formal/below_view_proof.py --out $(PROOF_BUILD)/below
 	python3 tb/formal/below_view_proof.py --expect-fail --out $(PROOF_BUILD)/below-fail
+
+# Every register behind the decode clock gate holds while its enable is low
+proof-decode-hold:
+	@mkdir -p $(PROOF_BUILD)
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/decode_hold tb/formal/decode_hold.sby
 
 # The level buffer's older_buf, inverted at every drain start, selects the
 # same buffer

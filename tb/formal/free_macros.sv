@@ -49,3 +49,21 @@ module fakeram_256x64 (
   assign rd_out = free_data;
 
 endmodule
+
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  (* anyseq *) logic [63:0] free_data;
+
+  assign rdata_out = free_data;
+
+endmodule
