@@ -19,7 +19,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
@@ -90,6 +90,12 @@ proof-view-sequencer:
 proof-below-view:
 	python3 tb/formal/below_view_proof.py --out $(PROOF_BUILD)/below
 	python3 tb/formal/below_view_proof.py --expect-fail --out $(PROOF_BUILD)/below-fail
+
+# The gt3 kind term of the template flag stuck at 1 changes only group
+# offsets of regular steps outside sig, gt1, par and gt3
+proof-gt3-offset:
+	python3 tb/formal/gt3_offset_proof.py --out $(PROOF_BUILD)/gt3
+	python3 tb/formal/gt3_offset_proof.py --expect-fail --out $(PROOF_BUILD)/gt3-fail
 
 # Every register behind the decode clock gate holds while its enable is low
 proof-decode-hold:

@@ -60,6 +60,49 @@ module view_sequencer_proof (
     assert (!regular_sign);
   end
 
+  // Candidates whose results the gt3 template flag could change: a gtx step
+  // of a regular block, a last-position prefix step away from the anchor's
+  // group and position, and a gt1, par or gt3 step that takes its group
+  // offset from a base of another kind
+  function automatic logic template_kind(input logic [3:0] kind);
+    return (kind == K_SIG) || (kind == K_GT1) || (kind == K_PAR) || (kind == K_GT3);
+  endfunction
+
+  function automatic logic offset_reader(input step_t s, input step_t b, input step_t anchor, input block_t blk,
+                                         input logic fresh);
+    logic carried;
+    carried = !blk.ts && ((s.kind == K_GT1) || (s.kind == K_PAR) || (s.kind == K_GT3)) && !s.is_last
+           && in_group(s, anchor) && (s.pos == anchor.pos) && !fresh;
+    return (!blk.ts && s.kind == K_GTX)
+        || (((s.kind == K_LASTX) || (s.kind == K_LASTY)) && !(in_group(s, anchor) && s.pos == anchor.pos))
+        || (carried && !template_kind(b.kind));
+  endfunction
+
+  logic offset_case;
+
+  always_comb begin
+    offset_case = 1'b0;
+    for (int a = 0; a < 2; a++) begin
+      for (int x = 0; x < 2; x++) begin
+        offset_case = offset_case | offset_reader(seq.candidate[a][x], seq.base[a], seq.anchor, seq.block,
+                                                  seq.restart);
+      end
+    end
+  end
+
+`ifdef OFFSET_ANY_CYCLE
+  // Bad property: no such candidate in any cycle
+  always @* begin
+    assert (!offset_case);
+  end
+`else
+  always @* begin
+    if (seq.mode_q != 5'd0) begin
+      assert (!offset_case);
+    end
+  end
+`endif
+
   logic decode_mode;
   logic stretch_after;
 
@@ -157,6 +200,11 @@ module view_sequencer_proof (
         || (kind == K_PAR) || (kind == K_GTX) || (kind == K_BYP) || (kind == K_END);
   endfunction
 
+  function automatic logic regular_kind(input step_t s);
+    return (s.kind != K_SGN) && (s.kind != K_GTX)
+        && (((s.kind != K_LASTX) && (s.kind != K_LASTY)) || ((s.xs == 3'd0) && (s.ys == 3'd0) && (s.pos == 4'd0)));
+  endfunction
+
   function automatic logic look_ahead_ok(input step_t s, input step_t current);
     return ts_kind(s.kind) && (in_group(s, current) || entry_step(s));
   endfunction
@@ -187,6 +235,18 @@ module view_sequencer_proof (
     end
     if (seq.block_q.ts && stretch_after) begin
       assert (look_ahead_ok(seq.next_q[0], seq.cur_q));
+    end
+
+    // Regular blocks hold no gtx step, and the last-position prefix steps lie
+    // at position 0 of group (0, 0)
+    if (!seq.block_q.ts && seq.running) begin
+      assert (regular_kind(seq.cur_q));
+    end
+    if (!seq.block_q.ts && decode_mode) begin
+      assert (regular_kind(seq.next_q[0]) && regular_kind(seq.next_q[1]));
+    end
+    if (!seq.block_q.ts && stretch_after) begin
+      assert (regular_kind(seq.next_q[0]));
     end
 
     // The two follow_two values differ only in a regular block before its
