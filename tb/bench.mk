@@ -79,8 +79,10 @@ proof-table-word:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/table_word tb/formal/table_word.sby
 
-# No look-ahead candidate of the sequencer reads rows 1 to 3 of the next
-# transform-skip view in a cycle mode
+# Sequencer look-ahead: in a cycle mode no candidate reads rows 1 to 3 of
+# the next transform-skip view or keeps a changed group offset, no regular
+# candidate is a sign step, and a follow_two whose block-start value takes
+# the diagonal step is equal wherever it is read
 proof-view-sequencer:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/view_sequencer tb/formal/view_sequencer.sby
