@@ -5,9 +5,8 @@
 // The engine's link and decode domain (arithmetic decoder, sequencer, context
 // store and selection) wired as in cabac_engine, the domain clocked on every
 // edge as with the gate held open, with every other input free in every cycle
-// and a start of zeros.
-// Whenever the gate's enable is low, no register of the domain may change,
-// and the context memories see no read or write enable.
+// and a start of zeros. Whenever the gate's enable is low, no register of the
+// domain may change, and the context memories see no read or write enable.
 module decode_hold_proof
   import cabac_pkg::*;
 (
@@ -109,6 +108,10 @@ module decode_hold_proof
   (* anyseq *) logic [1:0] sbf_inc_cur;
   (* anyseq *) logic [1:0] sbf_inc_next;
   (* anyseq *) logic [1:0] sbf_inc_next2;
+
+  // ---------------------------------------------------------------------------
+  // Arithmetic decoder
+  // ---------------------------------------------------------------------------
 
   logic        arith_start;
   logic        arith_finish;
