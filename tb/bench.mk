@@ -24,7 +24,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique $(BENCH_DEFINES) \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) $(DESIGN)
@@ -78,8 +78,8 @@ bench-fifo: $(FIFO_PROGRAM)
 	python3 tb/run_bench.py --command '$(FIFO_PROGRAM) {args}' --logs $(BENCH_BUILD)/fifo/runs --jobs $(BENCH_JOBS) \
 	  $(foreach period,$(BENCH_RANGE_ENDS) 1.4286,--run '+seed=1 +recon_period_ns=$(period)')
 
-# Link 2's init-table word register, proved to hold the link's packet
-# whenever the init table is written from it
+# Link 2's init-table word and field registers, proved to hold the link's
+# packet whenever they are read
 PROOF_BUILD ?= $(BENCH_BUILD)/proof
 
 proof-table-word:
@@ -97,3 +97,39 @@ proof-reset-request:
 proof-drain-select:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/drain_select tb/formal/drain_select.sby
+
+# Sequencer look-ahead: in a cycle mode no candidate reads rows 1 to 3 of
+# the next transform-skip view or keeps a changed group offset, no regular
+# candidate is a sign step, and a follow_two whose block-start value takes
+# the diagonal step is equal wherever it is read
+proof-view-sequencer:
+	@mkdir -p $(PROOF_BUILD)
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/view_sequencer tb/formal/view_sequencer.sby
+
+# Bit 4 of the next group's regular lower edge, column 1, reaches only sign
+# steps of a regular block, which the sequencer never looks up
+proof-below-view:
+	python3 tb/formal/below_view_proof.py --out $(PROOF_BUILD)/below
+	python3 tb/formal/below_view_proof.py --expect-fail --out $(PROOF_BUILD)/below-fail
+
+# The gt3 kind term of the template flag stuck at 1 changes only group
+# offsets of regular steps outside sig, gt1, par and gt3
+proof-gt3-offset:
+	python3 tb/formal/gt3_offset_proof.py --out $(PROOF_BUILD)/gt3
+	python3 tb/formal/gt3_offset_proof.py --expect-fail --out $(PROOF_BUILD)/gt3-fail
+
+# Every register behind the decode clock gate holds while its enable is low
+proof-decode-hold:
+	@mkdir -p $(PROOF_BUILD)
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/decode_hold tb/formal/decode_hold.sby
+
+# The level buffer's older_buf, inverted at every drain start, selects the
+# same buffer
+proof-older-buffer:
+	@mkdir -p $(PROOF_BUILD)
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/older_buffer tb/formal/older_buffer.sby
+
+# Look-ahead results and base groups change nothing without a cycle mode
+proof-idle-lookup:
+	python3 tb/formal/idle_lookup.py --out $(PROOF_BUILD)/idle
+	python3 tb/formal/idle_lookup.py --expect-fail --out $(PROOF_BUILD)/idle-fail
