@@ -19,7 +19,8 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select \
+        proof-reset-rows
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) design.json
@@ -90,3 +91,14 @@ proof-reset-request:
 proof-drain-select:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/drain_select tb/formal/drain_select.sby
+
+# Level assembly and the level buffer, proved to take no work in the first six
+# cycles after every core reset. The mutant task reads a copy of level
+# assembly whose reset sets rows_pending, which must fail.
+RESET_ROWS_COPY := build/tb/proof/level_asm_rows.sv
+
+proof-reset-rows:
+	@mkdir -p $(PROOF_BUILD) $(dir $(RESET_ROWS_COPY))
+	sed "s/rows_pending <= 1'b0;/rows_pending <= 1'b1;/" rtl/cabac_level_asm.sv > $(RESET_ROWS_COPY)
+	@if cmp -s rtl/cabac_level_asm.sv $(RESET_ROWS_COPY); then echo "the reset of rows_pending was not found"; exit 1; fi
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/reset_rows tb/formal/reset_rows.sby
