@@ -341,6 +341,9 @@ module reset_rows_proof #(
       assert (buffer.state[0] != ST_FULL && buffer.state[1] != ST_FULL && !buffer.drain_active);
       assert (buffer.dec_buf == 1'b0 && buffer.write_buf == 1'b0);
 
+      // No edge store is valid yet, so none takes a row
+      assert (buffer.row_valid == 8'd0 && buffer.col_valid == 8'd0);
+
       // Where the buffer's gate is shut, an edge would change no register
       if (!buffer_enable) begin
         assert (!group_enter && !map_set && !block_start);
