@@ -24,7 +24,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique $(BENCH_DEFINES) \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) $(DESIGN)
@@ -133,3 +133,14 @@ proof-older-buffer:
 proof-idle-lookup:
 	python3 tb/formal/idle_lookup.py --out $(PROOF_BUILD)/idle
 	python3 tb/formal/idle_lookup.py --expect-fail --out $(PROOF_BUILD)/idle-fail
+
+# Level assembly and the level buffer, proved to take no work in the first six
+# cycles after every core reset. The mutant task reads a copy of level
+# assembly whose reset sets rows_pending, which must fail.
+RESET_ROWS_COPY := build/tb/proof/level_asm_rows.sv
+
+proof-reset-rows:
+	@mkdir -p $(PROOF_BUILD) $(dir $(RESET_ROWS_COPY))
+	sed "s/rows_pending <= 1'b0;/rows_pending <= 1'b1;/" rtl/cabac_level_asm.sv > $(RESET_ROWS_COPY)
+	@if cmp -s rtl/cabac_level_asm.sv $(RESET_ROWS_COPY); then echo "the reset of rows_pending was not found"; exit 1; fi
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/reset_rows tb/formal/reset_rows.sby
