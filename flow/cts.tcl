@@ -422,6 +422,22 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 repair_scan_enable
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Closing repair
+# ------------------------------------------------------------------------------
+
+# The setup repair above stops short of its margin on the regular-bin loop,
+# and the macro input buffers and hold buffers that come after it take about
+# 10 ps more from the loop. With cts_closing_repair set, setup is repaired
+# once more with all of them in place, and hold after it.
+if {$cts_closing_repair} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    repair_scan_enable
+    detailed_placement
+}
 check_placement
 check_supplies
 check_constrained

@@ -127,6 +127,10 @@ set macro_driver_gap       0.5
 set setup_margin           20
 set hold_margin            10
 
+# Clock tree stage: 1 repairs setup once more after the macro input buffers
+# and hold repair, and hold after it
+set cts_closing_repair     0
+
 # Threshold voltage recovery after routing: SLVT share of the cells to stop
 # at (the limit is 32%), and setup slack in ps that a swapped cell keeps
 set vt_share_target        0.28
