@@ -24,3 +24,13 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 23,signoff-4,whole sign-off of eco-2 (revision B): SIGNOFF PASS,18.0,0,4.6,0,0,24102
 24,release-1,release run of layout-5 (revision A): SIGNOFF PASS,21.0,0,9.1,0,0,24102
 25,release-1,release run of eco-2 (revision B): SIGNOFF PASS,18.0,0,4.6,0,0,24102
+26,clocks-3 A,clock tree stage on the placement of layout-5 as the flow,0.2,0,10.0,,,
+27,clocks-3 B,as A with a macro clock lead of 35 ps,-15.0,-392.9,10.0,,,
+28,clocks-3 A,global route and its repair after A,7.1,,10.0,,,
+29,clocks-3 B,global route and its repair after B,-12.3,,10.0,,,
+30,clocks-3 A2,A with setup and hold repaired once more,7.7,,10.0,,,
+31,clocks-3 B2,B with setup and hold repaired once more,-4.7,,10.0,,,
+32,clocks-3 A2,global route and its repair after A2,11.8,,10.0,,,
+33,clocks-3 B2,global route and its repair after B2,-10.9,,10.0,,,
+34,clocks-3 C,tree stage repair without rebuilt logic: ended by the memory limit after its setup repair,,,,,,
+35,clocks-3 D,as C with a macro clock lead of 35 ps: ended by the memory limit after its setup repair,,,,,,
