@@ -26,3 +26,13 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 25,release-1,release run of eco-2 (revision B): SIGNOFF PASS,18.0,0,4.6,0,0,24102
 26,quad-1,derivative high-effort synthesis to global placement and scan stitch,-61.5,-55247,-11.1,,,
 27,quad-1,derivative max-effort synthesis to global placement and scan stitch,-53.1,-17685,-0.4,,,33500
+28,clocks-3 A,clock tree stage on the placement of layout-5 as the flow,0.2,0,10.0,,,
+29,clocks-3 B,as A with a macro clock lead of 35 ps,-15.0,-392.9,10.0,,,
+30,clocks-3 A,global route and its repair after A,7.1,,10.0,,,
+31,clocks-3 B,global route and its repair after B,-12.3,,10.0,,,
+32,clocks-3 A2,A with setup and hold repaired once more,7.7,,10.0,,,
+33,clocks-3 B2,B with setup and hold repaired once more,-4.7,,10.0,,,
+34,clocks-3 A2,global route and its repair after A2,11.8,,10.0,,,
+35,clocks-3 B2,global route and its repair after B2,-10.9,,10.0,,,
+36,clocks-3 C,tree stage repair without rebuilt logic: ended by the memory limit after its setup repair,,,,,,
+37,clocks-3 D,as C with a macro clock lead of 35 ps: ended by the memory limit after its setup repair,,,,,,
