@@ -20,3 +20,13 @@ set clk_recon_x_fraction   0.95
 
 # Clock tree: far macro clock feeds get a strong buffer and a repeater
 set macro_far_feed_buffer  BUFx12f_ASAP7_75t_L
+
+# Timing repair, margins in ps. On one placement of the three-engine block
+# two clock tree stages that differ only in the macro clock feeds left the
+# regular-bin loop 22.7 ps apart on global routes, because the setup repair
+# after the tree stops short of its margin wherever its start leads it, and
+# the gated branches of an engine drift 9.5 ps apart once routed (run
+# clocks-3). The margin covers both, and the closing repair takes back what
+# the macro input buffers and hold repair cost the loop.
+set setup_margin           32
+set cts_closing_repair     1
