@@ -97,10 +97,20 @@ longer; the difference is the buffering that the repair puts on them,
 about 90 ps more. The repair also grew the cell area by 32.5% over the
 synthesis, against 17.6% in the three-engine block, so the stitched
 placement stands at 66.2% of the core less the keep-out against 60.5%.
-Whether the 70 ps transition limit of the derivative drives that
-buffering is not settled: a placement of the same netlist under revision
-A's constraints was started and stopped for lack of memory beside the
-sign-off runs of ``make signoff``.
+
+To find what drives that buffering, the same netlist and floorplan were
+placed once more under revision A's constraints (90 ps of transition on
+data nets, 5 ps of hold uncertainty), in a build folder of its own. The
+layout tool's repair then ended as for the three-engine block::
+
+   derivative's constraints  worst -62.1 ps placed, -53.1 ps stitched
+   revision A's constraints  worst  -5.9 ps placed,  -9.4 ps stitched
+
+So the derivative's constraints, and not its netlist or outline, cost the
+loop about 44 ps: repair under a 70 ps limit on every net buffers the loop
+from the start. A third placement, with the derivative's constraints but
+90 ps of transition, separates the transition limit from the hold
+uncertainty.
 
 4 Testbench, coverage and mutants
 =================================
@@ -153,9 +163,13 @@ or a proof yet.
 
 The derivative keeps maximum effort in synthesis and the outline above. The
 placement misses by 53 ps, which is not near enough to take the layout to
-the clock tree and routing, so no routed layout was built. The next step is
-to settle the cause of the extra buffering on the loop at placement, and to
-fix it there.
+the clock tree and routing, so no routed layout was built. The next step
+follows from section 3: to repair timing in placement and at the clock tree
+against the transition that the timing needs, and to meet the 70 ps limit
+with a transition repair at the end, as revision B's ECO met it on the
+three-engine block's routed layout with 11 added and 6 resized cells and
+none moved, hold buffers included (``eco-2``). The sign-off constraints stay
+the derivative's.
 
 6 Not run
 =========
