@@ -4,6 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 load_stage 5_stitch
+relax_data_transition
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -68,6 +69,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+relax_data_transition
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 load_stage 3_pdn
+relax_data_transition
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -30,3 +30,10 @@ set macro_far_feed_buffer  BUFx12f_ASAP7_75t_L
 # the macro input buffers and hold repair cost the loop.
 set setup_margin           32
 set cts_closing_repair     1
+
+# Placement and the clock tree stage repair data paths against revision A's
+# 90 ps. Under the 70 ps of the constraints the repair buffered the
+# regular-bin loop and placed it at -53.1 ps, against -9.4 ps under revision
+# A's constraints and -4.0 ps with 90 ps alone (run quad-1). The 70 ps limit
+# is met by the transition repair on global routes.
+set repair_data_transition 90

@@ -236,6 +236,7 @@ foreach inst [$block getInsts] {
 }
 
 read_constraints $::env(FLOW_SDC)
+relax_data_transition
 check_constrained
 detailed_placement
 

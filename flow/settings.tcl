@@ -127,6 +127,11 @@ set macro_driver_gap       0.5
 set setup_margin           20
 set hold_margin            10
 
+# Transition on data nets (ps) that placement and the clock tree stage
+# repair against; empty keeps the constraints' limit. The limit of the
+# constraints holds from global routing on.
+set repair_data_transition {}
+
 # Clock tree stage: 1 repairs setup once more after the macro input buffers
 # and hold repair, and hold after it
 set cts_closing_repair     0

@@ -58,6 +58,15 @@ proc read_constraints {sdc} {
     }
 }
 
+# With repair_data_transition set, the repairs of placement and the clock
+# tree stage aim at that transition on data nets, and the constraints' own
+# limit returns with the next reading of the constraints.
+proc relax_data_transition {} {
+    if {$::repair_data_transition ne ""} {
+        set_max_transition $::repair_data_transition [current_design]
+    }
+}
+
 # Every supply pin of every instance must sit on a supply net; cells added by
 # repair or scan get theirs from the global connection rules of the grid.
 proc check_supplies {} {
