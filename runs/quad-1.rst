@@ -109,7 +109,9 @@ layout tool's repair then ended as for the three-engine block::
 So the derivative's constraints, and not its netlist or outline, cost the
 loop about 44 ps: repair under a 70 ps limit on every net buffers the loop
 from the start. A third placement, with the derivative's constraints but
-90 ps of transition, separates the transition limit from the hold
+90 ps of transition on data nets (10 ps of hold uncertainty kept), and with
+the 32 ps setup margin that the derivative takes from ``clocks-3``, placed
+the loop at -4.0 ps. The transition limit is the cause, not the hold
 uncertainty.
 
 4 Testbench, coverage and mutants
@@ -162,14 +164,15 @@ or a proof yet.
 ==========
 
 The derivative keeps maximum effort in synthesis and the outline above. The
-placement misses by 53 ps, which is not near enough to take the layout to
-the clock tree and routing, so no routed layout was built. The next step
-follows from section 3: to repair timing in placement and at the clock tree
-against the transition that the timing needs, and to meet the 70 ps limit
-with a transition repair at the end, as revision B's ECO met it on the
-three-engine block's routed layout with 11 added and 6 resized cells and
-none moved, hold buffers included (``eco-2``). The sign-off constraints stay
-the derivative's.
+placement under its own constraints misses by 53 ps, which is not near
+enough to take to the clock tree and routing. Following section 3, the
+flow now repairs data paths in placement and at the clock tree against
+revision A's 90 ps (``repair_data_transition`` in the derivative's
+settings), and reads the constraints' 70 ps again at global routing, whose
+transition repair meets it, as revision B's ECO met it on the three-engine
+block's routed layout with 11 added and 6 resized cells and none moved,
+hold buffers included (``eco-2``). The sign-off constraints stay the
+derivative's.
 
 6 Not run
 =========

@@ -37,3 +37,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 36,clocks-3 C,tree stage repair without rebuilt logic: ended by the memory limit after its setup repair,,,,,,
 37,clocks-3 D,as C with a macro clock lead of 35 ps: ended by the memory limit after its setup repair,,,,,,
 38,quad-1,derivative max-effort netlist placed and stitched under revision A constraints (diagnosis),-9.4,,,,,
+39,quad-1,derivative max-effort netlist placed under its constraints with 90 ps data transition and a 32 ps margin (diagnosis),-4.0,,,,,
