@@ -374,3 +374,57 @@ stage of the flow, which is named.
        and not committed, showed that pair at phase 1 and no stretch that
        started at phase 0 and ended at its first step, in the block cases and
        in 540 random blocks.
+   * - R27 ``clk_recon`` enters west of the FIFO column (release 1.0)
+     - The pin of ``layout-5`` lies 20 um west of the centroid of the
+       ``clk_recon`` registers, and the routed insertion delay reads 241.8 ps
+       against the 241 ps derived for the outline.
+     - low
+     - The derivative puts the pin under the FIFO column, at 0.95 W.
+     - ``clocks-2`` (three layouts with the pin moved); the derivative's clock
+       tree check on its routed layout, not yet run
+   * - R28 A far macro clock feed breaks the clock transition limit (release
+       1.0)
+     - Where no tree net near a macro arrives early enough, the clock tree
+       stage feeds its clock from up to 176 um away through a BUFx4, which
+       read 102.6 ps at a clock gate copy on the placement of ``layout-6``.
+     - medium
+     - A feed farther than 50 um from its pin gets a BUFx12f and a BUFx8
+       repeater halfway along the branch, switched on by the derivative's
+       settings.
+     - ``clocks-2`` (``layout-8`` met 70 ps); the derivative's routed
+       ``electrical`` check, not yet run
+   * - R29 The loop's routed setup moves with the clock tree stage by more
+       than the repair margin (release 1.0)
+     - On one placement the routed setup came to +16.8, +9.8 and +0.9 ps as
+       only the clock tree stage changed, against a 20 ps margin.
+     - medium
+     - The cause is the setup repair after the tree, which stops short of
+       its margin wherever its start leads it; the clock arrivals move by
+       under 5 ps. The derivative takes a 32 ps margin and a closing repair
+       after the macro input buffers and hold repair.
+     - ``clocks-3``; the derivative's routed layout, not yet run
+   * - R30 Three engines serve three of the four syntax engines (release 1.0)
+     - The block decodes 2.55 Gbin/s against the 3.4 Gbin/s of four engines.
+     - high
+     - The four-engine derivative ``cabac_quad`` on an outline of its own.
+     - ``quad-1``: ``block_mbin_per_s`` 3,438.9 on the derivative's workload
+   * - R31 The 70 ps transition limit of the derivative's first layout
+       buffers the regular-bin loop
+     - Placed under its own constraints, the derivative's loop misses setup
+       by 53.1 ps, with 9 to 13 buffers on its worst paths against 4 to 8 in
+       the three-engine block; under 90 ps of data transition it misses by
+       4.0 ps.
+     - high
+     - Placement and the clock tree stage repair against 90 ps on data nets,
+       and the constraints' 70 ps holds from global routing on, where the
+       transition repair meets it.
+     - ``quad-1``; the derivative's routed ``electrical`` and ``slack``
+       checks, not yet run
+   * - R32 Mutant survivors rest on reasoning alone (release 1.0)
+     - Eight mutants of the default draw and four of the second draw survive
+       with no test, and the README argues that none changes a port.
+     - low
+     - A property proof for each that changes no output under the interface
+       specification, with a variant that must fail.
+     - ``tb/formal/README.rst``: ten of the twelve proved, one in part; 90
+       and 105 of the default draw open
