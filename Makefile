@@ -358,7 +358,7 @@ reset-rtl:
 	    --simulator "$$CHECK_SIMULATOR" --work $(CHECK_DIR)/reset_rtl
 
 reset-netlist:
-	python3 checks/reset_sim.py --netlist $(CHECK_NETLIST) --cell-models $(CELL_MODELS) \
+	python3 checks/reset_sim.py --netlist $(CHECK_NETLIST) --top $(TOP) --cell-models $(CELL_MODELS) \
 	    --rtl-models $(MACRO_MODELS) --simulator "$$CHECK_SIMULATOR" --work $(CHECK_DIR)/reset_netlist
 
 utilization:

@@ -32,12 +32,24 @@ def design_files(arguments):
     return [f"-v {models[0]}"] + models[1:] + [arguments.netlist]
 
 
+# The bench instantiates the top module that this header names.
+def top_header(arguments):
+    top = arguments.top
+    if not top and arguments.design:
+        with open(arguments.design) as handle:
+            top = json.load(handle).get("top")
+    path = os.path.join(arguments.work, "reset_top.svh")
+    with open(path, "w") as handle:
+        handle.write(f"`define RESET_TOP {top or 'cabac_top'}\n")
+    return path
+
+
 def run(arguments):
     started = time.monotonic()
     os.makedirs(arguments.work, exist_ok=True)
     files = os.path.join(arguments.work, "files.f")
     with open(files, "w") as handle:
-        handle.write("\n".join(design_files(arguments) + [BENCH]) + "\n")
+        handle.write("\n".join(design_files(arguments) + [top_header(arguments), BENCH]) + "\n")
 
     command = arguments.simulator.format(files=files, top="reset_tb", work=arguments.work)
     log = os.path.join(arguments.work, "simulation.log")
@@ -83,6 +95,7 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--design", help="design.json, for the RTL")
     source.add_argument("--netlist", help="gate-level netlist")
+    parser.add_argument("--top", help="top module; by default the design description's, or cabac_top")
     parser.add_argument("--rtl-models", nargs="*", default=[], help="the project's cell and macro models")
     parser.add_argument("--cell-models", help="folder of the kit's cell models, for a netlist")
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")

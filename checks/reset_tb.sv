@@ -1,8 +1,12 @@
 // -----------------------------------------------------------------------------
-// reset_tb.sv : four-state reset of cabac_top from an unknown start
+// reset_tb.sv : four-state reset of the block from an unknown start
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
+
+`ifndef RESET_TOP
+`define RESET_TOP cabac_top
+`endif
 
 module reset_tb;
 
@@ -35,7 +39,7 @@ module reset_tb;
   logic [SCAN_CHAINS-1:0] scan_in     = '0;
   wire  [SCAN_CHAINS-1:0] scan_out;
 
-  cabac_top dut (
+  `RESET_TOP dut (
     .clk_core       (clk_core),
     .clk_recon      (clk_recon),
     .rst_core_n     (rst_core_n),

@@ -76,18 +76,20 @@ GOOD = {"ENGINE_COUNT": "3", "STATE_RESET": "se_state_valid <= '0;", "SCAN_OUT":
 
 
 class ResetSimulationTest(unittest.TestCase):
-    def run_check(self, changes=None, simulator=None):
+    def run_check(self, changes=None, simulator=None, module=None, design_top=None):
         self.assertTrue(SIMULATOR, "CHECK_SIMULATOR is not set: run the tests through make")
         text = TOP
         for key, value in dict(GOOD, **(changes or {})).items():
             text = text.replace(key, value)
+        if module:
+            text = text.replace("module cabac_top", "module " + module)
         with tempfile.TemporaryDirectory() as folder:
             top = os.path.join(folder, "top.sv")
             with open(top, "w") as handle:
                 handle.write(text)
             design = os.path.join(folder, "design.json")
             with open(design, "w") as handle:
-                json.dump({"files": [top]}, handle)
+                json.dump(dict({"files": [top]}, **({"top": design_top} if design_top else {})), handle)
             result = subprocess.run(
                 [sys.executable, CHECK, "--design", design, "--simulator", simulator or SIMULATOR,
                  "--work", os.path.join(folder, "work")],
@@ -117,6 +119,14 @@ class ResetSimulationTest(unittest.TestCase):
 
     def test_scan_out_from_unreset_flop(self):
         self.assert_fails("scan_out: unknown", changes={"SCAN_OUT": "{16{data}}"})
+
+    def test_top_from_the_design(self):
+        code, output = self.run_check(changes={"ENGINE_COUNT": "4"}, module="cabac_quad", design_top="cabac_quad")
+        self.assertEqual(code, 0, output)
+        self.assertIn("engines 4 ", output)
+
+    def test_top_not_in_the_design(self):
+        self.assert_fails("could not run", module="cabac_quad", design_top="cabac_top")
 
     def test_missing_simulator(self):
         self.assert_fails("could not run", simulator="no-such-simulator {files}")
