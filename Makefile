@@ -16,6 +16,7 @@ EARLY_DIR  := build/signoff/quad-early
 CI_DIR     := build/ci-quad
 CHECK_DIR  := build/quad/checks
 VARIANT_SETTINGS := flow/quad_settings.tcl
+PENDING_PREFIX := quad-
 # At high effort the four-engine netlist missed the clock by 78 ps by the
 # synthesis estimate, against 40 ps for the three engines of the same RTL,
 # and its regular-bin loop by 58 ps after placement. Maximum effort brings
@@ -30,6 +31,7 @@ EARLY_DIR  := build/signoff/early
 CI_DIR     := build/ci
 CHECK_DIR  := build/checks
 VARIANT_SETTINGS :=
+PENDING_PREFIX :=
 SYNTH_EFFORT :=
 else
 $(error VARIANT is top or quad, not '$(VARIANT)')
@@ -383,13 +385,13 @@ CI_CHECKS  := bench-fifo scan-shift reset-rtl reset-netlist
 
 # Every check runs even after one has failed. A failed check fails the target
 # unless its name stands as a key in signoff/pending with the miss and its
-# cause.
+# cause, behind the prefix quad- for the derivative.
 define run_checks
 	@failed=""; \
 	for check in $(1); do \
 	    echo "==== $$check"; \
 	    $(MAKE) --no-print-directory $$check $(2) && continue; \
-	    if grep -q "^$$check[[:space:]]" signoff/pending; then echo "$$check: failed, listed as pending"; \
+	    if grep -q "^$(PENDING_PREFIX)$$check[[:space:]]" signoff/pending; then echo "$$check: failed, listed as pending"; \
 	    else failed="$$failed $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
