@@ -38,3 +38,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 37,clocks-3 D,as C with a macro clock lead of 35 ps: ended by the memory limit after its setup repair,,,,,,
 38,quad-1,derivative max-effort netlist placed and stitched under revision A constraints (diagnosis),-9.4,,,,,
 39,quad-1,derivative max-effort netlist placed under its constraints with 90 ps data transition and a 32 ps margin (diagnosis),-4.0,,,,,
+40,quad-2,derivative layout to detailed route and extraction (make quad-layout),5.7,0,8.9,0,0,33583
