@@ -1160,3 +1160,19 @@ engines decode, over the core cycles from the first transform-block
 descriptor accepted on any engine to the last state word taken on any
 engine, times the clock frequency in MHz. Sign-off reads it as
 ``bench_block_mbin_per_s`` and requires at least 3,400.
+
+15.7 Repair targets
+-------------------
+
+The derivative's constraints carry 70 ps of transition on every net from the
+first layout. Under that limit the repair of placement buffered the
+regular-bin loop and left it 53 ps short, against 4 ps under 90 ps (run
+``quad-1``). Placement and the clock tree stage therefore repair data paths
+against 90 ps, and the constraints' 70 ps holds from global routing on,
+where the transition repair meets it. The setup repair keeps a 32 ps margin
+and repairs setup and hold once more at the end of the clock tree stage,
+since the loop's routed setup moved by up to 22.7 ps between two clock tree
+stages of one placement and the gated branches of an engine drift 9.5 ps
+apart once routed (run ``clocks-3``). The first routed layout (``quad-2``)
+met setup by 5.7 ps at SS and hold by 8.9 ps at FF in the flow, with nine
+pins up to 3.2 ps over 70 ps.
