@@ -296,8 +296,10 @@ from its first layout. The figures known so far are listed below.
    Power (estimate)           about 105 mW at SS, 22.5 mW of it in macros
    =========================  ==================================================
 
-The derivative has no routed layout yet (run ``quad-1``), so its routed
-pins, clock insertion delay per corner, IR drop and views are not given
-here. ``make views`` writes its views into ``build/quad/views/derivative``
-once it is routed: GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner
-and the SDC of each mode.
+The derivative's first routed layout (run ``quad-2``) is not signed off.
+On it the ``clk_core`` tree reaches its registers at 337.3 to 352.8 ps and
+the ``clk_recon`` tree at 246.7 to 255.7 ps, at SS with the 5% late derate;
+the FF figures, the routed pin positions and the IR drop were not read.
+``make views`` writes its views into ``build/quad/views/derivative``: GDS,
+LEF, Liberty at SS and FF, netlist, SPEF per corner and the SDC of each
+mode. They were not written for this layout.
