@@ -5,8 +5,8 @@
 # Inputs come from make through the environment: SYNTH_TOP, SYNTH_FILES,
 # SYNTH_LIBS (slow corner cells), SYNTH_MACRO_LIBS, SYNTH_SDC, SYNTH_OUT and,
 # for trial builds only, SYNTH_ENGINES, SYNTH_UNITS and SYNTH_PERIOD.
-# SYNTH_THREADS sets the thread count (8 by default), SYNTH_EFFORT the effort
-# (high by default) and SYNTH_TRIES the number of seeds tried (one by default).
+# SYNTH_THREADS sets the thread count (8 by default) and SYNTH_EFFORT the
+# effort (high by default).
 
 set top    $::env(SYNTH_TOP)
 set out    $::env(SYNTH_OUT)
@@ -82,11 +82,6 @@ if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
     set effort $::env(SYNTH_EFFORT)
 }
 set options [list -stages $out/stages -effort $effort]
-
-# Builds from other seeds, of which the best by the estimate is kept
-if {[info exists ::env(SYNTH_TRIES)] && $::env(SYNTH_TRIES) ne ""} {
-    lappend options -tries $::env(SYNTH_TRIES)
-}
 if {[info exists ::env(SYNTH_PERIOD)] && $::env(SYNTH_PERIOD) ne ""} {
     lappend options -period $::env(SYNTH_PERIOD)
 }
