@@ -75,13 +75,14 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 # Build
 # ------------------------------------------------------------------------------
 
-# A trial build may replace the constraints' clocks by one relaxed period, to
-# size the logic apart from the cost of a missed clock.
 set effort high
 if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
     set effort $::env(SYNTH_EFFORT)
 }
 set options [list -stages $out/stages -effort $effort]
+
+# A trial build may replace the constraints' clocks by one relaxed period, to
+# size the logic apart from the cost of a missed clock.
 if {[info exists ::env(SYNTH_PERIOD)] && $::env(SYNTH_PERIOD) ne ""} {
     lappend options -period $::env(SYNTH_PERIOD)
 }
