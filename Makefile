@@ -417,7 +417,7 @@ routed-checks: check-tests
 # target after every run and check has ended. make release makes the release
 # runs of the same configurations.
 #
-# Memory sets the plan. A whole run holds 10 to 15 GB in its main process and
+# Memory sets the plan. A whole run holds 10 to 25 GB in its main process and
 # 3 to 4.3 GB in each layout session, of which it runs about one more than its
 # thread count at once. The runs of revisions A and B at four threads, 25
 # minutes apart, with other work on the machine, took all 47 GB, and the

@@ -77,7 +77,55 @@ then ended by the kernel for lack of memory at 17:38, after 34 minutes:
    wall_s 2067.67 peak_kb 15406940
 
 The machine's used memory, logged by the target, was 40 to 47 GB from the
-19th minute of the sign-off runs on. Revision A's run held 9 to 10 GB in its
-main process and five layout sessions of 3.2 to 4.3 GB each, and revision
-B's main process reached 15.4 GB. The other work on the machine held the
-rest, and two of its runs were ended by the kernel before revision B's.
+19th minute of the sign-off runs on. Revision A's run then held 9 to 10 GB
+in its main process and five layout sessions of 3.2 to 4.3 GB each, and
+revision B's main process reached 15.4 GB. The other work on the machine
+held the rest, and some of its runs were ended by the kernel before
+revision B's.
+
+Revision A's run went on alone at four threads, beside the other work:
+
+::
+
+   SIGNOFF PASS cabac_top: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  rtl          7 of 7 items passed, 13849 s
+           note: not a full proof: 13761 of 41402 compare points rest on 20000 random cycles
+   wall_s 13873.27 peak_kb 25105236
+
+It took 3 hours 51 minutes and its main process held up to 25.1 GB. Its
+record wrote 15 figures into ``runs/signoff.csv``, with the values that
+``signoff-3`` had written there, so the file did not change. Its
+``rtl`` check left 13,761 of 41,402 compare points to random cycles,
+against 192 in ``signoff-3``, on the same layout and RTL; the check ran
+its proofs on a loaded machine, and that part of it is not a full proof in
+either run. The mutant check left the same eight survivors.
+
+The target then printed its verdicts and failed, as it must, after 5 hours
+9 minutes::
+
+   cabac_top: SIGNOFF PASS cabac_top: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   cabac_top_revb: no verdict (see build/signoff/whole-cabac_top_revb.log)
+   routed-checks: OPEN
+   revb-checks: PASS
+   peak 47.2 GiB at minute 44 of 231
+
+4 Plan that followed
+====================
+
+The target's plan was changed from these figures: revisions A and B at two
+threads each, 30 minutes apart, and the derivative at four once revision
+A's run has ended. Revision A's main process reached 25.1 GB late in its
+run, so even this plan may run short of memory where the two runs' peaks
+meet, and it needs a machine with no other work (``Makefile``, ``SIGNOFF_JOBS_NAME`` and
+``SIGNOFF_DELAY_NAME``). That plan has not been run whole. Revision B's
+whole run on the rebuilt layout was not made again in this run.
+
+5 Make release
+==============
+
+``make release`` has the same recipe as ``make signoff`` for its runs and
+makes ``build/signoff`` itself too; it was not run here. The other targets
+that write under ``build/`` were read: the layout stages, the views, the
+checks, the proofs and the CI steps make their own folders, and the early
+check and the CI runs give the sign-off command an output folder of their
+own, which it makes.
