@@ -133,14 +133,17 @@ proc feed_estimate {net place} {
 }
 
 # Nets whose driver lies beyond macro_clock_reach serve only where no
-# nearer one does.
-proc best_feed {root place target} {
+# nearer one does. With macro_feed_tolerance set, they also serve where the
+# nearest arrival among the near nets misses the target by more than that.
+# Near a unit whose registers are all gated only trunk nets stand close,
+# and they clocked such macros over 100 ps early (run quad-2).
+proc best_feed {root place target {near_only 1}} {
     set best      $root
     set best_cost ""
     set near      0
     foreach net [subtree_nets $root] {
         set driver [net_driver $net]
-        if {$driver ne "" && [distance $place [center $driver]] <= $::macro_clock_reach} {
+        if {$near_only && $driver ne "" && [distance $place [center $driver]] <= $::macro_clock_reach} {
             set near 1
         }
     }
@@ -153,6 +156,9 @@ proc best_feed {root place target} {
             set best      $net
             set best_cost $cost
         }
+    }
+    if {$near && $::macro_feed_tolerance ne "" && $best_cost ne "" && $best_cost > $::macro_feed_tolerance} {
+        return [best_feed $root $place $target 0]
     }
     return $best
 }

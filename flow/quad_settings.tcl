@@ -37,3 +37,14 @@ set cts_closing_repair     1
 # A's constraints and -4.0 ps with 90 ps alone (run quad-1). The 70 ps limit
 # is met by the transition repair on global routes.
 set repair_data_transition 90
+
+# Transition repair on global routes keeps 10% of the limit in hand. Routing
+# took nine pins that met 70 ps on global routes up to 4.5% over it (run
+# quad-2).
+set transition_margin      10
+
+# Clock tree: engine 2's context RAMs stand beside the front, where only
+# trunk nets are near, and were clocked 117 to 118 ps ahead of their
+# registers (run quad-2). A near feed that misses its target by more than
+# half the 40 ps lead gives way to a farther one.
+set macro_feed_tolerance   20

@@ -24,10 +24,10 @@ global_route -congestion_iterations $congestion_iterations \
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_transitions $transition_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_scan_enable
+repair_scan_enable $transition_margin
 detailed_placement
 global_route -end_incremental
 
@@ -153,6 +153,32 @@ if {[info commands routed_repair] ne ""} {
         [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 }
 
+# ------------------------------------------------------------------------------
+# Transition repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# Routed wires can take a pin that met its limit on global routes just over
+# it. Such pins are repaired with an incremental route.
+set transitions_routed [transition_violations]
+puts "route: $transitions_routed pins over their transition limit on extracted wires"
+if {$transitions_routed > 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_transitions $transition_margin
+    repair_scan_enable $transition_margin
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $filler_cells
+    check_supplies
+    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_iterations \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out/7_route.spef
+    read_spef $out/7_route.spef
+    puts [format "route: %d pins over their transition limit, setup at SS %.1f ps, hold at FF %.1f ps after repair" \
+        [transition_violations] [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+}
+
 # The kit's technology LEF has no antenna rules, so this counts what the
 # rules would flag and is expected to stay at zero.
 set antennas [check_antennas -report_file $out/antenna.rpt]
@@ -168,5 +194,5 @@ if {[file exists $out/route_drc.rpt]} {
 }
 
 record_stage 7_route [list router_violations $violations antenna_nets $antennas setup_ss_routed_ps $setup_routed \
-    hold_ff_routed_ps $hold_routed]
+    hold_ff_routed_ps $hold_routed transition_pins_routed $transitions_routed]
 save_stage 7_route

@@ -112,6 +112,10 @@ set macro_clock_passes     6
 set macro_far_feed_buffer  {}
 set macro_far_repeater     BUFx8_ASAP7_75t_L
 
+# Clock tree: miss in ps of the best near feed beyond which farther tree nets
+# are taken too; empty keeps every feed near its macro where one is near
+set macro_feed_tolerance   {}
+
 # Scan output port buffers
 set scan_out_buffer        BUFx2_ASAP7_75t_L
 
@@ -131,6 +135,10 @@ set hold_margin            10
 # repair against; empty keeps the constraints' limit. The limit of the
 # constraints holds from global routing on.
 set repair_data_transition {}
+
+# Percent of the transition limit that the repair on global routes keeps in
+# hand; empty keeps none
+set transition_margin      {}
 
 # Clock tree stage: 1 repairs setup once more after the macro input buffers
 # and hold repair, and hold after it

@@ -239,8 +239,25 @@ proc keepout_cells {} {
 # scan_en is held by case analysis, which hides its loads and slews from
 # repair, and lets timing repair shrink its tree. Sign-off still holds those
 # pins to the slew limit, so the case comes off for a repair of its own.
-proc repair_scan_enable {} {
+proc repair_scan_enable {{margin {}}} {
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_transitions $margin
     read_constraints $::env(FLOW_SDC)
+}
+
+# Transition repair, keeping the given percent of each limit in hand
+proc repair_transitions {{margin {}}} {
+    if {$margin eq ""} {
+        repair_design
+    } else {
+        repair_design -slew_margin $margin
+    }
+}
+
+# Pins over their transition limit, scan_en free as sign-off sees it
+proc transition_violations {} {
+    unset_case_analysis [get_ports scan_en]
+    set count [sta::max_slew_violation_count]
+    read_constraints $::env(FLOW_SDC)
+    return $count
 }
