@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=20",
-      "+test=late_bits +rotations=3",
+      "+test=late_bits +rotations=3 +recon_period_ns=1.1765",
       "+test=blocks +rotations=3",
       "+test=config +rotations=3",
       "+test=errors +rotations=3 +slice_end_words=1",

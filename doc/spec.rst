@@ -982,7 +982,11 @@ together take under 40 seconds. The runs are listed below.
    ``test=workload``       sustained traffic on every engine, throughput and
                            regular-bin efficiency, activity for power
    ``test=stalls,seed=1``  random stalls on every link
-   ``test=late_bits``      a bitstream word that arrives after its descriptor
+   ``test=late_bits``      a bitstream word that arrives after its descriptor,
+                           with both clocks at 1,176.5 ps, where a block that
+                           finds its engine's coefficient path empty must
+                           reach ``iq_coef_valid`` at the same ``clk_recon``
+                           edge after its state word on every engine
    ``test=blocks``         sparse and dense large blocks, back-to-back small
                            blocks, budget exhaustion, transform skip, sign
                            hiding, small blocks whose last-position prefix

@@ -209,6 +209,12 @@ module cabac_tb;
   int     block_latency    [string];
   int     latency_compared;
 
+  // Drain timing of blocks that found their engine's coefficient path empty
+  bit     check_drain;
+  longint drain_start      [string];
+  int     drain_latency    [string];
+  int     drain_compared;
+
   bit      recon_cut_trigger;
   bit      recon_cut_done;
   bit      cut_hold;
@@ -256,6 +262,8 @@ module cabac_tb;
     worst_margin      = 1 << 30;
     latency_checked   = 0;
     latency_compared  = 0;
+    check_drain       = 1'b0;
+    drain_compared    = 0;
     recon_cut_trigger = 1'b0;
     recon_cut_done    = 1'b0;
     cut_hold          = 1'b0;
@@ -882,6 +890,9 @@ module cabac_tb;
                      drive_phase, n, index, packet.first_word, stream_start[n]));
     if (is_block(packet.data) && first_block_edge[s] < 0)
       first_block_edge[s] = core_edge;
+    if (check_drain && is_block(packet.data) && coef_phase == drive_phase &&
+        (coef_index[n] >= coefs[s].size() || coefs[s][coef_index[n]].packet >= index))
+      drain_start[$sformatf("%0d/%0d", s, index)] = -1;
     accept_edge[n] = core_edge;
     accepted[n]++;
     if (trace)
@@ -949,6 +960,9 @@ module cabac_tb;
                          n, drive_phase, index, packet.data, latency, block_latency[key]));
       end
     end
+
+    if (drain_start.exists($sformatf("%0d/%0d", s, index)))
+      drain_start[$sformatf("%0d/%0d", s, index)] = recon_edge;
 
     if (is_block(packet.data) && !packet.state[26]) begin
       block_bins[s]       += packet.regular + packet.bypass;
@@ -1242,6 +1256,30 @@ module cabac_tb;
     coef_index[n] = found;
   endtask
 
+  // With both clocks at one period their phase is fixed, so a block that
+  // finds its engine's level buffers, FIFO and output register empty must
+  // reach iq_coef_valid exactly as many clk_recon edges after its state word
+  // on every engine that runs it.
+  task automatic compare_drain(int n, int s, int packet);
+    string start_key;
+    string key;
+    int    latency;
+    start_key = $sformatf("%0d/%0d", s, packet);
+    if (!drain_start.exists(start_key) || drain_start[start_key] < 0)
+      return;
+    latency = int'(recon_edge - drain_start[start_key]);
+    key = $sformatf("%0d/%0d/%0d", file_phase[coef_phase], (n - file_rotation[coef_phase] + ENGINES) % ENGINES,
+                    packet);
+    if (!drain_latency.exists(key)) begin
+      drain_latency[key] = latency;
+    end else begin
+      drain_compared++;
+      if (drain_latency[key] != latency)
+        fail($sformatf("engine %0d phase %0d block %0d (%h): first coefficient word %0d clk_recon edges after the state word, %0d on the engine that ran it first",
+                       n, coef_phase, packet, packets[s][packet].data, latency, drain_latency[key]));
+    end
+  endtask
+
   task automatic receive_coef(int n, logic [63:0] data, logic [9:0] info);
     int    s;
     int    index;
@@ -1276,6 +1314,8 @@ module cabac_tb;
     coef_index[n]++;
     if (words_left[s][expected.packet] > 0)
       words_left[s][expected.packet]--;
+    if (expected.info[0])
+      compare_drain(n, s, expected.packet);
 
     // Mid-block point for the reconstruction reset. Eight words left are more
     // than can pass before the port closes, so the block is really cut.
@@ -1556,6 +1596,11 @@ module cabac_tb;
     if (check_latency)
       $display("latency: %0d blocks checked, smallest margin %0d cycles, %0d compared across engines",
                latency_checked, worst_margin, latency_compared);
+    if (check_drain) begin
+      $display("drain: %0d blocks compared across engines", drain_compared);
+      if (drain_compared == 0)
+        fail("no block's drain was compared across engines");
+    end
     if (dropped_blocks > 0)
       $display("rst_recon_n dropped %0d block(s) in all", dropped_blocks);
     if (report_figures) begin
@@ -1620,6 +1665,8 @@ module cabac_tb;
       end
     endcase
     choose_stream_and_clock();
+    check_drain = !stalls && !cut_core && !cut_recon && rotations > 1 && recon_periods.size() == 0 &&
+                  recon_period_ns == core_period_ns;
     if ($value$plusargs("file=%s", case_file))
       file_name = case_file;
     case_file = {case_dir, "/", file_name};
