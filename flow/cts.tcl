@@ -64,8 +64,12 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off their nets"
 # Trees
 # ------------------------------------------------------------------------------
 
+set cluster_args {}
+if {$clock_cluster_diameter ne ""} {
+    set cluster_args [list -sink_clustering_max_diameter $clock_cluster_diameter]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -apply_ndr none
+    -max_skew $clock_max_skew -apply_ndr none {*}$cluster_args
 
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
@@ -291,8 +295,12 @@ if {$macro_far_feed_buffer ne ""} {
         set midpoint [list [expr {([lindex $place 0] + [lindex $feed_place 0]) / 2.0}] \
                            [expr {([lindex $place 1] + [lindex $feed_place 1]) / 2.0}]]
         set prefix [string range [$feed getName] 0 end-[string length _feed]]
+        # A net name given here loses the brackets of the instance name but
+        # keeps their escapes, which the sign-off extraction's SPEF then
+        # cannot read back. The net takes the name without brackets.
+        set net_prefix [regsub -all {\\?[][]} $prefix _]
         set repeater [insert_buffer -buffer_cell $macro_far_repeater -net [get_nets [[[$feed findITerm Y] getNet] getName]] \
-            -location $midpoint -buffer_name ${prefix}_repeater -net_name ${prefix}_repeated]
+            -location $midpoint -buffer_name ${prefix}_repeater -net_name ${net_prefix}_repeated]
         [[[$block findInst [get_full_name $repeater]] findITerm Y] getNet] setSigType CLOCK
         puts [format "cts: far feed %s, %.1f um from its pin" [$feed getName] [distance $place $feed_place]]
         incr far_feeds

@@ -48,3 +48,10 @@ set transition_margin      10
 # registers (run quad-2). A near feed that misses its target by more than
 # half the 40 ps lead gives way to a farther one.
 set macro_feed_tolerance   20
+
+# Clock tree: leaf clusters may span 60 um, about the height of one engine's
+# FIFO column in its band. With the tree builder's own clusters the
+# clk_recon tree had one level more (path depth 7 to 8 against 6 to 7), and
+# both trees came out over the insertion delays derived in the
+# specification (run quad-3).
+set clock_cluster_diameter 60

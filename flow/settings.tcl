@@ -93,6 +93,10 @@ set clock_max_skew         25
 set clock_trunk_layers     M6-M7
 set clock_trunk_spacing    2
 
+# Clock tree: largest span in um of a leaf's register cluster; empty leaves
+# it to the tree builder
+set clock_cluster_diameter {}
+
 # Clock tree: macro clock pins, times in ps, distances in um
 set macro_clock_pins       {clk wclk rclk}
 set macro_level_pins       {fakeregfile_64x64/rclk}
