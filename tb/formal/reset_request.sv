@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// reset_request.sv : proof of the FIFO's core reset request
+// reset_request.sv : proof of the FIFO's reset requests
 // -----------------------------------------------------------------------------
 
 // One coefficient FIFO with the reset synchronizers of cabac_top, both clocks
@@ -21,6 +21,12 @@ module reset_request_proof (
   localparam int RESET_EDGES = `SHORT_RESET;
 `else
   localparam int RESET_EDGES = 8;
+`endif
+
+`ifdef SHORT_RECON_RESET
+  localparam int RECON_RESET_EDGES = `SHORT_RECON_RESET;
+`else
+  localparam int RECON_RESET_EDGES = RESET_EDGES;
 `endif
 
   // ---------------------------------------------------------------------------
@@ -67,7 +73,7 @@ module reset_request_proof (
   // ---------------------------------------------------------------------------
 
   // Both resets are low from the first step. Each low pulse spans at least
-  // RESET_EDGES rising edges of clk_recon.
+  // RESET_EDGES rising edges of clk_recon, RECON_RESET_EDGES for rst_recon_n.
   logic [3:0] core_low_edges = 4'd0;
   logic [3:0] recon_low_edges = 4'd0;
   logic       core_n_before = 1'b0;
@@ -88,7 +94,7 @@ module reset_request_proof (
       assume (core_low_edges >= 4'(RESET_EDGES));
     end
     if (rst_recon_n && !recon_n_before) begin
-      assume (recon_low_edges >= 4'(RESET_EDGES));
+      assume (recon_low_edges >= 4'(RECON_RESET_EDGES));
     end
   end
 
@@ -173,9 +179,36 @@ module reset_request_proof (
     end
   end
 
+`ifndef RECON_ONLY
   always @* begin
     if (reset_seen && !core_reset && fifo.core_request) begin
       assert (close_ready);
+    end
+  end
+`endif
+
+  // The reconstruction side in the same way. Outside its reset the request
+  // is still up only while the answer and the cleared write pointer have
+  // come back, so the request falls at the first edge after the reset at
+  // which the read pointer is 0, with or without that term.
+  logic       recon_reset;
+  logic       answer_back;
+  logic [1:0] recon_edges_seen = 2'd0;
+  logic       recon_seen;
+
+  assign recon_reset = fifo.recon_reset;
+  assign answer_back = fifo.core_answer_synced && fifo.write_cleared;
+  assign recon_seen  = recon_edges_seen == 2'd3;
+
+  always @(posedge step) begin
+    if (!recon_seen) begin
+      recon_edges_seen <= rst_recon_n ? 2'd0 : recon_edges_seen + {1'b0, recon_tick};
+    end
+  end
+
+  always @* begin
+    if (recon_seen && !recon_reset && fifo.recon_request) begin
+      assert (answer_back);
     end
   end
 
@@ -191,6 +224,7 @@ module reset_request_proof (
 
   always @* begin
     cover (reset_seen && words_held && !core_reset && fifo.core_request);
+    cover (recon_seen && words_held && !recon_reset && fifo.recon_request);
   end
 
 endmodule
