@@ -630,10 +630,10 @@ cases:
 model-test:
 	python3 -m unittest discover -s model/tests
 
-# Rows of the next transform-skip view that reach no context index
+# Entries of the next transform-skip view that reach no context index
 .PHONY: formal-view
 formal-view:
-	python3 tb/formal/view_proof.py --rows 1,2,3 --out build/formal/view
+	python3 tb/formal/view_proof.py --rows 1,2,3 --columns 1,2,3 --out build/formal/view
 	python3 tb/formal/view_proof.py --expect-fail --out build/formal/view-fail
 
 BENCH_MK := $(wildcard tools/sim.mk tb/bench.mk)

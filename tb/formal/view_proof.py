@@ -1,22 +1,24 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# view_proof.py : where rows of the next transform-skip view reach indices
+# view_proof.py : where next transform-skip view entries reach indices
 # -----------------------------------------------------------------------------
 """Prove, for one row of the left column in the next group's transform-skip
 view (edges_next_view.right[0][ROW] in cabac_ctx_select), that the row
 reaches no candidate index, offset or valid flag unless some candidate lies
 outside the anchor's group, is a sig, sign or gt1 step at scan position 1, 3
-or 6, and has none_coded clear.
+or 6, and has none_coded clear. The same for one column of the upper row
+(edges_next_view.below[0][COLUMN]) and scan positions 2, 5 and 9.
 
-A copy of cabac_ctx_select is written with a second view in which
-'keep_left_next & keep_col_nz[ROW]' takes keep_left_next inverted, and
-SymbiYosys proves the candidate results of both views equal for any register
-contents and inputs outside that case.
+A copy of cabac_ctx_select is written with a second view. For a row,
+'keep_left_next & keep_col_nz[ROW]' takes keep_left_next inverted. For a
+column, bit 4 of the entry is set where the next group lies below the
+current one. SymbiYosys proves the candidate results of both views equal for
+any register contents and inputs outside that case.
 
-    python3 tb/formal/view_proof.py --rows 1,2,3 --out build/formal/view
+    python3 tb/formal/view_proof.py --rows 1,2,3 --columns 1,2,3 --out build/formal/view
 
---expect-fail runs row 0, which position 0 reads, and exits 0 only if the
-prover finds a counterexample.
+--expect-fail runs row 0 and column 0, which position 0 reads, and exits 0
+only if the prover finds a counterexample for each.
 """
 
 import argparse
@@ -27,11 +29,11 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
 PROPERTY = """
-  // Candidates that read rows 1 to 3 of the next view
+  // Candidates that read entries 1 to 3 of the next view's edge
   function automatic logic far_left(input step_t s, input step_t anc, input block_t blk);
     return blk.ts && !((s.xs == anc.xs) && (s.ys == anc.ys)) && !s.none_coded
         && (s.kind == K_SIG || s.kind == K_SGN || s.kind == K_GT1)
-        && (s.pos == 4'd1 || s.pos == 4'd3 || s.pos == 4'd6);
+        && (FAR_POSITIONS);
   endfunction
 
   logic [15:0]           view_next_other;
@@ -85,30 +87,42 @@ cabac_ctx_select.sv
 """
 
 
-def select_copy(row):
+# Per edge: the assignment changed in the second view, its changed form, and
+# the scan positions of entries 1 to 3
+EDGES = {
+    "row": ("{5'd0, keep_left_next & keep_col_nz[i]}",
+            "{5'd0, ((i == %d) ? ~keep_left_next : keep_left_next) & keep_col_nz[i]}",
+            (1, 3, 6)),
+    "column": ("{2'd0, file_level[scan_pos(2'(i), 2'd3)]};",
+               "{2'd0, file_level[scan_pos(2'(i), 2'd3)]} | ((i == %d) ? 6'd16 : 6'd0);",
+               (2, 5, 9)),
+}
+
+
+def select_copy(edge, entry):
     with open(os.path.join(ROOT, "rtl", "cabac_ctx_select.sv")) as handle:
         text = handle.read()
     start = text.index("  always_comb begin\n    edges_next_view = edges_next_regular;")
     end = text.index("  logic [7:0] next_sign_view;")
-    original = "{5'd0, keep_left_next & keep_col_nz[i]}"
+    original, changed, positions = EDGES[edge]
     if text[start:end].count(original) != 1:
-        sys.exit("view_proof: the row assignment of edges_next_view is not in cabac_ctx_select.sv once")
-    other = text[start:end].replace("edges_next_view", "edges_next_view_other").replace(
-        original, "{5'd0, ((i == %d) ? ~keep_left_next : keep_left_next) & keep_col_nz[i]}" % row)
+        sys.exit("view_proof: the %s assignment of edges_next_view is not in cabac_ctx_select.sv once" % edge)
+    other = text[start:end].replace("edges_next_view", "edges_next_view_other").replace(original, changed % entry)
     text = text[:end] + "  edges_t edges_next_view_other;\n\n" + other + text[end:]
     finish = text.rindex("endmodule")
-    return text[:finish] + PROPERTY + text[finish:]
+    far = " || ".join("s.pos == 4'd%d" % position for position in positions)
+    return text[:finish] + PROPERTY.replace("FAR_POSITIONS", far) + text[finish:]
 
 
-def prove_row(folder, row):
-    work = os.path.join(folder, "row%d" % row)
+def prove_entry(folder, edge, entry):
+    work = os.path.join(folder, "%s%d" % (edge, entry))
     os.makedirs(work, exist_ok=True)
     with open(os.path.join(ROOT, "rtl", "cabac_pkg.sv")) as handle:
         package = handle.read()
     with open(os.path.join(work, "cabac_pkg.sv"), "w") as handle:
         handle.write(package)
     with open(os.path.join(work, "cabac_ctx_select.sv"), "w") as handle:
-        handle.write(select_copy(row))
+        handle.write(select_copy(edge, entry))
     with open(os.path.join(work, "view.sby"), "w") as handle:
         handle.write(SBY)
     done = subprocess.run(["sby", "-f", "view.sby"], cwd=work, capture_output=True, text=True)
@@ -119,7 +133,7 @@ def prove_row(folder, row):
     for line in output.splitlines():
         if "DONE (" in line:
             verdict = line.split("DONE (")[1].split(",")[0]
-    print("row %d: %s (%s)" % (row, verdict, os.path.join(work, "sby.log")))
+    print("%s %d: %s (%s)" % (edge, entry, verdict, os.path.join(work, "sby.log")))
     return verdict
 
 
@@ -127,15 +141,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "formal", "view"))
     parser.add_argument("--rows", default="1,2,3")
+    parser.add_argument("--columns", default="")
     parser.add_argument("--expect-fail", action="store_true")
     options = parser.parse_args()
     folder = os.path.abspath(options.out)
     os.makedirs(folder, exist_ok=True)
 
     if options.expect_fail:
-        sys.exit(0 if prove_row(folder, 0) == "FAIL" else 1)
+        verdicts = [prove_entry(folder, "row", 0), prove_entry(folder, "column", 0)]
+        sys.exit(0 if all(verdict == "FAIL" for verdict in verdicts) else 1)
 
-    verdicts = [prove_row(folder, int(row)) for row in options.rows.split(",")]
+    entries = [("row", int(row)) for row in options.rows.split(",") if row]
+    entries += [("column", int(column)) for column in options.columns.split(",") if column]
+    verdicts = [prove_entry(folder, edge, entry) for edge, entry in entries]
     sys.exit(0 if all(verdict == "PASS" for verdict in verdicts) else 1)
 
 

@@ -4,8 +4,9 @@
 
 // The residual sequencer alone, with every input free in every cycle (block
 // starts and descriptors included) and a start of zeros. While a cycle mode is
-// set, no candidate may be a sig, sign or gt1 step of transform skip at scan
-// position 1, 3 or 6, outside the anchor's group, with none_coded clear.
+// set, no candidate may be a sig, sign or gt1 step of transform skip at a scan
+// position that reads the next group's view other than 0 (1, 2, 3, 5, 6 or
+// 9), outside the anchor's group, with none_coded clear.
 module view_sequencer_proof (
   input  logic clk
 );
@@ -28,7 +29,7 @@ module view_sequencer_proof (
   function automatic logic far_left(input step_t s, input step_t anchor, input block_t blk);
     return blk.ts && !in_group(s, anchor) && !s.none_coded
         && (s.kind == K_SIG || s.kind == K_SGN || s.kind == K_GT1)
-        && (s.pos == 4'd1 || s.pos == 4'd3 || s.pos == 4'd6);
+        && (s.pos == 4'd1 || s.pos == 4'd2 || s.pos == 4'd3 || s.pos == 4'd5 || s.pos == 4'd6 || s.pos == 4'd9);
   endfunction
 
   logic far;
@@ -121,6 +122,43 @@ module view_sequencer_proof (
     end
   end
 `endif
+
+  // A template step of a regular block at position 15 or 14 outside the
+  // anchor's group, which takes the next group's template sums. Each lies in
+  // the group after the anchor's (follow_one), or is the first sig of group
+  // (0, 0) after an uncoded flag of the group before it, which takes the
+  // first-group template instead.
+  function automatic logic stray_template(input step_t s, input step_t b, input step_t anchor, input block_t blk,
+                                          input logic [6:0] after);
+    logic template;
+    logic first_group;
+    template    = (s.kind == K_SIG) || (((s.kind == K_GT1) || (s.kind == K_PAR) || (s.kind == K_GT3)) && !s.is_last);
+    first_group = (b.kind == K_SBF) && (s.xs == 3'd0) && (s.ys == 3'd0) && (s.pos == 4'd15);
+    return !blk.ts && (anchor.kind != K_LASTY) && !in_group(s, anchor) && template
+        && ((s.pos == 4'd15) || (s.pos == 4'd14))
+        && !(s.xs == after[5:3] && s.ys == after[2:0])
+`ifndef STRAY_FIRST_GROUP
+        && !first_group
+`endif
+        ;
+  endfunction
+
+  logic stray;
+
+  always_comb begin
+    stray = 1'b0;
+    for (int a = 0; a < 2; a++) begin
+      for (int x = 0; x < 2; x++) begin
+        stray = stray | stray_template(seq.candidate[a][x], seq.base[a], seq.anchor, seq.block, seq.follow_one);
+      end
+    end
+  end
+
+  always @* begin
+    if (seq.mode_q != 5'd0) begin
+      assert (!stray);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Group after next at a block start
