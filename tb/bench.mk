@@ -24,7 +24,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique $(BENCH_DEFINES) \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows proof-snapshot-store
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) $(DESIGN)
@@ -86,8 +86,8 @@ proof-table-word:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/table_word tb/formal/table_word.sby
 
-# The FIFO's core reset request, proved to be ready to fall at the first edge
-# after every core reset of the specified width
+# The FIFO's reset requests, each proved to be ready to fall at the first edge
+# after every reset of its side of the specified width
 proof-reset-request:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/reset_request tb/formal/reset_request.sby
@@ -98,10 +98,12 @@ proof-drain-select:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/drain_select tb/formal/drain_select.sby
 
-# Sequencer look-ahead: in a cycle mode no candidate reads rows 1 to 3 of
+# Sequencer look-ahead: in a cycle mode no candidate reads entries 1 to 3 of
 # the next transform-skip view or keeps a changed group offset, no regular
-# candidate is a sign step, and a follow_two whose block-start value takes
-# the diagonal step is equal wherever it is read
+# candidate is a sign step, every regular template candidate at position 15
+# or 14 outside the anchor's group lies in the group after it or is the first
+# sig of group (0, 0), and a follow_two whose block-start value takes the
+# diagonal step is equal wherever it is read
 proof-view-sequencer:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/view_sequencer tb/formal/view_sequencer.sby
@@ -144,3 +146,8 @@ proof-reset-rows:
 	sed "s/rows_pending <= 1'b0;/rows_pending <= 1'b1;/" rtl/cabac_level_asm.sv > $(RESET_ROWS_COPY)
 	@if cmp -s rtl/cabac_level_asm.sv $(RESET_ROWS_COPY); then echo "the reset of rows_pending was not found"; exit 1; fi
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/reset_rows tb/formal/reset_rows.sby
+
+# No snapshot store is read in a cycle in which it is written
+proof-snapshot-store:
+	@mkdir -p $(PROOF_BUILD)
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/snapshot_store tb/formal/snapshot_store.sby
