@@ -3,7 +3,7 @@ Run quad-4: clock trees with leaf clusters of 60 um
 ===========================================================
 
 This run takes the derivative through ``make quad-layout`` on commit
-``9261b62``, which differs from ``quad-3`` in two ways. The tree builder
+``9261b62`` (the flow of ``750f893``), which differs from ``quad-3`` in two ways. The tree builder
 gets leaf clusters of at most 60 um (``clock_cluster_diameter`` in the
 derivative's settings), which on the stitched placement of ``quad-3`` took
 one level out of the ``clk_recon`` tree and 18 ps out of ``clk_core``
