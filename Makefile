@@ -417,15 +417,18 @@ routed-checks: check-tests
 # target after every run and check has ended. make release makes the release
 # runs of the same configurations.
 #
-# Memory sets the plan. A whole run holds 10 to 25 GB in its main process and
-# 3 to 4.3 GB in each layout session, of which it runs about one more than its
-# thread count at once. The runs of revisions A and B at four threads, 25
-# minutes apart, with other work on the machine, took all 47 GB, and the
-# kernel ended revision B's run (run signoff-5). So revisions A and B run at two threads each, 30 minutes
-# apart, and the derivative, the largest, at four once revision A's run has
-# ended. The thread count and the delay in minutes are set per configuration,
-# and the machine's used memory is logged every 30 s into
-# build/signoff/memory.log.
+# Memory sets the plan. A whole run holds 10 to 31 GB in its main process and
+# 3 to 5 GB in each layout session, of which it runs about one more than its
+# thread count at once, mostly in its first hour. The main process grows in
+# the run's last hours, while the rtl check runs: revision A's reached 25.1 GB
+# (run signoff-5) and the derivative's over 30.5 GB (run signoff-6), and
+# either run was ended by the kernel beside other work. So revisions A and B
+# run side by side at two threads each, revision B 30 minutes later, and the
+# derivative at four threads alone, once both have ended. Each run starts as
+# soon as its own layout is built. The thread count and the delay in minutes
+# are set per configuration, SIGNOFF_NAMES and SIGNOFF_CHECKS choose the
+# configurations and own checks to run, and the machine's used memory is
+# logged every 30 s into build/signoff/memory.log.
 SIGNOFF_DIR      := build/signoff
 SIGNOFF_NAMES    := cabac_top cabac_top_revb cabac_quad
 SIGNOFF_CHECKS   := routed-checks revb-checks quad-routed-checks
@@ -476,9 +479,26 @@ $(SIGNOFF_DIR)/routed-checks.verdict $(SIGNOFF_DIR)/revb-checks.verdict $(SIGNOF
 
 $(SIGNOFF_DIR)/revb-checks.verdict: | $(SIGNOFF_DIR)/routed-checks.verdict
 
-# The derivative's run waits for revision A's
-$(SIGNOFF_DIR)/whole-cabac_quad.verdict: | $(SIGNOFF_DIR)/whole-cabac_top.verdict
-$(SIGNOFF_DIR)/release-cabac_quad.verdict: | $(SIGNOFF_DIR)/release-cabac_top.verdict
+# Each run and each set of own checks waits only for its own layout, so
+# that revision A's run starts while the derivative is still being built.
+SIGNOFF_LAYOUT_cabac_top      := layout
+SIGNOFF_LAYOUT_cabac_top_revb := revb
+SIGNOFF_LAYOUT_cabac_quad     := quad-layout
+$(foreach name,$(SIGNOFF_NAMES),$(eval $(SIGNOFF_DIR)/whole-$(name).verdict $(SIGNOFF_DIR)/release-$(name).verdict: | $(SIGNOFF_LAYOUT_$(name))))
+$(SIGNOFF_DIR)/routed-checks.verdict: | layout
+$(SIGNOFF_DIR)/revb-checks.verdict: | revb
+$(SIGNOFF_DIR)/quad-routed-checks.verdict: | quad-layout
+
+# The hand-off views of all three configurations, beside the runs
+$(SIGNOFF_DIR)/views.verdict: FORCE | layout revb quad-layout
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $@; \
+	    if $(MAKE) --no-print-directory views > $(SIGNOFF_DIR)/views.log 2>&1; then echo "views: PASS" > $@; \
+	    else echo "views: FAIL" > $@; fi
+
+# The derivative's run waits for those of revisions A and B that are run
+$(SIGNOFF_DIR)/whole-cabac_quad.verdict: | $(foreach name,$(filter cabac_top cabac_top_revb,$(SIGNOFF_NAMES)),$(SIGNOFF_DIR)/whole-$(name).verdict)
+$(SIGNOFF_DIR)/release-cabac_quad.verdict: | $(foreach name,$(filter cabac_top cabac_top_revb,$(SIGNOFF_NAMES)),$(SIGNOFF_DIR)/release-$(name).verdict)
 
 # Run a set of verdict files side by side, log the memory, print every
 # verdict and fail unless each is a pass: $(1) the verdict files
@@ -499,13 +519,13 @@ define signoff_parts
 	    exit $$status
 endef
 
-signoff: layout revb views quad-layout
+signoff:
 	$(call signoff_parts,$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_DIR)/whole-$(name).verdict) \
-	    $(foreach checks,$(SIGNOFF_CHECKS),$(SIGNOFF_DIR)/$(checks).verdict))
+	    $(foreach checks,$(SIGNOFF_CHECKS),$(SIGNOFF_DIR)/$(checks).verdict) $(SIGNOFF_DIR)/views.verdict)
 
 # The release runs compare their figures with runs/signoff.csv, so the
 # records of the whole runs must be committed first.
-release: layout revb views quad-layout
+release:
 	$(call signoff_parts,$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_DIR)/release-$(name).verdict))
 
 # The simulations of the stitched netlist are quick enough for every landing.
