@@ -17,6 +17,7 @@ CI_DIR     := build/ci-quad
 CHECK_DIR  := build/quad/checks
 VARIANT_SETTINGS := flow/quad_settings.tcl
 PENDING_PREFIX := quad-
+UNIT_SIZES := doc/unit_sizes_quad.rst
 # At high effort the four-engine netlist missed the clock by 78 ps by the
 # synthesis estimate, against 40 ps for the three engines of the same RTL,
 # and its regular-bin loop by 58 ps after placement. Maximum effort brings
@@ -32,6 +33,7 @@ CI_DIR     := build/ci
 CHECK_DIR  := build/checks
 VARIANT_SETTINGS :=
 PENDING_PREFIX :=
+UNIT_SIZES := doc/unit_sizes.rst
 SYNTH_EFFORT :=
 else
 $(error VARIANT is top or quad, not '$(VARIANT)')
@@ -134,7 +136,7 @@ units: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 # Unit size tables of the specification, from the unit build, with the flat
 # build as its last row
 unit-sizes: units synth
-	python3 tools/unit_sizes.py $(TRIALS)/units/cells_by_module.txt doc/unit_sizes.rst --flat $(SYNTH_DIR)/cells.txt
+	python3 tools/unit_sizes.py $(TRIALS)/units/cells_by_module.txt $(UNIT_SIZES) --flat $(SYNTH_DIR)/cells.txt
 
 # ------------------------------------------------------------------------------
 # Layout

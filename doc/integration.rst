@@ -296,10 +296,26 @@ from its first layout. The figures known so far are listed below.
    Power (estimate)           about 105 mW at SS, 22.5 mW of it in macros
    =========================  ==================================================
 
-The derivative's first routed layout (run ``quad-2``) is not signed off.
-On it the ``clk_core`` tree reaches its registers at 337.3 to 352.8 ps and
-the ``clk_recon`` tree at 246.7 to 255.7 ps, at SS with the 5% late derate;
-the FF figures, the routed pin positions and the IR drop were not read.
-``make views`` writes its views into ``build/quad/views/derivative``: GDS,
-LEF, Liberty at SS and FF, netlist, SPEF per corner and the SDC of each
-mode. They were not written for this layout.
+The routed layout of run ``quad-4`` is the one that ``make quad-layout``
+builds from this repository. Its clock trees reach the registers at the
+arrivals listed below, from the routed database with its extracted
+parasitics, one corner loaded at a time. Late arrivals carry the 5% late
+derate and early ones the early derate.
+
+.. table:: Routed clock arrivals at the registers of the derivative, ps
+
+   =============  =======  ===================  ===================
+   Clock          Corner   Late, min to max     Early, min to max
+   =============  =======  ===================  ===================
+   ``clk_core``   SS       327.1 to 347.9       280.8 to 296.7
+   ``clk_core``   FF       190.6 to 211.7       166.3 to 183.0
+   ``clk_recon``  SS       217.5 to 225.5       186.3 to 193.4
+   ``clk_recon``  FF       131.5 to 141.8       113.8 to 121.7
+   =============  =======  ===================  ===================
+
+Resets, scan and modes are those of the three-engine block: 16 chains, 15 on
+``clk_core`` and one on ``clk_recon``, shift through all 17,337 flops, and
+no control output is unknown after the four-state reset simulation of the
+RTL and of the routed netlist (``quad-4``). ``make views`` writes the
+derivative's views into ``build/quad/views/derivative``: GDS, LEF, Liberty at
+SS and FF, netlist, SPEF per corner and the SDC of each mode.

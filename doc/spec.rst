@@ -1148,6 +1148,26 @@ N / 16 = 1,059 exceeds 4^5. The skews keep the reasoning of section 12.6,
 routed layout to 349 ps and 25 ps for ``clk_core`` and to 241 ps and 12 ps
 for ``clk_recon``.
 
+With its own leaf clusters the tree builder missed both limits (run
+``quad-3``: 361.0 ps and 254.0 ps). It hung the ``clk_recon`` registers,
+which stand sparsely along the FIFO column, on leaves of four to five, at
+a path depth of 7 to 8 against the four levels to the gate that the
+derivation counts. The derivative's trees are therefore built with leaf
+clusters of at most 60 um, about the height of one engine's FIFO column in
+its band, which takes one level out of the ``clk_recon`` tree and sharpens
+the edges at the registers from 53 ps to 42 ps. The routed layout then
+meets both limits, as listed below (run ``quad-4``, late arrivals at SS with
+the 5% derate).
+
+.. table:: Routed clock trees of the derivative
+
+   =============  ==============  =========  =============
+   Clock          Insertion (ps)  Skew (ps)  Limits (ps)
+   =============  ==============  =========  =============
+   ``clk_core``   327.1 to 347.9  20.8       349 and 25
+   ``clk_recon``  217.5 to 225.5  8.0        241 and 12
+   =============  ==============  =========  =============
+
 15.6 Testbench
 --------------
 
@@ -1179,4 +1199,10 @@ since the loop's routed setup moved by up to 22.7 ps between two clock tree
 stages of one placement and the gated branches of an engine drift 9.5 ps
 apart once routed (run ``clocks-3``). The first routed layout (``quad-2``)
 met setup by 5.7 ps at SS and hold by 8.9 ps at FF in the flow, with nine
-pins up to 3.2 ps over 70 ps.
+pins up to 3.2 ps over 70 ps, which had met the limit on global routes. The
+transition repair on global routes therefore keeps 10% of the limit in hand
+(63 ps), twice the largest step that routing took, and the routing stage
+repairs transitions once more on the extracted route wherever a pin is still
+over, with an incremental route. In ``quad-4`` that repair found two pins
+and brought them under 70 ps, and the flow's routed setup and hold came to
++9.9 ps and +8.7 ps.
