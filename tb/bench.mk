@@ -24,7 +24,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique $(BENCH_DEFINES) \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows proof-restart-offset
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) $(DESIGN)
@@ -144,3 +144,9 @@ proof-reset-rows:
 	sed "s/rows_pending <= 1'b0;/rows_pending <= 1'b1;/" rtl/cabac_level_asm.sv > $(RESET_ROWS_COPY)
 	@if cmp -s rtl/cabac_level_asm.sv $(RESET_ROWS_COPY); then echo "the reset of rows_pending was not found"; exit 1; fi
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/reset_rows tb/formal/reset_rows.sby
+
+# The current step's offset after a restart with the sig term of its lookup
+# stuck at 0, proved equal wherever the sequencer reads it
+proof-restart-offset:
+	python3 tb/formal/restart_offset_proof.py --out $(PROOF_BUILD)/restart
+	python3 tb/formal/restart_offset_proof.py --expect-fail --out $(PROOF_BUILD)/restart-fail
