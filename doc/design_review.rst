@@ -426,5 +426,5 @@ stage of the flow, which is named.
      - low
      - A property proof for each that changes no output under the interface
        specification, with a variant that must fail.
-     - ``tb/formal/README.rst``: nine of the twelve proved, one in part; 90
-       and 105 of the default draw open
+     - ``tb/formal/README.rst``: ten of the twelve proved, 96 in part, 90
+       of the default draw open
