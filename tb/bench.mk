@@ -24,7 +24,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique $(BENCH_DEFINES) \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows proof-snapshot-store
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows proof-snapshot-store proof-restart-offset
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) $(DESIGN)
@@ -151,3 +151,9 @@ proof-reset-rows:
 proof-snapshot-store:
 	@mkdir -p $(PROOF_BUILD)
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/snapshot_store tb/formal/snapshot_store.sby
+
+# The current step's offset after a restart with the sig term of its lookup
+# stuck at 0, proved equal wherever the sequencer reads it
+proof-restart-offset:
+	python3 tb/formal/restart_offset_proof.py --out $(PROOF_BUILD)/restart
+	python3 tb/formal/restart_offset_proof.py --expect-fail --out $(PROOF_BUILD)/restart-fail
