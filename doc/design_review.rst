@@ -381,7 +381,7 @@ stage of the flow, which is named.
      - low
      - The derivative puts the pin under the FIFO column, at 0.95 W.
      - ``clocks-2`` (three layouts with the pin moved); the derivative's clock
-       tree check on its routed layout, not yet run
+       tree check on ``quad-4``: 217.5 to 225.5 ps against 241 ps
    * - R28 A far macro clock feed breaks the clock transition limit (release
        1.0)
      - Where no tree net near a macro arrives early enough, the clock tree
@@ -391,8 +391,8 @@ stage of the flow, which is named.
      - A feed farther than 50 um from its pin gets a BUFx12f and a BUFx8
        repeater halfway along the branch, switched on by the derivative's
        settings.
-     - ``clocks-2`` (``layout-8`` met 70 ps); the derivative's routed
-       ``electrical`` check, not yet run
+     - ``clocks-2`` (``layout-8`` met 70 ps); ``quad-4`` (eight far feeds)
+       and its ``electrical`` check in ``signoff-7``
    * - R29 The loop's routed setup moves with the clock tree stage by more
        than the repair margin (release 1.0)
      - On one placement the routed setup came to +16.8, +9.8 and +0.9 ps as
@@ -402,7 +402,8 @@ stage of the flow, which is named.
        its margin wherever its start leads it; the clock arrivals move by
        under 5 ps. The derivative takes a 32 ps margin and a closing repair
        after the macro input buffers and hold repair.
-     - ``clocks-3``; the derivative's routed layout, not yet run
+     - ``clocks-3``; the derivative's routed layouts ``quad-3`` and
+       ``quad-4`` (+7.7 and +9.9 ps at SS in the flow)
    * - R30 Three engines serve three of the four syntax engines (release 1.0)
      - The block decodes 2.55 Gbin/s against the 3.4 Gbin/s of four engines.
      - high
@@ -418,8 +419,8 @@ stage of the flow, which is named.
      - Placement and the clock tree stage repair against 90 ps on data nets,
        and the constraints' 70 ps holds from global routing on, where the
        transition repair meets it.
-     - ``quad-1``; the derivative's routed ``electrical`` and ``slack``
-       checks, not yet run
+     - ``quad-1``; ``quad-3`` and ``quad-4`` (no pin over 70 ps in the flow),
+       and the ``electrical`` and ``slack`` checks of ``signoff-7``
    * - R32 Mutant survivors rest on reasoning alone (release 1.0)
      - Eight mutants of the default draw and four of the second draw survive
        with no test, and the README argues that none changes a port.
@@ -428,3 +429,39 @@ stage of the flow, which is named.
        specification, with a variant that must fail.
      - ``tb/formal/README.rst``: ten of the twelve proved, 96 in part, 90
        of the default draw open
+   * - R33 Routing takes pins over the transition limit that global routes
+       met
+     - On the derivative's first routed layout nine pins that had met 70 ps
+       on global routes read 70.04 to 73.15 ps (``quad-2``).
+     - medium
+     - The transition repair on global routes keeps 10% of the limit in
+       hand, and the routing stage repairs transitions on the extracted route
+       wherever a pin is still over.
+     - ``quad-3`` (no pin over), ``quad-4`` (two pins repaired on the
+       extracted route)
+   * - R34 A macro beside a fully gated unit is clocked from the trunk
+     - Only trunk nets stand near engine 2's context RAMs in the derivative,
+       and the near feeds clocked them 117 to 118 ps ahead of their
+       registers, read clocks included (``quad-2``).
+     - medium
+     - A near feed that misses its target arrival by more than 20 ps gives
+       way to a farther one, with the far feed's buffer and repeater
+       (specification, section 15.6).
+     - ``quad-3`` and ``quad-4``: read clocks between 6.7 ps behind and
+       17.1 ps ahead of their registers
+   * - R35 The tree builder's own leaves miss the derived insertion delays
+     - On the derivative the tree builder hung the sparse ``clk_recon``
+       registers on leaves of four to five, a level more than the
+       derivation counts, and both trees missed their limits (``quad-3``:
+       361.0 and 254.0 ps against 349 and 241 ps).
+     - medium
+     - Leaf clusters of at most 60 um in the derivative (specification,
+       section 15.5).
+     - ``quad-4``: 347.9 and 225.5 ps, own clock tree check passes
+   * - R36 A repeater net's name breaks the sign-off extraction
+     - The far feed's repeater nets kept the escapes of the brackets that the
+       layout tool dropped from their names, and the timer could not read
+       the extracted SPEF back (``signoff-6``).
+     - high
+     - Those nets are named without the brackets.
+     - ``signoff-7``
