@@ -423,10 +423,12 @@ routed-checks: check-tests
 # 3 to 5 GB in each layout session, of which it runs about one more than its
 # thread count at once, mostly in its first hour. The main process grows in
 # the run's last hours, while the rtl check runs: revision A's reached 25.1 GB
-# (run signoff-5) and the derivative's over 30.5 GB (run signoff-6), and
-# either run was ended by the kernel beside other work. So revisions A and B
-# run side by side at two threads each, revision B 30 minutes later, and the
-# derivative at four threads alone, once both have ended. Each run starts as
+# (run signoff-5) and the derivative's over 30 GB (runs signoff-6 and
+# signoff-7). At four threads the derivative's run was ended by the kernel
+# even alone, once its IR sessions of up to 8 GB met that peak. So
+# revisions A and B run side by side at two threads each, revision B 30
+# minutes later, and the derivative at one thread alone, once both have
+# ended. Each run starts as
 # soon as its own layout is built. The thread count and the delay in minutes
 # are set per configuration, SIGNOFF_NAMES and SIGNOFF_CHECKS choose the
 # configurations and own checks to run, and the machine's used memory is
@@ -439,7 +441,7 @@ SIGNOFF_JOBS_cabac_top       ?= 2
 SIGNOFF_DELAY_cabac_top      ?= 0
 SIGNOFF_JOBS_cabac_top_revb  ?= 2
 SIGNOFF_DELAY_cabac_top_revb ?= 30
-SIGNOFF_JOBS_cabac_quad      ?= 4
+SIGNOFF_JOBS_cabac_quad      ?= 1
 SIGNOFF_DELAY_cabac_quad     ?= 0
 
 SIGNOFF_FLAGS_whole   := --record

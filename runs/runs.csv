@@ -45,3 +45,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 44,quad-4,derivative layout with leaf clusters of 60 um and repeater nets named without brackets (make quad-layout),9.9,0,8.7,0,0,33618
 45,signoff-6,whole sign-off of quad-3 (derivative): timing power and IR could not read the extracted SPEF; ended by the kernel for memory in rtl,,,,,,33642
 46,rebuild-2,make layout revb from a clean checkout of 9261b62: revisions A and B equal layout-5 and eco-2 byte for byte,13.6,0,9.7,0,0,24102
+47,signoff-7,whole sign-off of quad-4 (derivative): 16 checks passed; ended by the kernel for memory at minute 99 with no verdict,18.6,0,8.6,0,,33618
