@@ -190,9 +190,11 @@ def main():
         raise SystemExit(f"unit_sizes: no single top module ({', '.join(top)})")
     top = top[0]
 
-    engine_count = modules[top][1].get("cabac_engine", 0)
-    if engine_count == 0:
-        raise SystemExit("unit_sizes: no cabac_engine under the top module")
+    # The derivative's top wraps the block, so the engines sit one level down
+    holders = [name for name, (_, subs, _) in modules.items() if subs.get("cabac_engine")]
+    if len(holders) != 1:
+        raise SystemExit("unit_sizes: no single module holds the cabac_engine copies")
+    engine_count = modules[holders[0]][1]["cabac_engine"]
     front_copies = {base_name(sub): 0 for sub in modules["cabac_front"][1]}
     for sub, count in modules["cabac_front"][1].items():
         front_copies[base_name(sub)] += count
