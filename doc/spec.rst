@@ -1076,6 +1076,13 @@ first synthesis, at high effort, had 18,948.1 um2 of cells and gave 3,670
 sites by 955 rows; it missed the clock by 78 ps by its own estimate, against
 39 ps at maximum effort.
 
+The units of the derivative, from its build that keeps every module at
+maximum effort (``make quad-unit-sizes``), are given below. One engine has
+32,437 cells, 2.1% fewer than in the three-engine block's build at high
+effort (33,129, section 2), with the same 4,105 flip-flops.
+
+.. include:: unit_sizes_quad.rst
+
 15.3 Floorplan
 --------------
 
