@@ -294,6 +294,7 @@ from its first layout. The figures known so far are listed below.
    Clock tree limits          ``clk_core`` 349 ps and 25 ps, ``clk_recon``
                               241 ps and 12 ps (specification, section 15.5)
    Power (estimate)           about 105 mW at SS, 22.5 mW of it in macros
+   IR drop (estimate)         VDD 2.26%, VSS 2.57% at SS (run ``signoff-7``)
    =========================  ==================================================
 
 The routed layout of run ``quad-4`` is the one that ``make quad-layout``

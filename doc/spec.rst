@@ -1119,8 +1119,9 @@ of that block's power and the front the same, which gives about 105 mW over
 a core of 0.0513 mm2, the same density. The grid keeps the pitch of section
 9 and its feed points follow the new outline, one bump pad per rail every
 50 um, so the drop is expected near the three-engine block's 1.91% and 2.50%.
-This is an estimate; the sign-off IR check on the derivative's first routed
-layout decides it.
+The sign-off IR check on the routed layout of ``quad-4`` read 2.26% on VDD
+and 2.57% on VSS (run ``signoff-7``), within the 3% limit, so the grid was
+kept. Both figures rest on the macros' typical views and are estimates.
 
 15.5 Clock insertion delay and skew
 -----------------------------------

@@ -81,3 +81,18 @@ machine's 47 GB even alone. Its main process reached 30 GB in both
 ``signoff-6`` and this run, near minute 100, and one IR session holds up to
 8 GB, so the run must take one thread (``SIGNOFF_JOBS_cabac_quad``), which
 leaves about 38 GB at the peak.
+
+3 IR check alone
+================
+
+After the run ended, ``signoff run signoff/cabac_quad.toml --only ir -j 2
+--out build/signoff/quad-4-ir`` ran on the same layout in 37 minutes, with
+nothing else on the machine but a synthesis of the unit build, and passed::
+
+   PASS  ir           2 of 2 items passed, 2238 s
+   drop/VDD  2.2616 % (at most 3), 14.2 mV at block.engines[3].engine_unit.store.ram_b.macro
+   drop/VSS  2.5687 % (at most 3), 16.2 mV at block.front.snapshot.stores[0].ram.macro
+
+The VSS drop is 0.07 points above that of the three-engine block (2.50%),
+so the grid of release 1.0 with its feed points written for the new outline
+keeps 0.43 points of margin, and it was not changed.
