@@ -167,37 +167,31 @@ class Store:
 
 
 class RowStarts:
-    # A row number that lies less than 128 below the lowest row not yet
-    # started, modulo 256, counts as started.
+    # Rows up to 15 below the highest row started are recorded one by one.
+    # Rows 16 to 127 below it count as started, rows 1 to 128 above it not.
     def __init__(self):
-        self.lowest = None
+        self.highest = None
         self.started = set()
 
-    def distance(self, row):
-        return (row - self.lowest) % ROW_COUNT
+    def below_highest(self, row):
+        return (self.highest - row) % ROW_COUNT
 
     def has_started(self, row):
         row %= ROW_COUNT
-        if self.lowest is None:
+        if self.highest is None:
             return False
-        distance = self.distance(row)
+        distance = self.below_highest(row)
         if distance >= ROW_COUNT // 2:
+            return False
+        if distance >= ROW_WINDOW:
             return True
         return row in self.started
 
     def start(self, row):
         row %= ROW_COUNT
-        if self.lowest is None:
-            self.lowest = row
-        distance = self.distance(row)
-        if distance >= ROW_COUNT // 2:
-            return
-        if distance >= ROW_WINDOW:
-            raise ValueError("row %d starts %d rows above the lowest row not started" % (row, distance))
-        self.started.add(row)
-        while self.lowest in self.started:
-            self.started.discard(self.lowest)
-            self.lowest = (self.lowest + 1) % ROW_COUNT
+        if self.highest is None or self.below_highest(row) >= ROW_COUNT // 2:
+            self.highest = row
+        self.started = {number for number in self.started | {row} if self.below_highest(number) < ROW_WINDOW}
 
 
 class SnapshotFront:
@@ -206,27 +200,44 @@ class SnapshotFront:
         self.rows = RowStarts()
         self.skipped_saves = 0
 
+    def start(self, row):
+        self.rows.start(row)
+        for store in self.stores:
+            if store.full and store.tag == (row - 1) % ROW_COUNT:
+                store.full = False
+
+    def holding(self, row):
+        for store in self.stores:
+            if store.full and store.tag == row % ROW_COUNT:
+                return store
+        return None
+
     def save_ready(self, row):
-        return self.rows.has_started(row - 1)
+        if self.rows.has_started(row + 1):
+            return True
+        return any(not store.full for store in self.stores)
 
     def restore_ready(self, row):
-        store = self.stores[(row - 1) % 2]
-        return store.full and store.tag == (row - 1) % ROW_COUNT
+        return self.holding(row - 1) is not None
 
     def save(self, row, contexts):
         if self.rows.has_started(row + 1):
             self.skipped_saves += 1
             return
         store = self.stores[row % 2]
+        if store.full:
+            store = self.stores[1 - row % 2]
+        if store.full:
+            raise RuntimeError("save for row %d finds no empty store" % row)
         store.tag = row % ROW_COUNT
         store.full = True
         store.contexts = copy.deepcopy(contexts)
 
     def restore(self, row):
-        store = self.stores[(row - 1) % 2]
-        store.full = False
-        self.rows.start(row)
-        return copy.deepcopy(store.contexts)
+        store = self.holding(row - 1)
+        contexts = copy.deepcopy(store.contexts)
+        self.start(row)
+        return contexts
 
 
 class EngineState:
@@ -339,7 +350,7 @@ class Simulation:
         elif packet.kind == "init":
             engine.contexts = cx.init_contexts(self.table, engine.qp, engine.init_type)
             engine.initialized = True
-            self.front.rows.start(packet.row)
+            self.front.start(packet.row)
         elif packet.kind == "table":
             self.table[packet.address] = list(packet.entry)
         elif packet.kind == "save":

@@ -143,7 +143,7 @@ class Replay:
         elif opcode == en.OP_INIT:
             link["contexts"] = cx.init_contexts(self.table, link["qp"], link["init_type"])
             link["initialized"] = True
-            self.front.rows.start(field(word, 59, 52))
+            self.front.start(field(word, 59, 52))
         elif opcode == en.OP_TABLE:
             self.table[field(word, 59, 52)] = [(field(word, 5 + 10 * kind, 10 * kind),
                                                 field(word, 9 + 10 * kind, 6 + 10 * kind)) for kind in range(3)]

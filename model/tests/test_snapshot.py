@@ -17,82 +17,107 @@ class RowStartTest(unittest.TestCase):
         self.assertFalse(rows.has_started(0))
         self.assertFalse(rows.has_started(255))
 
-    def test_first_start_counts_rows_below(self):
+    def test_rows_below_the_first_start_stay_open(self):
         rows = en.RowStarts()
         rows.start(40)
-        self.assertTrue(rows.has_started(39))
-        self.assertTrue(rows.has_started(40))
+        self.assertFalse(rows.has_started(39))
+        self.assertFalse(rows.has_started(25))
+        self.assertTrue(rows.has_started(24))
+        self.assertTrue(rows.has_started(40 - 127))
+        self.assertFalse(rows.has_started(40 - 128))
         self.assertFalse(rows.has_started(41))
 
     def test_numbers_wrap(self):
         rows = en.RowStarts()
         rows.start(254)
-        rows.start(255)
         rows.start(1)
-        self.assertTrue(rows.has_started(255))
+        self.assertFalse(rows.has_started(255))
         self.assertFalse(rows.has_started(0))
         self.assertTrue(rows.has_started(1))
-        rows.start(0)
-        self.assertEqual(rows.lowest, 2)
+        self.assertTrue(rows.has_started(254))
+        rows.start(255)
+        self.assertTrue(rows.has_started(255))
+        self.assertEqual(rows.highest, 1)
 
-    def test_start_beyond_the_window_is_refused(self):
+    def test_rows_leave_the_record_as_started(self):
         rows = en.RowStarts()
         rows.start(10)
-        with self.assertRaises(ValueError):
-            rows.start(10 + 1 + en.ROW_WINDOW)
+        rows.start(26)
+        self.assertTrue(rows.has_started(10))
+        self.assertTrue(rows.has_started(9))
+        self.assertFalse(rows.has_started(11))
 
 
 class SaveRestoreTest(unittest.TestCase):
-    def test_save_waits_for_the_row_above(self):
-        front = en.SnapshotFront()
-        front.rows.start(3)
-        front.rows.start(5)
-        self.assertFalse(front.save_ready(5))
-        front.rows.start(4)
-        self.assertTrue(front.save_ready(5))
-
     def test_save_after_the_next_row_started_writes_nothing(self):
         front = en.SnapshotFront()
-        front.rows.start(4)
-        front.rows.start(5)
+        front.start(5)
+        front.start(4)
+        self.assertTrue(front.save_ready(4))
         front.save(4, CONTEXTS)
-        self.assertFalse(front.stores[0].full)
+        self.assertFalse(any(store.full for store in front.stores))
         self.assertEqual(front.skipped_saves, 1)
 
     def test_restore_takes_the_snapshot_of_the_row_above(self):
         front = en.SnapshotFront()
-        front.rows.start(7)
+        front.start(7)
         front.save(7, CONTEXTS)
         self.assertFalse(front.restore_ready(7))
         self.assertTrue(front.restore_ready(8))
         self.assertEqual(front.restore(8), CONTEXTS)
-        self.assertFalse(front.stores[1].full)
+        self.assertFalse(any(store.full for store in front.stores))
         self.assertTrue(front.rows.has_started(8))
 
-    def test_slice_start_row_overwrites_an_unrestored_snapshot(self):
-        # row 4 saves, row 5 starts a slice, row 6 restores row 5 and saves
+    def test_initialization_of_the_next_row_empties_the_store(self):
         front = en.SnapshotFront()
-        front.rows.start(4)
+        front.start(4)
         front.save(4, CONTEXTS)
-        front.rows.start(5)
-        front.save(5, [[0, 0, 0]])
-        front.restore(6)
-        self.assertTrue(front.save_ready(6))
-        front.save(6, CONTEXTS)
-        self.assertEqual(front.stores[0].tag, 6)
+        front.start(5)
+        self.assertFalse(any(store.full for store in front.stores))
+        for row in range(6, 4 + 257):
+            front.start(row)
+        self.assertFalse(front.restore_ready(4 + 257))
 
-    def test_picture_boundary(self):
-        # row 34 starts the next picture and saves before row 32 does
+    def test_first_start_after_reset_leaves_lower_rows_open(self):
+        # row s + 2 starts first, then row s saves for row s + 1
         front = en.SnapshotFront()
-        for row in (30, 31, 32):
-            front.rows.start(row)
-        front.rows.start(34)
-        self.assertFalse(front.save_ready(34))
-        front.save(32, CONTEXTS)
-        front.restore(33)
-        self.assertTrue(front.save_ready(34))
-        front.save(34, [[1, 1, 1]])
-        self.assertEqual(front.stores[0].tag, 34)
+        front.start(12)
+        front.start(10)
+        front.start(9)
+        front.save(10, CONTEXTS)
+        self.assertTrue(front.restore_ready(11))
+
+    def test_a_kept_snapshot_is_not_overwritten(self):
+        # rows s + 2 to s + 4 start a slice before row s + 1 restores
+        front = en.SnapshotFront()
+        front.start(10)
+        front.save(10, CONTEXTS)
+        for row in (12, 13, 14):
+            front.start(row)
+        self.assertTrue(front.save_ready(14))
+        front.save(14, [[1, 1, 1]])
+        self.assertEqual(front.restore(11), CONTEXTS)
+        self.assertEqual(front.restore(15), [[1, 1, 1]])
+
+    def test_a_late_save_takes_the_other_store(self):
+        front = en.SnapshotFront()
+        for row in (12, 13, 14):
+            front.start(row)
+        front.save(14, [[1, 1, 1]])
+        front.start(10)
+        front.save(10, CONTEXTS)
+        self.assertEqual(front.restore(11), CONTEXTS)
+        self.assertEqual(front.restore(15), [[1, 1, 1]])
+
+    def test_save_waits_while_both_stores_are_kept(self):
+        front = en.SnapshotFront()
+        for row in (10, 12, 14):
+            front.start(row)
+        front.save(10, CONTEXTS)
+        front.save(12, CONTEXTS)
+        self.assertFalse(front.save_ready(14))
+        front.start(13)
+        self.assertTrue(front.save_ready(14))
 
 
 class LinkOrderTest(unittest.TestCase):
