@@ -61,17 +61,44 @@ module cabac_snapshot #(
   // Row starts
   // ---------------------------------------------------------------------------
 
-  // started_flags[i] tells whether row lowest_open + i has started. Rows up
-  // to 128 below lowest_open count as started, and rows 16 to 127 above it
-  // as not started.
+  // started_flags[i] tells whether row highest - i has started. Rows 16 to
+  // 127 below the highest row started count as started, rows above it not.
   logic        any_started;
-  logic [7:0]  lowest_open;
+  logic [7:0]  highest;
   logic [15:0] started_flags;
 
-  function automatic logic row_started(logic [7:0] number, logic known, logic [7:0] lowest, logic [15:0] flags);
+  function automatic logic row_started(logic [7:0] number, logic known, logic [7:0] top, logic [15:0] flags);
     logic [7:0] distance;
-    distance = number - lowest;
-    return known & (distance[7] | ((distance[6:4] == 3'd0) & flags[distance[3:0]]));
+    distance = top - number;
+    return known & ~distance[7] & ((distance[6:4] != 3'd0) | flags[distance[3:0]]);
+  endfunction
+
+  typedef struct packed {
+    logic        known;
+    logic [7:0]  top;
+    logic [15:0] flags;
+  } record_t;
+
+  function automatic record_t record_start(record_t record, logic [7:0] number);
+    record_t    next;
+    logic [7:0] distance;
+    logic [7:0] rise;
+    next     = record;
+    distance = record.top - number;
+    rise     = number - record.top;
+    if (!record.known) begin
+      next.known = 1'b1;
+      next.top   = number;
+      next.flags = 16'd1;
+    end
+    else if (distance[7]) begin
+      next.top   = number;
+      next.flags = (rise[7:4] != 4'd0) ? 16'd1 : ((record.flags << rise[3:0]) | 16'd1);
+    end
+    else if (distance[6:4] == 3'd0) begin
+      next.flags[distance[3:0]] = 1'b1;
+    end
+    return next;
   endfunction
 
   logic       restore_finish;
@@ -87,49 +114,28 @@ module cabac_snapshot #(
     end
   end
 
-  // Both units can finish a row in one cycle. The first start after reset is
-  // always an initialization, since a restore needs one on its own link.
-  logic [7:0]  base;
-  logic [15:0] marked;
-  logic [7:0]  init_distance;
-  logic [7:0]  restore_distance;
-  logic [4:0]  advance;
-  logic [15:0] remaining;
+  // An initialization and the end of a restore can start two rows in one cycle
+  record_t record_now;
+  record_t record_init;
+  record_t record_next;
 
-  always_comb begin
-    base             = any_started ? lowest_open : init_row;
-    init_distance    = init_row - base;
-    restore_distance = row_held - base;
-    marked           = any_started ? started_flags : 16'd0;
-    if ((|init_done) && init_distance[7:4] == 4'd0) begin
-      marked[init_distance[3:0]] = 1'b1;
-    end
-    if (restore_finish && restore_distance[7:4] == 4'd0) begin
-      marked[restore_distance[3:0]] = 1'b1;
-    end
-
-    advance = 5'd16;
-    for (int i = 15; i >= 0; i--) begin
-      if (!marked[i]) begin
-        advance = 5'(i);
-      end
-    end
-    remaining = marked >> advance;
-  end
+  assign record_now  = '{known: any_started, top: highest, flags: started_flags};
+  assign record_init = (|init_done) ? record_start(record_now, init_row) : record_now;
+  assign record_next = restore_finish ? record_start(record_init, row_held) : record_init;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       any_started <= 1'b0;
     end
-    else if ((|init_done) || restore_finish) begin
-      any_started <= 1'b1;
+    else begin
+      any_started <= record_next.known;
     end
   end
 
   always_ff @(posedge gclk) begin
     if ((|init_done) || restore_finish) begin
-      lowest_open   <= base + 8'(advance);
-      started_flags <= remaining;
+      highest       <= record_next.top;
+      started_flags <= record_next.flags;
     end
   end
 
@@ -137,20 +143,31 @@ module cabac_snapshot #(
   // Tags
   // ---------------------------------------------------------------------------
 
+  // A store keeps its snapshot until the row after it starts
   logic [1:0][7:0] tag_row;
   logic [1:0]      tag_full;
+  logic [1:0]      tag_ended;
 
-  // A save may go once the row above has started. A restore may go once the
-  // other store holds the snapshot of the row above.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      tag_ended[bank] = ((|init_done) && (tag_row[bank] == init_row - 8'd1))
+                      | (restore_finish && (tag_row[bank] == row_held - 8'd1));
+    end
+  end
+
+  // A save may go once a store is empty, or at once when the row below it has
+  // started. A restore may go once a store holds the snapshot of the row above.
   logic [ENGINES-1:0] save_ready;
   logic [ENGINES-1:0] restore_ready;
 
   always_comb begin
     for (int engine = 0; engine < ENGINES; engine++) begin
       logic [7:0] above;
+      logic [7:0] below;
       above                 = row[engine] - 8'd1;
-      save_ready[engine]    = row_started(above, any_started, lowest_open, started_flags);
-      restore_ready[engine] = tag_full[above[0]] & (tag_row[above[0]] == above);
+      below                 = row[engine] + 8'd1;
+      save_ready[engine]    = ~(&tag_full) | row_started(below, any_started, highest, started_flags);
+      restore_ready[engine] = (tag_full[0] & (tag_row[0] == above)) | (tag_full[1] & (tag_row[1] == above));
     end
   end
 
@@ -195,9 +212,13 @@ module cabac_snapshot #(
   logic       save_last;
 
   // A save whose next row has already started writes nothing. It is decided
-  // one cycle after the grant, off the arbitration path.
-  assign below_started = row_started(row_held + 8'd1, any_started, lowest_open, started_flags);
-  assign save_last     = returned & (fill_index == 7'd127);
+  // one cycle after the grant, off the arbitration path, and again when the
+  // copy ends, since that row can start by initialization meanwhile.
+  logic below_starting;
+
+  assign below_started  = row_started(row_held + 8'd1, any_started, highest, started_flags);
+  assign below_starting = (|init_done) && (init_row == row_held + 8'd1);
+  assign save_last      = returned & (fill_index == 7'd127);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -212,6 +233,7 @@ module cabac_snapshot #(
     else begin
       snap_done      <= '0;
       restore_finish <= 1'b0;
+      tag_full       <= tag_full & ~tag_ended;
       case (state)
         IDLE: begin
           issue_index <= 7'd0;
@@ -238,7 +260,7 @@ module cabac_snapshot #(
         end
         SAVE_DRAIN: begin
           if (save_last) begin
-            tag_full[store] <= 1'b1;
+            tag_full[store] <= ~(below_started | below_starting);
             snap_done       <= grant;
             state           <= FINISH;
           end
@@ -259,10 +281,17 @@ module cabac_snapshot #(
     end
   end
 
-  // A save writes store row mod 2, a restore reads the store of the row above
+  // A save takes store row mod 2 if it is empty and the other one if not. A
+  // restore reads the store that holds the row above.
+  logic save_store;
+  logic restore_store;
+
+  assign save_store    = tag_full[row_selected[0]] ? ~row_selected[0] : row_selected[0];
+  assign restore_store = ~(tag_full[0] & (tag_row[0] == row_selected - 8'd1));
+
   always_ff @(posedge gclk) begin
     if (state == IDLE) begin
-      store    <= ((save_request & pick) != '0) ? row_selected[0] : ~row_selected[0];
+      store    <= ((save_request & pick) != '0) ? save_store : restore_store;
       row_held <= row_selected;
     end
   end
