@@ -273,34 +273,47 @@ starts with exactly one initialization or one restore, which carries its
 number. A row has started once that packet has finished.
 
 There are two snapshot stores, shared by all engines. Each holds one full
-context set with the number of the row that saved it and a flag that it holds
-a snapshot not yet restored. Row ``s`` uses store ``s mod 2``.
+context set and the number of the row that saved it. A snapshot is kept from
+its save until the row after it starts, by restore or by initialization, and
+the store is then empty.
 
-* Save for row ``s``: waits until row ``s - 1`` has started. If row ``s + 1``
-  has started by then, the save ends without a write, since no row needs the
-  snapshot. Otherwise the engine's 256 contexts are copied into store
-  ``s mod 2``, which is tagged ``s`` and marked full, whatever it held.
-* Restore for row ``r``: waits until store ``(r - 1) mod 2`` holds the
-  snapshot of row ``r - 1``, then copies it into the engine's contexts and
-  marks the store empty. Row ``r`` has then started.
+* Save for row ``s``: if row ``s + 1`` has started, the save ends without a
+  write, since no row needs the snapshot. Otherwise it waits until a store is
+  empty, and the engine's 256 contexts are copied into it (store ``s mod 2``
+  when both are empty). If row ``s + 1`` starts before the copy ends, the
+  store is left empty.
+* Restore for row ``r``: waits until a store holds the snapshot of row
+  ``r - 1``, then copies it into the engine's contexts. Row ``r`` has then
+  started.
 * Initialization for row ``r``: row ``r`` has started when it has finished.
 * A restore that arrives before the link's first initialization since
   ``rst_core_n`` ends at once with error code 5, changes no context and starts
-  no row.
+  no row. A link that is to restore first sends an initialization, which
+  starts the row that it carries. That row must be one that no other packet
+  starts, such as one of the rows just below the first row that the syntax
+  engines decode after the reset.
 
-The wait of a save keeps a slow row from losing its snapshot to a row two
-numbers further on, also across a picture boundary, and it is always ended by
-the start of row ``s - 1``. A row that begins a slice or tile starts with an
-initialization, so the row before it may save as usual.
+The front records which rows have started since ``rst_core_n``. Let ``h`` be
+the row started last among those that lie 1 to 128 numbers above the ``h``
+before it (the first row to start after ``rst_core_n`` sets ``h``). Rows
+``h - 15`` to ``h`` are recorded one by one, rows ``h - 127`` to ``h - 16``
+count as started, and rows ``h + 1`` to ``h + 128`` have not started. Before
+the first start no row has started.
 
-The front records the starts of the 16 rows from the lowest row that has not
-started. After ``rst_core_n`` no row has started, and the first row to start
-after it counts as started every row up to 128 numbers below it (modulo 256). The syntax engines must not
-start a row 16 or more numbers above the lowest row that has not started,
-because such a start is not recorded and the save of the row after it would
-wait until ``rst_core_n``. With at most five engines and rows started in
-order this cannot occur. Every restore must also have a save of the row before it, or it
-waits until ``rst_core_n``.
+The syntax engines must keep to four rules, or a save or restore can wait
+until ``rst_core_n`` or take a wrong decision:
+
+1. No row starts while a row 16 or more numbers below it is still to start,
+   because that row would count as started.
+2. The save for row ``s`` ends before row ``s + 129`` starts.
+3. Every restore has a save of the row before it.
+4. At most two snapshots are kept at once. A save that finds both stores
+   holding kept snapshots waits until the row after one of them starts, and
+   that row must then start on another link.
+
+With at most five engines and rows started in order, rules 1, 2 and 4 hold.
+A row that begins a slice or tile starts with an initialization, and the
+snapshot of the row before it is then dropped.
 
 A waiting save or restore holds its link. Bit 51 of these packets is
 reserved and ignored.
@@ -338,12 +351,8 @@ Several links can ask for the shared front in one cycle. The outcomes are:
                                                   two writes to one address leave either value
    init-table write during another link's         the order is free: the initialization reads the
    initialization                                 old or the new word of each address
-   save for row ``s`` and restore for row         the save waits for the restore, which starts row
-   ``s - 1`` in one cycle                         ``s - 1``
-   other saves and restores of one store in one   the order is free, since neither waits for the
-   cycle                                          other
-   two saves to one store                         served one after the other in a free order; each
-                                                  follows the rule of section 3.4
+   saves and restores on several links            served one after the other in a free order; each
+                                                  follows the rules of section 3.4
    two restores of one snapshot                   the first served takes it; the other waits
    =============================================  ==================================================
 

@@ -354,12 +354,13 @@ drain sends only the marked groups.
 
 The init table holds one word per context with the init values and rates of
 the three init types. Each snapshot store holds one full context set with its
-tag (the number of the row that saved it), and the two serve rows of
-alternate parity. Rows are numbered continuously across slices and pictures.
-The save and restore rules are those of the interface specification, section
-3.4. The front keeps a record of the starts of 16 rows from the lowest row not
-yet started (an 8-bit row number and 16 flags), so that a save for row s can
-wait for the start of row s - 1.
+tag (the number of the row that saved it) and a flag that the snapshot is
+kept. A save takes whichever store is empty, and a store is emptied when the
+row after its snapshot starts. Rows are numbered continuously across slices
+and pictures. The save and restore rules are those of the interface
+specification, section 3.4. The front keeps a record of the starts of the 16
+rows up to the highest row started (an 8-bit row number and 16 flags), so
+that a save for row s can tell whether row s + 1 has started.
 
 6 Clocks and resets
 ===================
