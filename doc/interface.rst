@@ -267,31 +267,35 @@ initialization on a link, restores on that link are allowed.
    ========  ==========  ============================================
 
 Rows are numbered in decoding order, continuously across slices, tiles and
-pictures, modulo 256. The syntax engines give every CTU row the next number,
-so the first row of a picture follows the last row of the one before. A row
-starts with exactly one initialization or one restore, which carries its
-number. A row has started once that packet has finished.
+pictures, modulo 256. The syntax engines give every CTU row that starts with
+an initialization or a restore the next number, so the first row of a picture
+follows the last row of the one before. Rows of a picture without wavefront
+parallel processing that start with neither take no number. A row starts
+with one initialization or one restore, which carries its number, and has
+started once that packet has finished.
 
 There are two snapshot stores, shared by all engines. Each holds one full
 context set and the number of the row that saved it. A snapshot is kept from
 its save until the row after it starts, by restore or by initialization, and
 the store is then empty.
 
-* Save for row ``s``: if row ``s + 1`` has started, the save ends without a
-  write, since no row needs the snapshot. Otherwise it waits until a store is
-  empty, and the engine's 256 contexts are copied into it (store ``s mod 2``
-  when both are empty). If row ``s + 1`` starts before the copy ends, the
-  store is left empty.
+* Save for row ``s``: ends without a write as soon as row ``s + 1`` has
+  started, since no row needs the snapshot. Until then it waits for an empty
+  store, and the engine's 256 contexts are then copied into it (store
+  ``s mod 2`` when both are empty). If row ``s + 1`` starts before the copy
+  ends, the store is left empty.
 * Restore for row ``r``: waits until a store holds the snapshot of row
   ``r - 1``, then copies it into the engine's contexts. Row ``r`` has then
   started.
 * Initialization for row ``r``: row ``r`` has started when it has finished.
+  An initialization for a row that has already started changes no snapshot
+  and no record.
 * A restore that arrives before the link's first initialization since
   ``rst_core_n`` ends at once with error code 5, changes no context and starts
-  no row. A link that is to restore first sends an initialization, which
-  starts the row that it carries. That row must be one that no other packet
-  starts, such as one of the rows just below the first row that the syntax
-  engines decode after the reset.
+  no row. A link that is to restore first sends an initialization for a row
+  that has already started, or, while no row has started since the reset,
+  for one of the rows just below the first row to be decoded. The row of the
+  failed restore must still start.
 
 The front records which rows have started since ``rst_core_n``. Let ``h`` be
 the row started last among those that lie 1 to 128 numbers above the ``h``
@@ -301,22 +305,24 @@ count as started, and rows ``h + 1`` to ``h + 128`` have not started. Before
 the first start no row has started.
 
 The syntax engines must keep to four rules, or a save or restore can wait
-until ``rst_core_n`` or take a wrong decision:
+until ``rst_core_n`` or take a wrong snapshot:
 
 1. No row starts while a row 16 or more numbers below it is still to start,
    because that row would count as started.
 2. The save for row ``s`` ends before row ``s + 129`` starts.
 3. Every restore has a save of the row before it.
-4. At most two snapshots are kept at once. A save that finds both stores
-   holding kept snapshots waits until the row after one of them starts, and
-   that row must then start on another link.
+4. A save that finds both stores holding kept snapshots waits until the row
+   after one of them starts. That row must not be queued behind the waiting
+   save on its link.
 
-With at most five engines and rows started in order, rules 1, 2 and 4 hold.
-A row that begins a slice or tile starts with an initialization, and the
-snapshot of the row before it is then dropped.
+When rows are dealt to the engines in turn and each row starts after the row
+before it, as in a wavefront without slice or tile starts, rules 1, 2 and 4
+hold with at most five engines, and no save waits. A row that begins a slice
+or tile starts with an initialization and can start ahead of the rows before
+it. The syntax engines then keep to rules 1 and 4 themselves.
 
-A waiting save or restore holds its link. Bit 51 of these packets is
-reserved and ignored.
+A waiting save or restore holds its link but not the front, which serves the
+other links meanwhile. Bit 51 of these packets is reserved and ignored.
 
 3.5 Init-table write (opcode 5)
 -------------------------------
@@ -353,7 +359,8 @@ Several links can ask for the shared front in one cycle. The outcomes are:
    initialization                                 old or the new word of each address
    saves and restores on several links            served one after the other in a free order; each
                                                   follows the rules of section 3.4
-   two restores of one snapshot                   the first served takes it; the other waits
+   two restores for one row number                the first served takes the snapshot; the other
+                                                  waits for the next save of that number
    =============================================  ==================================================
 
 4 Context map
@@ -525,10 +532,13 @@ its path crosses two synchronizers. The ``se_*`` ports do not change at
 
 ``rst_core_n`` alone ends every transform block and configuration packet in
 progress without a state word, empties the bitstream buffers, frees both level
-buffers, clears the snapshot tags and the per-link initialization flags, and
-sets the slice settings to 0. The init table and the engines' context
-memories keep their content, so a transform block may follow the reset
-without an initialization and decodes with the contexts it left. The
+buffers, empties both snapshot stores, clears the row record of section 3.4 and
+the per-link initialization flags, and sets the slice settings to 0. The init
+table and the engines' context memories keep their content, so a transform
+block may follow the reset without an initialization and decodes with the
+contexts it left. A reset during an initialization or restore leaves each
+context word of that engine old or new, so its next block needs an
+initialization or restore first. The
 coefficient FIFOs are emptied by the handshake below; the inverse quantizer
 discards a partial block when it sees the next block's first word.
 
