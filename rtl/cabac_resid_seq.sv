@@ -1316,7 +1316,9 @@ module cabac_resid_seq
   // next lie in two words of one memory (T3): within one group, or after the
   // coded-group flag of the group before the first, whose outcome 0 leads to
   // position 15 of the first group (the model counts no idle there). Any
-  // other idle cycle, the last position included, is flagged.
+  // other idle cycle of a decoding or stretch cycle is flagged. The cycle
+  // after a last-position suffix is not checked. It never has a bin, since it
+  // loads the context of the last coefficient, and the model counts it.
   logic idle_listed;
   logic idle_now;
 

@@ -151,6 +151,11 @@ def count_cycles(bins):
         if item.kind == "B":
             runs[item.run] = runs.get(item.run, 0) + 1
     idle = sum(1 for index in range(1, len(bins)) if idle_before(bins[index - 1], bins[index]))
+
+    # The context of the last coefficient depends on the suffix, so it is
+    # read in a cycle of its own after the suffix run
+    if rs.LAST_SUFFIX_RUN in runs:
+        idle += 1
     bypass_cycles = sum((count + 1) // 2 for count in runs.values())
     return regular, len(bins) - regular, regular + bypass_cycles + idle, idle
 

@@ -11,6 +11,7 @@ PREFIX_ONES = 6
 MAX_PREFIX_EXTENSION = 11
 TRANSFORM_RANGE = 15
 LEVEL_LIMIT = 32767
+LAST_SUFFIX_RUN = ("last",)
 
 ERROR_NONE = 0
 ERROR_DESCRIPTOR = 1
@@ -408,9 +409,9 @@ class RegularWalk:
         suffix_x = last[0] - prefix_minimum(prefix_x)
         suffix_y = last[1] - prefix_minimum(prefix_y)
         if prefix_x > 3:
-            suffix_x = coder.bypass_bits("last_sig_coeff_x_suffix", -1, ("last",), (prefix_x >> 1) - 1, suffix_x)
+            suffix_x = coder.bypass_bits("last_sig_coeff_x_suffix", -1, LAST_SUFFIX_RUN, (prefix_x >> 1) - 1, suffix_x)
         if prefix_y > 3:
-            suffix_y = coder.bypass_bits("last_sig_coeff_y_suffix", -1, ("last",), (prefix_y >> 1) - 1, suffix_y)
+            suffix_y = coder.bypass_bits("last_sig_coeff_y_suffix", -1, LAST_SUFFIX_RUN, (prefix_y >> 1) - 1, suffix_y)
         self.last_x = prefix_minimum(prefix_x) + (suffix_x if prefix_x > 3 else 0)
         self.last_y = prefix_minimum(prefix_y) + (suffix_y if prefix_y > 3 else 0)
         self.last_group = None
