@@ -106,9 +106,11 @@ is.
 2.2 Bitstream link
 ------------------
 
-The engine buffers up to two words beside its 64-bit decoding window. It takes
-words whenever it has room, also while it is idle. Words are consumed from bit
-63 down to bit 0.
+The engine buffers up to two words beside its 64-bit decoding window.
+``se_bits_ready`` is 1 in every cycle in which fewer than two words are
+buffered, also while the engine is idle, except while the state word of a
+transform block waits to be taken and while a reset holds the port at 0
+(section 7). Words are consumed from bit 63 down to bit 0.
 
 The bitstream of a transform block starts with the word that holds its first
 unread bit. The descriptor gives the position of that bit within the word
@@ -200,7 +202,9 @@ height is 32 and whose width is below 64 has a coded height of 16. The
 last-position binarization and the context-coded-bin budget follow the coded
 region. The transform skip residual coding syntax has no zero-out, so
 ``sbt_mts`` is ignored for a block decoded by it, as ``bdpcm`` is ignored
-without ``transform_skip``.
+without ``transform_skip``. As in H.266, ``transform_skip`` is allowed only
+when both sides are at most 32, and the outcome of a transform-skip block
+with a side of 64 is free.
 
 The block is decoded by the residual coding syntax of ITU-T H.266, or by its
 transform skip residual coding syntax when ``transform_skip`` is 1 and
@@ -219,7 +223,8 @@ and the state word is presented at most 4 cycles after the last bin.
    59:54     ``slice_qp``                     SliceQpY clipped to 0 to 63
    53:52     ``init_type``                    0 to 2; 3 is an error (code 6)
    51        ``dep_quant``                    dependent quantization is used
-   50        ``sign_hiding``                  sign data hiding is used
+   50        ``sign_hiding``                  sign data hiding is used, ignored
+                                              while ``dep_quant`` is 1
    49        ``ts_residual_coding_disabled``  transform-skip blocks use the
                                               regular residual coding
    ========  ===============================  ===================================
@@ -392,7 +397,8 @@ transition process of H.266, with ``shift0 = (shift_idx >> 2) + 2`` and
    26        ``error``          the packet ended with an error
    29:27     ``error_code``     with ``error`` 1: table below
    30:27     ``flags``          with ``error`` 0: LFNST and MTS flags, table below
-   31        ``config``         1 for a configuration packet, 0 for a transform block
+   31        ``config``         0 for a transform block, 1 for every other packet,
+                                an unknown opcode included
    ========  =================  =================================================
 
 For a configuration packet and for a packet that ends with an error, bits
@@ -523,8 +529,14 @@ without an initialization and decodes with the contexts it left. The
 coefficient FIFOs are emptied by the handshake below; the inverse quantizer
 discards a partial block when it sees the next block's first word.
 
-``rst_recon_n`` alone empties the coefficient FIFOs and drops the block being
-drained on each engine; the drain then moves on to the next finished block.
+``rst_recon_n`` alone empties the coefficient FIFOs. The core side sees it at
+D\ :sub:`3`, the third rising edge of ``clk_core`` after R\ :sub:`3` of the
+falling ``rst_recon_n``, which in silicon can come one cycle of each clock
+later. On each engine the block whose drain has begun by D\ :sub:`3` is
+dropped. A block's drain begins once the block has finished and the block
+before it has passed its last word to the FIFO. Every block whose drain
+begins later, including one that finishes while the reset is held, drains in
+full once the FIFO's reset handshake has ended.
 
 Each FIFO between the domains has a reset handshake, and a pointer never
 jumps while the other side can read it:
@@ -591,9 +603,14 @@ listed below.
                                                     move by at most two steps in a ``clk_recon`` cycle. A
                                                     ``clk_recon`` cycle longer than two ``clk_core`` cycles
                                                     can hold three writes.
-   Slowest at full          1,850 ps                The drain of the level buffers, one word per
-   throughput                                       ``clk_recon`` cycle, keeps the workload at 850 Mbin/s or
-                                                    more per engine up to this period.
+   Slowest at full          1,850 ps for the        The drain of the level buffers, one word per
+   throughput               workload case set       ``clk_recon`` cycle, keeps the workload case set of the
+                                                    specification (section 14) at 850 Mbin/s or more per
+                                                    engine up to this period. The limit holds for that
+                                                    content only. A coded group takes four ``clk_recon``
+                                                    cycles to drain whatever its bins, so content with
+                                                    more coded groups per bin, such as large
+                                                    transform-skip blocks, has a shorter limit.
    =======================  ======================  ==========================================================
 
 The FIFO depth and the reset handshake set no tighter limit. A pointer
@@ -606,20 +623,23 @@ its own. The minimum reset width of 8 ``clk_recon`` cycles is taken at the
 period in use, and at the fast end it is still 8 ``clk_core`` cycles, more
 than the 3 edges that a domain takes to close its ports.
 
-The workload run gave the figures below at the listed ``clk_recon`` periods
-(``make bench-range``, runs ``test=workload,recon_period_ns=P``).
+The workload runs on the case sets of both blocks (``tests/cases/workload.txt``
+and ``tests/cases/quad/workload.txt``) gave the figures below at the listed
+``clk_recon`` periods (``make bench-range``, run record ``range-1``). They
+hold for the content of these sets.
 
-.. table:: Workload throughput against the ``clk_recon`` period
+.. table:: Workload throughput against the ``clk_recon`` period, Mbin/s
 
-   ====================  ================================
-   ``clk_recon`` (ps)    ``engine_mbin_per_s``
-   ====================  ================================
-   1,176.5               862.3
-   1,428.6               859.1
-   1,850                 850.8
-   1,900                 849.9
-   2,350                 839.7
-   ====================  ================================
+   ====================  =====================  =====================  =====================
+   ``clk_recon`` (ps)    ``cabac_top``,         ``cabac_quad``,        ``cabac_quad``,
+                         per engine             per engine             block
+   ====================  =====================  =====================  =====================
+   1,176.5               862.3                  866.6                  3,437.0
+   1,428.6               859.1                  862.3                  3,408.3
+   1,850                 850.8                  851.2                  3,343.1
+   1,900                 849.9                  850.0                  3,336.8
+   2,350                 839.7                  837.4                  3,265.1
+   ====================  =====================  =====================  =====================
 
 A ``clk_recon`` period below 1,428.6 ps shortens the budget of the ``iq_*``
 ports, whose external delays are given at 700 MHz, and needs a timing run of
