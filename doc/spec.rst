@@ -284,7 +284,9 @@ case files), and the RTL must not take longer.
    2     A bypass run takes one cycle per two bins, rounded up. A run is the
          two last-position suffixes together, one ``abs_remainder`` or
          ``dec_abs_level`` with its prefix and suffix, or all bypass-coded
-         signs of one 4x4 group.
+         signs of one 4x4 group. The last-position suffixes are followed by
+         one cycle without a bin, in which the context of the last
+         coefficient, which depends on the suffixes, is read.
    3     The context of regular bin t+1 is read at the edge that ends the
          cycle of bin t-1. Its candidates are the contexts of bin t+1 for
          bin t = 0 and for bin t = 1, leaving out an outcome that leads to a
@@ -294,11 +296,17 @@ case files), and the RTL must not take longer.
          nothing.
    ====  ======================================================================
 
-No other step adds an idle cycle. The first regular bin after a bypass run,
-a group transition or the descriptor has its context read in the cycles
-before it. In a run without bitstream or output stalls, the state word of a
-transform block is presented no later than the acceptance edge plus the
-model's cycle count plus 9 cycles (5 to the first bin and 4 after the last).
+No other step adds an idle cycle. The first regular bin after any other
+bypass run, a group transition or the descriptor has its context read in the
+cycles before it. While its bitstream words are offered at once, the state
+word of a transform block is presented no later than the acceptance edge
+plus the model's cycle count plus 9 cycles (5 to the first bin and 4 after
+the last). For a block that ends with error code 3 the count runs to the bin
+that ends the offending level. The bound also holds while ``iq_coef_ready``
+is 0, because a packet is accepted only with a free level buffer and
+decoding then waits for the bitstream alone. The testbench checks the bound
+on every block that ends without an error, in every run without random
+stalls.
 
 In transform skip, a coded-group flag of 0 that leaves every group so far
 uncoded, ahead of the last group, is followed directly by the sig at position
@@ -1002,14 +1010,25 @@ together take under 40 seconds. The runs are listed below.
    ======================  ====================================================
 
 The workload keeps every engine busy with back-to-back transform blocks (QP 22
-to 32, 8x8 to 32x32, transform and transform skip), each row starting with its
-initialization and holding a save. The syntax-engine side offers its next word
-at once and the coefficient side is always ready. At least 75% of the bins are
-context coded. The run prints ``FIGURE engine_mbin_per_s N``, where N is the
-bins of both kinds decoded per engine, divided by the core cycles from the
-first descriptor accepted to the last state word returned, times the clock
-frequency in MHz. Sign-off reads it as ``bench_engine_mbin_per_s`` and
-requires at least 850. The run also prints
+to 32, 8x8 to 32x32). Each link decodes one CTU row, which starts with its
+slice settings and initialization and takes blocks until the link has 4,500
+regular bins. The row's save follows its second block. Transform skip is
+chosen for a fifth of the blocks up to 16x16 and for no larger block, and a
+third of the blocks are chosen sparse, with few nonzero levels. The
+three-engine case set (``tests/cases/workload.txt``) has 24 to 30 blocks per
+row, 79 in all, of which 10 use transform skip and 34 are sparse. The
+four-engine set is balanced further (section 15.7) and has 17 to 33 blocks
+per row, 104 in all, of which 10 use transform skip and 44 are sparse. The
+syntax-engine side offers its next word at once and the coefficient side is
+always ready. At least 75% of the bins are context coded, 82.8% in the
+three-engine set and 82.0% in the four-engine set.
+
+The run prints ``FIGURE engine_mbin_per_s N``, where N is the mean of the
+engines' figures. An engine's figure is the bins of both kinds that it
+decodes, divided by the core cycles from its first transform-block
+descriptor accepted to its last state word taken, times the clock frequency
+in MHz. Sign-off reads it as ``bench_engine_mbin_per_s`` and requires at
+least 850. The run also prints
 ``FIGURE regular_bin_efficiency_pct``, the share of cycles with a regular
 bin, counted without the bypass cycles and the 9 cycles of latency allowed
 per block.
