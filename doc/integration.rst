@@ -126,8 +126,10 @@ edges at which the ports close and reopen at each reset are given in the
 interface specification, section 7. In brief, the ``se_*`` outputs close at
 the third ``clk_core`` edge after ``rst_core_n`` falls and reopen at the
 fourth edge after it rises, and ``iq_coef_valid`` closes at the third
-``clk_recon`` edge after ``rst_recon_n`` falls. After ``rst_core_n`` the
-first packet on each link must be an initialization. Both clocks must run
+``clk_recon`` edge after ``rst_recon_n`` falls. A transform block may follow
+``rst_core_n`` on a link without an initialization and decodes with the
+contexts that the link left. A restore that comes before the link's first
+initialization after the reset ends with error code 5. Both clocks must run
 while a reset is low, since the coefficient FIFOs clear through a handshake
 between the domains.
 
@@ -154,10 +156,9 @@ scan flops have an inverting output only, so a chain whose count of flops
 and inverters is odd delivers its pattern inverted at ``scan_out``. Chains
 2, 5, 8, 11 and 14 invert in both revisions, as the scan shift simulation of
 each routed netlist shows (``make scan-shift``, column ``inverting``). In
-functional mode ``scan_en`` must be 0. ``scan_out`` then follows the last
-flop of its chain, which is functional state that toggles with traffic, so
-the chip must not use it. Both modes' SDC give ``scan_out`` an output delay
-against its chain's clock.
+functional mode ``scan_en`` must be 0. Each chain ends in an AND gate with
+``scan_en``, so ``scan_out`` is 0 while ``scan_en`` is 0. Both modes' SDC
+give ``scan_out`` an output delay against its chain's clock.
 
 6 Power
 =======
