@@ -280,8 +280,8 @@ stage of the flow, which is named.
        clock.
      - medium
      - State the range of ``clk_recon`` periods, 1,176.5 ps up to but not
-       including 2,353 ps, and the 1,850 ps up to which the workload keeps
-       850 Mbin/s per engine (interface specification, section 9).
+       including 2,353 ps, and the 1,850 ps up to which the workload's case
+       set keeps 850 Mbin/s per engine (interface specification, section 9).
      - ``test=reset_core`` and ``test=reset_recon`` runs, whose second and
        third rotations run at 1,176.5 and 2,350 ps, ``make bench-range``
    * - R22 The last block of a slice can wait for a word after the slice data

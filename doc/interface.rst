@@ -594,9 +594,9 @@ difference, and no old word reaches ``iq_coef_data``.
    two bypass bins                                            1
    =========================================================  ===========
 
-A regular bin is decoded in every cycle except the listed idle cycles of the
-specification, in which the next context must come from a second word of one
-context memory.
+A regular bin is decoded in every cycle except the idle cycles listed in the
+specification: those in which the next context must come from a second word
+of one context memory, and the cycle after the last-position suffixes.
 
 9 Clock range
 =============
