@@ -71,7 +71,9 @@
       "+test=stalls +seed=2 +file=blocks.txt +rotate=1 +bits_gap_max=150",
       "+test=stalls +seed=3 +file=config.txt +rotate=2",
       "+test=blocks +file=workload.txt +rotations=3",
-      "+test=stalls +seed=4 +file=errors.txt +rotations=3 +slice_end_words=1"
+      "+test=stalls +seed=4 +file=errors.txt +rotations=3 +slice_end_words=1",
+      "+test=config +file=snapshot.txt +rotations=3",
+      "+test=stalls +seed=6 +file=snapshot.txt +rotate=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -872,6 +872,175 @@ def reset(table):
     return phases
 
 
+# -----------------------------------------------------------------------------
+# Snapshot stores and row record
+# -----------------------------------------------------------------------------
+
+def row_settings(links, generator):
+    for link in links:
+        link.slice(generator.randrange(22, 36), generator.randrange(3), dep_quant=generator.random() < 0.4,
+                   sign_hiding=generator.random() < 0.5)
+
+
+def first_start(links, generator, s, staggered, last_writes=()):
+    # Row s + 2 starts first after the core reset, so rows s and s + 1 lie
+    # below the first start and must still count as not started. Staggered,
+    # the other initializations wait for it. Otherwise all are offered in one
+    # cycle, and the round robin serves link 2 first in the rotation that
+    # puts it on engine 0.
+    def after_table(index):
+        return [entry for entry in last_writes if entry[0] != index]
+
+    def waits(index):
+        return after_table(index) + [(2, first)] if staggered else after_table(index)
+
+    row_settings(links, generator)
+    first = links[2].add(en.init_packet(s + 2), after_table(2))
+    links[2].block(0, 3, 3, "natural")
+
+    links[0].add(en.init_packet(s), waits(0))
+    links[0].block(0, 3, 3, "natural")
+    links[0].add(en.save_packet(s))
+    links[0].block(1, 3, 2, "natural")
+
+    links[1].add(en.init_packet(s - 1), waits(1))
+    links[1].add(en.restore_packet(s + 1))
+    links[1].block(0, 4, 4, "natural")
+    links[1].block(2, 3, 3, "natural")
+
+    if ENGINES > 3:
+        links[2].add(en.save_packet(s + 2))
+        links[2].block(1, 2, 3, "natural")
+        links[3].add(en.init_packet(s - 2), waits(3))
+        links[3].add(en.restore_packet(s + 3))
+        links[3].block(0, 4, 3, "natural")
+
+
+def kept_snapshot(links, generator, s):
+    # Rows s + 2 to s + 4 start before the slow row s + 1 restores, and row
+    # s + 4 saves while row s's snapshot is still kept
+    row_settings(links, generator)
+    for index, row in enumerate((s - 3, s - 2, s - 1)):
+        links[index].add(en.init_packet(row))
+
+    links[0].add(en.init_packet(s))
+    links[0].block(0, 3, 3, "natural")
+    save = links[0].add(en.save_packet(s))
+    links[0].block(2, 3, 2, "natural")
+    links[0].add(en.restore_packet(s + 5))
+    links[0].block(0, 4, 4, "natural")
+
+    for row in (s + 2, s + 3, s + 4):
+        links[2].add(en.init_packet(row))
+        links[2].block(0, 3, 3, "natural")
+    links[2].add(en.save_packet(s + 4), [(0, save)])
+    last = links[2].block(1, 3, 3, "natural")
+
+    # slow row
+    links[1].block(0, 5, 5, "dense")
+    links[1].add(en.restore_packet(s + 1), [(2, last)])
+    links[1].block(0, 4, 4, "natural")
+
+    if ENGINES > 3:
+        links[0].add(en.save_packet(s + 5))
+        links[0].block(1, 2, 2, "natural")
+        links[3].add(en.init_packet(s - 4))
+        links[3].block(0, 3, 3, "natural")
+        links[3].add(en.restore_packet(s + 6))
+        links[3].block(0, 4, 4, "natural")
+
+
+def late_save(links, generator, s):
+    # Row s saves after row s + 4 has written a snapshot that row s + 5
+    # still needs
+    row_settings(links, generator)
+    for index, row in enumerate((s - 3, s - 2, s - 1)):
+        links[index].add(en.init_packet(row))
+
+    for row in (s + 2, s + 3, s + 4):
+        links[2].add(en.init_packet(row))
+        links[2].block(0, 3, 3, "natural")
+    save = links[2].add(en.save_packet(s + 4))
+    links[2].block(2, 3, 3, "natural")
+
+    links[0].add(en.init_packet(s))
+    links[0].block(0, 3, 3, "natural")
+    links[0].add(en.save_packet(s), [(2, save)])
+    links[0].block(1, 3, 3, "natural")
+
+    links[1].add(en.restore_packet(s + 1))
+    links[1].block(0, 4, 4, "natural")
+    links[1].add(en.restore_packet(s + 5))
+    links[1].block(0, 4, 4, "natural")
+
+    if ENGINES > 3:
+        links[1].add(en.save_packet(s + 5))
+        links[1].block(2, 2, 3, "natural")
+        links[3].add(en.init_packet(s - 4))
+        links[3].block(0, 3, 3, "natural")
+        links[3].add(en.restore_packet(s + 6))
+        links[3].block(0, 4, 4, "natural")
+
+
+def old_snapshot(links, generator, s):
+    # Row s's snapshot is never restored, and its tag equals row s + 256
+    # once 255 rows have started. Row s + 257 asks to restore before row
+    # s + 256 saves, which waits for a long block on the link that started
+    # the rows in between.
+    links[0].slice(24, 0, sign_hiding=True)
+    links[0].add(en.init_packet(s))
+    links[0].block(0, 4, 4, "natural")
+    save = links[0].add(en.save_packet(s))
+    links[0].block(1, 3, 3, "natural")
+
+    # Rows s + 1 to s + 255, alternating between links 1 and 3 with four engines
+    starters = [1, 3] if ENGINES > 3 else [1]
+    links[1].slice(31, 1, dep_quant=True, wait_for=[(0, save)])
+    if ENGINES > 3:
+        links[3].slice(27, 2, wait_for=[(0, save)])
+    previous = None
+    for offset in range(1, 256):
+        index = starters[offset % len(starters)]
+        waits = [previous] if previous is not None and previous[0] != index else []
+        previous = (index, links[index].add(en.init_packet(s + offset), waits))
+    slow = links[1].block(0, 5, 5, "dense")
+
+    links[2].slice(29, 2, dep_quant=True, wait_for=[previous])
+    started = links[2].add(en.init_packet(s + 256))
+    links[2].block(0, 4, 4, "natural")
+    links[2].add(en.save_packet(s + 256), [(1, slow)])
+    links[2].block(2, 3, 3, "natural")
+
+    links[0].add(en.restore_packet(s + 257), [(2, started)])
+    links[0].block(0, 4, 4, "natural")
+    links[0].block(0, 3, 4, "natural")
+
+    if ENGINES > 3:
+        links[0].add(en.save_packet(s + 257))
+        links[0].block(2, 3, 2, "natural")
+        links[3].add(en.restore_packet(s + 258))
+        links[3].block(0, 4, 4, "natural")
+
+
+def snapshot(table):
+    generator = random.Random(707)
+
+    # First start after the reset, staggered behind the table writes, then in one cycle
+    links = [Link(generator) for _ in range(ENGINES)]
+    first_start(links, generator, 255, True, table_writes(links, table))
+    phases = [[link.packets for link in links]]
+    links = [Link(generator) for _ in range(ENGINES)]
+    first_start(links, generator, 0, False)
+    phases.append([link.packets for link in links])
+
+    # Kept snapshot, late save and a snapshot 256 rows old
+    for build, s in ((kept_snapshot, 253), (late_save, 126), (old_snapshot, 255)):
+        links = [Link(generator) for _ in range(ENGINES)]
+        build(links, generator, s)
+        phases.append([link.packets for link in links])
+    return phases
+
+
 SCENARIOS = [
     ("workload.txt", "back-to-back blocks on every link after initialization", workload),
     ("mixed.txt", "short mix of valid traffic", mixed),
@@ -879,6 +1048,7 @@ SCENARIOS = [
     ("config.txt", "wavefront save and restore over a picture boundary, slice start, reset", config),
     ("errors.txt", "every error code followed by a normal block", errors),
     ("reset.txt", "independent phases for reset tests", reset),
+    ("snapshot.txt", "snapshot stores and row record: first start, kept and late snapshots, 256 rows", snapshot),
 ]
 
 
