@@ -235,7 +235,8 @@ stage of the flow, which is named.
      - Rows are numbered continuously across slices, tiles and pictures, and
        every initialization carries its row number. A save for row s waits
        until row s - 1 has started, and ends without a write if row s + 1
-       has already started. This replaces the rule of R14.
+       has already started. This replaces the rule of R14, and is replaced
+       by the rules of R37.
      - ``test=config`` (rows 244 to 246 across a slice start, rows 270 to 274
        across a picture boundary with a slow row, numbers wrapping past 255),
        ``test=stalls,seed=3,file=config.txt,rotate=2``,
@@ -465,3 +466,46 @@ stage of the flow, which is named.
      - high
      - Those nets are named without the brackets.
      - ``signoff-7``
+   * - R37 Snapshots lost or taken stale under orders that the interface
+       allows (found at the ports after release 1.0)
+     - After a core reset the first row to start made every row below it
+       count as started, so a save of a lower row wrote nothing and the
+       restore after it waited for ever. A save of row s + 4 overwrote store
+       s mod 2 while row s + 1 had still to restore from it, and a late save
+       of row s overwrote the newer snapshot of row s + 4. A snapshot that
+       no row restored stayed full, and its 8-bit tag matched a restore 256
+       rows later.
+     - high
+     - A save takes whichever store is empty, a store is emptied when the
+       row after its snapshot starts, and the row record counts from the
+       highest row started (interface specification, section 3.4). This
+       replaces the rule of R18.
+     - ``test=config,file=snapshot.txt,rotations=3`` and
+       ``test=stalls,seed=6,file=snapshot.txt`` (each case after its own
+       core reset, numbers wrapping past 255), ``model/tests/test_snapshot.py``
+   * - R38 Two stores cannot hold the snapshots of rows that run ahead of a
+       slow row (review of R37)
+     - Three links with rows dealt in turn, and every row but 4, 6 and 9
+       starting a slice: the link of rows 2, 5 and 8 saves rows 5 and 8 while
+       the save of row 3 is still to come on the link that also holds rows 6
+       and 9. The save of row 3 finds both
+       stores kept, and the rows that would empty them wait behind it.
+     - medium
+     - No fix in the block: two stores are the requirement. The interface
+       specification states the syntax engines' rule (section 3.4, rule 4)
+       and that rows dealt in turn and started in order never make a save
+       wait.
+     - Reasoning in section 3.4, ``model/tests/test_snapshot.py`` (a save
+       waits while both stores are kept)
+   * - R39 The rules of R37 left three outcomes unstated (review of R37)
+     - A save whose next row starts while it waits ended without a write in
+       the RTL but not in the text. An initialization that lets a link
+       restore, sent for a row far below the rows in use, moved the record
+       back. Two restores of one row number, and a reset during a restore,
+       had no stated outcome.
+     - low
+     - The text follows the RTL for a waiting save, the initialization names
+       a row that has already started, and sections 3.6 and 7 give the
+       other outcomes.
+     - Section 3.4, 3.6 and 7 text; ``test=config,file=snapshot.txt``
+
