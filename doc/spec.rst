@@ -146,14 +146,14 @@ synthesis.
                        16-bit levels. The working levels with their flags (320 flip-flops) and
                        the output rows, which let the next stretch start while the rows are
                        written (304), are most of the flip-flops.
-   Level buffer        The 16 edge stores of section 3.4 take 944 flip-flops. A row store holds
-                       62 bits (columns 0 and 1, their signs, the corner, the writer's position
-                       and a valid flag) and a column store 56. The current and the next group
-                       each read them through an 8-way AND-OR select of 110 bits, with a bypass
-                       of the group just left, and each store has three write sources (the group
-                       left, and the mapped rows and columns of transform skip). The two
-                       coded-group maps take 128 flip-flops, and the drain finds the next coded
-                       group with a 64-bit priority encoder.
+   Level buffer        The 16 edge stores of section 3.4 take 1,136 flip-flops. A row store holds
+                       74 bits (columns 0 and 1, the upper bits of the transform-skip magnitudes,
+                       their signs, the corner, the writer's position and a valid flag) and a
+                       column store 68. The current and the next group each read them through an
+                       8-way AND-OR select of 134 bits, with a bypass of the group just left, and
+                       each store has three write sources (the group left, and the mapped rows and
+                       columns of transform skip). The two coded-group maps take 128 flip-flops,
+                       and the drain finds the next coded group with a 64-bit priority encoder.
    Coefficient output  The eight FIFO entries of 74 bits (64 data, 10 info) and the output register
                        take 666 flip-flops, and each entry has its own clock gate. The unit is 13%
                        over its estimate.
@@ -261,8 +261,9 @@ reads as zero and no clearing is needed. In the cycle in which a group is
 written, its edges reach the current and the next group by a bypass.
 
 In transform skip the stores hold column 3 and row 3 of the left and upper
-groups, as 12-bit magnitudes with their signs. They hold nonzero flags when the
-group is left and the mapped levels once its rows are written.
+groups, as 15-bit magnitudes with their signs. They hold nonzero flags when the
+group is left and the mapped levels once its rows are written. Fifteen bits
+hold 32,767, the largest level that a block can keep without error 3.
 
 The edges are therefore ready at every group change, also after a run of
 uncoded groups, so no group transition costs an idle cycle, and the level RAM

@@ -144,14 +144,16 @@ module cabac_ctx_select
     cur_sign_ts  = edges_cur_sign;
     for (int i = 0; i < 4; i++) begin
       if (keep_left_cur || !sbf_inc_cur[1]) begin
-        edges_cur_ts.right[0][i] = {5'd0, keep_left_cur & keep_col_nz[i]};
-        edges_cur_ts.right[1][i] = 6'd0;
-        cur_sign_ts[i]           = keep_left_cur & keep_col_neg[i];
+        edges_cur_ts.right[0][i]   = {5'd0, keep_left_cur & keep_col_nz[i]};
+        edges_cur_ts.right[1][i]   = 6'd0;
+        edges_cur_ts.right_high[i] = 3'd0;
+        cur_sign_ts[i]             = keep_left_cur & keep_col_neg[i];
       end
       if (keep_above_cur || !sbf_inc_cur[0]) begin
-        edges_cur_ts.below[0][i] = {5'd0, keep_above_cur & keep_row_nz[i]};
-        edges_cur_ts.below[1][i] = 6'd0;
-        cur_sign_ts[4 + i]       = keep_above_cur & keep_row_neg[i];
+        edges_cur_ts.below[0][i]   = {5'd0, keep_above_cur & keep_row_nz[i]};
+        edges_cur_ts.below[1][i]   = 6'd0;
+        edges_cur_ts.below_high[i] = 3'd0;
+        cur_sign_ts[4 + i]         = keep_above_cur & keep_row_neg[i];
       end
     end
   end
@@ -309,20 +311,24 @@ module cabac_ctx_select
     if (block.ts) begin
       for (int i = 0; i < 4; i++) begin
         if (keep_left_next || !sbf_inc_next[1]) begin
-          edges_next_view.right[0][i] = {5'd0, keep_left_next & keep_col_nz[i]};
-          edges_next_view.right[1][i] = 6'd0;
+          edges_next_view.right[0][i]   = {5'd0, keep_left_next & keep_col_nz[i]};
+          edges_next_view.right[1][i]   = 6'd0;
+          edges_next_view.right_high[i] = 3'd0;
         end
         if (keep_above_next || !sbf_inc_next[0]) begin
-          edges_next_view.below[0][i] = {5'd0, keep_above_next & keep_row_nz[i]};
-          edges_next_view.below[1][i] = 6'd0;
+          edges_next_view.below[0][i]   = {5'd0, keep_above_next & keep_row_nz[i]};
+          edges_next_view.below[1][i]   = 6'd0;
+          edges_next_view.below_high[i] = 3'd0;
         end
         if (next_right_is_cur) begin
-          edges_next_view.right[0][i] = {2'd0, file_level[scan_pos(2'd3, 2'(i))]};
-          edges_next_view.right[1][i] = 6'd0;
+          edges_next_view.right[0][i]   = {2'd0, file_level[scan_pos(2'd3, 2'(i))]};
+          edges_next_view.right[1][i]   = 6'd0;
+          edges_next_view.right_high[i] = 3'd0;
         end
         if (next_below_is_cur) begin
-          edges_next_view.below[0][i] = {2'd0, file_level[scan_pos(2'(i), 2'd3)]};
-          edges_next_view.below[1][i] = 6'd0;
+          edges_next_view.below[0][i]   = {2'd0, file_level[scan_pos(2'(i), 2'd3)]};
+          edges_next_view.below[1][i]   = 6'd0;
+          edges_next_view.below_high[i] = 3'd0;
         end
       end
     end
@@ -454,8 +460,8 @@ module cabac_ctx_select
   function automatic logic [15:0] edge_view(input edges_t edges, input logic [7:0] edge_sign);
     logic [15:0] view;
     for (int i = 0; i < 4; i++) begin
-      view[i]     = (edges.right[0][i] != 6'd0) | (edges.right[1][i] != 6'd0);
-      view[4 + i] = (edges.below[0][i] != 6'd0) | (edges.below[1][i] != 6'd0);
+      view[i]     = (edges.right[0][i] != 6'd0) | (edges.right[1][i] != 6'd0) | (edges.right_high[i] != 3'd0);
+      view[4 + i] = (edges.below[0][i] != 6'd0) | (edges.below[1][i] != 6'd0) | (edges.below_high[i] != 3'd0);
     end
     view[15:8] = edge_sign;
     return view;

@@ -351,6 +351,9 @@ module cabac_level_asm
   // Item results
   // ---------------------------------------------------------------------------
 
+  // The longest remainder, 17 prefix ones and 15 suffix bits at Rice
+  // parameter 3, is 65,567, so a level can reach 131,139 and its magnitude
+  // under dependent quantization 262,278 before the range check.
   logic [16:0] rem_value;
   logic [17:0] abs_rem;
   logic [17:0] abs_dec;
@@ -358,7 +361,7 @@ module cabac_level_asm
   logic [17:0] item_level;
   logic        item_done;
   logic        take_two;
-  logic [17:0] out_magnitude;
+  logic [18:0] out_magnitude;
   logic        overflow;
   logic        item_qs_high;
   logic [1:0]  qs_view;
@@ -419,9 +422,10 @@ module cabac_level_asm
       item_level = {1'b0, rem_value};
     end
     item_qs_high  = (work_phase == PH_DEC) ? qs_view[1] : qs_high_view[work_item];
-    out_magnitude = (block.dep_quant && !block.ts && item_level != 18'd0) ? ({item_level[16:0], 1'b0} - {17'd0, item_qs_high}) : item_level;
+    out_magnitude = (block.dep_quant && !block.ts && item_level != 18'd0) ? ({item_level, 1'b0} - {18'd0, item_qs_high})
+                                                                           : {1'b0, item_level};
     overflow      = item_done & ~(block.ts & ts_sign) & (work_phase == PH_REM || work_phase == PH_DEC)
-                  & (out_magnitude > 18'd32767);
+                  & (out_magnitude > 19'd32767);
   end
 
   // Next item after this one
@@ -602,8 +606,8 @@ module cabac_level_asm
   logic [3:0][3:0]       out_qs_high;
   logic [3:0][3:0]       out_negative;
   logic [3:0][3:0]       out_map;
-  logic [3:0][11:0]      map_left;
-  logic [3:0][11:0]      map_above;
+  logic [3:0][14:0]      map_left;
+  logic [3:0][14:0]      map_above;
   logic [2:0]            out_x;
   logic [2:0]            out_y;
   logic                  second_valid;
@@ -633,8 +637,8 @@ module cabac_level_asm
       out_x           <= close_group ? close_x : cur.xs;
       out_y           <= close_group ? close_y : cur.ys;
       for (int i = 0; i < 4; i++) begin
-        map_left[i]  <= {edges.right[1][i], edges.right[0][i]};
-        map_above[i] <= {edges.below[1][i], edges.below[0][i]};
+        map_left[i]  <= {edges.right_high[i], edges.right[1][i], edges.right[0][i]};
+        map_above[i] <= {edges.below_high[i], edges.below[1][i], edges.below[0][i]};
       end
     end
   end
@@ -688,14 +692,14 @@ module cabac_level_asm
     if (load_pending) begin
       value  = {group_level[0][1], group_level[0][0]};
       enable = {group_map[0][1], group_map[0][0]};
-      above  = {{4'd0, map_above[1]}, {4'd0, map_above[0]}};
-      left   = {4'd0, map_left[0]};
+      above  = {{1'b0, map_above[1]}, {1'b0, map_above[0]}};
+      left   = {1'b0, map_left[0]};
     end
     else begin
       value  = {out_abs[0][1], out_abs[0][0]};
       enable = {out_map[0][1], out_map[0][0]};
       above  = {out_abs[3][1], out_abs[3][0]};
-      left   = {4'd0, map_left[row]};
+      left   = {1'b0, map_left[row]};
     end
     first_mapped[0] = map_level(value[0], left, above[0], enable[0]);
     first_mapped[1] = map_level(value[1], first_mapped[0], above[1], enable[1]);
@@ -705,8 +709,8 @@ module cabac_level_asm
   always_comb begin
     logic [15:0] above2;
     logic [15:0] above3;
-    above2           = (second_row == 2'd0) ? {4'd0, map_above[2]} : out_abs[2][2];
-    above3           = (second_row == 2'd0) ? {4'd0, map_above[3]} : out_abs[2][3];
+    above2           = (second_row == 2'd0) ? {1'b0, map_above[2]} : out_abs[2][2];
+    above3           = (second_row == 2'd0) ? {1'b0, map_above[3]} : out_abs[2][3];
     second_mapped[0] = map_level(out_abs[3][2], out_abs[3][1], above2, out_map[3][2]);
     second_mapped[1] = map_level(out_abs[3][3], second_mapped[0], above3, out_map[3][3]);
     row_mapped       = {second_mapped[1], second_mapped[0], out_abs[3][1], out_abs[3][0]};

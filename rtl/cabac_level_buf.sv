@@ -250,7 +250,7 @@ module cabac_level_buf
   // In the regular scan a row store holds columns 0 and 1 of its group and
   // the corner, which is level (0, 0) of the group below it, taken from the
   // column store as the group is written. A column store holds rows 0 and 1.
-  // In transform skip the stores hold column 3 and row 3 as 12-bit
+  // In transform skip the stores hold column 3 and row 3 as 15-bit
   // magnitudes with their signs, first as nonzero flags when the group is
   // left, then mapped as its rows are written.
   //
@@ -258,11 +258,13 @@ module cabac_level_buf
   // levels of level assembly, which hold its final levels in that cycle. In
   // that cycle its edges reach the current and the next group by a bypass.
   logic [7:0][1:0][3:0][5:0] row_store;
+  logic [7:0][3:0][2:0]      row_high;
   logic [7:0][3:0]           row_sign;
   logic [7:0][5:0]           row_corner;
   logic [7:0][2:0]           row_tag;
   logic [7:0]                row_valid;
   logic [7:0][1:0][3:0][5:0] col_store;
+  logic [7:0][3:0][2:0]      col_high;
   logic [7:0][3:0]           col_sign;
   logic [7:0][2:0]           col_tag;
   logic [7:0]                col_valid;
@@ -339,18 +341,20 @@ module cabac_level_buf
   logic [2:0]       written_x;
   logic [2:0]       written_y;
   logic [1:0]       written_row;
-  logic [3:0][11:0] written_wide;
+  logic [3:0][14:0] written_wide;
   logic [3:0]       written_negative;
   logic             written_row_hit;
   logic             written_col_hit;
 
+  // Mapped levels fit in 15 bits, since a level above 32,767 ends the block
+  // with error 3
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [15:0] value;
       logic [15:0] magnitude;
       value               = row_data[16*i +: 16];
       magnitude           = value[15] ? -value : value;
-      written_wide[i]     = (magnitude > 16'd4095) ? 12'd4095 : magnitude[11:0];
+      written_wide[i]     = magnitude[14:0];
       written_negative[i] = value[15];
     end
   end
@@ -375,21 +379,25 @@ module cabac_level_buf
     if (written_row_hit) begin
       row_store[written_y][0][written_row] <= written_wide[3][5:0];
       row_store[written_y][1][written_row] <= written_wide[3][11:6];
+      row_high[written_y][written_row]     <= written_wide[3][14:12];
       row_sign[written_y][written_row]     <= written_negative[3];
     end
     if (written_col_hit) begin
       for (int i = 0; i < 4; i++) begin
         col_store[written_x][0][i] <= written_wide[i][5:0];
         col_store[written_x][1][i] <= written_wide[i][11:6];
+        col_high[written_x][i]     <= written_wide[i][14:12];
       end
       col_sign[written_x] <= written_negative;
     end
     if (held_write) begin
       row_store[held_y]  <= held_cols;
+      row_high[held_y]   <= '0;
       row_sign[held_y]   <= held_col_sign;
       row_corner[held_y] <= held_corner;
       row_tag[held_y]    <= held_x;
       col_store[held_x]  <= held_rows;
+      col_high[held_x]   <= '0;
       col_sign[held_x]   <= held_row_sign;
       col_tag[held_x]    <= held_y;
     end
@@ -467,9 +475,11 @@ module cabac_level_buf
   function automatic logic [$bits(edges_t)+7:0] read_edges(input logic [7:0] rows, input logic [7:0] cols,
                                                         input logic [1:0] bypass,
                                                         input logic [7:0][1:0][3:0][5:0] rstore,
+                                                        input logic [7:0][3:0][2:0] rhigh,
                                                         input logic [7:0][3:0] rsign,
                                                         input logic [7:0][5:0] rcorner,
                                                         input logic [7:0][1:0][3:0][5:0] cstore,
+                                                        input logic [7:0][3:0][2:0] chigh,
                                                         input logic [7:0][3:0] csign,
                                                         input logic [1:0][3:0][5:0] hcols,
                                                         input logic [1:0][3:0][5:0] hrows,
@@ -481,31 +491,35 @@ module cabac_level_buf
     e    = '0;
     sign = 8'd0;
     for (int k = 0; k < 8; k++) begin
-      e.right   = e.right | (rstore[k] & {48{rows[k]}});
-      e.below   = e.below | (cstore[k] & {48{cols[k]}});
-      e.corner  = e.corner | (rcorner[k] & {6{rows[k]}});
-      sign[3:0] = sign[3:0] | (rsign[k] & {4{rows[k]}});
-      sign[7:4] = sign[7:4] | (csign[k] & {4{cols[k]}});
+      e.right      = e.right | (rstore[k] & {48{rows[k]}});
+      e.right_high = e.right_high | (rhigh[k] & {12{rows[k]}});
+      e.below      = e.below | (cstore[k] & {48{cols[k]}});
+      e.below_high = e.below_high | (chigh[k] & {12{cols[k]}});
+      e.corner     = e.corner | (rcorner[k] & {6{rows[k]}});
+      sign[3:0]    = sign[3:0] | (rsign[k] & {4{rows[k]}});
+      sign[7:4]    = sign[7:4] | (csign[k] & {4{cols[k]}});
     end
     if (bypass[1]) begin
-      e.right   = hcols;
-      e.corner  = hcorner;
-      sign[3:0] = hcol_sign;
+      e.right      = hcols;
+      e.right_high = '0;
+      e.corner     = hcorner;
+      sign[3:0]    = hcol_sign;
     end
     if (bypass[0]) begin
-      e.below   = hrows;
-      sign[7:4] = hrow_sign;
+      e.below      = hrows;
+      e.below_high = '0;
+      sign[7:4]    = hrow_sign;
     end
     return {sign, e};
   endfunction
 
   assign {edges_cur_sign, edges_cur}   = read_edges(row_pick_cur, col_pick_cur, bypass_cur,
-                                                    row_store, row_sign, row_corner, col_store, col_sign,
-                                                    held_cols, held_rows, held_col_sign, held_row_sign,
+                                                    row_store, row_high, row_sign, row_corner, col_store, col_high,
+                                                    col_sign, held_cols, held_rows, held_col_sign, held_row_sign,
                                                     held_corner);
   assign {edges_next_sign, edges_next} = read_edges(row_pick_next, col_pick_next, bypass_next,
-                                                    row_store, row_sign, row_corner, col_store, col_sign,
-                                                    held_cols, held_rows, held_col_sign, held_row_sign,
+                                                    row_store, row_high, row_sign, row_corner, col_store, col_high,
+                                                    col_sign, held_cols, held_rows, held_col_sign, held_row_sign,
                                                     held_corner);
 
   // Every edge is in its store or in the bypass by the cycle after its group

@@ -97,12 +97,16 @@ package cabac_pkg;
 
   // Neighbor levels outside the current 4x4 group, clipped to 6 bits. For the
   // regular scan: right group columns 0 and 1, lower group rows 0 and 1, and
-  // the corner of the lower-right group. Transform skip uses right[0] as the
-  // left group's column 3 and below[0] as the upper group's row 3.
+  // the corner of the lower-right group. Transform skip keeps the left group's
+  // column 3 and the upper group's row 3 as 15-bit magnitudes, with bits 5:0
+  // in right[0] and below[0], bits 11:6 in right[1] and below[1], and bits
+  // 14:12 in right_high and below_high.
   typedef struct packed {
     logic [1:0][3:0][5:0] right;
     logic [1:0][3:0][5:0] below;
     logic [5:0]           corner;
+    logic [3:0][2:0]      right_high;
+    logic [3:0][2:0]      below_high;
   } edges_t;
 
   // ---------------------------------------------------------------------------
