@@ -5,8 +5,8 @@
 import copy
 import unittest
 
-from helpers import (arith, cx, rs, decode_stream, dequantized_levels, encode_stream, random_levels,
-                     random_params, seeded)
+from helpers import (arith, cx, rs, decode_stream, dequantized_levels, encode_stream, fresh_contexts,
+                     random_levels, random_params, seeded)
 
 
 class RoundTripTest(unittest.TestCase):
@@ -93,6 +93,34 @@ class RoundTripTest(unittest.TestCase):
         bits, _, _ = encode_stream([params], [levels])
         result = decode_stream(bits, [params])[0][0]
         self.assertEqual(result.error, rs.ERROR_OVERFLOW)
+
+    def test_transform_skip_predictor_above_4095(self):
+        levels = [[0] * 8 for _ in range(8)]
+        levels[3][3] = 4096
+        levels[3][4] = 4096
+        levels[0][3] = 6000
+        levels[0][4] = -4999
+        params = rs.BlockParams(0, 3, 3, transform_skip=True)
+        self.check([params], [copy.deepcopy(levels)])
+        coder = rs.BinCoder(arith.ArithEncoder(), fresh_contexts(), True)
+        walk = rs.SkipWalk(coder, params, levels)
+        self.assertEqual(walk.mapped_target(4, 3), 1)
+        self.assertEqual(walk.mapped_target(4, 0), 5000)
+
+    def test_level_overflow_above_17_bits(self):
+        levels = [[0] * 8 for _ in range(8)]
+        levels[0][1] = 25
+        levels[1][0] = 25
+        levels[1][1] = 1
+        levels[0][0] = 131138
+        for dep_quant in (False, True):
+            params = rs.BlockParams(0, 3, 3, dep_quant=dep_quant)
+            bits, _, _ = encode_stream([params], [levels])
+            result = decode_stream(bits, [params])[0][0]
+            remainders = [item.value for item in result.bins if item.element == "abs_remainder"]
+            with self.subTest(dep_quant=dep_quant):
+                self.assertEqual(remainders[-32:], [1] * 32)
+                self.assertEqual(result.error, rs.ERROR_OVERFLOW)
 
     def test_corrupted_bit_is_detected(self):
         generator = seeded(15)
