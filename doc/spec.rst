@@ -157,7 +157,7 @@ synthesis.
    Coefficient output  The eight FIFO entries of 74 bits (64 data, 10 info) and the output register
                        take 666 flip-flops, and each entry has its own clock gate. The unit is 13%
                        over its estimate.
-   Snapshot            The record of row starts (16 flags and the lowest row not started), the two
+   Snapshot            The record of row starts (16 flags and the highest row started), the two
                        8-bit row tags and the arbitration of the engines' save and restore
                        requests make the unit 20% larger than its estimate.
    Pipeline registers  Each engine has its own registered write port into its context RAMs (64
@@ -1003,7 +1003,11 @@ together take under 40 seconds. The runs are listed below.
                            waits for bitstream in the stall run with long
                            gaps
    ``test=config``         init, save and restore in both arrival orders, a
-                           picture's last row, a slice start
+                           picture's last row, a slice start; with
+                           ``snapshot.txt``, each after a core reset: a first
+                           start above rows still to start, a kept snapshot
+                           beside a later and a late save, and a snapshot
+                           256 rows old
    ``test=errors``         each error case of the interface specification
    ``test=reset_core``     ``rst_core_n`` alone in mid-traffic at its minimum
                            width, a restore after it, an access in the first
