@@ -65,13 +65,13 @@
       "+test=late_bits +rotations=3 +recon_period_ns=1.1765",
       "+test=blocks +rotations=3",
       "+test=config +rotations=3",
-      "+test=errors +rotations=3 +slice_end_words=1",
+      "+test=errors +file=errors.txt,levels.txt +rotations=3 +slice_end_words=1",
       "+test=reset_core +rotations=3 +recon_periods=1.4286,1.1765,2.35",
       "+test=reset_recon +rotations=3 +recon_periods=1.4286,2.35,1.1765",
       "+test=stalls +seed=2 +file=blocks.txt +rotate=1 +bits_gap_max=150",
       "+test=stalls +seed=3 +file=config.txt +rotate=2",
       "+test=blocks +file=workload.txt +rotations=3",
-      "+test=stalls +seed=4 +file=errors.txt +rotations=3 +slice_end_words=1"
+      "+test=stalls +seed=4 +file=errors.txt,levels.txt +rotations=3 +slice_end_words=1"
     ]
   },
   "spec": "doc/spec.rst",

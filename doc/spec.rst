@@ -994,7 +994,10 @@ together take under 40 seconds. The runs are listed below.
                            gaps
    ``test=config``         init, save and restore in both arrival orders, a
                            picture's last row, a slice start
-   ``test=errors``         each error case of the interface specification
+   ``test=errors``         each error case of the interface specification,
+                           and (from ``levels.txt``) transform-skip
+                           predictors above 4,095 and levels from 32,767 to
+                           262,278 with and without dependent quantization
    ``test=reset_core``     ``rst_core_n`` alone in mid-traffic at its minimum
                            width, a restore after it, an access in the first
                            cycle after it

@@ -5,6 +5,7 @@
 
 import argparse
 import copy
+import itertools
 import math
 import os
 import random
@@ -872,6 +873,302 @@ def reset(table):
     return phases
 
 
+# -----------------------------------------------------------------------------
+# Levels near the limits
+# -----------------------------------------------------------------------------
+
+# Transform-skip neighbour values on both sides of 4,095, up to the largest
+# level. A probe that takes its predictor from one of them is coded as 1 (the
+# predictor itself), as a value from 2 to the predictor (lowered by one) or
+# as a value above it (kept).
+SKIP_PREDICTORS = (4095, 4096, 4097, 5000, 6000, 8191, 8192, 16383, 16384, 24576, 32766, 32767)
+SKIP_BRANCHES = ("one", "lower", "above", "lower")
+
+
+class LevelTrace(rs.RegularWalk):
+    def check_level(self, level, qstate):
+        self.checked.append((level, qstate))
+        super().check_level(level, qstate)
+
+
+class RemainderTrace(rs.BinCoder):
+    def abs_level(self, element, group, run, rice, value):
+        coded = super().abs_level(element, group, run, rice, value)
+        self.remainders.append((element, rice, coded))
+        return coded
+
+
+def level_trace(params, levels):
+    # Levels with their quantizer states, and the remainders with their Rice
+    # parameters, in the order the encoder codes them
+    coder = RemainderTrace(arith.ArithEncoder(), copy.deepcopy(DUMMY_CONTEXTS), True)
+    coder.remainders = []
+    walk = LevelTrace(coder, params, levels)
+    walk.checked = []
+    result = walk.run()
+    return result, walk.checked, coder.remainders
+
+
+def link_params(link, c_idx, log2_width, log2_height, transform_skip=False):
+    return rs.BlockParams(c_idx, log2_width, log2_height, transform_skip, False, False,
+                          link.dep_quant, link.sign_hiding, link.ts_disabled)
+
+
+def large_level(link, c_idx, log2_width, log2_height, x, y, level, qstates=(0, 1, 2, 3), element="abs_remainder",
+                fill=0):
+    # One level at (x, y) beside template neighbours of 10 or 11, which give
+    # Rice parameter 3 wherever all five lie in the block. The neighbours'
+    # parities are tried until the quantizer state at (x, y) is one of
+    # qstates. With fill on every other position the budget runs out before
+    # (x, y), so that the level is coded as dec_abs_level.
+    params = link_params(link, c_idx, log2_width, log2_height)
+    width = params.region_width
+    height = params.region_height
+    neighbours = rs.template_positions(x, y, width, height)
+    for parities in itertools.product((0, 1), repeat=len(neighbours)):
+        levels = [[fill] * width for _ in range(height)]
+        levels[y][x] = level
+        for (nx, ny), parity in zip(neighbours, parities):
+            levels[ny][nx] = 10 + parity
+        result, checked, remainders = level_trace(params, levels)
+        states = [state for value, state in checked if value == level]
+        if element == "abs_remainder":
+            coded = [(rice, value) for kind, rice, value in remainders
+                     if kind == element and value == (level - 4 - (level & 1)) >> 1]
+        else:
+            coded = [(rice, value) for kind, rice, value in remainders if kind == element and value == level]
+        if states and states[0] in qstates and coded:
+            magnitude = 2 * level - (1 if states[0] > 1 else 0) if params.dep_quant else level
+            return levels, magnitude, coded[0], result.error
+    raise AssertionError("no neighbour parities give level %d at (%d, %d) a state of %s as %s"
+                         % (level, x, y, qstates, element))
+
+
+def level_blocks(link, rows, entries):
+    # Each entry places one large level and names the magnitude it must reach.
+    # A block that ends in an overflow is followed by an initialization and a
+    # normal block on a new stream.
+    remainders = []
+    for c_idx, log2_width, log2_height, x, y, level, qstates, element, expected in entries:
+        fill = 2 if element == "dec_abs_level" else 0
+        levels, magnitude, coded, error = large_level(link, c_idx, log2_width, log2_height, x, y, level, qstates,
+                                                      element, fill)
+        remainders.append(coded)
+        if magnitude != expected or bool(error) != (expected > rs.LEVEL_LIMIT):
+            raise AssertionError("level %d at (%d, %d) reaches %d, error %d, not %d"
+                                 % (level, x, y, magnitude, error, expected))
+        link.block(c_idx, log2_width, log2_height, levels=levels)
+        if error:
+            link.add(en.init_packet(next(rows)))
+            link.block(c_idx, 3, 3, "natural", new_stream=True)
+    return remainders
+
+
+def skip_overflow(link, rows, c_idx, log2_width, log2_height, points):
+    params = link_params(link, c_idx, log2_width, log2_height, transform_skip=True)
+    levels = placed_levels(params.region_width, params.region_height, points)
+    result = rs.encode_block(arith.ArithEncoder(), copy.deepcopy(DUMMY_CONTEXTS), params, copy.deepcopy(levels))
+    if result.error != rs.ERROR_OVERFLOW:
+        raise AssertionError("transform-skip block %s does not overflow" % points)
+    link.block(c_idx, log2_width, log2_height, transform_skip=True, levels=levels)
+    link.add(en.init_packet(next(rows)))
+    link.block(c_idx, 3, 3, "natural", new_stream=True)
+
+
+def first_pass_positions(params, levels):
+    # Positions reached by the first pass: one sig_coeff_flag per position of
+    # a coded group from scan position 0 while the budget lasts
+    result = rs.encode_block(arith.ArithEncoder(), copy.deepcopy(DUMMY_CONTEXTS), params, copy.deepcopy(levels))
+    if result.error:
+        raise AssertionError("transform-skip probe block ends with error %d" % result.error)
+    counts = {}
+    for item in result.bins:
+        if item.element == "sig_coeff_flag":
+            counts[item.group] = counts.get(item.group, 0) + 1
+    positions = set()
+    for group, (group_x, group_y) in enumerate(rs.group_scan(params.region_width >> 2, params.region_height >> 2)):
+        for x, y in rs.SCAN_4X4[:counts.get(group, 0)]:
+            positions.add(((group_x << 2) + x, (group_y << 2) + y))
+    return positions
+
+
+def corner_levels(width, height, value, bdpcm=False):
+    # Every group holds value at local (3, 3), and codes 1 at local (0, 3) and
+    # (3, 0), which becomes value where the neighbour across the group edge
+    # holds it
+    points = []
+    for group_y in range(height >> 2):
+        for group_x in range(width >> 2):
+            x = group_x << 2
+            y = group_y << 2
+            points.append((x + 3, y + 3, value))
+            points.append((x, y + 3, value if x > 0 and not bdpcm else 1))
+            points.append((x + 3, y, value if y > 0 and not bdpcm else 1))
+    return placed_levels(width, height, points)
+
+
+class SkipPredictors:
+    # Transform-skip blocks with one probe a group, each beside a neighbour
+    # from SKIP_PREDICTORS: across the left or upper group edge, across both
+    # at local (0, 0), or inside the group. A probe is kept only where the
+    # first pass reaches it and every probe placed before it.
+    def __init__(self, generator):
+        self.generator = generator
+        self.turns = {}
+        self.probes = []
+
+    def block(self, link, c_idx, log2_width, log2_height):
+        params = link_params(link, c_idx, log2_width, log2_height, transform_skip=True)
+        width = params.region_width
+        height = params.region_height
+        levels = [[0] * width for _ in range(height)]
+        probes = []
+        for group_y in range(height >> 2):
+            for group_x in range(width >> 2):
+                kinds = ["inner"] + (["left"] if group_x else []) + (["upper"] if group_y else [])
+                kinds += ["corner"] if group_x and group_y else []
+                trial = copy.deepcopy(levels)
+                probe = self.place(trial, group_x, group_y, self.generator.choice(kinds))
+                reached = first_pass_positions(params, trial)
+                if all((x, y) in reached for x, y, *_ in probes + [probe]):
+                    levels = trial
+                    probes.append(probe)
+        self.probes += probes
+        link.block(c_idx, log2_width, log2_height, transform_skip=True, levels=levels)
+
+    def place(self, levels, group_x, group_y, kind):
+        generator = self.generator
+        x = group_x << 2
+        y = group_y << 2
+        offset = generator.choice((1, 2))
+        if kind == "left":
+            sources, probe = [(x - 1, y + offset)], (x, y + offset)
+        elif kind == "upper":
+            sources, probe = [(x + offset, y - 1)], (x + offset, y)
+        elif kind == "corner":
+            sources, probe = [(x - 1, y), (x, y - 1)], (x, y)
+        else:
+            sources, probe = [(x + 1, y + offset)], (x + 2, y + offset)
+        for source_x, source_y in sources:
+            levels[source_y][source_x] = generator.choice(SKIP_PREDICTORS) * generator.choice((1, -1))
+        probe_x, probe_y = probe
+        predictor = max(abs(levels[probe_y][probe_x - 1]) if probe_x else 0,
+                        abs(levels[probe_y - 1][probe_x]) if probe_y else 0)
+        # each kind of neighbour takes the branches in turn
+        turn = self.turns.get(kind, 0)
+        self.turns[kind] = turn + 1
+        branch = SKIP_BRANCHES[turn % len(SKIP_BRANCHES)]
+        if branch == "above" and predictor == rs.LEVEL_LIMIT:
+            branch = "one"
+        if branch == "one":
+            value = predictor
+        elif branch == "lower" and predictor > 4096:
+            value = generator.choice((predictor - 1, 4095, generator.randrange(4095, predictor)))
+        elif branch == "lower":
+            value = generator.choice((predictor - 1, generator.randrange(1, predictor)))
+        else:
+            value = predictor + generator.choice((1, generator.randrange(1, rs.LEVEL_LIMIT - predictor + 1)))
+        levels[probe_y][probe_x] = value * generator.choice((1, -1))
+        return probe_x, probe_y, kind, branch, predictor, value
+
+    def check(self):
+        # A 12-bit predictor changes the probes that take 1 or a value from
+        # 4,096 to the predictor, so each kind of neighbour must have both.
+        for kind in ("left", "upper", "corner"):
+            found = {(branch, predictor == rs.LEVEL_LIMIT) for _, _, probe_kind, branch, predictor, value in self.probes
+                     if probe_kind == kind and predictor > 4095
+                     and (branch == "one" or (branch == "lower" and value >= 4095))}
+            if {branch for branch, _ in found} != {"one", "lower"} or not any(top for _, top in found):
+                raise AssertionError("%s probes miss a branch or the largest predictor: %s" % (kind, sorted(found)))
+
+
+def level_limits(table):
+    generator = random.Random(707)
+    predictors = SkipPredictors(random.Random(708))
+    links = [Link(generator) for _ in range(ENGINES)]
+    last_writes = table_writes(links, table)
+    settings = [(30, 1, True, False), (27, 2, True, True), (32, 0, False, False), (25, 1, True, True)]
+    for index, link in enumerate(links):
+        qp, init_type, dep_quant, sign_hiding = settings[index]
+        link.slice(qp, init_type, dep_quant=dep_quant, sign_hiding=sign_hiding)
+    init_after_table(links, last_writes, range(ENGINES))
+    rows = iter(range(ENGINES, 16))
+
+    # Dependent quantization: levels from 32,767 up to 262,278. The first is
+    # the longest remainder at Rice parameter 3 (17 prefix ones, 15 suffix
+    # ones) in quantizer state 2.
+    high = (2, 3)
+    low = (0, 1)
+    remainders = level_blocks(links[0], rows, [
+        (0, 3, 3, 0, 0, 131138, (2,), "abs_remainder", 262275),
+        (0, 3, 3, 0, 0, 16384, low, "abs_remainder", 32768),
+        (0, 4, 4, 5, 6, 16385, high, "abs_remainder", 32769),
+        (1, 3, 3, 1, 1, 32768, high, "abs_remainder", 65535),
+        (0, 3, 4, 2, 9, 32768, low, "abs_remainder", 65536),
+    ])
+    if remainders[0] != (3, 65567):
+        raise AssertionError("the first level takes the remainder %d at Rice parameter %d" % remainders[0][::-1])
+    level_blocks(links[1], rows, [
+        (0, 3, 3, 1, 2, 16384, high, "abs_remainder", 32767),
+        (2, 4, 4, 6, 5, 65536, high, "abs_remainder", 131071),
+        (0, 5, 5, 9, 10, 65536, low, "abs_remainder", 131072),
+        (0, 4, 3, 4, 1, 131139, low, "abs_remainder", 262278),
+        (0, 3, 3, 0, 0, 65536, high, "dec_abs_level", 131071),
+        (1, 3, 3, 0, 0, 16384, low, "dec_abs_level", 32768),
+    ])
+
+    # Transform skip: neighbours across group edges at 4,096 and beyond
+    link = links[2]
+    link.block(0, 3, 3, transform_skip=True, levels=corner_levels(8, 8, 4096))
+    link.block(0, 3, 3, transform_skip=True, levels=placed_levels(8, 8, [(3, 1, 6000), (4, 1, 4999), (1, 3, -6000),
+                                                                         (1, 4, 4999), (6, 6, 2)]))
+    link.block(0, 3, 3, transform_skip=True, bdpcm=True, levels=corner_levels(8, 8, 4096, bdpcm=True))
+    for c_idx, log2_width, log2_height in ((0, 4, 4), (1, 3, 3), (2, 4, 3), (0, 2, 4), (1, 4, 2), (0, 5, 5)):
+        predictors.block(link, c_idx, log2_width, log2_height)
+    if ENGINES > 3:
+        for c_idx, log2_width, log2_height in ((2, 3, 3), (0, 4, 5), (1, 4, 4)):
+            predictors.block(links[3], c_idx, log2_width, log2_height)
+    phase0 = [link.packets for link in links]
+
+    # The same AbsLevels without dependent quantization, and transform-skip
+    # levels up to the largest one that the binarization gives
+    links = [Link(generator) for _ in range(ENGINES)]
+    settings = [(29, 0, False, False), (34, 1, False, True), (26, 2, False, False), (31, 0, False, False)]
+    for index, link in enumerate(links):
+        qp, init_type, dep_quant, sign_hiding = settings[index]
+        link.slice(qp, init_type, dep_quant=dep_quant, sign_hiding=sign_hiding)
+        link.add(en.init_packet(index))
+    rows = iter(range(ENGINES, 16))
+    level_blocks(links[0], rows, [
+        (0, 3, 3, 1, 1, 32767, low, "abs_remainder", 32767),
+        (2, 3, 3, 0, 1, 16385, low, "abs_remainder", 16385),
+        (0, 3, 3, 0, 0, 32768, low, "abs_remainder", 32768),
+        (1, 4, 4, 5, 6, 65535, low, "abs_remainder", 65535),
+        (0, 4, 4, 2, 2, 65536, low, "abs_remainder", 65536),
+        (0, 3, 3, 0, 0, 131138, low, "abs_remainder", 131138),
+    ])
+    level_blocks(links[1], rows, [
+        (2, 3, 3, 0, 1, 131071, low, "abs_remainder", 131071),
+        (0, 4, 3, 1, 1, 131072, low, "abs_remainder", 131072),
+        (0, 3, 4, 0, 0, 131139, low, "abs_remainder", 131139),
+        (0, 3, 3, 0, 0, 65536, low, "dec_abs_level", 65536),
+    ])
+    skip_overflow(links[1], rows, 0, 3, 3, [(1, 0, 3), (2, 1, 65536), (0, 2, -1)])
+    skip_overflow(links[1], rows, 1, 4, 4, [(0, 0, 2), (5, 6, -81945)])
+
+    link = links[2]
+    link.block(1, 4, 4, transform_skip=True, levels=corner_levels(16, 16, 32767))
+    for c_idx, log2_width, log2_height in ((0, 3, 5), (0, 5, 3), (2, 4, 4), (0, 4, 4), (1, 5, 4)):
+        predictors.block(link, c_idx, log2_width, log2_height)
+    if ENGINES > 3:
+        links[3].block(2, 3, 4, transform_skip=True, levels=corner_levels(8, 16, 8192))
+        for c_idx, log2_width, log2_height in ((0, 3, 3), (2, 5, 5)):
+            predictors.block(links[3], c_idx, log2_width, log2_height)
+    predictors.check()
+    phase1 = [link.packets for link in links]
+    return [phase0, phase1]
+
+
 SCENARIOS = [
     ("workload.txt", "back-to-back blocks on every link after initialization", workload),
     ("mixed.txt", "short mix of valid traffic", mixed),
@@ -879,6 +1176,7 @@ SCENARIOS = [
     ("config.txt", "wavefront save and restore over a picture boundary, slice start, reset", config),
     ("errors.txt", "every error code followed by a normal block", errors),
     ("reset.txt", "independent phases for reset tests", reset),
+    ("levels.txt", "transform-skip predictors above 4,095, level overflows", level_limits),
 ]
 
 

@@ -113,6 +113,7 @@ module cabac_tb;
   string test_name;
   string case_dir;
   string case_file;
+  string case_files [$];
   real   core_period_ns  = 0.0;
   real   recon_period_ns = 0.0;
   int    seed;
@@ -368,7 +369,7 @@ module cabac_tb;
   // Case file reader
   // ---------------------------------------------------------------------------
 
-  task automatic load_cases(string path, int phase_base, int rotation);
+  task automatic load_cases(string path, int phase_base, int origin_base, int rotation);
     int          fd;
     int          line_number;
     string       line;
@@ -392,6 +393,10 @@ module cabac_tb;
     wait_t       pending_waits [$];
     bit          engines_seen;
 
+    if (phase_base >= MAX_PHASES) begin
+      fail($sformatf("%s: the case files hold more than %0d phases", path, MAX_PHASES));
+      finish_fail();
+    end
     fd = $fopen(path, "r");
     if (fd == 0) begin
       fail($sformatf("cannot open the case file %s", path));
@@ -400,7 +405,7 @@ module cabac_tb;
     phase  = phase_base;
     phases = phase_base + 1;
     engine = -1;
-    file_phase[phase]    = 0;
+    file_phase[phase]    = origin_base;
     file_rotation[phase] = rotation;
     line_number  = 0;
     engines_seen = 1'b0;
@@ -432,7 +437,7 @@ module cabac_tb;
         phase  = value;
         phases = (value + 1 > phases) ? value + 1 : phases;
         if (value < MAX_PHASES) begin
-          file_phase[value]    = value - phase_base;
+          file_phase[value]    = value - phase_base + origin_base;
           file_rotation[value] = rotation;
         end
         engine = -1;
@@ -1621,6 +1626,7 @@ module cabac_tb;
 
   task automatic choose_test();
     string file_name;
+    int    start;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1634,8 +1640,9 @@ module cabac_tb;
     if (!$value$plusargs("rotate=%d", rotate) || rotate < 0)
       rotate = 0;
 
-    // Further rotations repeat the file as later phases, each behind a core
-    // reset, so that one run puts every case engine's traffic on every engine
+    // Further rotations repeat the case files as later phases, each behind a
+    // core reset, so that one run puts every case engine's traffic on every
+    // engine
     if (!$value$plusargs("rotations=%d", rotations) || rotations < 1)
       rotations = 1;
 
@@ -1667,9 +1674,18 @@ module cabac_tb;
     choose_stream_and_clock();
     check_drain = !stalls && !cut_core && !cut_recon && rotations > 1 && recon_periods.size() == 0 &&
                   recon_period_ns == core_period_ns;
+    // Several case files, separated by commas, are loaded in turn as the
+    // phases of each rotation
     if ($value$plusargs("file=%s", case_file))
       file_name = case_file;
     case_file = {case_dir, "/", file_name};
+    case_files.delete();
+    start = 0;
+    for (int i = 0; i <= file_name.len(); i++)
+      if (i == file_name.len() || file_name.getc(i) == ",") begin
+        case_files.push_back({case_dir, "/", file_name.substr(start, i - 1)});
+        start = i + 1;
+      end
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
     recon_random_state = xorshift(~random_state);
     if (random_state == 0)
@@ -1730,10 +1746,13 @@ module cabac_tb;
     rst_core_n       = 1'b0;
     rst_recon_n      = 1'b0;
     choose_test();
+    // Latencies and drains are compared by a phase's place within its
+    // rotation, so the phases of one rotation are numbered on across its files
     for (int r = 0; r < rotations; r++) begin
-      int first_phase;
-      first_phase = r == 0 ? 0 : phases;
-      load_cases(case_file, first_phase, (rotate + r) % ENGINES);
+      int rotation_base;
+      rotation_base = phases;
+      foreach (case_files[f])
+        load_cases(case_files[f], phases, phases - rotation_base, (rotate + r) % ENGINES);
     end
     limit_streams();
     if (cut_core && phases < 2) begin

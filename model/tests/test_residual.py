@@ -105,6 +105,46 @@ class RoundTripTest(unittest.TestCase):
         self.assertNotEqual(result.levels, encoded[0].levels)
 
 
+class LevelLimitTest(unittest.TestCase):
+    # The escape of abs_remainder is limited to 11 prefix extension bins and
+    # a 15-bit suffix (log2TransformRange 15), so at Rice parameter 3 the
+    # largest remainder is 48 + (2047 << 4) + 32767.
+    def test_longest_remainder(self):
+        coder = rs.BinCoder(arith.ArithEncoder(), [], True)
+        coder.abs_level("abs_remainder", 0, ("rem", 0, 0), 3, 65567)
+        self.assertEqual([(item.kind, item.value) for item in coder.bins], [("B", 1)] * 32)
+        bits = coder.engine.flush() + [0] * 64
+        decoder = rs.BinCoder(arith.ArithDecoder(bits, 0), [], False)
+        self.assertEqual(decoder.abs_level("abs_remainder", 0, ("rem", 0, 0), 3, 0), 65567)
+        self.assertEqual(len(decoder.bins), 32)
+        with self.assertRaises(ValueError):
+            rs.BinCoder(arith.ArithEncoder(), [], True).abs_level("abs_remainder", 0, ("rem", 0, 0), 3, 65568)
+
+    def dc_block(self, level, state_two):
+        # DC beside five neighbours that give Rice parameter 3, and quantizer
+        # state 2 at DC when the last of them is odd
+        levels = [[0] * 8 for _ in range(8)]
+        levels[0][0] = level
+        for x, y in ((1, 0), (2, 0), (1, 1), (0, 1)):
+            levels[y][x] = 10
+        levels[2][0] = 11 if state_two else 10
+        return levels
+
+    def test_dependent_quantization_limit(self):
+        params = rs.BlockParams(0, 3, 3, dep_quant=True)
+        for level, state_two, error in ((131138, True, rs.ERROR_OVERFLOW), (16384, True, 0),
+                                        (16384, False, rs.ERROR_OVERFLOW)):
+            with self.subTest(level=level, state_two=state_two):
+                bits, encoded, _ = encode_stream([params], [self.dc_block(level, state_two)])
+                result = decode_stream(bits, [params])[0][0]
+                self.assertEqual((encoded[0].error, result.error), (error, error))
+                if not error:
+                    self.assertEqual(result.levels[0][0], 32767)
+        result = decode_stream(encode_stream([params], [self.dc_block(131138, True)])[0], [params])[0][0]
+        self.assertEqual([item.value for item in result.bins[-32:]], [1] * 32)
+        self.assertEqual({item.element for item in result.bins[-32:]}, {"abs_remainder"})
+
+
 class CandidateTest(unittest.TestCase):
     # the candidate recorded for the taken outcome must be the context of the next bin
     def test_candidates_match_next_bin(self):
