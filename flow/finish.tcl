@@ -37,6 +37,73 @@ write_spef $out/8_finish.spef
 read_spef $out/8_finish.spef
 
 # ------------------------------------------------------------------------------
+# Clock insertion repair
+# ------------------------------------------------------------------------------
+
+# Latest clock arrival at SS among a clock's registers, macros left out
+proc latest_register {clock} {
+    set latest 0.0
+    set latest_pin ""
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set master [get_property [get_property $pin instance] ref_name]
+        if {[regexp {^fake(ram|regfile)} $master]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $latest} {
+            set latest     $arrival
+            set latest_pin [get_full_name $pin]
+        }
+    }
+    return [list $latest $latest_pin]
+}
+
+# Buffers and inverters on a register's clock path, leaf first, up to the
+# first clock gate or port
+proc clock_path_cells {pin_name} {
+    set cells {}
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    while {$iterm ne "NULL" && $iterm ne ""} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+        lappend cells $inst
+        set iterm ""
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                set iterm $input
+            }
+        }
+    }
+    return $cells
+}
+
+# A clock whose latest register lies within the margin of its derived
+# insertion delay takes the SLVT twin of an LVT buffer on that register's
+# path, the leaf's first. The twins share footprint and pins, so no wire
+# changes and the extracted parasitics still hold.
+set clock_swaps 0
+foreach {clock limit} $clock_insertion_limits {
+    while {$clock_swaps < $clock_insertion_swaps} {
+        lassign [latest_register $clock] latest pin
+        if {$latest <= $limit - $clock_insertion_margin} break
+        set swapped 0
+        foreach inst [clock_path_cells $pin] {
+            set name [[$inst getMaster] getName]
+            if {![string match *_L $name]} continue
+            set twin [[ord::get_db] findMaster [regsub {_L$} $name _SL]]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            puts [format "finish: %s at %.1f ps, %s to %s" $clock $latest [$inst getName] [$twin getName]]
+            incr clock_swaps
+            set swapped 1
+            break
+        }
+        if {!$swapped} break
+    }
+    puts [format "finish: %s latest register at %.1f ps against %s ps" $clock [lindex [latest_register $clock] 0] $limit]
+}
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
@@ -64,6 +131,6 @@ report_clock_skew -corner ss > $out/final_skew.txt
 report_clock_skew -corner ff >> $out/final_skew.txt
 
 record_stage 8_finish [list hold_buffer_share [format %.4f [expr {$hold_area / $cell_area}]] \
-    macro_inputs_weak $weak]
+    macro_inputs_weak $weak clock_swaps $clock_swaps]
 save_stage 8_finish
 write_verilog -remove_cells $filler_cells $out/8_finish.v

@@ -55,3 +55,7 @@ set macro_feed_tolerance   20
 # both trees came out over the insertion delays derived in the
 # specification (run quad-3).
 set clock_cluster_diameter 60
+
+# Clock tree: derived insertion delays of the derivative (specification,
+# section 15.5)
+set clock_insertion_limits {clk_core 349 clk_recon 241}

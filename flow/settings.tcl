@@ -97,6 +97,13 @@ set clock_trunk_spacing    2
 # it to the tree builder
 set clock_cluster_diameter {}
 
+# Clock tree: insertion delay in ps that each clock's registers must meet at
+# SS on the extracted route (specification, section 12.6), and the margin
+# that the finish stage's repair keeps under it
+set clock_insertion_limits {clk_core 318 clk_recon 241}
+set clock_insertion_margin 2.0
+set clock_insertion_swaps  12
+
 # Clock tree: macro clock pins, times in ps, distances in um
 set macro_clock_pins       {clk wclk rclk}
 set macro_level_pins       {fakeregfile_64x64/rclk}
