@@ -627,8 +627,10 @@ reports. The die area is also a goal of the locked limits (at most
 review or a failing test, recorded in runs/.
 
 The changes after freeze are listed below, each with the test that failed
-before it. They were made as one batch, synthesized and laid out once
-(``layout-5``).
+before it. The first two were laid out in ``layout-5``, and the other three,
+found at the ports after release 1.0, in ``layout-7``. Those three add 648
+registers, mostly in the 15-bit edge stores, so the fixed outline starts at
+54.5% there.
 
 .. table:: RTL changes after freeze
 
@@ -644,6 +646,17 @@ before it. They were made as one batch, synthesized and laid out once
    ``cabac_coef_out``      ``wr_ready`` is the registered room flag    ``make bench-fifo``, a word       R20
                            and the inverse of the reset hold, and the  taken at the edge at which the
                            push is the write handshake itself.         FIFO enters its reset hold
+   ``cabac_snapshot``      A save takes an empty store, a store        ``test=config`` with              R37
+                           empties when the row after its snapshot     ``snapshot.txt``: hangs and a
+                           starts, and the row record counts from the  stale snapshot
+                           highest row started (interface
+                           specification, section 3.4).
+   ``cabac_level_buf``,    The edge stores and level assembly carry    ``test=errors`` with              none
+   ``cabac_level_asm``,    transform-skip levels in 15 bits, not 12    ``levels.txt``: predictors held
+   ``cabac_ctx_select``    saturated at 4,095.                         at 4,095
+   ``cabac_level_asm``     The range check doubles the whole level     ``test=errors`` with              none
+                           under dependent quantization (19 bits).     ``levels.txt``: error code 3
+                                                                       missed at 262,275
    ======================  ==========================================  ================================  ======
 
 12.2 Band heights
@@ -886,7 +899,10 @@ wire on the shorter one, therefore move about 10 ps apart once routed.
 ``clk_core`` so comes to about 25 ps. The ``clk_recon`` branches run side
 by side up the east edge with nearly equal trunks, which leaves about
 12 ps. The project's clock tree check holds every routed layout to the
-limits below.
+limits below. The finish stage keeps each clock 2 ps inside its figure:
+while the latest register lies closer to it, the LVT buffer nearest that
+register on its clock path takes its SLVT twin, which has the same
+footprint, so that no wire changes.
 
 .. table:: Derived clock tree limits at SS
 
