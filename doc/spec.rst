@@ -1022,8 +1022,8 @@ together take under 40 seconds. The runs are listed below.
                            picture's last row, a slice start; with
                            ``snapshot.txt``, each after a core reset: a first
                            start above rows still to start, a kept snapshot
-                           beside a later and a late save, and a snapshot
-                           256 rows old
+                           beside a later and a late save, a snapshot 256
+                           rows old, and two rows that each save twice
    ``test=errors``         each error case of the interface specification,
                            and (from ``levels.txt``) transform-skip
                            predictors above 4,095 and levels from 32,767 to

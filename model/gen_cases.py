@@ -1023,6 +1023,37 @@ def old_snapshot(links, generator, s):
         links[3].block(0, 4, 4, "natural")
 
 
+def double_save(links, generator, s):
+    # Rows s and s + 1 each save twice, so both stores hold one row's
+    # snapshot when the next row restores from one of them. The other must be
+    # emptied too. Otherwise the second save of row s + 1 finds no empty
+    # store, and row s + 2, which is offered only after that save, never
+    # starts.
+    row_settings(links, generator)
+    below = [(index, links[index].add(en.init_packet(s - index))) for index in range(1, ENGINES)]
+
+    links[0].add(en.init_packet(s), below)
+    links[0].block(0, 4, 4, "natural")
+    links[0].add(en.save_packet(s))
+    second = links[0].add(en.save_packet(s))
+    links[0].block(1, 3, 3, "natural")
+
+    links[1].add(en.restore_packet(s + 1), [(0, second)])
+    links[1].block(0, 3, 3, "natural")
+    links[1].add(en.save_packet(s + 1))
+    second = links[1].add(en.save_packet(s + 1))
+    links[1].block(2, 3, 2, "natural")
+
+    links[2].add(en.restore_packet(s + 2), [(1, second)])
+    links[2].block(0, 4, 4, "natural")
+
+    if ENGINES > 3:
+        links[2].add(en.save_packet(s + 2))
+        links[2].block(1, 2, 3, "natural")
+        links[3].add(en.restore_packet(s + 3))
+        links[3].block(0, 4, 3, "natural")
+
+
 def snapshot(table):
     generator = random.Random(707)
 
@@ -1034,12 +1065,15 @@ def snapshot(table):
     first_start(links, generator, 0, False)
     phases.append([link.packets for link in links])
 
-    # Kept snapshot, late save and a snapshot 256 rows old
-    for build, s in ((kept_snapshot, 253), (late_save, 126), (old_snapshot, 255)):
+    # Kept snapshot, late save, a snapshot 256 rows old and a row saved twice
+    for build, s in ((kept_snapshot, 253), (late_save, 126), (old_snapshot, 255), (double_save, 127)):
         links = [Link(generator) for _ in range(ENGINES)]
         build(links, generator, s)
         phases.append([link.packets for link in links])
     return phases
+
+
+# -----------------------------------------------------------------------------
 # Levels near the limits
 # -----------------------------------------------------------------------------
 
@@ -1342,7 +1376,8 @@ SCENARIOS = [
     ("config.txt", "wavefront save and restore over a picture boundary, slice start, reset", config),
     ("errors.txt", "every error code followed by a normal block", errors),
     ("reset.txt", "independent phases for reset tests", reset),
-    ("snapshot.txt", "snapshot stores and row record: first start, kept and late snapshots, 256 rows", snapshot),
+    ("snapshot.txt", "snapshot stores and row record: first start, kept and late snapshots, 256 rows, double save",
+     snapshot),
     ("levels.txt", "transform-skip predictors above 4,095, level overflows", level_limits),
 ]
 

@@ -267,7 +267,7 @@ class CaseFileTest(unittest.TestCase):
         for count, folder in FOLDERS.items():
             with self.subTest(engines=count):
                 _, phases, _ = parse(os.path.join(folder, "snapshot.txt"))
-                self.assertEqual(len(phases), 5)
+                self.assertEqual(len(phases), 6)
 
                 def rows(phase, opcode, engine):
                     return [(row, index, packet) for row, link, index, packet in row_packets(phases[phase], opcode)
@@ -308,6 +308,16 @@ class CaseFileTest(unittest.TestCase):
                 (row, _, packet), = rows(4, en.OP_RESTORE, 0)
                 self.assertEqual(row, (s + 1) % en.ROW_COUNT)
                 self.assertEqual(packet["wait_for"], [(2, started)])
+
+                # a row saved twice: rows s and s + 1 each save twice on one
+                # link, and the row after each restores after the second save
+                for link in (0, 1):
+                    (s, first, _), (repeat, second, _) = rows(5, en.OP_SAVE, link)
+                    self.assertEqual((repeat, second), (s, first + 1))
+                    (row, _, packet), = rows(5, en.OP_RESTORE, link + 1)
+                    self.assertEqual(row, (s + 1) % en.ROW_COUNT)
+                    self.assertEqual(packet["wait_for"], [(link, second)])
+                    self.assertFalse(failed(packet))
 
     def test_replay_detects_a_wrong_state(self):
         for bit in (9, 27, 30):

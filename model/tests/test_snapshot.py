@@ -119,6 +119,17 @@ class SaveRestoreTest(unittest.TestCase):
         front.start(13)
         self.assertTrue(front.save_ready(14))
 
+    def test_a_restore_empties_both_snapshots_of_its_row(self):
+        front = en.SnapshotFront()
+        front.start(127)
+        front.save(127, CONTEXTS)
+        front.save(127, CONTEXTS)
+        self.assertTrue(all(store.full for store in front.stores))
+        self.assertEqual(front.restore(128), CONTEXTS)
+        self.assertFalse(any(store.full for store in front.stores))
+        front.save(128, CONTEXTS)
+        self.assertTrue(front.save_ready(128))
+
 
 class LinkOrderTest(unittest.TestCase):
     def test_simulation_detects_a_deadlock(self):
