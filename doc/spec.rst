@@ -1025,9 +1025,11 @@ together take under 40 seconds. The runs are listed below.
                            beside a later and a late save, a snapshot 256
                            rows old, and two rows that each save twice
    ``test=errors``         each error case of the interface specification,
-                           and (from ``levels.txt``) transform-skip
-                           predictors above 4,095 and levels from 32,767 to
-                           262,278 with and without dependent quantization
+                           blocks whose last bit closes a word ahead of bins
+                           that take no bit, and (from ``levels.txt``)
+                           transform-skip predictors above 4,095 and levels
+                           from 32,767 to 262,278 with and without dependent
+                           quantization
    ``test=reset_core``     ``rst_core_n`` alone in mid-traffic at its minimum
                            width, a restore after it, an access in the first
                            cycle after it

@@ -762,6 +762,57 @@ def config(table):
     return [phase0, phase1]
 
 
+# Stream position after each bin
+class PositionTrace(arith.ArithDecoder):
+    def __init__(self, bits, position):
+        self.positions = []
+        super().__init__(bits, position)
+
+    def regular(self, context, bin_value=None):
+        decoded = super().regular(context, bin_value)
+        self.positions.append(self.position)
+        return decoded
+
+    def bypass(self, bin_value=None):
+        decoded = super().bypass(bin_value)
+        self.positions.append(self.position)
+        return decoded
+
+
+def bins_after_last_bit(contexts, params, levels):
+    # Bins of a block alone in its stream that follow the bin taking its last
+    # bit, or None where that bit does not close a word
+    encoder = arith.ArithEncoder()
+    result = rs.encode_block(encoder, copy.deepcopy(contexts), params, copy.deepcopy(levels))
+    bits = list(encoder.flush())
+    if result.error or len(bits) % 64:
+        return None
+    decoder = PositionTrace(bits, 0)
+    rs.decode_block(decoder, copy.deepcopy(contexts), params)
+    return len(decoder.positions) - 1 - decoder.positions.index(len(bits))
+
+
+def word_end_block(link, generator, table):
+    # The block's last bit closes a word, and three or more regular bins that
+    # take no bit follow, here zero flags of an empty DC group. The engine
+    # must finish them with the next word in its window and none buffered.
+    # Chroma blocks of init type 2 are drawn, whose DC sig contexts start far
+    # enough from one half that most zero flags take no bit.
+    contexts = cx.init_contexts(table, link.qp, 2)
+    for _ in range(20000):
+        log2_width, log2_height = generator.choice([(3, 3), (4, 3), (3, 4), (4, 4)])
+        params = link_params(link, generator.randrange(1, 3), log2_width, log2_height)
+        levels = block_levels(generator, params, link.qp, generator.choice(["natural", "sparse", "dense"]))
+        for y in range(4):
+            levels[y][0:4] = [0] * 4
+        if all(value == 0 for row in levels for value in row):
+            continue
+        following = bins_after_last_bit(contexts, params, levels)
+        if following is not None and following >= 3:
+            return link.block(params.c_idx, log2_width, log2_height, levels=levels)
+    raise AssertionError("no block found whose last bit closes a word ahead of three bins")
+
+
 def errors(table):
     generator = random.Random(505)
     links = [Link(generator) for _ in range(ENGINES)]
@@ -837,7 +888,15 @@ def errors(table):
     links[0].add(en.init_packet(2))
     links[0].block(0, 3, 3, "natural")
     phase1 = [link.packets for link in links]
-    return [phase0, phase1]
+
+    # Streams whose last bit closes a word ahead of bins that take no bit
+    links = [Link(generator) for _ in range(ENGINES)]
+    for index, link in enumerate(links):
+        link.slice(24 + 3 * index, 2, dep_quant=index % 2 == 1)
+        link.add(en.init_packet(index))
+        word_end_block(link, generator, table)
+    phase2 = [link.packets for link in links]
+    return [phase0, phase1, phase2]
 
 
 def reset(table):
@@ -1374,7 +1433,8 @@ SCENARIOS = [
     ("mixed.txt", "short mix of valid traffic", mixed),
     ("blocks.txt", "block sizes, transform skip, sign hiding, dependent quantization, budget", blocks),
     ("config.txt", "wavefront save and restore over a picture boundary, slice start, reset", config),
-    ("errors.txt", "every error code followed by a normal block", errors),
+    ("errors.txt", "every error code followed by a normal block, streams that end ahead of their last bins",
+     errors),
     ("reset.txt", "independent phases for reset tests", reset),
     ("snapshot.txt", "snapshot stores and row record: first start, kept and late snapshots, 256 rows, double save",
      snapshot),

@@ -319,6 +319,18 @@ class CaseFileTest(unittest.TestCase):
                     self.assertEqual(packet["wait_for"], [(link, second)])
                     self.assertFalse(failed(packet))
 
+    def test_stream_end_blocks(self):
+        # every link's last block takes the last bit of a word
+        for count, folder in FOLDERS.items():
+            with self.subTest(engines=count):
+                _, phases, engines = parse(os.path.join(folder, "errors.txt"))
+                self.assertEqual(set(phases[2]), set(range(engines)))
+                for link in phases[2].values():
+                    packet = link["packets"][-1]
+                    self.assertEqual(field(packet["word"], 63, 60), en.OP_BLOCK)
+                    self.assertFalse(failed(packet))
+                    self.assertEqual((field(packet["word"], 30, 25) + packet["counts"][0]) % 64, 0)
+
     def test_replay_detects_a_wrong_state(self):
         for bit in (9, 27, 30):
             with self.subTest(bit=bit):
