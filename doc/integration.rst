@@ -75,7 +75,7 @@ from the coefficient data through ``iq_coef_info`` to ``iq_coef_ready`` and
 
 Both clocks enter on the south edge and each drives its own tree. The table
 gives the routed trees of revision A at SS with the late derate, from
-``make routed-checks`` on the layout of ``layout-5`` (clock tree check,
+``make routed-checks`` on the layout of ``layout-7`` (clock tree check,
 extracted parasitics). The insertion delay is the latest arrival at a register clock
 pin, and the skew is that less the earliest. Revision B keeps the trees.
 
@@ -84,13 +84,12 @@ pin, and the skew is that less the earliest. Revision B keeps the trees.
    ==============  ==========  =========  ======================  ========  =================
    Clock           Period      Registers  Insertion, min to max   Skew      Derived limit
    ==============  ==========  =========  ======================  ========  =================
-   ``clk_core``    1,176.5 ps  12,775     293.8 to 310.5 ps       16.7 ps   318 ps, 25 ps
-   ``clk_recon``   1,428.6 ps  294        234.8 to 241.8 ps       7.1 ps    241 ps, 12 ps
+   ``clk_core``    1,176.5 ps  13,423     295.8 to 316.0 ps       20.2 ps   318 ps, 25 ps
+   ``clk_recon``   1,428.6 ps  294        225.5 to 228.7 ps       3.2 ps    241 ps, 12 ps
    ==============  ==========  =========  ======================  ========  =================
 
-The ``clk_recon`` tree is 0.8 ps over its derived insertion delay (an open
-item of revision A). The macro clock pins are fed ahead of their
-registers on purpose and are not counted. The whole sign-off run
+The macro clock pins are fed ahead of their registers on purpose and are
+not counted. The whole sign-off run
 ``signoff-3`` recorded the mean arrival at the registers of each clock at
 each corner, given below for the chip's clock balancing.
 
