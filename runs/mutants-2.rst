@@ -83,3 +83,17 @@ bench``, 19.8 s, and ``make DESIGN=design_quad.json bench``, 29.9 s), and
 the sign-off command's design and bench checks pass for both blocks. Under
 the sign-off command, beside other work, the runs took 48 s and 68 s. No
 other sign-off check was run.
+
+Default draw of the three-engine block
+======================================
+
+The three-engine block's check on the repaired RTL caught 28 of 30 over all
+modules (93.3%) and 15 of 20 in control logic (75%), both in its own run on
+``f8ec806`` and in the CI run on ``9938a45``, which has the new cases. Its
+survivors are 24, 26, 91, 93, 96, 97 and 105. They are the mutants of the
+default draw on release 1.0's RTL, renumbered (``tb/formal/README.rst``,
+section 1), but for 28, which is not among them. The proofs that cover
+them were run again on this RTL and pass, each with its variant that must
+fail: ``proof-older-buffer``, ``proof-drain-select``,
+``proof-reset-request``, ``proof-table-word``, ``proof-restart-offset`` and,
+in part, ``proof-reset-rows``. 91 has neither a test nor a proof.
