@@ -90,16 +90,16 @@ pin, and the skew is that less the earliest. Revision B keeps the trees.
 
 The macro clock pins are fed ahead of their registers on purpose and are
 not counted. The whole sign-off run
-``signoff-3`` recorded the mean arrival at the registers of each clock at
+``signoff-8`` recorded the mean arrival at the registers of each clock at
 each corner, given below for the chip's clock balancing.
 
-.. table:: Mean clock arrival at the registers (``signoff-3``)
+.. table:: Mean clock arrival at the registers (``signoff-8``)
 
    ==============  ========  ========  ========
    Clock           SS        TT        FF
    ==============  ========  ========  ========
-   ``clk_core``    283.2 ps  217.3 ps  180.2 ps
-   ``clk_recon``   225.0 ps  172.2 ps  141.8 ps
+   ``clk_core``    286.7 ps  218.0 ps  179.5 ps
+   ``clk_recon``   212.0 ps  162.1 ps  133.3 ps
    ==============  ========  ========  ========
 
 The port registers of each domain are balanced to within 30 ps of the mean
@@ -138,23 +138,24 @@ between the domains.
 Every flip-flop is a scan flop (``SDFH``), and every clock gate takes
 ``scan_en`` as its test enable. There are 16 chains. Each stays within one
 clock domain, so no chain needs a lockup latch. The chains are listed below
-with the lengths of ``layout-5``.
+with the lengths of ``layout-7``.
 
 .. table:: Scan chains
 
    =========================  ======================  ==============  ===============================
    Chains                     Clock                   Flops           Load at 100 MHz
    =========================  ======================  ==============  ===============================
-   ``scan_in/out[0:14]``      ``clk_core``            851 or 852      8.52 us for the longest
+   ``scan_in/out[0:14]``      ``clk_core``            894 or 895      8.95 us for the longest
    ``scan_in/out[15]``        ``clk_recon``           294             2.94 us
    =========================  ======================  ==============  ===============================
 
 In shift mode ``scan_en`` is 1, both clocks run at 100 MHz from the tester
 and both resets are held high. The SDC of mode ``shift`` times this. The
 scan flops have an inverting output only, so a chain whose count of flops
-and inverters is odd delivers its pattern inverted at ``scan_out``. Chains
-2, 5, 8, 11 and 14 invert in both revisions, as the scan shift simulation of
-each routed netlist shows (``make scan-shift``, column ``inverting``). In
+and inverters is odd delivers its pattern inverted at ``scan_out``. All
+chains but 7, 14 and 15 invert in both revisions, as the scan shift
+simulation of each routed netlist shows (``make scan-shift``, column
+``inverting``). In
 functional mode ``scan_en`` must be 0. Each chain ends in an AND gate with
 ``scan_en``, so ``scan_out`` is 0 while ``scan_en`` is 0. Both modes' SDC
 give ``scan_out`` an output delay against its chain's clock.
@@ -179,7 +180,7 @@ feeds the grid at three points on the strap under each pad.
    ======  ===================================  ===================================
 
 The power and the static IR drop of revision A, from the whole sign-off run
-``signoff-3`` at the activity of the sustained workload, are given below.
+``signoff-8`` at the activity of the sustained workload, are given below.
 They rest on the macros' typical views and on the macro power of the
 specification, so both are estimates.
 
@@ -188,18 +189,18 @@ specification, so both are estimates.
    ================================  ==================
    Figure                            Revision A
    ================================  ==================
-   Power at SS, 850 MHz              80.2 mW
+   Power at SS, 850 MHz              80.8 mW
    Of it, in the 15 macros           61.7 mW
    Of it, in the clock tree          3.8 mW
-   Leakage, all cells                6.4 mW
+   Leakage, all cells                6.5 mW
    Static IR drop, VDD               1.91%
-   Static IR drop, VSS               2.50%
+   Static IR drop, VSS               2.54%
    Limit, each rail                  3%
    ================================  ==================
 
 The power is the sign-off power check's total over every instance at the
 sustained workload's activity, without glitches. Revision B's run
-(``signoff-4``) gives the same power to 0.1 mW and the same drop.
+(``signoff-9``) «B_POWER»
 The 3% is the block's own share. The chip's grid and package add their drop
 to it.
 
@@ -247,23 +248,19 @@ resolved, so they read without the project's scripts.
 9 What was run
 ==============
 
-The figures of revision A come from the layout of run ``layout-5`` and the
-whole sign-off run ``signoff-3`` on it, which says SIGNOFF PASS. The own
-checks pass on that layout except the clock tree check, whose ``clk_recon``
-insertion delay is 0.8 ps over its derived figure, so the design is not yet
-signed off. The DRC deck ran on 83
-of the die's 414 windows in each run, and 192 of the 41,402 compare points of the RTL
-check rest on random simulation, not on proof.
+The figures of revision A come from the layout of run ``layout-7`` and the
+whole sign-off run ``signoff-8`` on it, which says SIGNOFF PASS, and every
+own check of revision A passes on that layout. The DRC deck ran on 83 of the
+die's 414 windows, and 251 of the 43,345 compare points of the RTL check
+rest on random simulation, not on proof.
 
-Revision B's figures come from run ``eco-2`` and the whole sign-off run
-``signoff-4`` on its database, which says SIGNOFF PASS at revision B's
-targets, and every own check of revision B passes. Both routed netlists are proved equal to the RTL by the
-equivalence tool, with the copies of clock gates ahead of the macro clock
-pins merged into their units' gates, and revision B's netlist is proved
-equal to revision A's register by register. The release runs of
-``release-1`` passed both configurations on commit ``5c45a3c``, release 1.0,
-under the release bars, and measured every recorded figure again within
-2%. A second DRC draw of 83 windows passed on revision A.
+Revision B's figures come from run ``eco-3``, and every own check of
+revision B passes. Its whole sign-off run ``signoff-9`` «B_RUN» Both routed
+netlists are proved equal to the RTL by the equivalence tool, with the
+copies of clock gates ahead of the macro clock pins merged into their units'
+gates, and revision B's netlist is proved equal to revision A's register by
+register. No release run has been made on these layouts. Release 1.0
+(commit ``5c45a3c``) was built from the RTL before the repairs.
 
 Every timing, power and IR-drop figure rests on the macros' typical views
 and on the macro power of the specification, so all of them are estimates.
