@@ -51,3 +51,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 50,layout-7,make layout revb with the clock insertion repair of the finish stage (09c9a89): every own check passes,19.3,0,9.4,0,0,24776
 51,eco-3,make revb on layout-7: 15 added 14 resized 2 moved; no transition over 70 ps,19.3,0,5.0,0,0,24777
 52,signoff-8,whole sign-off of layout-7 (revision A): SIGNOFF PASS with 28 checks,28.9,0,8.7,0,0,24776
+53,signoff-9,whole sign-off of eco-3 (revision B): SIGNOFF PASS with 29 checks,28.9,0,3.7,0,0,24777
