@@ -200,7 +200,7 @@ specification, so both are estimates.
 
 The power is the sign-off power check's total over every instance at the
 sustained workload's activity, without glitches. Revision B's run
-(``signoff-9``) «B_POWER»
+(``signoff-9``) gives the same power to 0.01 mW and the same drop.
 The 3% is the block's own share. The chip's grid and package add their drop
 to it.
 
@@ -255,7 +255,8 @@ die's 414 windows, and 251 of the 43,345 compare points of the RTL check
 rest on random simulation, not on proof.
 
 Revision B's figures come from run ``eco-3``, and every own check of
-revision B passes. Its whole sign-off run ``signoff-9`` «B_RUN» Both routed
+revision B passes. Its whole sign-off run ``signoff-9`` says SIGNOFF PASS
+at revision B's targets. Both routed
 netlists are proved equal to the RTL by the equivalence tool, with the
 copies of clock gates ahead of the macro clock pins merged into their units'
 gates, and revision B's netlist is proved equal to revision A's register by
@@ -274,7 +275,10 @@ macros, for all four syntax engines of the chip. Its ports are those of
 ``cabac_top`` with four links on each side (interface specification,
 section 1), and its clocks, resets, modes, scan chains and port budgets are
 the same. It is built to revision B's hold uncertainty and transition limit
-from its first layout. The figures known so far are listed below.
+from its first layout. Its routed layout (``quad-4``) rests on the RTL
+before the repairs of ``repair-1`` and has not been laid out again, so the
+layout figures below belong to that RTL. The figures known so far are
+listed below.
 
 .. table:: Derivative, figures so far
 
