@@ -75,7 +75,7 @@ from the coefficient data through ``iq_coef_info`` to ``iq_coef_ready`` and
 
 Both clocks enter on the south edge and each drives its own tree. The table
 gives the routed trees of revision A at SS with the late derate, from
-``make routed-checks`` on the layout of ``layout-7`` (clock tree check,
+``make routed-checks`` on the layout of ``layout-10`` (clock tree check,
 extracted parasitics). The insertion delay is the latest arrival at a register clock
 pin, and the skew is that less the earliest. Revision B keeps the trees.
 
@@ -138,7 +138,7 @@ between the domains.
 Every flip-flop is a scan flop (``SDFH``), and every clock gate takes
 ``scan_en`` as its test enable. There are 16 chains. Each stays within one
 clock domain, so no chain needs a lockup latch. The chains are listed below
-with the lengths of ``layout-7``.
+with the lengths of ``layout-10``.
 
 .. table:: Scan chains
 
@@ -248,7 +248,7 @@ resolved, so they read without the project's scripts.
 9 What was run
 ==============
 
-The figures of revision A come from the layout of run ``layout-7`` and the
+The figures of revision A come from the layout of run ``layout-10`` and the
 whole sign-off run ``signoff-8`` on it, which says SIGNOFF PASS, and every
 own check of revision A passes on that layout. The DRC deck ran on 83 of the
 die's 414 windows, and 251 of the 43,345 compare points of the RTL check

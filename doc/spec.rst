@@ -628,7 +628,7 @@ review or a failing test, recorded in runs/.
 
 The changes after freeze are listed below, each with the test that failed
 before it. The first two were laid out in ``layout-5``, and the other three,
-found at the ports after release 1.0, in ``layout-7``. Those three add 648
+found at the ports after release 1.0, in ``layout-10``. Those three add 648
 registers, mostly in the 15-bit edge stores, so the fixed outline starts at
 54.5% there.
 

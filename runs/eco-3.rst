@@ -1,9 +1,9 @@
 ===========================================================
-Run eco-3: revision B, hold and transition ECO on layout-7
+Run eco-3: revision B, hold and transition ECO on layout-10
 ===========================================================
 
 This run is ``make revb`` with four threads on the routed database of run
-``layout-7`` (commit ``09c9a89``), with the ECO script, constraints and
+``layout-10`` (commit ``09c9a89``), with the ECO script, constraints and
 settings of ``eco-2``. It is the revision B database that the whole sign-off
 run ``signoff-9`` judges. The memory macros have a typical view only, so all
 timing here is an estimate.
@@ -12,7 +12,7 @@ timing here is an estimate.
 =======
 
 Read with the revision B constraints and revision A's extracted
-parasitics, ``layout-7`` met hold at both corners with 10 ps of
+parasitics, ``layout-10`` met hold at both corners with 10 ps of
 uncertainty, the worst endpoint at FF at +4.4 ps, one endpoint under the
 ECO's 5 ps margin. The 70 ps transition limit failed on 25 pins of 19 nets.
 The worst lines of the flow's report before the ECO were:

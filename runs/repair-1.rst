@@ -1,6 +1,6 @@
-================================================================
+===============================================================
 Run repair-1: bench on the repaired snapshot and level assembly
-================================================================
+===============================================================
 
 Three faults were found at the ports of ``cabac_top`` and ``cabac_quad``
 after release 1.0. This record gives the failing runs, the causes, the

@@ -47,8 +47,8 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 46,rebuild-2,make layout revb from a clean checkout of 9261b62: revisions A and B equal layout-5 and eco-2 byte for byte,13.6,0,9.7,0,0,24102
 47,signoff-7,whole sign-off of quad-4 (derivative): 16 checks passed; ended by the kernel for memory at minute 99 with no verdict,18.6,0,8.6,0,,33618
 48,repair-1,bench on the repaired snapshot unit and level assembly: 12 of 12 runs for each block (4 fail on the old RTL),,,,,,
-49,layout-6,make layout revb on the repaired RTL (669897a): clk_core insertion 318.2 ps against 318,19.3,0,9.4,0,0,24776
-50,layout-7,make layout revb with the clock insertion repair of the finish stage (09c9a89): every own check passes,19.3,0,9.4,0,0,24776
-51,eco-3,make revb on layout-7: 15 added 14 resized 2 moved; no transition over 70 ps,19.3,0,5.0,0,0,24777
-52,signoff-8,whole sign-off of layout-7 (revision A): SIGNOFF PASS with 28 checks,28.9,0,8.7,0,0,24776
+49,layout-9,make layout revb on the repaired RTL (669897a): clk_core insertion 318.2 ps against 318,19.3,0,9.4,0,0,24776
+50,layout-10,make layout revb with the clock insertion repair of the finish stage (09c9a89): every own check passes,19.3,0,9.4,0,0,24776
+51,eco-3,make revb on layout-10: 15 added 14 resized 2 moved; no transition over 70 ps,19.3,0,5.0,0,0,24777
+52,signoff-8,whole sign-off of layout-10 (revision A): SIGNOFF PASS with 28 checks,28.9,0,8.7,0,0,24776
 53,signoff-9,whole sign-off of eco-3 (revision B): SIGNOFF PASS with 29 checks,28.9,0,3.7,0,0,24777

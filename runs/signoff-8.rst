@@ -1,9 +1,9 @@
-=========================================================
-Run signoff-8: whole sign-off of revision A on layout-7
-=========================================================
+========================================================
+Run signoff-8: whole sign-off of revision A on layout-10
+========================================================
 
 This run is ``signoff run signoff/cabac_top.toml -j 4 --record --out
-build/signoff/cabac_top`` on the routed layout of ``layout-7``, started on
+build/signoff/cabac_top`` on the routed layout of ``layout-10``, started on
 commit ``09c9a89``. Later commits during the run added test cases and
 records, and no input of the layout. It shared the machine with the own
 checks of both revisions, a CI run and the derivative's mutant runs. The
@@ -23,10 +23,10 @@ estimates.
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS cabac_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The sign-off command passes revision A on ``layout-7``. The run took 1 hour
+The sign-off command passes revision A on ``layout-10``. The run took 1 hour
 54 minutes, and its main process held up to 24.1 GB. Its figures went to
 ``runs/signoff.csv`` (commit ``ea0e9fb``). With every own check of
-``layout-7`` passing, revision A is signed off on the repaired RTL.
+``layout-10`` passing, revision A is signed off on the repaired RTL.
 
 2 Checks
 ========

@@ -1,5 +1,5 @@
 =====================================================
-Run layout-6: revision A laid out on the repaired RTL
+Run layout-9: revision A laid out on the repaired RTL
 =====================================================
 
 This run is ``make layout revb`` on commit ``669897a`` with eight threads,
@@ -57,11 +57,11 @@ The finish stage now repairs the insertion delay on the extracted route:
 while a clock's latest register lies within 2 ps of its derived figure, the
 LVT buffer nearest that register on its clock path takes its SLVT twin,
 which has the same footprint and pins, so that no wire changes (at most 12
-swaps). ``layout-7`` runs the flow with it. A whole sign-off run started on
+swaps). ``layout-10`` runs the flow with it. A whole sign-off run started on
 this layout was stopped after 20 minutes for it, with the checks that had
 ended passing (``size``, ``design``, ``placement``, ``structure``,
 ``grid``).
 
 ``make revb`` on this layout added 15 cells, resized 14 and moved 2, and
-took 25 transition misses (worst 81.2 ps) to none; ``layout-7`` makes that
+took 25 transition misses (worst 81.2 ps) to none; ``layout-10`` makes that
 ECO again on the repaired database.

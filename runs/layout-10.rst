@@ -1,23 +1,23 @@
-========================================================
-Run layout-7: revision A with the clock insertion repair
-========================================================
+=========================================================
+Run layout-10: revision A with the clock insertion repair
+=========================================================
 
 This run is ``make layout revb`` with the RTL and layout scripts of commit
-``09c9a89`` and eight threads, from the synthesized netlist of ``layout-6``
+``09c9a89`` and eight threads, from the synthesized netlist of ``layout-9``
 to both GDS files. It is the layout of revision A
 that the whole sign-off run ``signoff-8`` judges. The memory macros have a
 typical view only, so all timing here is an estimate.
 
-.. image:: layout-7.png
+.. image:: layout-10.png
    :width: 320
-   :alt: Routed layout-7, three engine bands, level RAMs to the east, the front's macros to the west
+   :alt: Routed layout-10, three engine bands, level RAMs to the east, the front's macros to the west
 
-1 Change since layout-6
+1 Change since layout-9
 =======================
 
 The finish stage repairs the clock insertion delay on the extracted route
-(``layout-6``, section 3). Every stage before it reran because the flow's
-settings changed, and gave the routed database of ``layout-6`` again to
+(``layout-9``, section 3). Every stage before it reran because the flow's
+settings changed, and gave the routed database of ``layout-9`` again to
 the byte (the same SHA-256 for ``7_route.odb`` and ``7_route.def``).
 
 2 Results
