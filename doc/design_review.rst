@@ -382,7 +382,8 @@ stage of the flow, which is named.
      - low
      - The derivative puts the pin under the FIFO column, at 0.95 W.
      - ``clocks-2`` (three layouts with the pin moved); the derivative's clock
-       tree check on ``quad-4``: 217.5 to 225.5 ps against 241 ps
+       tree check on ``quad-4``: 217.5 to 225.5 ps against 241 ps; the
+       three-engine block's on ``layout-10``: 225.5 to 228.7 ps
    * - R28 A far macro clock feed breaks the clock transition limit (release
        1.0)
      - Where no tree net near a macro arrives early enough, the clock tree
