@@ -155,8 +155,9 @@ module cabac_snapshot #(
     end
   end
 
-  // A save may go once a store is empty, or at once when the row below it has
-  // started. A restore may go once a store holds the snapshot of the row above.
+  // A save may go once a store is empty or holds its own row, or at once
+  // when the row below it has started. A restore may go once a store holds
+  // the snapshot of the row above.
   logic [ENGINES-1:0] save_ready;
   logic [ENGINES-1:0] restore_ready;
 
@@ -164,9 +165,11 @@ module cabac_snapshot #(
     for (int engine = 0; engine < ENGINES; engine++) begin
       logic [7:0] above;
       logic [7:0] below;
+      logic       own;
       above                 = row[engine] - 8'd1;
       below                 = row[engine] + 8'd1;
-      save_ready[engine]    = ~(&tag_full) | row_started(below, any_started, highest, started_flags);
+      own                   = (tag_full[0] & (tag_row[0] == row[engine])) | (tag_full[1] & (tag_row[1] == row[engine]));
+      save_ready[engine]    = ~(&tag_full) | own | row_started(below, any_started, highest, started_flags);
       restore_ready[engine] = (tag_full[0] & (tag_row[0] == above)) | (tag_full[1] & (tag_row[1] == above));
     end
   end
@@ -281,13 +284,19 @@ module cabac_snapshot #(
     end
   end
 
-  // A save takes store row mod 2 if it is empty and the other one if not. A
-  // restore reads the store that holds the row above.
-  logic save_store;
-  logic restore_store;
+  // A save replaces a kept snapshot of its own row. Otherwise it takes store
+  // row mod 2 if that is empty and the other one if not. A restore reads the
+  // store that holds the row above.
+  logic [1:0] holds_selected;
+  logic       save_store;
+  logic       restore_store;
 
-  assign save_store    = tag_full[row_selected[0]] ? ~row_selected[0] : row_selected[0];
-  assign restore_store = ~(tag_full[0] & (tag_row[0] == row_selected - 8'd1));
+  assign holds_selected[0] = tag_full[0] & (tag_row[0] == row_selected);
+  assign holds_selected[1] = tag_full[1] & (tag_row[1] == row_selected);
+  assign save_store        = holds_selected[0] ? 1'b0
+                           : holds_selected[1] ? 1'b1
+                           : (tag_full[row_selected[0]] ? ~row_selected[0] : row_selected[0]);
+  assign restore_store     = ~(tag_full[0] & (tag_row[0] == row_selected - 8'd1));
 
   always_ff @(posedge gclk) begin
     if (state == IDLE) begin

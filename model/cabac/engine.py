@@ -218,7 +218,7 @@ class SnapshotFront:
         return None
 
     def save_ready(self, row):
-        if self.rows.has_started(row + 1):
+        if self.rows.has_started(row + 1) or self.holding(row) is not None:
             return True
         return any(not store.full for store in self.stores)
 
@@ -229,11 +229,14 @@ class SnapshotFront:
         if self.rows.has_started(row + 1):
             self.skipped_saves += 1
             return
-        store = self.stores[row % 2]
-        if store.full:
-            store = self.stores[1 - row % 2]
-        if store.full:
-            raise RuntimeError("save for row %d finds no empty store" % row)
+        # a second save of a row replaces its kept snapshot
+        store = self.holding(row)
+        if store is None:
+            store = self.stores[row % 2]
+            if store.full:
+                store = self.stores[1 - row % 2]
+            if store.full:
+                raise RuntimeError("save for row %d finds no empty store" % row)
         store.tag = row % ROW_COUNT
         store.full = True
         store.contexts = copy.deepcopy(contexts)

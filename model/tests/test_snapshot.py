@@ -119,16 +119,26 @@ class SaveRestoreTest(unittest.TestCase):
         front.start(13)
         self.assertTrue(front.save_ready(14))
 
-    def test_a_restore_empties_both_snapshots_of_its_row(self):
+    def test_a_second_save_replaces_the_first(self):
+        for row in (126, 127):
+            front = en.SnapshotFront()
+            front.start(row)
+            front.save(row, CONTEXTS)
+            front.save(row, [[2, 2, 2]])
+            self.assertEqual(sum(store.full for store in front.stores), 1)
+            self.assertEqual(front.restore(row + 1), [[2, 2, 2]])
+            self.assertFalse(any(store.full for store in front.stores))
+
+    def test_a_save_of_a_kept_row_goes_while_both_stores_are_kept(self):
         front = en.SnapshotFront()
-        front.start(127)
-        front.save(127, CONTEXTS)
-        front.save(127, CONTEXTS)
-        self.assertTrue(all(store.full for store in front.stores))
-        self.assertEqual(front.restore(128), CONTEXTS)
-        self.assertFalse(any(store.full for store in front.stores))
-        front.save(128, CONTEXTS)
-        self.assertTrue(front.save_ready(128))
+        for row in (10, 12):
+            front.start(row)
+            front.save(row, CONTEXTS)
+        self.assertFalse(front.save_ready(14))
+        self.assertTrue(front.save_ready(12))
+        front.save(12, [[3, 3, 3]])
+        self.assertEqual(front.restore(13), [[3, 3, 3]])
+        self.assertEqual(front.restore(11), CONTEXTS)
 
 
 class LinkOrderTest(unittest.TestCase):
