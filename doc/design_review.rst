@@ -510,3 +510,32 @@ stage of the flow, which is named.
        other outcomes.
      - Section 3.4, 3.6 and 7 text; ``test=config,file=snapshot.txt``
 
+   * - R40 A row that saves twice hands the next row its first save (found
+       at the ports after R37)
+     - Row s saves, decodes three blocks and saves again before row s + 1
+       starts. Under R37 the second save took the other store, and the
+       restore of row s + 1 read store 0 whenever it held row s, so for an
+       even row it took the older contexts. The two snapshots also held
+       both stores, so a save of another row had to wait.
+     - high
+     - A save of a row whose snapshot is kept replaces it in the same store
+       and does not wait (interface specification, sections 3.4 and 3.6).
+     - ``test=config,file=snapshot.txt`` (an even and an odd row that save
+       twice with blocks between), ``model/tests/test_snapshot.py``
+   * - R41 The rules around R40 left four cases open (review of R40)
+     - Two saves each waiting for a row queued behind the other met rule 4
+       as written and waited until ``rst_core_n``. The second of two
+       restores of one row was said to wait for a save that by section 3.4
+       writes nothing. A save kept before ``rst_core_n`` counted for rule 3
+       after it, though the reset empties the stores. The initialization
+       before a first restore could start a row that another link was to
+       restore.
+     - medium
+     - No change to the block. Rule 4 forbids any waiting save ahead of the
+       rows that release a save, rule 3 counts only a save of the restore's
+       own finished since the last reset, a save that the reset ended is sent
+       again and a row that can no longer restore starts by initialization, section 3.6 gives the second restore's wait, and the
+       initialization names a row 1 to 15 below the lowest row still to
+       start (interface specification, sections 3.4 and 3.6).
+     - Section 3.4 and 3.6 text; ``model/tests/test_snapshot.py`` (a save
+       waits while both stores are kept)

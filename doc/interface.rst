@@ -285,10 +285,11 @@ its save until the row after it starts, by restore or by initialization, and
 the store is then empty.
 
 * Save for row ``s``: ends without a write as soon as row ``s + 1`` has
-  started, since no row needs the snapshot. Until then it waits for an empty
-  store, and the engine's 256 contexts are then copied into it (store
-  ``s mod 2`` when both are empty). If row ``s + 1`` starts before the copy
-  ends, the store is left empty.
+  started, since no row needs the snapshot. Until then a save for a row whose
+  snapshot is kept replaces that snapshot in the same store, and does not
+  wait for an empty store. Any other save waits for an empty store, and the engine's 256
+  contexts are then copied into it (store ``s mod 2`` when both are empty).
+  If row ``s + 1`` starts before the copy ends, the store is left empty.
 * Restore for row ``r``: waits until a store holds the snapshot of row
   ``r - 1``, then copies it into the engine's contexts. Row ``r`` has then
   started.
@@ -299,8 +300,9 @@ the store is then empty.
   ``rst_core_n`` ends at once with error code 5, changes no context and starts
   no row. A link that is to restore first sends an initialization for a row
   that has already started, or, while no row has started since the reset,
-  for one of the rows just below the first row to be decoded. The row of the
-  failed restore must still start.
+  for a row 1 to 15 numbers below the lowest row that any link is still to
+  start, so that the initialization starts no row that another link must
+  restore. The row of the failed restore must still start.
 
 The front records which rows have started since ``rst_core_n``. Let ``h`` be
 the row started last among those that lie 1 to 128 numbers above the ``h``
@@ -315,10 +317,14 @@ until ``rst_core_n`` or take a wrong snapshot:
 1. No row starts while a row 16 or more numbers below it is still to start,
    because that row would count as started.
 2. The save for row ``s`` ends before row ``s + 129`` starts.
-3. Every restore has a save of the row before it.
-4. A save that finds both stores holding kept snapshots waits until the row
-   after one of them starts. That row must not be queued behind the waiting
-   save on its link.
+3. Every restore has a save of its own of the row before it, finished since
+   the last ``rst_core_n``. A save that the reset ended is sent again. A row
+   that was to restore from a snapshot kept at the reset, or whose restore
+   the reset ended, starts by initialization instead.
+4. A save that finds both stores holding kept snapshots of other rows waits
+   until the row after one of them starts. Neither of those rows may be
+   queued behind a waiting save on any link, or two waiting saves can hold
+   each other's rows.
 
 When rows are dealt to the engines in turn and each row starts after the row
 before it, as in a wavefront without slice or tile starts, rules 1, 2 and 4
@@ -364,8 +370,15 @@ Several links can ask for the shared front in one cycle. The outcomes are:
    initialization                                 old or the new word of each address
    saves and restores on several links            served one after the other in a free order; each
                                                   follows the rules of section 3.4
-   two restores for one row number                the first served takes the snapshot; the other
-                                                  waits for the next save of that number
+   two restores for one row number                the first served takes the snapshot and starts the
+                                                  row, so a later save of the row above writes
+                                                  nothing, and the other waits until ``rst_core_n``
+                                                  (rule 3)
+   two saves for one row before the next row      the later save replaces the earlier one, and a
+   starts                                         restore served after both takes the later save's
+                                                  contexts; a restore served between them takes the
+                                                  earlier save's and starts the row, so the later
+                                                  save writes nothing
    =============================================  ==================================================
 
 4 Context map

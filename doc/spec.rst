@@ -364,8 +364,8 @@ drain sends only the marked groups.
 The init table holds one word per context with the init values and rates of
 the three init types. Each snapshot store holds one full context set with its
 tag (the number of the row that saved it) and a flag that the snapshot is
-kept. A save takes whichever store is empty, and a store is emptied when the
-row after its snapshot starts. Rows are numbered continuously across slices
+kept. A save replaces a kept snapshot of its own row, or else takes an
+empty store, and a store is emptied when the row after its snapshot starts. Rows are numbered continuously across slices
 and pictures. The save and restore rules are those of the interface
 specification, section 3.4. The front keeps a record of the starts of the 16
 rows up to the highest row started (an 8-bit row number and 16 flags), so
@@ -627,8 +627,9 @@ reports. The die area is also a goal of the locked limits (at most
 review or a failing test, recorded in runs/.
 
 The changes after freeze are listed below, each with the test that failed
-before it. The first two were laid out in ``layout-5``, and the other three,
-found at the ports after release 1.0, in ``layout-10``. Those three add 648
+before it. The first two were laid out in ``layout-5``, the next three,
+found at the ports after release 1.0, in ``layout-10``, and the last in
+``layout-11``. Those three add 648
 registers, mostly in the 15-bit edge stores, so the fixed outline starts at
 54.5% there.
 
@@ -657,6 +658,10 @@ registers, mostly in the 15-bit edge stores, so the fixed outline starts at
    ``cabac_level_asm``     The range check doubles the whole level     ``test=errors`` with              none
                            under dependent quantization (19 bits).     ``levels.txt``: error code 3
                                                                        missed at 262,275
+   ``cabac_snapshot``      A save of a row whose snapshot is kept      ``test=config`` with              R40
+                           replaces it in the same store (interface    ``snapshot.txt``: an even row
+                           specification, section 3.4).                that saves twice hands the first
+                                                                       save to the next row
    ======================  ==========================================  ================================  ======
 
 12.2 Band heights
