@@ -1023,7 +1023,9 @@ together take under 40 seconds. The runs are listed below.
                            ``snapshot.txt``, each after a core reset: a first
                            start above rows still to start, a kept snapshot
                            beside a later and a late save, a snapshot 256
-                           rows old, and two rows that each save twice
+                           rows old, and rows that save twice, with and
+                           without blocks between the saves, whose next row
+                           must restore the second save
    ``test=errors``         each error case of the interface specification,
                            blocks whose last bit closes a word ahead of bins
                            that take no bit, and (from ``levels.txt``)

@@ -1083,11 +1083,10 @@ def old_snapshot(links, generator, s):
 
 
 def double_save(links, generator, s):
-    # Rows s and s + 1 each save twice, so both stores hold one row's
-    # snapshot when the next row restores from one of them. The other must be
-    # emptied too. Otherwise the second save of row s + 1 finds no empty
-    # store, and row s + 2, which is offered only after that save, never
-    # starts.
+    # Rows s and s + 1 each save twice with nothing decoded in between. The
+    # second save replaces the first in the store that holds the row, so one
+    # store is kept when the next row restores, and the second save of row
+    # s + 1 finds a store to write. Row s + 2 is offered only after that save.
     row_settings(links, generator)
     below = [(index, links[index].add(en.init_packet(s - index))) for index in range(1, ENGINES)]
 
@@ -1113,6 +1112,38 @@ def double_save(links, generator, s):
         links[3].block(0, 4, 3, "natural")
 
 
+def replaced_save(links, generator, s):
+    # Rows s and s + 1 each save, decode three blocks and save again, and the
+    # row after each restores only after the second save. The restore must
+    # take the contexts of the second save for both parities of the row.
+    row_settings(links, generator)
+    links[0].add(en.init_packet(s))
+    links[0].block(0, 3, 3, "natural")
+    links[0].add(en.save_packet(s))
+    for _ in range(3):
+        links[0].block(0, 3, 3, "natural")
+    second = links[0].add(en.save_packet(s))
+
+    links[1].add(en.init_packet(s - 2))
+    links[1].add(en.restore_packet(s + 1), [(0, second)])
+    links[1].block(0, 3, 3, "natural")
+    links[1].add(en.save_packet(s + 1))
+    for _ in range(3):
+        links[1].block(0, 3, 3, "natural")
+    second = links[1].add(en.save_packet(s + 1))
+
+    links[2].add(en.init_packet(s - 1))
+    links[2].add(en.restore_packet(s + 2), [(1, second)])
+    links[2].block(0, 3, 3, "natural")
+
+    if ENGINES > 3:
+        links[2].add(en.save_packet(s + 2))
+        links[2].block(1, 2, 3, "natural")
+        links[3].add(en.init_packet(s - 3))
+        links[3].add(en.restore_packet(s + 3))
+        links[3].block(0, 4, 3, "natural")
+
+
 def snapshot(table):
     generator = random.Random(707)
 
@@ -1124,8 +1155,10 @@ def snapshot(table):
     first_start(links, generator, 0, False)
     phases.append([link.packets for link in links])
 
-    # Kept snapshot, late save, a snapshot 256 rows old and a row saved twice
-    for build, s in ((kept_snapshot, 253), (late_save, 126), (old_snapshot, 255), (double_save, 127)):
+    # Kept snapshot, late save, a snapshot 256 rows old, a row saved twice and
+    # rows saved twice around blocks
+    for build, s in ((kept_snapshot, 253), (late_save, 126), (old_snapshot, 255), (double_save, 127),
+                     (replaced_save, 64)):
         links = [Link(generator) for _ in range(ENGINES)]
         build(links, generator, s)
         phases.append([link.packets for link in links])
@@ -1436,7 +1469,7 @@ SCENARIOS = [
     ("errors.txt", "every error code followed by a normal block, streams that end ahead of their last bins",
      errors),
     ("reset.txt", "independent phases for reset tests", reset),
-    ("snapshot.txt", "snapshot stores and row record: first start, kept and late snapshots, 256 rows, double save",
+    ("snapshot.txt", "snapshot stores and row record: first start, kept and late snapshots, 256 rows, double saves",
      snapshot),
     ("levels.txt", "transform-skip predictors above 4,095, level overflows", level_limits),
 ]

@@ -186,6 +186,17 @@ class Replay:
         self.test.assertEqual(packet["coefficients"], en.coefficient_words(result))
 
 
+class FirstSaveFront(en.SnapshotFront):
+    def __init__(self, row):
+        super().__init__()
+        self.row = row
+
+    def save(self, row, contexts):
+        if row == self.row and self.holding(row) is not None:
+            return
+        super().save(row, contexts)
+
+
 class CaseFileTest(unittest.TestCase):
     def test_case_files(self):
         for count, folder in FOLDERS.items():
@@ -267,7 +278,7 @@ class CaseFileTest(unittest.TestCase):
         for count, folder in FOLDERS.items():
             with self.subTest(engines=count):
                 _, phases, _ = parse(os.path.join(folder, "snapshot.txt"))
-                self.assertEqual(len(phases), 6)
+                self.assertEqual(len(phases), 7)
 
                 def rows(phase, opcode, engine):
                     return [(row, index, packet) for row, link, index, packet in row_packets(phases[phase], opcode)
@@ -318,6 +329,40 @@ class CaseFileTest(unittest.TestCase):
                     self.assertEqual(row, (s + 1) % en.ROW_COUNT)
                     self.assertEqual(packet["wait_for"], [(link, second)])
                     self.assertFalse(failed(packet))
+
+                # rows saved twice around blocks: rows s and s + 1 decode
+                # three blocks between their saves, and the row after each
+                # restores after the second save and decodes a block
+                (s, _, _), _ = rows(6, en.OP_SAVE, 0)
+                for link, row in ((0, s), (1, (s + 1) % en.ROW_COUNT)):
+                    (repeat, first, _), (again, second, _) = rows(6, en.OP_SAVE, link)
+                    self.assertEqual((repeat, again), (row, row))
+                    between = phases[6][link]["packets"][first + 1:second]
+                    self.assertEqual([field(packet["word"], 63, 60) for packet in between], [en.OP_BLOCK] * 3)
+                    (restored, index, packet), = rows(6, en.OP_RESTORE, link + 1)
+                    self.assertEqual(restored, (row + 1) % en.ROW_COUNT)
+                    self.assertEqual(packet["wait_for"], [(link, second)])
+                    self.assertFalse(failed(packet))
+                    following = phases[6][link + 1]["packets"][index + 1]
+                    self.assertEqual(field(following["word"], 63, 60), en.OP_BLOCK)
+
+    def test_restore_of_the_first_save_is_detected(self):
+        # A front that keeps the first of two saves must fail the replay of
+        # the rows saved twice around blocks, for each of the two rows
+        for count, folder in FOLDERS.items():
+            _, phases, _ = parse(os.path.join(folder, "snapshot.txt"))
+            for row in sorted({row for row, link, _, _ in row_packets(phases[6], en.OP_SAVE) if link < 2}):
+                with self.subTest(engines=count, row=row):
+                    table = [None] * cx.CONTEXT_COUNT
+                    contexts = {}
+                    for phase in phases[:6]:
+                        replay = Replay(self, phase, table, contexts)
+                        replay.run()
+                        contexts = {index: link["contexts"] for index, link in replay.links.items()}
+                    replay = Replay(self, phases[6], table, contexts)
+                    replay.front = FirstSaveFront(row)
+                    with self.assertRaises(AssertionError):
+                        replay.run()
 
     def test_stream_end_blocks(self):
         # every link's last block takes the last bit of a word
