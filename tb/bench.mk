@@ -24,7 +24,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique $(BENCH_DEFINES) \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows proof-snapshot-store proof-restart-offset
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows proof-snapshot-store proof-restart-offset proof-ts-second
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) $(DESIGN)
@@ -157,3 +157,16 @@ proof-snapshot-store:
 proof-restart-offset:
 	python3 tb/formal/restart_offset_proof.py --out $(PROOF_BUILD)/restart
 	python3 tb/formal/restart_offset_proof.py --expect-fail --out $(PROOF_BUILD)/restart-fail
+
+# The second transform-skip remainder step, with b && p != 5'd17 inverted,
+# proved to give the same end flag wherever it is read and the same state
+# wherever it ends the remainder. The copy of the step is taken from the RTL.
+TS_SECOND_STEP := build/tb/proof/rem_step_mutant.svh
+
+proof-ts-second:
+	@mkdir -p $(PROOF_BUILD) $(dir $(TS_SECOND_STEP))
+	sed -n -e '/^  typedef struct packed {$$/,/^  } rem_t;$$/p' -e '/^  localparam int REM_BITS /p' \
+	  -e '/^  function automatic logic \[REM_BITS:0\] rem_step(/,/^  endfunction$$/p' rtl/cabac_level_asm.sv \
+	  | sed -e 's/ rem_step(/ rem_step_mutant(/' -e "s/if (\(b && p != 5'd17\))/if (!(\1))/" > $(TS_SECOND_STEP)
+	@if ! grep -q "if (!(b && p != 5'd17))" $(TS_SECOND_STEP); then echo "the prefix condition of rem_step was not found"; exit 1; fi
+	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/ts_second tb/formal/ts_second.sby
