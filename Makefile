@@ -422,25 +422,25 @@ routed-checks: check-tests
 # Memory sets the plan. A whole run holds 10 to 31 GB in its main process and
 # 3 to 5 GB in each layout session, of which it runs about one more than its
 # thread count at once, mostly in its first hour. The main process grows in
-# the run's last hours, while the rtl check runs: revision A's reached 25.1 GB
-# (run signoff-5) and the derivative's over 30 GB (runs signoff-6 and
-# signoff-7). At four threads the derivative's run was ended by the kernel
-# even alone, once its IR sessions of up to 8 GB met that peak. So
-# revisions A and B run side by side at two threads each, revision B 30
-# minutes later, and the derivative at one thread alone, once both have
-# ended. Each run starts as
-# soon as its own layout is built. The thread count and the delay in minutes
-# are set per configuration, SIGNOFF_NAMES and SIGNOFF_CHECKS choose the
-# configurations and own checks to run, and the machine's used memory is
-# logged every 30 s into build/signoff/memory.log.
+# the run's last hours, while the rtl check runs: revision A's reached 24.1 GB
+# and revision B's 24.8 GB (runs signoff-8 and signoff-9), and the
+# derivative's over 30 GB (runs signoff-6 and signoff-7). Two such peaks do
+# not fit the machine's 47 GB, so the whole runs go one at a time: revision
+# A at four threads as soon as its layout is built, then revision B at four
+# threads, then the derivative at one thread, whose run at four threads the
+# kernel ended even alone once its IR sessions of up to 8 GB met that peak.
+# The own checks and the views run beside them. The thread count and the
+# delay in minutes are set per configuration, SIGNOFF_NAMES and
+# SIGNOFF_CHECKS choose the configurations and own checks to run, and the
+# machine's used memory is logged every 30 s into build/signoff/memory.log.
 SIGNOFF_DIR      := build/signoff
 SIGNOFF_NAMES    := cabac_top cabac_top_revb cabac_quad
 SIGNOFF_CHECKS   := routed-checks revb-checks quad-routed-checks
 
-SIGNOFF_JOBS_cabac_top       ?= 2
+SIGNOFF_JOBS_cabac_top       ?= 4
 SIGNOFF_DELAY_cabac_top      ?= 0
-SIGNOFF_JOBS_cabac_top_revb  ?= 2
-SIGNOFF_DELAY_cabac_top_revb ?= 30
+SIGNOFF_JOBS_cabac_top_revb  ?= 4
+SIGNOFF_DELAY_cabac_top_revb ?= 0
 SIGNOFF_JOBS_cabac_quad      ?= 1
 SIGNOFF_DELAY_cabac_quad     ?= 0
 
@@ -500,7 +500,10 @@ $(SIGNOFF_DIR)/views.verdict: FORCE | layout revb quad-layout
 	    if $(MAKE) --no-print-directory views > $(SIGNOFF_DIR)/views.log 2>&1; then echo "views: PASS" > $@; \
 	    else echo "views: FAIL" > $@; fi
 
-# The derivative's run waits for those of revisions A and B that are run
+# Revision B's run waits for revision A's, and the derivative's for those
+# of revisions A and B that are run
+$(SIGNOFF_DIR)/whole-cabac_top_revb.verdict: | $(filter $(SIGNOFF_DIR)/whole-cabac_top.verdict,$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_DIR)/whole-$(name).verdict))
+$(SIGNOFF_DIR)/release-cabac_top_revb.verdict: | $(filter $(SIGNOFF_DIR)/release-cabac_top.verdict,$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_DIR)/release-$(name).verdict))
 $(SIGNOFF_DIR)/whole-cabac_quad.verdict: | $(foreach name,$(filter cabac_top cabac_top_revb,$(SIGNOFF_NAMES)),$(SIGNOFF_DIR)/whole-$(name).verdict)
 $(SIGNOFF_DIR)/release-cabac_quad.verdict: | $(foreach name,$(filter cabac_top cabac_top_revb,$(SIGNOFF_NAMES)),$(SIGNOFF_DIR)/release-$(name).verdict)
 
