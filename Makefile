@@ -218,10 +218,10 @@ layout: $(BUILD)/8_finish.gds check-power-sources
 
 # The sign-off feed points follow the power grid, so they are written anew
 # whenever the outline changes, and the layout fails while they are stale.
-power-sources: $(BUILD)/3_pdn.def
+power-sources: $(BUILD)/3_pdn.odb
 	python3 flow/power_sources.py $(BUILD)/3_pdn.def signoff/$(TOP).power.toml
 
-check-power-sources: $(BUILD)/3_pdn.def
+check-power-sources: $(BUILD)/3_pdn.odb
 	python3 flow/power_sources.py $(BUILD)/3_pdn.def $(BUILD)/power_sources.toml
 	@cmp -s $(BUILD)/power_sources.toml signoff/$(TOP).power.toml \
 	    || { echo "signoff/$(TOP).power.toml does not match the power grid: run make power-sources" >&2; exit 1; }

@@ -285,13 +285,13 @@ listed below.
    =========================  ==================================================
    Figure                     Value
    =========================  ==================================================
-   Die                        200.880 x 260.550 um (52,339 um2)
-   Core                       198.720 x 258.390 um, 1.08 um from each die edge
-   Rows                       957 rows of 0.27 um, 3,680 sites of 0.054 um
-   Bands of engines 0 to 3    y 0 to 62.2, 62.2 to 129.2, 129.2 to 196.2 and
-                              196.2 to 258.4 um of the core
-   Keep-out                   (60.70, 50.22) to (80.68, 70.20) um of the die
-   ``clk_recon`` pin          south edge at x = 190.8 um, under the FIFO column
+   Die                        201.312 x 261.630 um (52,669 um2)
+   Core                       199.152 x 259.470 um, 1.08 um from each die edge
+   Rows                       961 rows of 0.27 um, 3,688 sites of 0.054 um
+   Bands of engines 0 to 3    y 0 to 62.5, 62.5 to 129.7, 129.7 to 197.0 and
+                              197.0 to 259.5 um of the core
+   Keep-out                   (60.80, 50.49) to (80.78, 70.47) um of the die
+   ``clk_recon`` pin          south edge at x = 191.2 um, under the FIFO column
    Clock tree limits          ``clk_core`` 349 ps and 25 ps, ``clk_recon``
                               241 ps and 12 ps (specification, section 15.5)
    Power (estimate)           about 105 mW at SS, 22.5 mW of it in macros

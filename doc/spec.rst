@@ -1122,12 +1122,21 @@ with every flip-flop counted as its scan flop, and 19 macros of 8,403.5 um2.
    \qquad W = \sqrt{51{,}336 / 1.30} = 198.72\ \mathrm{um},
    \qquad H = 258.33\ \mathrm{um}
 
-Rounded up to the placement grid this is 3,680 sites by 957 rows, a core of
-198.72 x 258.39 um, and with the 1.08 um margin a die of 200.88 x 260.55 um
-(52,339 um2). The flow's settings of the derivative hold these figures. The
-first synthesis, at high effort, had 18,948.1 um2 of cells and gave 3,670
-sites by 955 rows; it missed the clock by 78 ps by its own estimate, against
-39 ps at maximum effort.
+Rounded up to the placement grid this was 3,680 sites by 957 rows, a core
+of 198.72 x 258.39 um, and with the 1.08 um margin a die of 200.88 x
+260.55 um (52,339 um2). The first synthesis, at high effort, had 18,948.1
+um2 of cells and gave 3,670 sites by 955 rows; it missed the clock by 78 ps
+by its own estimate, against 39 ps at maximum effort.
+
+The repairs after release 1.0 added 864 flip-flops to the derivative, and
+its netlist on the RTL of ``fa7895f`` has 151,728 cells with 18,201
+flip-flops and 20,192.9 um2 of cells counted as above (run record
+``quad-5``). At 54% the same rule asks for 53,357 um2 of core, and the die
+would exceed the 52,700 um2 of the locked limits. The outline is therefore
+the largest grid rectangle of about 1.3:1 whose die stays within that
+limit: 3,688 sites by 961 rows, a core of 199.152 x 259.470 um and a die of
+201.312 x 261.630 um (52,669 um2), on which the netlist starts at 55.8%.
+The flow's settings of the derivative hold these figures.
 
 The units of the derivative, from its build that keeps every module at
 maximum effort (``make quad-unit-sizes``), are given below. One engine has
@@ -1149,16 +1158,16 @@ front's macro block, which stands at mid-height on the west side.
    ====  ==================  ======
    Band  y (um)              Height
    ====  ==================  ======
-   0     0 to 62.23          62.23
-   1     62.23 to 129.20     66.97
-   2     129.20 to 196.16    66.97
-   3     196.16 to 258.39    62.23
+   0     0 to 62.50          62.50
+   1     62.50 to 129.74     67.23
+   2     129.74 to 196.97    67.23
+   3     196.97 to 259.47    62.50
    ====  ==================  ======
 
-The keep-out stands at (59.62, 49.14) to (79.60, 69.12) um of the core, that
+The keep-out stands at (59.72, 49.41) to (79.70, 69.39) um of the core, that
 is (0.30 W, 0.19 H), across the boundary of bands 0 and 1 in the southwest
 quadrant. Engine n's pins lie within band n on the west and east edges.
-``clk_recon`` enters on the south edge at 0.95 W (x = 190.8 um of the die),
+``clk_recon`` enters on the south edge at 0.95 W (x = 191.2 um of the die),
 under the FIFO column, where its registers have their centroid (x = 193.0
 um).
 

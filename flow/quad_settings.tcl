@@ -5,15 +5,14 @@
 # Plain "set name value" lines only, read after settings.tcl. Each replaces
 # the value of the three-engine block there.
 
-# Floorplan: outline, from the synthesis of cabac_quad at maximum effort.
-# The cells (19,101.8 um2, flops counted as scan flops) and macros
-# (8,403.5 um2) at 54% utilization, plus the 20 x 20 um keep-out, give
-# 51,336 um2 of core; at 1.3:1 that rounds up to 3,680 sites by 957 rows
-# (198.720 x 258.390 um). The 1.08 um margin makes the die 200.880 x
-# 260.550 um (52,339 um2). The first synthesis, at high effort, had 18,948.1
-# um2 of cells and gave 3,670 sites by 955 rows.
-set core_sites             3680
-set core_rows              957
+# Floorplan: outline, the largest grid rectangle of about 1.3:1 whose die
+# stays within the 52,700 um2 of the locked limits. The netlist of the
+# repaired RTL (20,193 um2 of cells, flops counted as scan flops, and
+# 8,403.5 um2 of macros) would need 53,360 um2 of core at 54%, so it starts
+# at 55.8% on 3,688 sites by 961 rows (199.152 x 259.470 um). The 1.08 um
+# margin makes the die 201.312 x 261.630 um (52,669 um2).
+set core_sites             3688
+set core_rows              961
 
 # Floorplan: clk_recon under the FIFO column at the east edge
 set clk_recon_x_fraction   0.95
