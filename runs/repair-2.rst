@@ -1,6 +1,6 @@
-=====================================================
+=============================================
 Run repair-2: bench on a row that saves twice
-=====================================================
+=============================================
 
 A row may save more than once before the row after it starts. With the
 snapshot rules of ``repair-1`` the second save of row s took the other
