@@ -52,3 +52,8 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 51,eco-3,make revb on layout-10: 15 added 14 resized 2 moved; no transition over 70 ps,19.3,0,5.0,0,0,24777
 52,signoff-8,whole sign-off of layout-10 (revision A): SIGNOFF PASS with 28 checks,28.9,0,8.7,0,0,24776
 53,signoff-9,whole sign-off of eco-3 (revision B): SIGNOFF PASS with 29 checks,28.9,0,3.7,0,0,24777
+54,repair-2,bench on the save-replacing snapshot unit: 12 of 12 runs for each block (2 fail on the old RTL),,,,,,
+55,layout-11,make layout revb on the save-replacing RTL (a75a232): every own check passes,5.8,0,9.4,0,0,24539
+56,eco-4,make revb on layout-11: 28 added 21 resized 3 moved; no transition over 70 ps,5.9,0,5.1,0,0,24541
+57,mutants-3,mutant checks on the save-replacing RTL: top 28 of 30 and 15 of 20; derivative 25 of 30 and 17 of 20,,,,,,
+58,quad-5,derivative on the save-replacing RTL with the outline of 3688 by 961 sites (make quad-layout): clock trees miss 349 and 241 ps,30.4,0,8.1,0,0,34090
