@@ -75,7 +75,7 @@ from the coefficient data through ``iq_coef_info`` to ``iq_coef_ready`` and
 
 Both clocks enter on the south edge and each drives its own tree. The table
 gives the routed trees of revision A at SS with the late derate, from
-``make routed-checks`` on the layout of ``layout-10`` (clock tree check,
+``make routed-checks`` on the layout of ``layout-11`` (clock tree check,
 extracted parasitics). The insertion delay is the latest arrival at a register clock
 pin, and the skew is that less the earliest. Revision B keeps the trees.
 
@@ -84,8 +84,8 @@ pin, and the skew is that less the earliest. Revision B keeps the trees.
    ==============  ==========  =========  ======================  ========  =================
    Clock           Period      Registers  Insertion, min to max   Skew      Derived limit
    ==============  ==========  =========  ======================  ========  =================
-   ``clk_core``    1,176.5 ps  13,423     295.8 to 316.0 ps       20.2 ps   318 ps, 25 ps
-   ``clk_recon``   1,428.6 ps  294        225.5 to 228.7 ps       3.2 ps    241 ps, 12 ps
+   ``clk_core``    1,176.5 ps  13,423     296.4 to 315.1 ps       18.6 ps   318 ps, 25 ps
+   ``clk_recon``   1,428.6 ps  294        207.8 to 218.6 ps       10.8 ps   241 ps, 12 ps
    ==============  ==========  =========  ======================  ========  =================
 
 The macro clock pins are fed ahead of their registers on purpose and are
@@ -138,7 +138,7 @@ between the domains.
 Every flip-flop is a scan flop (``SDFH``), and every clock gate takes
 ``scan_en`` as its test enable. There are 16 chains. Each stays within one
 clock domain, so no chain needs a lockup latch. The chains are listed below
-with the lengths of ``layout-10``.
+with the lengths of ``layout-11``.
 
 .. table:: Scan chains
 
