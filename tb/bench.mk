@@ -24,7 +24,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique $(BENCH_DEFINES) \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows proof-snapshot-store proof-restart-offset proof-ts-second
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows proof-snapshot-store proof-restart-offset proof-ts-second proof-tag-ended
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) $(DESIGN)
@@ -170,3 +170,29 @@ proof-ts-second:
 	  | sed -e 's/ rem_step(/ rem_step_mutant(/' -e "s/if (\(b && p != 5'd17\))/if (!(\1))/" > $(TS_SECOND_STEP)
 	@if ! grep -q "if (!(b && p != 5'd17))" $(TS_SECOND_STEP); then echo "the prefix condition of rem_step was not found"; exit 1; fi
 	sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/ts_second tb/formal/ts_second.sby
+
+# The restore term of the snapshot tag end, with restore_finish stuck at 0,
+# proved to change no output of the sequencer. The mutant's copy is taken
+# from the RTL, and so are two copies with the store choice of a save from
+# before it replaced a kept snapshot of its own row.
+TAG_ENDED_RTL   := $(PROOF_BUILD)/tag_ended_rtl
+TAG_ENDED_OLDER := -e 's/^\(  assign save_store  *= \)holds_selected\[0\] ? 1.b0$$/\1tag_full[row_selected[0]] ? ~row_selected[0] : row_selected[0];/' \
+                   -e '/^ *: holds_selected\[1\] ? 1.b1$$/d' \
+                   -e '/^ *: (tag_full\[row_selected\[0\]\] ? ~row_selected\[0\] : row_selected\[0\]);$$/d'
+
+proof-tag-ended:
+	@mkdir -p $(TAG_ENDED_RTL)/older
+	sed -e 's/^module cabac_snapshot #(/module cabac_snapshot_tag_ended #(/' \
+	  -e "s/| (restore_finish && (tag_row\[bank\] == row_held - 8'd1))/| (1'b0 \&\& (tag_row[bank] == row_held - 8'd1))/" \
+	  rtl/cabac_snapshot.sv > $(TAG_ENDED_RTL)/cabac_snapshot_tag_ended.sv
+	@if ! grep -q "^module cabac_snapshot_tag_ended #(" $(TAG_ENDED_RTL)/cabac_snapshot_tag_ended.sv \
+	  || ! grep -q "| (1'b0 && (tag_row\[bank\] == row_held - 8'd1))" $(TAG_ENDED_RTL)/cabac_snapshot_tag_ended.sv; then \
+	  echo "the restore term of tag_ended was not found"; exit 1; fi
+	sed $(TAG_ENDED_OLDER) rtl/cabac_snapshot.sv > $(TAG_ENDED_RTL)/older/cabac_snapshot.sv
+	sed $(TAG_ENDED_OLDER) $(TAG_ENDED_RTL)/cabac_snapshot_tag_ended.sv > $(TAG_ENDED_RTL)/older/cabac_snapshot_tag_ended.sv
+	@for copy in cabac_snapshot cabac_snapshot_tag_ended; do \
+	  if grep -q ": holds_selected\[1\] ? 1'b1" $(TAG_ENDED_RTL)/older/$$copy.sv \
+	    || ! grep -q "save_store  *= tag_full\[row_selected\[0\]\] ? ~row_selected\[0\] : row_selected\[0\];" \
+	      $(TAG_ENDED_RTL)/older/$$copy.sv; then echo "the store choice of a save was not found"; exit 1; fi; \
+	done
+	TAG_ENDED_RTL=$(TAG_ENDED_RTL) sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/tag_ended tb/formal/tag_ended.sby
