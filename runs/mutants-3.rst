@@ -45,7 +45,9 @@ in the same store, so no two full stores share a tag, and the term that the
 mutant removes only repeats the clear that the restore makes of its own
 store in its last cycle. No stimulus can then show it, the check's prover
 left it undecided, and the derivative's bar over all modules (26 of 30) is
-missed by one. The other four survivors of that bar are proved to change
+missed by one. ``make proof-tag-ended`` proves that the mutant changes no
+output of the snapshot unit under any inputs from a reset, with three and
+four links (``tb/formal/README.rst``, section 17). The other four survivors of that bar are proved to change
 no output (18, 22 and 30), or proved in part (4), in ``tb/formal``. The
 miss stands in ``signoff/pending`` as ``cabac_quad:mutants:all``.
 
