@@ -57,15 +57,20 @@ proc latest_register {clock} {
 }
 
 # Buffers and inverters on a register's clock path, leaf first, up to the
-# first clock gate or port
-proc clock_path_cells {pin_name} {
+# first clock gate, or through the gates up to the port
+proc clock_path_cells {pin_name through_gates} {
     set cells {}
     set iterm [[ord::get_db_block] findITerm $pin_name]
     while {$iterm ne "NULL" && $iterm ne ""} {
         set driver [net_driver [$iterm getNet]]
         if {$driver eq ""} break
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+        set master [[$inst getMaster] getName]
+        if {$through_gates && [regexp {^ICG} $master]} {
+            set iterm [$inst findITerm CLK]
+            continue
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} break
         lappend cells $inst
         set iterm ""
         foreach input [$inst getITerms] {
@@ -79,15 +84,21 @@ proc clock_path_cells {pin_name} {
 
 # A clock whose latest register lies within the margin of its derived
 # insertion delay takes the SLVT twin of an LVT buffer on that register's
-# path, the leaf's first. The twins share footprint and pins, so no wire
-# changes and the extracted parasitics still hold.
+# path, the leaf's first, or the root's first with reach root. The twins
+# share footprint and pins, so no wire changes and the extracted parasitics
+# still hold.
+set through_gates [expr {$clock_insertion_reach eq "root"}]
 set clock_swaps 0
 foreach {clock limit} $clock_insertion_limits {
     while {$clock_swaps < $clock_insertion_swaps} {
         lassign [latest_register $clock] latest pin
         if {$latest <= $limit - $clock_insertion_margin} break
         set swapped 0
-        foreach inst [clock_path_cells $pin] {
+        set path [clock_path_cells $pin $through_gates]
+        if {$through_gates} {
+            set path [lreverse $path]
+        }
+        foreach inst $path {
             set name [[$inst getMaster] getName]
             if {![string match *_L $name]} continue
             set twin [[ord::get_db] findMaster [regsub {_L$} $name _SL]]

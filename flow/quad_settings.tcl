@@ -58,3 +58,9 @@ set clock_cluster_diameter 60
 # Clock tree: derived insertion delays of the derivative (specification,
 # section 15.5)
 set clock_insertion_limits {clk_core 349 clk_recon 241}
+
+# Clock tree: swaps start at the root. On quad-5 the leaf swaps took 12
+# swaps for 2.2 ps, because the latest registers spread over many leaves of
+# several gated branches, while three trunk buffers took clk_core from
+# 363.6 to 345.5 ps and two took clk_recon from 245.9 to 234.9 ps.
+set clock_insertion_reach  root

@@ -104,6 +104,11 @@ set clock_insertion_limits {clk_core 318 clk_recon 241}
 set clock_insertion_margin 2.0
 set clock_insertion_swaps  12
 
+# Clock tree: the repair swaps buffers on the latest register's path from the
+# leaf up to its clock gate (gate), or from the root down through the gates
+# (root)
+set clock_insertion_reach  gate
+
 # Clock tree: macro clock pins, times in ps, distances in um
 set macro_clock_pins       {clk wclk rclk}
 set macro_level_pins       {fakeregfile_64x64/rclk}
