@@ -57,3 +57,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 56,eco-4,make revb on layout-11: 28 added 21 resized 3 moved; no transition over 70 ps,5.9,0,5.1,0,0,24541
 57,mutants-3,mutant checks on the save-replacing RTL: top 28 of 30 and 15 of 20; derivative 25 of 30 and 17 of 20,,,,,,
 58,quad-5,derivative on the save-replacing RTL with the outline of 3688 by 961 sites (make quad-layout): clock trees miss 349 and 241 ps,30.4,0,8.1,0,0,34090
+59,signoff-10,whole sign-off of layout-11 (revision A): SIGNOFF PASS with 28 checks,13.0,0,8.9,0,0,24539
+60,quad-6,derivative with the clock insertion repair from the root (make quad-layout): every own check passes,24.4,0,8.1,0,0,34090
