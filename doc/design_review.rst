@@ -539,3 +539,14 @@ stage of the flow, which is named.
        start (interface specification, sections 3.4 and 3.6).
      - Section 3.4 and 3.6 text; ``model/tests/test_snapshot.py`` (a save
        waits while both stores are kept)
+   * - R42 The derivative's trees miss their limits on the repaired RTL
+     - With 864 more flip-flops the tree builder made the derivative's
+       ``clk_core`` tree one level deeper, and the routed trees reached
+       363.6 and 245.9 ps against 349 and 241 ps (``quad-5``). The finish
+       stage's repair swapped leaves under several gates for 2.2 ps and
+       never reached ``clk_recon``.
+     - medium
+     - In the derivative the repair follows the clock path through the gates
+       and swaps the buffer nearest the root first (specification, section
+       15.5).
+     - ``quad-6``: 345.5 and 234.9 ps, own clock tree check passes

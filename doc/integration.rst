@@ -90,16 +90,16 @@ pin, and the skew is that less the earliest. Revision B keeps the trees.
 
 The macro clock pins are fed ahead of their registers on purpose and are
 not counted. The whole sign-off run
-``signoff-8`` recorded the mean arrival at the registers of each clock at
+``signoff-10`` recorded the mean arrival at the registers of each clock at
 each corner, given below for the chip's clock balancing.
 
-.. table:: Mean clock arrival at the registers (``signoff-8``)
+.. table:: Mean clock arrival at the registers (``signoff-10``)
 
    ==============  ========  ========  ========
    Clock           SS        TT        FF
    ==============  ========  ========  ========
-   ``clk_core``    286.7 ps  218.0 ps  179.5 ps
-   ``clk_recon``   212.0 ps  162.1 ps  133.3 ps
+   ``clk_core``    291.8 ps  218.5 ps  177.0 ps
+   ``clk_recon``   203.0 ps  152.9 ps  124.1 ps
    ==============  ========  ========  ========
 
 The port registers of each domain are balanced to within 30 ps of the mean
@@ -180,7 +180,7 @@ feeds the grid at three points on the strap under each pad.
    ======  ===================================  ===================================
 
 The power and the static IR drop of revision A, from the whole sign-off run
-``signoff-8`` at the activity of the sustained workload, are given below.
+``signoff-10`` at the activity of the sustained workload, are given below.
 They rest on the macros' typical views and on the macro power of the
 specification, so both are estimates.
 
@@ -189,12 +189,12 @@ specification, so both are estimates.
    ================================  ==================
    Figure                            Revision A
    ================================  ==================
-   Power at SS, 850 MHz              80.8 mW
+   Power at SS, 850 MHz              80.3 mW
    Of it, in the 15 macros           61.7 mW
-   Of it, in the clock tree          3.8 mW
-   Leakage, all cells                6.5 mW
-   Static IR drop, VDD               1.91%
-   Static IR drop, VSS               2.54%
+   Of it, in the clock tree          3.5 mW
+   Leakage, all cells                6.4 mW
+   Static IR drop, VDD               1.89%
+   Static IR drop, VSS               2.49%
    Limit, each rail                  3%
    ================================  ==================
 
@@ -248,10 +248,10 @@ resolved, so they read without the project's scripts.
 9 What was run
 ==============
 
-The figures of revision A come from the layout of run ``layout-10`` and the
-whole sign-off run ``signoff-8`` on it, which says SIGNOFF PASS, and every
+The figures of revision A come from the layout of run ``layout-11`` and the
+whole sign-off run ``signoff-10`` on it, which says SIGNOFF PASS, and every
 own check of revision A passes on that layout. The DRC deck ran on 83 of the
-die's 414 windows, and 251 of the 43,345 compare points of the RTL check
+die's 414 windows, and 188 of the 43,345 compare points of the RTL check
 rest on random simulation, not on proof.
 
 Revision B's figures come from run ``eco-3``, and every own check of
@@ -275,10 +275,10 @@ macros, for all four syntax engines of the chip. Its ports are those of
 ``cabac_top`` with four links on each side (interface specification,
 section 1), and its clocks, resets, modes, scan chains and port budgets are
 the same. It is built to revision B's hold uncertainty and transition limit
-from its first layout. Its routed layout (``quad-4``) rests on the RTL
-before the repairs of ``repair-1`` and has not been laid out again, so the
-layout figures below belong to that RTL. The figures known so far are
-listed below.
+from its first layout. Its routed layout on the RTL of this repository is
+that of run ``quad-6``, on which every own check passes. No whole sign-off
+run has been made on it, so the derivative is not signed off. The figures
+known so far are listed below.
 
 .. table:: Derivative, figures so far
 
@@ -294,30 +294,22 @@ listed below.
    ``clk_recon`` pin          south edge at x = 191.2 um, under the FIFO column
    Clock tree limits          ``clk_core`` 349 ps and 25 ps, ``clk_recon``
                               241 ps and 12 ps (specification, section 15.5)
-   Power (estimate)           about 105 mW at SS, 22.5 mW of it in macros
-   IR drop (estimate)         VDD 2.26%, VSS 2.57% at SS (run ``signoff-7``)
+   Power (estimate)           about 105 mW at SS, 22.5 mW of it in macros, on
+                              the layout of ``quad-4`` and the RTL before the
+                              repairs (run ``signoff-7``)
+   IR drop (estimate)         VDD 2.26%, VSS 2.57% at SS, on the same layout
    =========================  ==================================================
 
-The routed layout of run ``quad-4`` is the one that ``make quad-layout``
-builds from this repository. Its clock trees reach the registers at the
-arrivals listed below, from the routed database with its extracted
-parasitics, one corner loaded at a time. Late arrivals carry the 5% late
-derate and early ones the early derate.
-
-.. table:: Routed clock arrivals at the registers of the derivative, ps
-
-   =============  =======  ===================  ===================
-   Clock          Corner   Late, min to max     Early, min to max
-   =============  =======  ===================  ===================
-   ``clk_core``   SS       327.1 to 347.9       280.8 to 296.7
-   ``clk_core``   FF       190.6 to 211.7       166.3 to 183.0
-   ``clk_recon``  SS       217.5 to 225.5       186.3 to 193.4
-   ``clk_recon``  FF       131.5 to 141.8       113.8 to 121.7
-   =============  =======  ===================  ===================
+The routed layout of run ``quad-6`` is the one that ``make quad-layout``
+builds from this repository. Its clock trees reach the registers at SS, with
+the 5% late derate, from 322.0 to 345.5 ps on ``clk_core`` and from 228.2 to
+234.9 ps on ``clk_recon`` (``make quad-routed-checks``, extracted
+parasitics). Its arrivals at FF and its early arrivals were not measured on
+this layout.
 
 Resets, scan and modes are those of the three-engine block: 16 chains, 15 on
-``clk_core`` and one on ``clk_recon``, shift through all 17,337 flops, and
+``clk_core`` and one on ``clk_recon``, shift through all 18,201 flops, and
 no control output is unknown after the four-state reset simulation of the
-RTL and of the routed netlist (``quad-4``). ``make views`` writes the
+RTL and of the routed netlist (``quad-6``). ``make views`` writes the
 derivative's views into ``build/quad/views/derivative``: GDS, LEF, Liberty at
 SS and FF, netlist, SPEF per corner and the SDC of each mode.

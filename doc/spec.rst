@@ -1225,17 +1225,26 @@ a path depth of 7 to 8 against the four levels to the gate that the
 derivation counts. The derivative's trees are therefore built with leaf
 clusters of at most 60 um, about the height of one engine's FIFO column in
 its band, which takes one level out of the ``clk_recon`` tree and sharpens
-the edges at the registers from 53 ps to 42 ps. The routed layout then
-meets both limits, as listed below (run ``quad-4``, late arrivals at SS with
-the 5% derate).
+the edges at the registers from 53 ps to 42 ps (run ``quad-4``).
+
+On the repaired RTL the derivative has 17,810 registers on ``clk_core``,
+and the tree builder made that tree one level deeper (run ``quad-5``:
+363.6 ps and 245.9 ps). The latest registers then lie under many leaves of
+several level assembly gates, and a leaf's SLVT twin moves only its own
+few registers. The finish stage's repair therefore starts at the root in
+the derivative: it follows the latest register's clock path through the
+clock gates to the port and gives the LVT buffer nearest the root its SLVT
+twin first, which moves every register below that buffer. The routed
+layout then meets both limits, as listed below (run ``quad-6``, late
+arrivals at SS with the 5% derate).
 
 .. table:: Routed clock trees of the derivative
 
    =============  ==============  =========  =============
    Clock          Insertion (ps)  Skew (ps)  Limits (ps)
    =============  ==============  =========  =============
-   ``clk_core``   327.1 to 347.9  20.8       349 and 25
-   ``clk_recon``  217.5 to 225.5  8.0        241 and 12
+   ``clk_core``   322.0 to 345.5  23.5       349 and 25
+   ``clk_recon``  228.2 to 234.9  6.7        241 and 12
    =============  ==============  =========  =============
 
 15.6 Macro clocks
