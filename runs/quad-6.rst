@@ -72,3 +72,21 @@ hold-buffer share (2.64%, limit 8%), the SLVT share (28.00%), the clock
 tree check and the routed equivalence (EQUIVALENT). The clock tree row of
 ``signoff/pending`` is removed. ``make quad-views`` writes the views of
 this layout.
+
+4 Sign-off timing
+=================
+
+The sign-off command's timing and electrical checks alone were run on this
+layout, at two threads beside the whole run of ``signoff-11``, in 29
+minutes and up to 6.3 GB::
+
+   signoff run signoff/cabac_quad.toml --only slack,electrical -j 2 --out build/signoff/quad-slack
+   PASS  electrical   13 of 13 items passed, 1751 s
+   PASS  slack        36 of 36 items passed, 1752 s
+   figures: period_ns=1.1765 setup_slack_ns=0.0328 hold_slack_ns=0.007791
+   SIGNOFF PARTIAL cabac_quad (not signed off): 2 passed; not run: ...
+
+Setup is +32.8 ps at SS on the same front path as in the flow, hold +7.8 ps
+at FF with 10 ps of uncertainty, and the worst transition 62.6 ps at SS
+against 70 ps. The other checks of a whole run were not run on this layout.
+
