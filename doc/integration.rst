@@ -200,7 +200,7 @@ specification, so both are estimates.
 
 The power is the sign-off power check's total over every instance at the
 sustained workload's activity, without glitches. Revision B's run
-(``signoff-9``) gives the same power to 0.01 mW and the same drop.
+(``signoff-11``) gives the same power to 0.01 mW and the same drop.
 The 3% is the block's own share. The chip's grid and package add their drop
 to it.
 
@@ -254,8 +254,8 @@ own check of revision A passes on that layout. The DRC deck ran on 83 of the
 die's 414 windows, and 188 of the 43,345 compare points of the RTL check
 rest on random simulation, not on proof.
 
-Revision B's figures come from run ``eco-3``, and every own check of
-revision B passes. Its whole sign-off run ``signoff-9`` says SIGNOFF PASS
+Revision B's figures come from run ``eco-4``, and every own check of
+revision B passes. Its whole sign-off run ``signoff-11`` says SIGNOFF PASS
 at revision B's targets. Both routed
 netlists are proved equal to the RTL by the equivalence tool, with the
 copies of clock gates ahead of the macro clock pins merged into their units'

@@ -16,17 +16,17 @@ cabac_top,timed_endpoints,58632
 cabac_top,wire_length_um,862251
 cabac_top_revb,bench_engine_mbin_per_s,859.1
 cabac_top_revb,bench_regular_bin_efficiency_pct,96.4
-cabac_top_revb,cell_area_um2,18246.4
+cabac_top_revb,cell_area_um2,18010.2
 cabac_top_revb,core_area_um2,39270.7
 cabac_top_revb,die_area_um2,40138.9
 cabac_top_revb,excepted_endpoints,1036
 cabac_top_revb,exceptions,28
-cabac_top_revb,hold_slack_ns,0.003693
+cabac_top_revb,hold_slack_ns,0.004542
 cabac_top_revb,max_delays_ns,1.176
-cabac_top_revb,moved_share,1.40942e-05
+cabac_top_revb,moved_share,2.11414e-05
 cabac_top_revb,period_ns,1.1765
-cabac_top_revb,power_mw,80.7538
-cabac_top_revb,setup_slack_ns,0.028942
-cabac_top_revb,synth_cells,108228
+cabac_top_revb,power_mw,80.2682
+cabac_top_revb,setup_slack_ns,0.013092
+cabac_top_revb,synth_cells,105089
 cabac_top_revb,timed_endpoints,58632
-cabac_top_revb,wire_length_um,854453
+cabac_top_revb,wire_length_um,862281
