@@ -68,7 +68,7 @@ quad-%: FORCE
 
 .PHONY: all synth units unit-sizes floorplan place layout views power-sources check-power-sources record-picture equivalence early check-floorplan cases model-test bench ci ci-signoff clean FORCE
 .PHONY: check-tests scan-shift reset-rtl reset-netlist utilization hold-share slvt-share clock-tree
-.PHONY: own-checks ci-checks signoff release routed-checks routed-equivalence
+.PHONY: own-checks ci-checks signoff release signoff-quad release-quad release-views routed-checks routed-equivalence
 .PHONY: revb revb-sdc revb-checks revb-equivalence revb-eco-equivalence revb-signoff macros-unmoved
 .DELETE_ON_ERROR:
 
@@ -273,6 +273,10 @@ endif
 views: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS)/$(revision)/done) $(VIEW_OTHERS)
 	@ls -l $(foreach revision,$(VIEW_REVISIONS),$(VIEWS)/$(revision))
 
+# The views of both revisions of the three-engine block alone
+release-views: $(VIEWS)/revision_a/done $(VIEWS)/revision_b/done
+	@ls -l $(VIEWS)/revision_a $(VIEWS)/revision_b
+
 # ------------------------------------------------------------------------------
 # Equivalence of the placed, stitched netlist with the RTL
 # ------------------------------------------------------------------------------
@@ -412,30 +416,38 @@ routed-checks: check-tests
 # Whole sign-off of every configuration, outside CI
 # ------------------------------------------------------------------------------
 
-# make signoff runs the whole sign-off command on every configuration
-# (revisions A and B of the three-engine block and the derivative), with
-# --record, and beside them the own checks of each layout. Only SIGNOFF PASS
-# counts: an OPEN verdict, a pending own check or any failure fails the
-# target after every run and check has ended. make release makes the release
-# runs of the same configurations.
+# make signoff runs the whole sign-off command on both revisions of the
+# three-engine block, with --record, and beside them the own checks and the
+# hand-off views of both layouts. make signoff-quad does the same for the
+# derivative alone. Only SIGNOFF PASS counts: an OPEN verdict, a pending own
+# check or any failure fails the target after every run and check has ended.
+# make release and make release-quad make the release runs of the same
+# configurations.
 #
-# Memory sets the plan. A whole run holds 10 to 31 GB in its main process and
-# 3 to 5 GB in each layout session, of which it runs about one more than its
-# thread count at once, mostly in its first hour. The main process grows in
-# the run's last hours, while the rtl check runs: revision A's reached 24.1 GB
-# and revision B's 24.8 GB (runs signoff-8 and signoff-9), and the
-# derivative's over 30 GB (runs signoff-6 and signoff-7). Two such peaks do
-# not fit the machine's 47 GB, so the whole runs go one at a time: revision
-# A at four threads as soon as its layout is built, then revision B at four
-# threads, then the derivative at one thread, whose run at four threads the
-# kernel ended even alone once its IR sessions of up to 8 GB met that peak.
-# The own checks and the views run beside them. The thread count and the
-# delay in minutes are set per configuration, SIGNOFF_NAMES and
-# SIGNOFF_CHECKS choose the configurations and own checks to run, and the
-# machine's used memory is logged every 30 s into build/signoff/memory.log.
+# Memory and time set the plan. A whole run holds 10 to 31 GB in its main
+# process and 3 to 8 GB in each layout session, of which it runs about one
+# more than its thread count at once, mostly in its first hour. The main
+# process grows in the run's last hours, while the rtl check runs: revision
+# A's reached 24.0 GB and revision B's 24.7 GB (runs signoff-10 and
+# signoff-11), and the derivative's over 30 GB (runs signoff-6 and
+# signoff-7). Two such peaks do not fit the machine's 47 GB, so the whole
+# runs go one at a time, at four threads each: the rtl check is the run's
+# longest, about two hours, and at fewer threads the other checks no longer
+# fit beside it. Revision A's run starts as soon as its layout is built and
+# revision B's once revision A's has ended, so that make signoff takes about
+# four and a half hours from a clean checkout. The derivative's run needs the
+# machine to itself at one thread, since its run at four threads was ended by
+# the kernel even alone, once its IR sessions of up to 8 GB met its main
+# process's peak; that takes longer than a session of work beside the two
+# revisions' runs, so it has a target of its own. The thread count and the
+# delay in minutes are set per configuration, SIGNOFF_NAMES, SIGNOFF_CHECKS
+# and SIGNOFF_VIEWS choose the configurations, own checks and views to make,
+# and the machine's used memory is logged every 30 s into
+# build/signoff/memory.log.
 SIGNOFF_DIR      := build/signoff
-SIGNOFF_NAMES    := cabac_top cabac_top_revb cabac_quad
-SIGNOFF_CHECKS   := routed-checks revb-checks quad-routed-checks
+SIGNOFF_NAMES    := cabac_top cabac_top_revb
+SIGNOFF_CHECKS   := routed-checks revb-checks
+SIGNOFF_VIEWS    := release-views
 
 SIGNOFF_JOBS_cabac_top       ?= 4
 SIGNOFF_DELAY_cabac_top      ?= 0
@@ -493,11 +505,11 @@ $(SIGNOFF_DIR)/routed-checks.verdict: | layout
 $(SIGNOFF_DIR)/revb-checks.verdict: | revb
 $(SIGNOFF_DIR)/quad-routed-checks.verdict: | quad-layout
 
-# The hand-off views of all three configurations, beside the runs
-$(SIGNOFF_DIR)/views.verdict: FORCE | layout revb quad-layout
+# The hand-off views of the configurations that are run, beside the runs
+$(SIGNOFF_DIR)/views.verdict: FORCE | $(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_LAYOUT_$(name)))
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $@; \
-	    if $(MAKE) --no-print-directory views > $(SIGNOFF_DIR)/views.log 2>&1; then echo "views: PASS" > $@; \
+	    if $(MAKE) --no-print-directory $(SIGNOFF_VIEWS) > $(SIGNOFF_DIR)/views.log 2>&1; then echo "views: PASS" > $@; \
 	    else echo "views: FAIL" > $@; fi
 
 # Revision B's run waits for revision A's, and the derivative's for those
@@ -534,6 +546,15 @@ signoff:
 # records of the whole runs must be committed first.
 release:
 	$(call signoff_parts,$(foreach name,$(SIGNOFF_NAMES),$(SIGNOFF_DIR)/release-$(name).verdict))
+
+# The derivative's whole and release runs, alone on the machine
+SIGNOFF_QUAD := SIGNOFF_NAMES=cabac_quad SIGNOFF_CHECKS=quad-routed-checks SIGNOFF_VIEWS=quad-views
+
+signoff-quad:
+	$(MAKE) --no-print-directory $(SIGNOFF_QUAD) signoff
+
+release-quad:
+	$(MAKE) --no-print-directory $(SIGNOFF_QUAD) release
 
 # The simulations of the stitched netlist are quick enough for every landing.
 ci-checks:
