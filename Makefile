@@ -717,11 +717,14 @@ ci:
 	for variant in top quad; do \
 	    $(MAKE) --no-print-directory VARIANT=$$variant ci-steps > build/ci/$$variant.log 2>&1 & \
 	done; \
+	$(MAKE) --no-print-directory PROOF_JOBS=3 BENCH_JOBS=1 proofs > build/ci/proofs.log 2>&1 & \
 	wait; \
 	for variant in top quad; do \
 	    echo "==== $$variant"; grep -E '^(====|ci-steps)' build/ci/$$variant.log; \
 	    grep -q '^ci-steps: passed' build/ci/$$variant.log || { tail -40 build/ci/$$variant.log; failed="$$failed $$variant"; }; \
 	done; \
+	echo "==== proofs"; grep -E '^proof|^formal' build/ci/proofs.log; \
+	grep -q '^proofs: passed' build/ci/proofs.log || { tail -20 build/ci/proofs.log; failed="$$failed proofs"; }; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: passed"
 

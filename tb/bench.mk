@@ -196,3 +196,35 @@ proof-tag-ended:
 	      $(TAG_ENDED_RTL)/older/$$copy.sv; then echo "the store choice of a save was not found"; exit 1; fi; \
 	done
 	TAG_ENDED_RTL=$(TAG_ENDED_RTL) sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/tag_ended tb/formal/tag_ended.sby
+
+# ------------------------------------------------------------------------------
+# Every proof, side by side
+# ------------------------------------------------------------------------------
+
+# The longest proofs start first. Each proof's log and verdict go to the
+# verdict folder. The target prints
+# every verdict with its time and fails if any proof fails or gives none.
+.PHONY: proofs
+PROOFS        ?= proof-view-sequencer proof-idle-lookup proof-tag-ended proof-decode-hold proof-drain-select \
+                 proof-table-word proof-reset-rows proof-snapshot-store proof-restart-offset formal-view \
+                 proof-reset-request proof-ts-second proof-below-view proof-gt3-offset proof-older-buffer
+PROOF_JOBS    ?= 3
+PROOF_VERDICT := $(PROOF_BUILD)/verdicts
+
+$(PROOF_VERDICT)/%: FORCE
+	@mkdir -p $(PROOF_VERDICT)
+	@start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $* > $@.log 2>&1; then result=passed; else result=FAILED; fi; \
+	    echo "$*: $$result in $$(( $$(date +%s) - start )) s" > $@
+
+proofs:
+	@rm -rf $(PROOF_VERDICT)
+	@$(MAKE) --no-print-directory -k -j $(PROOF_JOBS) $(addprefix $(PROOF_VERDICT)/,$(PROOFS)); \
+	    status=0; \
+	    for proof in $(PROOFS); do \
+	        if [ -f $(PROOF_VERDICT)/$$proof ]; then cat $(PROOF_VERDICT)/$$proof; \
+	        else echo "$$proof: no verdict"; status=1; fi; \
+	        grep -q ': passed in' $(PROOF_VERDICT)/$$proof 2>/dev/null || status=1; \
+	    done; \
+	    if [ $$status -ne 0 ]; then echo "proofs: failed (logs in $(PROOF_VERDICT))"; exit 1; fi; \
+	    echo "proofs: passed"
