@@ -24,7 +24,7 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                    --x-initial unique --x-assign unique $(BENCH_DEFINES) \
                    -j $(BENCH_JOBS) --top-module cabac_tb --Mdir $(BENCH_BUILD)/verilator -o bench
 
-.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows proof-snapshot-store proof-restart-offset proof-ts-second proof-tag-ended
+.PHONY: bench bench-build bench-ports bench-range bench-fifo proof-table-word proof-reset-request proof-drain-select proof-view-sequencer proof-idle-lookup proof-older-buffer proof-below-view proof-decode-hold proof-gt3-offset proof-reset-rows proof-snapshot-store proof-restart-offset proof-ts-second proof-tag-ended proof-kept-edges
 
 # Build
 $(BENCH_PROGRAM): $(BENCH_DESIGN) $(BENCH_MODELS) $(BENCH_SOURCES) $(DESIGN)
@@ -196,3 +196,18 @@ proof-tag-ended:
 	      $(TAG_ENDED_RTL)/older/$$copy.sv; then echo "the store choice of a save was not found"; exit 1; fi; \
 	done
 	TAG_ENDED_RTL=$(TAG_ENDED_RTL) sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/tag_ended tb/formal/tag_ended.sby
+
+# The term of scan position 12 in file_coded stuck at 0, proved to change no
+# result of the context selection wherever the kept edges of both copies
+# agree with the level buffer. The mutant's copy is taken from the RTL.
+KEPT_EDGES_RTL := $(PROOF_BUILD)/kept_edges_rtl
+
+proof-kept-edges:
+	@mkdir -p $(KEPT_EDGES_RTL)
+	sed -e 's/^module cabac_ctx_select$$/module cabac_ctx_select_kept/' \
+	  -e "s/file_coded = file_coded | (file_level\[i\] != 4'd0);/file_coded = file_coded | ((i == 12) ? 1'b0 : (file_level[i] != 4'd0));/" \
+	  rtl/cabac_ctx_select.sv > $(KEPT_EDGES_RTL)/cabac_ctx_select_kept.sv
+	@if ! grep -q "^module cabac_ctx_select_kept$$" $(KEPT_EDGES_RTL)/cabac_ctx_select_kept.sv \
+	  || ! grep -q "file_coded | ((i == 12) ? 1'b0 : (file_level\[i\] != 4'd0));" $(KEPT_EDGES_RTL)/cabac_ctx_select_kept.sv; then \
+	  echo "the term of file_coded was not found"; exit 1; fi
+	KEPT_EDGES_RTL=$(KEPT_EDGES_RTL) sby -f -j $(BENCH_JOBS) --prefix $(PROOF_BUILD)/kept_edges tb/formal/kept_edges.sby
