@@ -207,8 +207,9 @@ module kept_edges_proof
                                  select_kept.keep_col_nz, select_kept.keep_col_neg,
                                  select_kept.keep_row_nz, select_kept.keep_row_neg);
 
-  // Registers without a reset start equal in both copies, as in one block
-  // at power-up, and the level file and template sums stay equal
+  // The level file and template sums have no reset, so they start equal in
+  // both copies, as in one block at power-up, and stay equal. The kept
+  // edges may start anywhere.
   logic first = 1'b1;
 
   always @(posedge clk) begin
@@ -221,16 +222,21 @@ module kept_edges_proof
       assume (select_kept.file_sign == select_rtl.file_sign);
       assume (select_kept.file_qs_high == select_rtl.file_qs_high);
       assume (select_kept.inner_kept == select_rtl.inner_kept);
-      assume (select_kept.keep_valid == select_rtl.keep_valid);
-      assume (select_kept.keep_x == select_rtl.keep_x);
-      assume (select_kept.keep_y == select_rtl.keep_y);
-      assume (select_kept.keep_col_nz == select_rtl.keep_col_nz);
-      assume (select_kept.keep_col_neg == select_rtl.keep_col_neg);
-      assume (select_kept.keep_row_nz == select_rtl.keep_row_nz);
-      assume (select_kept.keep_row_neg == select_rtl.keep_row_neg);
+`ifdef FROM_RESET
+      assume (rst);
+`endif
     end
     assert (select_kept.inner_kept == select_rtl.inner_kept);
   end
+
+  // The variants start from a reset and are checked after it
+  logic checked;
+
+`ifdef FROM_RESET
+  assign checked = !first;
+`else
+  assign checked = 1'b1;
+`endif
 
   always_comb begin
 `ifndef FREE_KEPT
@@ -239,15 +245,17 @@ module kept_edges_proof
     assume (agree_kept);
 `endif
 `endif
-    assert (index_kept == index_rtl);
-    assert (valid_kept == valid_rtl);
-    assert (gofs_kept == gofs_rtl);
-    assert (cur_index_kept == cur_index_rtl);
-    assert (cur_valid_kept == cur_valid_rtl);
-    assert (cur_gofs_kept == cur_gofs_rtl);
-    assert (level_kept == level_rtl);
-    assert (sign_kept == sign_rtl);
-    assert (qs_high_kept == qs_high_rtl);
+    if (checked) begin
+      assert (index_kept == index_rtl);
+      assert (valid_kept == valid_rtl);
+      assert (gofs_kept == gofs_rtl);
+      assert (cur_index_kept == cur_index_rtl);
+      assert (cur_valid_kept == cur_valid_rtl);
+      assert (cur_gofs_kept == cur_gofs_rtl);
+      assert (level_kept == level_rtl);
+      assert (sign_kept == sign_rtl);
+      assert (qs_high_kept == qs_high_rtl);
+    end
   end
 
   // Non-vacuity: a group whose only level lies at position 12 is left, and a
