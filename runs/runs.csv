@@ -60,3 +60,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 59,signoff-10,whole sign-off of layout-11 (revision A): SIGNOFF PASS with 28 checks,13.0,0,8.9,0,0,24539
 60,quad-6,derivative with the clock insertion repair from the root (make quad-layout): every own check passes,24.4,0,8.1,0,0,34090
 61,signoff-11,whole sign-off of eco-4 (revision B): SIGNOFF PASS with 29 checks,13.1,0,4.5,0,0,24541
+62,signoff-12,make signoff from a clean clone of 665cb90: both revisions SIGNOFF PASS in 4 h 17 min,13.0,0,8.9,0,0,24539
